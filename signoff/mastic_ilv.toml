@@ -1,4 +1,4 @@
-include = "signoff/mastic_ilv.limits.toml"
+include = ["signoff/mastic_ilv.limits.toml", "signoff/mastic_ilv.sources.toml"]
 design = "design.json"
 patience = 4
 
