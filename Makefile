@@ -5,7 +5,7 @@ CONFIG := signoff/mastic_ilv.toml
 BUILD := build
 THREADS ?= 8
 
-.PHONY: all ci lock bench mutants reset4state early model signoff clean
+.PHONY: all ci lock bench mutants reset4state early model clean
 
 all: place
 
@@ -21,6 +21,9 @@ bench:
 
 mutants:
 	signoff run $(CONFIG) --only mutants -j $(THREADS) --out $(BUILD)/signoff/mutants
+
+coverage:
+	signoff run $(CONFIG) --only coverage -j $(THREADS) --out $(BUILD)/signoff/coverage
 
 # Four-state reset simulation
 reset4state:

@@ -10,7 +10,7 @@ OPENROAD ?= openroad
 FLOW_SCRIPTS := flow/scripts
 SETTINGS := $(FLOW_SCRIPTS)/settings.tcl
 
-.PHONY: synth floorplan place check_floorplan power_sources cts route eco final back_end_checks FORCE
+.PHONY: synth floorplan place check_floorplan power_sources cts route eco final signoff FORCE
 .DELETE_ON_ERROR:
 
 # Write the checksums of a stage's inputs, touching the file only when they change.
@@ -199,14 +199,6 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb $(FLOW_SCRIPTS)/picture_dump.tcl $(FLOW_SCR
 	STAGE=$* FLOW_DIR=$(FLOW_DIR) THREADS=1 $(OPENROAD) -no_splash -exit $(FLOW_SCRIPTS)/picture_dump.tcl
 	STAGE=$* FLOW_DIR=$(FLOW_DIR) klayout -zz -r $(FLOW_SCRIPTS)/picture.py
 
-# the project's own back-end checks, each of which fails on a miss
-back_end_checks: final
-	FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) $(OPENROAD) -no_splash -exit scripts/hold_tt.tcl
-	FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) $(OPENROAD) -no_splash -exit scripts/clock_tree.tcl
-	FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) $(OPENROAD) -no_splash -exit scripts/hold_share.tcl
-	FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) $(OPENROAD) -no_splash -exit scripts/slvt_share.tcl
-	FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) $(OPENROAD) -no_splash -exit scripts/m7_reservation.tcl
-	FLOW_DIR=$(FLOW_DIR) scripts/scan_shift.sh
-
-# sign-off reads these; its own run follows them
-signoff: final back_end_checks
+# sign-off: the signoff command's checks and the project's own scripts on the final layout
+signoff: final
+	FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) scripts/signoff.sh

@@ -12,6 +12,23 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# clock path cells
+# The clock muxes and the gates are the slowest cells on the tree, so they are
+# swapped for SLVT, the gates at twice the drive.
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    $inst swapMaster [[ord::get_db] findMaster $clock_gate_master]
+    continue
+  }
+  foreach mux $clock_muxes {
+    if {[string match $mux/* [$inst getName]]} {
+      regsub {_ASAP7_75t_(L|R|SL)$} $master _ASAP7_75t_SL fast
+      $inst swapMaster [[ord::get_db] findMaster $fast]
+    }
+  }
+}
+
 # tree roots at the clock muxes
 foreach mux $clock_muxes root $clock_roots {
   set net [$block findNet $root]
@@ -42,13 +59,19 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $macro_sinks] macro clock pins taken off their nets"
 
 # trees
+# The gates are clustered like registers, since the default of a few sinks a
+# cluster gave their own tree four levels for about two hundred gates.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+  -macro_clustering_size $gate_cluster_size -macro_clustering_max_diameter $gate_cluster_diameter
 
-# macro clock pins onto the nearest leaf
+# macro clock pins beside the nearest leaf
+# A macro clock pin on a leaf net broke the clock slew limit, so each gets a
+# buffer of its own, of the leaf driver's type and on the same parent net.
 proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+set macro_buffers 0
 foreach entry $macro_sinks {
   lassign $entry iterm net registers
   set best $net
@@ -65,10 +88,66 @@ foreach entry $macro_sinks {
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "cts: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [$best getName] [expr {$best_distance / double($dbu)}]]
+  set leaf_driver [[$best getFirstOutput] getInst]
+  set parent [[$leaf_driver findITerm A] getNet]
+  incr macro_buffers
+  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] clkbuf_macro_$macro_buffers]
+  $buffer setLocation [expr {$x - $dbu}] $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent
+  set net [odb::dbNet_create $block clknet_macro_$macro_buffers]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  puts [format "cts: %s/%s on its own buffer beside %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [$leaf_driver getName] [expr {$best_distance / double($dbu)}]]
 }
+
+# register tree without delay buffers
+# The builder delays the whole register tree to meet the gates' own trees, which
+# put about 40 ps on every register. Those buffers are taken out here, and the gated
+# branches that then arrive early are padded up to the register tree below.
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_* [$inst getName]]} continue
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr removed
+}
+puts "cts: $removed delay buffers taken off the register tree"
+
+# heavily loaded tree buffers upsized
+# The builder left a few branch buffers driving three times the load of their
+# neighbours, and the registers behind them set the insertion delay.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set upsized 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[lsearch -exact $clock_buffers $master] < 0} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} continue
+  set load [expr {1e15 * [[sta::find_net [$output getName]] capacitance [sta::cmd_scene] max]}]
+  set stronger ""
+  foreach {limit cell} $clock_upsizing {
+    if {$load > $limit} { set stronger $cell }
+  }
+  if {$stronger ne "" && $stronger ne $master} {
+    $inst swapMaster [[ord::get_db] findMaster $stronger]
+    incr upsized
+  }
+}
+puts "cts: $upsized tree buffers upsized"
 
 # gated branches padded to the free ones
 # The tree builder balances the clock gates' own trees only coarsely against the
@@ -106,7 +185,6 @@ proc pad {net load_pins count location} {
   }
 }
 
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set gates {}
 foreach inst [$block getInsts] {

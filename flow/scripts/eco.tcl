@@ -44,6 +44,9 @@ if {![llength $endpoints]} {
 }
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+dict for {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -start_incremental
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }

@@ -121,10 +121,13 @@ set sampler [lindex [dict get $macros fakeram_256x64] 0]
 
 # macro placement, lower-left corners in core coordinates
 # The west copy of each pair is mirrored so that both face the channel between them.
+# The macros' M4 pins are 24 nm squares on a 48 nm pitch. A pin off the M4 tracks
+# has no access point where an M5 strap covers it and no M3 track crosses it, which
+# stopped the detailed router, so each macro's y snaps down to the M4 pitch and row grid.
 proc place {inst x y orientation} {
-  global core_margin
+  global core_margin macro_y_grid
   set x [expr {$core_margin + $x}]
-  set y [expr {$core_margin + $y}]
+  set y [expr {floor(($core_margin + $y) / $macro_y_grid + 1e-6) * $macro_y_grid}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   [$inst getMaster] getName
   $inst setPlacementStatus FIRM
@@ -165,6 +168,20 @@ foreach a $placed {
     set other [$b getBBox]
     if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
       error "floorplan: [$a getName] overlaps [$b getName]"
+    }
+  }
+}
+
+# every macro signal pin centred on an M4 track
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set m4_origin [lindex [$m4_grid getGridY] 0]
+set m4_pitch [expr {[lindex [$m4_grid getGridY] 1] - $m4_origin}]
+foreach inst $placed {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    if {(([$box yMin] + [$box yMax]) / 2 - $m4_origin) % $m4_pitch != 0} {
+      error "floorplan: [$inst getName]/[[$iterm getMTerm] getName] lies off the M4 tracks"
     }
   }
 }

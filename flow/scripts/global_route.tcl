@@ -1,24 +1,52 @@
-# Mastic-ILV global routing, M2 to M7, around the M7 reservation
+# Mastic-ILV global routing, M2 to M7, around the M7 reservation, with repair on its parasitics
 
 source [file join [file dirname [info script]] settings.tcl]
 
 read_db [stage_db 4_cts]
-read_libraries SS
+read_corners $repair_corners
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]
 
+# routes
 # The reserved M7 tracks are obstructions in the database, so the router's M7
-# capacity is already two thirds of its tracks.
+# capacity is already two thirds of its tracks. Over the macros only M5 to M7 are
+# free, and nets that cross the remap tables were sent around their ends while the
+# upper layers stood a quarter empty, so those layers are derated less.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
+dict for {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
 global_route -congestion_report_file $flow_dir/5_1_global_route.congestion.rpt -verbose
 
-# timing on the routes at the slow corner
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+slack_summary global_route "routed"
+
+# electrical repair
+set_dont_use $dont_use_cells
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/5_1_global_route.congestion_design.rpt
+estimate_parasitics -global_routing
+slack_summary global_route "after electrical repair"
+
+# setup, then hold on the delay cells
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+repair_hold global_route grt
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/5_1_global_route.congestion_timing.rpt
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+slack_summary global_route "after timing repair"
 report_tns
 report_wns
-report_worst_slack -min
 
 write_db [stage_db 5_1_global_route]

@@ -30,17 +30,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 estimate_parasitics -placement
 
-proc slack_summary {label} {
-  foreach name [sta::scenes] {
-    set scene [sta::find_scene $name]
-    foreach {kind delay} {setup max hold min} {
-      set worst [expr {1e12 * [sta::worst_slack_scene $scene $delay]}]
-      set total [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $delay]}]
-      puts [format "repair: %s %s %s %s worst %.1f ps, total %.1f ps" $label $::mode $name $kind $worst $total]
-    }
-  }
-}
-slack_summary before
+slack_summary repair "before $mode"
 
 # electrical and setup
 set_dont_use $dont_use_cells
@@ -53,40 +43,14 @@ if {$setup_repair} {
   puts "repair: $mode: setup repair skipped (SETUP_REPAIR=0)"
 }
 
-# hold, on the delay cells alone
-# The platform bars the HB cells, which are the only cells made for delay. They are
-# freed for this step, and every other buffer is barred, so each hold cell is an HB.
-set before [dict create]
-foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
-set_dont_use [get_lib_cells */BUF*]
-unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use [get_lib_cells $hold_cells]
-unset_dont_use [get_lib_cells */BUF*]
-set_dont_use $dont_use_cells
-
-# hold cells renamed with the prefix, since the resizer names them after itself
-set added 0
-set renamed 0
-set index 0
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} continue
-  incr added
-  if {![string match HB* [[$inst getMaster] getName]]} continue
-  if {![string match $hold_prefix* [$inst getName]]} {
-    while {[$block findInst "$hold_prefix${mode}_$index"] ne "NULL"} { incr index }
-    $inst rename "$hold_prefix${mode}_$index"
-  }
-  incr renamed
-}
-puts "repair: $mode: $added cells added by hold repair, $renamed of them hold cells named $hold_prefix*"
+repair_hold repair $mode
 
 detailed_placement
 check_placement -verbose
 global_connect
 
 estimate_parasitics -placement
-slack_summary after
+slack_summary repair "after $mode"
 report_tns
 report_wns
 

@@ -17,6 +17,7 @@ set core_margin 2.16
 set core_width 207.036
 set core_height 161.19
 set macro_halo 2.0
+set macro_y_grid 2.16
 
 # floorplan: macro columns, from the west edge of the core
 set ahb_strip 20.0
@@ -58,6 +59,11 @@ set clock_muxes {u_fab_clk_mux u_mc_clk_mux}
 set clock_roots {fab_clk mc_clk}
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_gate_master ICGx2_ASAP7_75t_SL
+set gate_cluster_size 16
+set gate_cluster_diameter 60
+# output load in fF above which a tree buffer takes the stronger cell
+set clock_upsizing {30 BUFx16f_ASAP7_75t_SL 70 BUFx24_ASAP7_75t_SL}
 set clock_wire_layer M5
 set min_clock_layer M4
 set macro_clock_pins {clk wclk rclk}
@@ -88,7 +94,7 @@ set eco_setup_reserve_ps 40
 set max_slvt_share_pct 25.0
 
 # routing
-set layer_adjustment 0.25
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.1 M6 0.1 M7 0.1}
 set route_iterations 64
 # Each flavour has its own implant, so every flavour's fill is offered.
 set filler_cells {}
@@ -162,6 +168,50 @@ proc clock_root {net} {
     set net [$input getNet]
   }
   error "[$net getName] reaches no clock root"
+}
+
+# Worst and total slack of every corner and both checks
+proc slack_summary {stage label} {
+  foreach name [sta::scenes] {
+    set scene [sta::find_scene $name]
+    foreach {kind delay} {setup max hold min} {
+      set worst [expr {1e12 * [sta::worst_slack_scene $scene $delay]}]
+      set total [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $delay]}]
+      puts [format "%s: %s %s %s worst %.1f ps, total %.1f ps" $stage $label $name $kind $worst $total]
+    }
+  }
+}
+
+# Hold repair on the delay cells alone
+# The platform bars the HB cells, which are the only cells made for delay. They are
+# freed for this step, and every other buffer is barred, so each hold cell is an HB.
+# The resizer names new cells after itself, so they are renamed with the prefix.
+proc repair_hold {stage tag} {
+  global dont_use_cells hold_cells hold_margin hold_prefix
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+  set_dont_use [get_lib_cells */BUF*]
+  unset_dont_use [get_lib_cells $hold_cells]
+  repair_timing -hold -hold_margin $hold_margin
+  set_dont_use [get_lib_cells $hold_cells]
+  unset_dont_use [get_lib_cells */BUF*]
+  set_dont_use $dont_use_cells
+
+  set added 0
+  set renamed 0
+  set index 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} continue
+    incr added
+    if {![string match HB* [[$inst getMaster] getName]]} continue
+    if {![string match $hold_prefix* [$inst getName]]} {
+      while {[$block findInst "$hold_prefix${tag}_$index"] ne "NULL"} { incr index }
+      $inst rename "$hold_prefix${tag}_$index"
+    }
+    incr renamed
+  }
+  puts "$stage: $added cells added by hold repair, $renamed of them hold cells named $hold_prefix*"
 }
 
 proc stage_db {name} {
