@@ -194,7 +194,10 @@ the fabric side.
 ``ilv_cpl_sync`` also holds the reset handshake, which keeps the two sides of
 every FIFO, the completion counts and the outstanding counts consistent when
 one domain is reset alone. Each side has a request flop and an acknowledge
-flop, and each of them crosses into the other domain through two flops. While
+flop, and each of them crosses into the other domain through two flops. On
+the fabric side the units take the memory side's flags from the second flop
+into registered copies of their own, so they see them one cycle after the
+second stage, as ``ilv_cpl_sync`` does. While
 a domain's reset synchronizer is asserted, its request is 1 and its
 acknowledge is 0. Out of reset, the acknowledge follows the other side's
 synchronized request one cycle later. A side stops pushing or popping and

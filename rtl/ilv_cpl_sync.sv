@@ -46,18 +46,22 @@ module ilv_cpl_sync (
 
   // The memory side's flags are synchronized in place, because the units
   // keep their own registered copies of the busy flags and need the values
-  // of the next cycle.
+  // of the next cycle. Those copies and mc_req_s and mc_ack_s all load from
+  // the second synchronizer stage, so no logic sits on the first.
   logic [1:0] mc_flags_meta;
+  logic [1:0] mc_flags_sync;
 
   always_ff @(posedge clk_fab) begin
     if (fab_rst_raw) begin
       mc_flags_meta <= 2'b00;
+      mc_flags_sync <= 2'b00;
       mc_req_s <= 1'b0;
       mc_ack_s <= 1'b0;
     end else begin
       mc_flags_meta <= {mc_req, mc_ack};
-      mc_req_s <= mc_flags_meta[1];
-      mc_ack_s <= mc_flags_meta[0];
+      mc_flags_sync <= mc_flags_meta;
+      mc_req_s <= mc_flags_sync[1];
+      mc_ack_s <= mc_flags_sync[0];
     end
   end
 
@@ -96,8 +100,8 @@ module ilv_cpl_sync (
 
   assign fab_req_next = fab_rst_raw | (fab_req & ~mc_ack_seen);
   assign fab_ack_next = ~fab_rst_raw & mc_req_s;
-  assign mc_req_s_next = ~fab_rst_raw & mc_flags_meta[1];
-  assign mc_ack_s_next = ~fab_rst_raw & mc_flags_meta[0];
+  assign mc_req_s_next = ~fab_rst_raw & mc_flags_sync[1];
+  assign mc_ack_s_next = ~fab_rst_raw & mc_flags_sync[0];
 
   assign fab_rst_next = fab_rst_raw | fab_req | mc_ack_s;
   assign fab_clear_next = mc_req_s_next | mc_ack_s_next | fab_ack_next;

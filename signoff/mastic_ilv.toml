@@ -33,6 +33,51 @@ model = ["models/fakeram7_64x256.sv"]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_fab_n"]
+to = ["u_fab_rst_sync.stage_n"]
+reason = "asynchronous assertion, release through the two-flop reset synchronizer of clk_fab"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_mc_n"]
+to = ["u_mc_rst_sync.stage_n"]
+reason = "asynchronous assertion, release through the two-flop reset synchronizer of clk_mc"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_egress[*].u_fifo.write_gray"]
+to = ["g_egress[*].u_fifo.u_sync_write.stage"]
+gated_by = ["u_cpl_sync.mc_ack", "u_cpl_sync.u_sync_to_mc.out"]
+reason = "Gray-coded write pointer of each egress FIFO into clk_mc, cleared by the memory side of the reset handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_egress[*].u_fifo.read_gray", "g_egress[*].u_fifo.read_bin"]
+to = ["g_egress[*].u_fifo.u_sync_read.stage"]
+gated_by = ["g_egress[*].u_fifo.fab_clear"]
+reason = "Gray-coded read pointer of each egress FIFO into clk_fab, cleared by the fabric side of the reset handshake; synthesis merges its top bit with the equal top bit of the binary count"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cpl_sync.normal_gray", "u_cpl_sync.copy_gray"]
+to = ["u_cpl_sync.u_sync_normal.stage", "u_cpl_sync.u_sync_copy.stage"]
+gated_by = ["u_cpl_sync.fab_ack", "u_cpl_sync.mc_ack_s", "u_cpl_sync.mc_req_s"]
+reason = "Gray-coded completion counts of normal and copy requests into clk_fab, cleared by the fabric side of the reset handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cpl_sync.fab_req", "u_cpl_sync.fab_ack"]
+reason = "reset handshake flags from clk_fab into clk_mc"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cpl_sync.mc_req", "u_cpl_sync.mc_ack"]
+to = ["u_cpl_sync.mc_flags_meta"]
+reason = "reset handshake flags from clk_mc into clk_fab"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
