@@ -27,18 +27,21 @@ estimate_parasitics -global_routing
 slack_summary global_route "routed"
 
 # electrical repair
+# As in the stock flow, the repairs run outside the incremental router, which
+# stopped with GRT-0229 on a wrapped usage count when setup repair ran inside it.
+# Only the legalizer's moves are rerouted incrementally.
 set_dont_use $dont_use_cells
-global_route -start_incremental
 repair_design
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/5_1_global_route.congestion_design.rpt
 estimate_parasitics -global_routing
 slack_summary global_route "after electrical repair"
 
 # setup, then hold on the delay cells
-global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_hold global_route grt
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/5_1_global_route.congestion_timing.rpt
 check_placement -verbose
