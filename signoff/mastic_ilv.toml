@@ -64,7 +64,7 @@ reason = "Gray-coded read pointer of each egress FIFO into clk_fab, cleared by t
 scheme = "synchroniser"
 from = ["u_cpl_sync.normal_gray", "u_cpl_sync.copy_gray"]
 to = ["u_cpl_sync.u_sync_normal.stage", "u_cpl_sync.u_sync_copy.stage"]
-gated_by = ["u_cpl_sync.fab_ack", "u_cpl_sync.mc_ack_s", "u_cpl_sync.mc_req_s"]
+gated_by = ["u_cpl_sync.fab_ack", "u_cpl_sync.mc_ack_s", "u_cpl_sync.mc_in_reset"]
 reason = "Gray-coded completion counts of normal and copy requests into clk_fab, cleared by the fabric side of the reset handshake"
 
 [[crossing]]
