@@ -27,6 +27,7 @@ step() {
 step lock make lock
 step bench make bench
 step mutants make mutants
+step coverage make coverage
 step reset4state make reset4state
 
 # flow through global placement

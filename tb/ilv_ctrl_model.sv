@@ -510,6 +510,42 @@ module ilv_ctrl_model (
     end
   end
 
+  // Beats of the current epoch on lines that hold all their data
+  // A line is taken only after it has been full for 16 cycles, so that its last real beat has
+  // left the block's hold register and the line no longer waits for data.
+  int full_age [16];
+  bit injected [16];
+
+  initial begin
+    for (int l = 0; l < 16; l++) begin
+      full_age[l] = 0;
+      injected[l] = 0;
+    end
+  end
+
+  always @(posedge clk_fab) begin
+    for (int l = 0; l < 16; l++) begin
+      if (line_got[l] != 8'hFF) begin
+        full_age[l] = 0;
+        injected[l] = 0;
+      end else if (full_age[l] < 1000)
+        full_age[l]++;
+      if (model != null && model.inject_full && model.epoch_known && rst_fab_n && rst_mc_n &&
+          full_age[l] >= 16 && !injected[l]) begin
+        beat_t x;
+        x.due = 0;
+        x.id = {2'b10, model.epoch, 5'b0, 4'(l)};
+        x.beat = 3'd7;
+        x.token = ~line_tok[l][7];
+        x.handle = 0;
+        x.stale = 1;
+        rd_beats.push_front(x);
+        injected[l] = 1;
+        model.injected_full++;
+      end
+    end
+  end
+
   // Copy write data from the block
   always @(posedge clk_fab) begin
     if (rst_fab_n && checks_on) begin

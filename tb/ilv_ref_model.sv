@@ -308,6 +308,8 @@ package ilv_ref_pkg;
     int              line_chunk [16];
     bit              mem_clear;
     inject_t         inject_q [$];
+    bit              inject_full;
+    int              injected_full;
 
     // AHB bus master queues
     ahb_xfer_t       ahb_q [$];
@@ -320,6 +322,8 @@ package ilv_ref_pkg;
       ctrl_busy = 0;
       burst_on = 0;
       mem_clear = 0;
+      inject_full = 0;
+      injected_full = 0;
       ahb_next_tag = 1;
       dummy_wait_max = 3;
       egr_ready_pct = 100;

@@ -1504,6 +1504,7 @@
         if (d1 < d0 + 4)
           fail($sformatf("copy of region %h stalled with foreign beats on cprd: completed pointer %0d, then %0d", ra, d0, d1));
       end
+      full_line_beats();
 
       // T6: both lanes keep the next chunk to start busy, so the copy-start wait runs out
       t6_front(ma, 6);
@@ -1526,6 +1527,174 @@
       read_back(t1, 400);
       lanes_idle();
       fill_tracker();
+      retire_under_stream();
+    endtask
+
+    // With cpwr stopped, lines that hold all their read data wait for their writes. A beat of the
+    // current epoch sent to such a line must be dropped, or its data would leave in the write.
+    task full_line_beats();
+      int n;
+      model.cpwr_ready_pct = 0;
+      cycles(400);
+      model.injected_full = 0;
+      model.inject_full = 1;
+      n = 0;
+      while (model.injected_full < 6 && n < 400) begin
+        cycles(1);
+        n++;
+      end
+      model.inject_full = 0;
+      cycles(100);
+      model.cpwr_ready_pct = 100;
+      note($sformatf("current-epoch beats sent to %0d full lines with cpwr stopped", model.injected_full));
+      if (model.injected_full == 0)
+        fail("no copy line held all its data with cpwr stopped, so no current-epoch beat was sent to a full line");
+    endtask
+
+    // A retirement that waits for stale lookups of lane 0 ends while lane 1 streams requests of the
+    // retired region, so lane 1 moves a request of that region into I3 in the cycle the entry is freed.
+    // Five migrations held at seven chunks in flight keep entries 0 to 4, and the retiring one sits
+    // in entry 5.
+    task retire_under_stream();
+      ilv_mig          held [5];
+      ilv_mig          extra [2];
+      ilv_mig          m;
+      logic [31:0]     v;
+      int              s;
+      int              d;
+      int              n;
+      int              still;
+      int              lost;
+      longint unsigned acc;
+
+      // Copy requests taken before the reset still complete, so they are drained ahead of the
+      // new migrations, whose destinations they could otherwise count against.
+      pulse_reset(1, 0, $urandom_range(7), 5.0, 0.0, 0.0);
+      wait_ready(400, "rst_fab_n ahead of the retirement under a stream");
+      drain_all(8000);
+      done_known = 0;
+      model.ctrl_cap = 1000;
+      reg_write(REG_PACE, 32'h0030_00FF);
+      reg_write(REG_CTRL, 32'h4);
+
+      // five migrations into controller 3, whose completions are held, then the one that retires
+      model.cpl_hold_k[3] = 1;
+      for (int i = 0; i < 5; i++) begin
+        push_frame(5'(24 + i), 15'(16'h0E00 + i));
+        migrate(pool_region(8 + i, 0), 5'(24 + i), 1, 1, held[i]);
+      end
+      push_frame(5'd16, 15'h0E10);
+      migrate(pool_region(1, 0), 5'd16, 1, 1, m);
+      if (m.entry != 5)
+        fail($sformatf("retirement under a stream: region %h took tracker entry %0d, entry 5 expected", m.region, m.entry));
+
+      // hold the completions of the last chunk
+      n = 0;
+      while (!m.rd_seen[511]) begin
+        if (m.rd_seen[500]) begin
+          cycles(1);
+          n++;
+        end else begin
+          cycles(500);
+          n += 500;
+        end
+        if (n > 120000)
+          fail($sformatf("retirement under a stream: chunk 511 of region %h not started after %0d cycles", m.region, n));
+      end
+      model.cpl_hold_k[2] = 1;
+      n = 0;
+      while (!(m.wr_chunk_valid && m.wr_chunk == 511 && m.wr_mask == 16'hFFFF)) begin
+        cycles(1);
+        n++;
+        if (n > 20000)
+          fail("retirement under a stream: writes of chunk 511 never all taken");
+      end
+      cycles(100);
+      if (m.chunks_done == 512)
+        fail("retirement under a stream: chunk 511 completed while its completions were held");
+      for (int i = 0; i < 5; i++) begin
+        read_ptr(held[i], s, d);
+        if (s != 7 || d != 0)
+          fail($sformatf("retirement under a stream: held migration of region %h shows started %0d, completed %0d, 7 and 0 expected",
+                         held[i].region, s, d));
+      end
+
+      // lane 0 stalls behind controller 1 with lookups in I2 and I3
+      model.egr_hold[1] = 1;
+      for (int i = 0; i < 128; i++)
+        send(0, unit_addr(pool_region(13, 0), $urandom_range(511), $urandom_range(15), 0, 0), 4'd0, 3'd0, 1'b1, 1'b1);
+      n = 0;
+      still = 0;
+      acc = 0;
+      while (still < 40) begin
+        cycles(1);
+        if (model.accepted[0] == acc && vif.req0_valid)
+          still++;
+        else
+          still = 0;
+        acc = model.accepted[0];
+        n++;
+        if (n > 4000)
+          fail("retirement under a stream: lane 0 never stalled behind the stopped controller");
+      end
+
+      // the last chunk completes and the table is written while lane 0 still holds its lookups
+      model.cpl_hold_k[2] = 0;
+      n = 0;
+      d = 0;
+      while (d < 512) begin
+        cycles(8);
+        read_ptr(m, s, d);
+        n++;
+        if (n > 200)
+          fail($sformatf("retirement under a stream: completed pointer of region %h stays at %0d", m.region, d));
+      end
+      cycles(40);
+
+      // lane 1 streams 32 B requests to chunk 0 of the region, then lane 0 is let go
+      model.chase_mig = m.id;
+      model.front_chunk = 0;
+      model.gen_beats[1] = 0;
+      model.gen_write_pct[1] = 50;
+      model.gen_rate[1] = 100;
+      model.gen_mode[1] = 5;
+      cycles(40);
+      reg_write(REG_TRACK_SEL, 32'(m.entry));
+      reg_read(REG_TRACK_INFO, v);
+      if (v[30:28] != 3'd2)
+        fail($sformatf("retirement under a stream: TRACK_INFO %h, the entry is not retiring while lane 0 holds lookups older than its table write", v));
+      model.egr_hold[1] = 0;
+      cycles(150);
+      model.gen_mode[1] = 0;
+      model.gen_beats[1] = 1;
+      wait_sent(4000);
+      drain_lanes(4000, lost);
+      poll_retire();
+      if (done_known != 1)
+        fail($sformatf("retirement under a stream: %0d retirements seen, one expected", done_known));
+      reg_read(REG_STATUS, v);
+      if (v[13:8] != 5)
+        fail($sformatf("retirement under a stream: STATUS %h, five entries in use expected", v));
+
+      // Two more migrations take entries 5 and 6. Requests of both lanes to a completed chunk of
+      // the second one reach I3 by moving up from I2, and go to its new place from there.
+      push_frame(5'd17, 15'h0E11);
+      migrate(pool_region(2, 0), 5'd17, 1, 1, extra[0]);
+      push_frame(5'd18, 15'h0E12);
+      migrate(pool_region(3, 0), 5'd18, 1, 1, extra[1]);
+      if (extra[1].entry != 6)
+        fail($sformatf("retirement under a stream: region %h took tracker entry %0d, entry 6 expected", extra[1].region, extra[1].entry));
+      wait_done_ptr(extra[1], 2, "migration in entry 6");
+      for (int i = 0; i < 64; i++)
+        send(i % 2, unit_addr(extra[1].region, i % 2, $urandom_range(15), $urandom_range(1), i % 2), 4'($urandom_range(1)), 3'd1, 1'b1, 1'b1);
+      wait_sent(2000);
+      drain_lanes(4000, lost);
+
+      // let the held migrations finish their chunks with the copy stopped
+      reg_write(REG_CTRL, 32'h0);
+      model.cpl_hold_k[3] = 0;
+      drain_all(8000);
+      model.ctrl_cap = 48;
     endtask
 
     // With the copy paused, stream lane 0 at chunk s, then let the engine start it. The stream is
