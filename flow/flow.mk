@@ -125,13 +125,13 @@ $(FLOW_DIR)/4_2_stitch.odb: $(FLOW_DIR)/4_2_stitch.sha256
 	$(call openroad_stage,stitch.tcl)
 
 $(FLOW_DIR)/4_3_repair_func.sha256: $(FLOW_DIR)/4_2_stitch.odb FORCE
-	$(call checksum,$< constraints/func.sdc $(SETTINGS) $(FLOW_SCRIPTS)/repair.tcl,$(SETUP_REPAIR))
+	$(call checksum,$< constraints/func.sdc $(SETTINGS) $(FLOW_SCRIPTS)/repair.tcl $(FLOW_SCRIPTS)/hold.tcl,$(SETUP_REPAIR))
 
 $(FLOW_DIR)/4_3_repair_func.odb: $(FLOW_DIR)/4_3_repair_func.sha256
 	$(call openroad_stage,repair.tcl,MODE=func SETUP_REPAIR=$(SETUP_REPAIR))
 
 $(FLOW_DIR)/4_cts.sha256: $(FLOW_DIR)/4_3_repair_func.odb FORCE
-	$(call checksum,$< constraints/shift.sdc $(SETTINGS) $(FLOW_SCRIPTS)/repair.tcl,$(SETUP_REPAIR))
+	$(call checksum,$< constraints/shift.sdc $(SETTINGS) $(FLOW_SCRIPTS)/repair.tcl $(FLOW_SCRIPTS)/hold.tcl,$(SETUP_REPAIR))
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.sha256
 	$(call openroad_stage,repair.tcl,MODE=shift SETUP_REPAIR=$(SETUP_REPAIR))
@@ -140,7 +140,7 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.sha256
 route: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.png
 
 $(FLOW_DIR)/5_1_global_route.sha256: $(FLOW_DIR)/4_cts.odb FORCE
-	$(call checksum,$< constraints/func.sdc $(SETTINGS) $(FLOW_SCRIPTS)/global_route.tcl,)
+	$(call checksum,$< constraints/func.sdc $(SETTINGS) $(FLOW_SCRIPTS)/global_route.tcl $(FLOW_SCRIPTS)/hold.tcl,)
 
 $(FLOW_DIR)/5_1_global_route.odb: $(FLOW_DIR)/5_1_global_route.sha256
 	$(call openroad_stage,global_route.tcl)

@@ -60,9 +60,11 @@ puts "cts: [llength $macro_sinks] macro clock pins taken off their nets"
 
 # trees
 # The gates are clustered like registers, since the default of a few sinks a
-# cluster gave their own tree four levels for about two hundred gates.
+# cluster gave their own tree four levels for about two hundred gates. Register
+# clusters stay within 30 um, because wider ones reached across a remap table
+# and their leaves set the insertion delay.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+  -sink_clustering_enable -sink_clustering_max_diameter $sink_cluster_diameter -repair_clock_nets -apply_ndr none \
   -macro_clustering_size $gate_cluster_size -macro_clustering_max_diameter $gate_cluster_diameter
 
 # macro clock pins beside the nearest leaf
@@ -128,24 +130,30 @@ puts "cts: $removed delay buffers taken off the register tree"
 
 # heavily loaded tree buffers upsized
 # The builder left a few branch buffers driving three times the load of their
-# neighbours, and the registers behind them set the insertion delay.
+# neighbours, and the registers behind them set the insertion delay. A stronger
+# leaf loads its parent more, so the pass repeats until nothing changes.
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 set upsized 0
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[lsearch -exact $clock_buffers $master] < 0} continue
-  set output [[$inst findITerm Y] getNet]
-  if {$output eq "NULL"} continue
-  set load [expr {1e15 * [[sta::find_net [$output getName]] capacitance [sta::cmd_scene] max]}]
-  set stronger ""
-  foreach {limit cell} $clock_upsizing {
-    if {$load > $limit} { set stronger $cell }
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set changed 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[lsearch -exact $clock_buffers $master] < 0 && [lsearch -exact [dict values $clock_upsizing] $master] < 0} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    set load [expr {1e15 * [[sta::find_net [$output getName]] capacitance [sta::cmd_scene] max]}]
+    set stronger ""
+    foreach {limit cell} $clock_upsizing {
+      if {$load > $limit} { set stronger $cell }
+    }
+    if {$stronger ne "" && $stronger ne $master && [lsearch -exact [dict values $clock_upsizing] $master] <= [lsearch -exact [dict values $clock_upsizing] $stronger]} {
+      $inst swapMaster [[ord::get_db] findMaster $stronger]
+      incr changed
+    }
   }
-  if {$stronger ne "" && $stronger ne $master} {
-    $inst swapMaster [[ord::get_db] findMaster $stronger]
-    incr upsized
-  }
+  incr upsized $changed
+  if {!$changed} break
 }
 puts "cts: $upsized tree buffers upsized"
 

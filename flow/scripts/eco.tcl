@@ -52,6 +52,7 @@ set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 set skipped 0
 set touched {}
+set index 0
 foreach pin $endpoints {
   if {[get_property $pin slack_max] < $eco_setup_reserve_ps} {
     incr skipped
@@ -61,17 +62,13 @@ foreach pin $endpoints {
   set box [[$iterm getInst] getBBox]
   set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
   lappend touched [[$iterm getNet] getName]
-  insert_buffer -buffer_cell $eco_hold_cell -load_pins $pin -location $location
+  while {[$block findInst "${hold_prefix}eco_${mode}_$index"] ne "NULL"} { incr index }
+  insert_buffer -buffer_cell $eco_hold_cell -load_pins $pin -location $location -buffer_name "${hold_prefix}eco_${mode}_$index"
 }
 
-# The resizer names a new cell after its own scheme and the load's hierarchy.
 set added {}
-set index 0
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} continue
-  while {[$block findInst "${hold_prefix}eco_${mode}_$index"] ne "NULL"} { incr index }
-  $inst rename "${hold_prefix}eco_${mode}_$index"
-  lappend added $inst
+  if {![dict exists $before [$inst getName]]} { lappend added $inst }
 }
 puts "eco: $mode: [llength $added] hold cells added, $skipped endpoints left for lack of setup slack"
 

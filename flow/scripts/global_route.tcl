@@ -1,6 +1,7 @@
 # Mastic-ILV global routing, M2 to M7, around the M7 reservation, with repair on its parasitics
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] hold.tcl]
 
 read_db [stage_db 4_cts]
 read_corners $repair_corners
@@ -40,10 +41,11 @@ slack_summary global_route "after electrical repair"
 
 # setup, then hold on the delay cells
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-repair_hold global_route grt
+repair_hold global_route
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/5_1_global_route.congestion_timing.rpt
+name_hold_cells global_route grt
 check_placement -verbose
 global_connect
 

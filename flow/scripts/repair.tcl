@@ -1,6 +1,7 @@
 # Mastic-ILV timing repair after the clock tree, one mode a run (MODE=func, then MODE=shift)
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] hold.tcl]
 
 set mode $::env(MODE)
 set source_stage [dict get {func 4_2_stitch shift 4_3_repair_func} $mode]
@@ -43,7 +44,8 @@ if {$setup_repair} {
   puts "repair: $mode: setup repair skipped (SETUP_REPAIR=0)"
 }
 
-repair_hold repair $mode
+repair_hold repair
+name_hold_cells repair $mode
 
 detailed_placement
 check_placement -verbose

@@ -60,6 +60,7 @@ set clock_roots {fab_clk mc_clk}
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_gate_master ICGx2_ASAP7_75t_SL
+set sink_cluster_diameter 30
 set gate_cluster_size 16
 set gate_cluster_diameter 60
 # output load in fF above which a tree buffer takes the stronger cell
@@ -180,38 +181,6 @@ proc slack_summary {stage label} {
       puts [format "%s: %s %s %s worst %.1f ps, total %.1f ps" $stage $label $name $kind $worst $total]
     }
   }
-}
-
-# Hold repair on the delay cells alone
-# The platform bars the HB cells, which are the only cells made for delay. They are
-# freed for this step, and every other buffer is barred, so each hold cell is an HB.
-# The resizer names new cells after itself, so they are renamed with the prefix.
-proc repair_hold {stage tag} {
-  global dont_use_cells hold_cells hold_margin hold_prefix
-  set block [ord::get_db_block]
-  set before [dict create]
-  foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
-  set_dont_use [get_lib_cells */BUF*]
-  unset_dont_use [get_lib_cells $hold_cells]
-  repair_timing -hold -hold_margin $hold_margin
-  set_dont_use [get_lib_cells $hold_cells]
-  unset_dont_use [get_lib_cells */BUF*]
-  set_dont_use $dont_use_cells
-
-  set added 0
-  set renamed 0
-  set index 0
-  foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]]} continue
-    incr added
-    if {![string match HB* [[$inst getMaster] getName]]} continue
-    if {![string match $hold_prefix* [$inst getName]]} {
-      while {[$block findInst "$hold_prefix${tag}_$index"] ne "NULL"} { incr index }
-      $inst rename "$hold_prefix${tag}_$index"
-    }
-    incr renamed
-  }
-  puts "$stage: $added cells added by hold repair, $renamed of them hold cells named $hold_prefix*"
 }
 
 proc stage_db {name} {
