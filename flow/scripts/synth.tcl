@@ -5,11 +5,13 @@ read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
 # coarse synthesis, one module kept for each unit
-synth -run :fine
+# State registers keep the RTL's encoding (-nofsm), so that sign-off can match
+# them register by register against the RTL.
+synth -nofsm -run :fine
 convert_liberty_areas
 keep_hierarchy -min_cost $::env(SYNTH_MINIMUM_KEEP_SIZE)
-synth -flatten -run coarse:fine {*}$::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-synth -top $::env(DESIGN_NAME) -run fine: {*}$::env(SYNTH_ARGS)
+synth -nofsm -flatten -run coarse:fine {*}$::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+synth -nofsm -top $::env(DESIGN_NAME) -run fine: {*}$::env(SYNTH_ARGS)
 
 chformal -remove
 delete t:\$print
