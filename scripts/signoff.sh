@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Mastic-ILV sign-off: every check of the signoff command, then the project's own scripts on the final layout
-# Run from the repository's root after the flow: FLOW_DIR=build/flow THREADS=8 scripts/signoff.sh
+# Run from the repository's root after the flow: FLOW_DIR=build/flow THREADS=8 [RECORD=1] scripts/signoff.sh
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -14,7 +14,10 @@ failed=0
 
 # signoff command
 # It exits 0 for SIGNOFF PASS and for SIGNOFF OPEN, where every failure has a row in signoff/pending.
-signoff run signoff/mastic_ilv.toml -j "$threads" --out "$out" 2>&1 | tee "$logs/signoff.log"
+# RECORD=1 writes the run's figures into runs/signoff.csv, to be committed.
+record=()
+[[ ${RECORD:-0} == 1 ]] && record=(--record)
+signoff run signoff/mastic_ilv.toml -j "$threads" --out "$out" "${record[@]}" 2>&1 | tee "$logs/signoff.log"
 verdict=$(grep -h "^SIGNOFF " "$logs/signoff.log" | tail -n 1)
 if [[ -z $verdict ]]; then
     echo "signoff: no verdict line"
