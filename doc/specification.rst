@@ -348,6 +348,16 @@ write-out. At
 one beat a cycle, 16 lines last for L up to 100 cycles. Above that the rate
 falls as about 128 / (L + 28) beats a cycle.
 
+That figure assumes that every beat finds its macro free. Each copy-buffer
+macro has one port, and at one beat a cycle the even and the odd macro are
+both wanted in almost every cycle, one for the arriving beat and one for the
+write-out. When read data returns in random beat order, an arriving beat and
+the next beat to write often need the same macro, and the write-out loses
+that cycle. The bench's workload run (beats shuffled, L about 66 cycles)
+reads 0.93 beat a cycle. The same run with the beats returned in order, in a
+scratch copy of the bench, read 1.00. Reaching the goal with
+shuffled beats needs a queue of about four beats for each macro.
+
 A pseudo-channel moves 32 B per ``clk_mc`` cycle, 0.75 beat per ``clk_fab``
 cycle. One beat a cycle therefore needs two migrations into different
 pseudo-channels. Copy writes into one destination are paced to ``PACE[7:0]``
