@@ -72,3 +72,12 @@ its name.
      - 0
      - not run
      - not recorded
+   * - tree-1
+     - ``83597a0``, ``edf3b4b``
+     - clock tree (settings trials)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded

@@ -187,7 +187,9 @@ foreach pair [list $tables $buffers] label {"remap tables" "copy buffers"} {
   lassign $pair west east
   expect {[$west getOrient] eq "MY" && [$east getOrient] eq "R0"} "$label face the channel between them (MY, R0)"
   foreach macro $pair {
-    expect {[[$macro getBBox] yMax] == [$core yMax]} "[$macro getName] flush with the north edge"
+    # The floorplan snaps macros down onto the M4 track grid, at most one grid step.
+    set gap [expr {[$core yMax] - [[$macro getBBox] yMax]}]
+    expect {$gap >= 0 && $gap < round($macro_y_grid * $dbu)} "[$macro getName] at the north edge, [expr {$gap / double($dbu)}] um below it"
     expect {[$macro isFixed] || [$macro getPlacementStatus] eq "FIRM"} "[$macro getName] fixed"
   }
 }
