@@ -43,10 +43,10 @@ if {[info exists ::env(CLOCK_TREE_CORNER)]} {
       set sum [expr {$sum + $arrival}]
       incr count
       set slew [get_property $pin slew_max_rise]
-      if {$slew > $worst_slew} { set worst_slew $slew }
+      if {$slew > $worst_slew} { set worst_slew $slew; set slowest [get_full_name $pin] }
     }
     puts [format "CORNER %s %s pins %d min %.1f mean %.1f max %.1f slew %.1f" $corner $domain $count $low [expr {$sum / $count}] $high $worst_slew]
-    puts "  earliest $early, latest $late"
+    puts "  earliest $early, latest $late, slowest edge $slowest"
   }
   exit 0
 }

@@ -157,13 +157,49 @@ for {set round 0} {$round < 4} {incr round} {
 }
 puts "cts: $upsized tree buffers upsized"
 
+proc sta_pin {iterm} {
+  return [get_pins [$iterm getName]]
+}
+
+# registers on branch nets
+# The builder now and then hangs an outlying register on a branch net, where it
+# sees the branch's slew (114 ps at TT against signoff's 60 ps). The registers
+# of each such net get a leaf buffer of their own.
+set lone_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set registers {}
+  set drives_buffers 0
+  foreach sink [$net getITerms] {
+    if {![$sink isInputSignal]} continue
+    set master [[$sink getInst] getMaster]
+    if {[string match BUF* [$master getName]]} {
+      set drives_buffers 1
+    } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+      lappend registers $sink
+    }
+  }
+  if {!$drives_buffers || ![llength $registers]} continue
+  set x 0.0
+  set y 0.0
+  set pins {}
+  foreach sink $registers {
+    lassign [centre [[$sink getInst] getBBox]] sx sy
+    set x [expr {$x + $sx / double($dbu) / [llength $registers]}]
+    set y [expr {$y + $sy / double($dbu) / [llength $registers]}]
+    lappend pins [sta_pin $sink]
+  }
+  incr lone_buffers
+  insert_buffer -buffer_cell $clock_root_buffer -net [$net getName] -load_pins $pins \
+    -buffer_name clkbuf_lone_$lone_buffers -location [list $x $y]
+  [[lindex $registers 0] getNet] setSigType CLOCK
+}
+puts "cts: $lone_buffers leaf buffers for registers on branch nets"
+
 # gated branches padded to the free ones
 # The tree builder balances the clock gates' own trees only coarsely against the
 # rest, and many gated flops came out well ahead of the free ones. Each gate whose
 # flops arrive early on average gets delay buffers on its clock input.
-proc sta_pin {iterm} {
-  return [get_pins [$iterm getName]]
-}
 proc tree_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
