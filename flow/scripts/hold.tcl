@@ -18,16 +18,21 @@ proc repair_hold {stage} {
 
 # Hold cells renamed with the prefix, since the resizer names them after itself.
 # The incremental router knows cells by name, so this waits until it has finished.
+# Every hold cell is then marked dont_touch, because a later setup repair had
+# resized one into a BUFx2 under its hold_ name.
 proc name_hold_cells {stage tag} {
   global hold_prefix
   set block [ord::get_db_block]
   set renamed 0
   set index 0
   foreach inst [$block getInsts] {
-    if {![string match HB* [[$inst getMaster] getName]] || [string match $hold_prefix* [$inst getName]]} continue
-    while {[$block findInst "$hold_prefix${tag}_$index"] ne "NULL"} { incr index }
-    $inst rename "$hold_prefix${tag}_$index"
-    incr renamed
+    if {![string match HB* [[$inst getMaster] getName]]} continue
+    if {![string match $hold_prefix* [$inst getName]]} {
+      while {[$block findInst "$hold_prefix${tag}_$index"] ne "NULL"} { incr index }
+      $inst rename "$hold_prefix${tag}_$index"
+      incr renamed
+    }
+    $inst setDoNotTouch 1
   }
   puts "$stage: $renamed hold cells named $hold_prefix${tag}_*"
 }
