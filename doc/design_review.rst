@@ -131,8 +131,8 @@ with the bench of the following commits, and of the runs named in the row.
        21.6 um apart, cross the block's M7 straps. Vertical current runs on
        wider M5.
      - The ir check of ``signoff`` with the M8 crossings as its sources
-     - not run (it needs the routed database, and detailed routing
-       stops in backend-trial-1)
+     - not run (it needs the routed database; detailed routing was still
+       converging in backend-3)
    * - R11
      - The outline is over 1.3:1. The sign-off's utilization counts macros,
        the flow's ``CORE_UTILIZATION`` would build a core 36 % larger, and
@@ -147,14 +147,15 @@ with the bench of the following commits, and of the runs named in the row.
      - An early clock tap for the SRAMs must lead by about 50 ps at SS to meet
        hold at FF, which leaves 30 ps of the 80 ps skew budget.
      - medium
-     - There is no tap. The SRAM clock pins are balanced with the flops, and
-       each SRAM input gets one HB4xp67 (about 2.5 % of cell area). The tap
-       is kept only as a fallback.
+     - There is no tap. Each SRAM and FIFO macro clock pin is taken off the
+       tree before it is built and then driven by a buffer of its own, of the
+       type of the nearest leaf buffer and on that leaf's parent net, so it is
+       clocked with the flops around it. Hold at the macro inputs is repaired
+       with HB cells.
      - ``scripts/hold_share.tcl`` and ``scripts/clock_tree.tcl``, run
        backend-trial-1
-     - skew 61 ps and hold cells 2.02% of cell area after repair with
-       placement parasitics; insertion 439 ps at SS misses 350; not yet run
-       on a routed database
+     - on the tree database of backend-3, skew 75.6 ps and insertion
+       325.4 ps at SS, within the limits; not yet run on a routed database
    * - R13
      - Re-migrating a region whose source and target sit behind one
        controller puts 0.795 G/s on its 0.8 G/s, so any hash imbalance stalls
@@ -211,7 +212,8 @@ with the bench of the following commits, and of the runs named in the row.
        a port's hold and output budgets do not depend on insertion delay.
      - ``scripts/hold_share.tcl``, run backend-trial-1
      - 2.02% after repair in both modes with placement parasitics, the
-       input ports included; not yet run on a routed database
+       input ports included (backend-trial-1); not yet run on a routed
+       database
    * - S5
      - With two chunks in progress and ping-pong buffers, the copy engine
        cannot keep one beat a cycle at a 100-cycle round trip.
@@ -222,7 +224,11 @@ with the bench of the following commits, and of the runs named in the row.
        other order can deadlock.
      - ``test=copy_rate``, ``test=workload``, Murphi migration anyorder (the
        deadlock without chunk order)
-     - passes (migration anyorder gives its expected counterexample); the workload run reads 0.93 beat a cycle against the goal of 1.00, which stays open
+     - passes (migration anyorder gives its expected counterexample); the
+       workload run reads 0.93 beat a cycle against the goal of 1.00, which
+       stays open. The loss was measured to come from port conflicts on the
+       single-port copy-buffer macros when beats return out of order
+       (specification, Copy engine).
    * - S6
      - An AHB write taken while ``rst_fab_n`` is asserted is dropped but
        answered OKAY, so software takes it as done.

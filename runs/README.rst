@@ -81,3 +81,12 @@ its name.
      - not run
      - not run
      - not recorded
+   * - backend-3
+     - ``476b43f``
+     - detailed route (unfinished)
+     - +0.2 (global route, after repair)
+     - 0
+     - +26.4 SS, +10.0 FF (global route)
+     - 0
+     - 593 router markers after 14 iterations
+     - 12,500 (floorplan)

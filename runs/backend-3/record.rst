@@ -1,0 +1,77 @@
+backend-3: make signoff in a clone, through global route and into detailed routing
+===================================================================================
+
+``make signoff THREADS=8`` in a fresh clone of commit ``6af65cb``, pulled to
+``476b43f`` while it ran: each pull landed before the stage whose scripts it
+changed had started, and the stages rerun whenever the content of their
+inputs changes, so every stage ran on the scripts of ``476b43f``. Synthesis
+ran once more from ``7d4ecc7`` on (``-nofsm``). RTL of ``6af65cb``. The run
+was still in detailed routing when the session's landing time came, so no
+final database, GDS or signoff verdict exists for it.
+
+Two earlier passes of the same clone stopped and were fixed before this one.
+The global-route stage ran setup repair inside the incremental router and
+stopped with GRT-0229 on a wrapped edge usage count (fixed in ``97c9893`` by
+running the repairs outside it, as the stock flow does). The next pass
+stopped with DRT-0297 because hold cells were renamed while the incremental
+router still knew them by their old names (fixed in ``edf3b4b``).
+
+Results by stage (SS unless noted, func mode)::
+
+    synthesis        88,266 cells (RTL 6af65cb, -nofsm)
+    floorplan        12,500.2 um2 of standard cells with scan flops and taps,
+                     utilization 52.7% as the plan defines it
+    placement        WNS 0.0 ps after setup repair
+    tree + repair    clk_fab WNS -10.6 ps (func), hold +26.9 ps SS, -1.7 ps FF
+                     (func, 2,009 hold cells); shift hold +27.5 / +10.0 ps (97)
+    global route     0 overflow, 949,256 um; WNS -39.0 ps before repair,
+                     +0.2 ps after; hold +26.4 ps SS, +10.0 ps FF (108 cells)
+    detailed route   593 violations after 14 iterations, falling by about 25
+                     an iteration (M4 and M5 RECTONLY markers)
+
+Clock trees on the tree database (``scripts/clock_tree.tcl``, placement
+parasitics)::
+
+    corner domain      min_ps   mean_ps    max_ps   skew_ps   slew_ps
+    SS     clk_fab      249.8     281.6     325.4      75.6     117.8
+    SS     clk_mc       272.5     285.3     302.7      30.2      47.3
+    TT     clk_fab      188.6     219.2     261.4      72.8     114.2
+    TT     clk_mc       200.9     211.9     225.3      24.4      41.0
+    FF     clk_fab      156.3     186.7     229.5      73.2     116.3
+    FF     clk_mc       161.0     170.9     182.2      21.2      39.0
+    clock_tree: all limits met
+
+Insertion and skew meet the limits at every corner. One register,
+``u_copy/arrive_data[74]``, hangs directly on a branch net and sees 114 ps of
+clock slew at TT, against signoff's 60 ps. The builder had done that for 113
+registers in all. Commit ``9932e5b`` gives each such net's registers a leaf
+buffer of their own, which brought the worst clock-pin slew to 51 ps at TT on
+the same placement (the tree stage alone). That fix is not in this run.
+
+``scripts/hold_share.tcl`` on the global-route database stopped on
+``hold_func_1432``, a BUFx2: setup repair at global route had resized one hold
+cell into an ordinary buffer under its ``hold_`` name. Commit ``408729c``
+marks hold cells dont_touch once they are named. ``scripts/slvt_share.tcl``
+read 2,660 SLVT cells of 94,547 (2.81%, limit 25%).
+
+Detailed routing reached these counts (violations at the end of each
+iteration)::
+
+    iteration      0      1      2     3     4     5     6   7   8   9  10  11  12  13
+    violations 45,286 13,092 11,092 2,793 1,590 1,279 1,084 979 868 759 684 640 619 593
+
+After iteration 13 the markers were 258 RECTONLY on M4, 315 RECTONLY on M5,
+11 spacing, 8 recheck and one short. The kit's technology LEF sets RECTONLY
+on M2 to M7. At this rate
+the stage would need its whole budget of 64 iterations. Next: find where the
+markers sit (the macro pin rows are the suspects, since every macro pin is an
+M4 square at the macro's edge) and cap the router's iterations so that the
+flow always reaches the ECO, final and sign-off stages.
+
+Not run: the ECO stage, fill, GDS, the final netlist, ``signoff run`` on a
+routed layout, and the project's routed checks (TT hold, M7 reservation on
+wires, scan shift on the final netlist, hold-cell share on the routed
+database).
+
+.. image:: global_route.png
+   :width: 600
