@@ -719,3 +719,28 @@ assumption of this specification:
   ``rst_mc_n`` ends (nodrain). Otherwise a beat that outlived two resets is
   taken as the answer to a re-issued read, and data from before a user write
   is committed to the new place.
+
+Bench gaps
+----------
+
+The top-level bench covers 99.8 % of the RTL's lines and 99.0 % of its
+branches, but some behaviours are not checked, and a few of its checks depend
+on timing:
+
+- The line share of each migration in the copy buffer and the round-robin
+  order of chunk starts between migrations are not checked.
+- The sampler run starts polling the occupancy window only after its requests
+  have been sent, so a wrong count in the first window would go unseen.
+- The workload run checks ``STATUS`` after polling the retirement of only the
+  first of two migrations that end close together. On the current RTL the
+  second has always retired by then, but a change in the tracker's timing can
+  make the check fail without a fault in the design.
+- In the copy_reset run the controller model can count a completion on the
+  same ``clk_mc`` edge on which ``rst_mc_n`` falls, so that case depends on the
+  simulator's event order. The RTL drops it, as specified.
+- Three mutants of the last draw survive, and none of them is argued to be
+  observable at an output: the write-data enable of egress FIFO 1 (the held
+  word only changes while the write stage is empty), bit 5 of the copy-start
+  wait counter stuck at 1 (the count still reaches 32 on the 32nd step), and
+  the reset value of the occupancy busy flag (its only effect is an earlier
+  ``LOST`` pulse that adds 0). No proof was run for them.
