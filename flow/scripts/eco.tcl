@@ -92,6 +92,6 @@ foreach name [lsort -unique $touched] {
   if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 global_route -end_incremental
-detailed_route -droute_end_iter $route_iterations -output_drc $flow_dir/$stage.drc.rpt -verbose 1
+detailed_route -droute_end_iter $eco_route_iterations -output_drc $flow_dir/$stage.drc.rpt -verbose 1
 
 write_db [stage_db $stage]
