@@ -283,7 +283,10 @@ puts [format "cts: %d gate pads, %d root pads on clk_mc; means clk_fab %.1f ps, 
   [mean_arrival $fab_pins] [mean_arrival $mc_pins]]
 
 # trunk rule
-# Nets that drive only other tree cells get twice the width and spacing of their layer.
+# Nets that drive only other tree cells get twice the spacing of their layer at
+# its own width. With twice the width as well, the router's first iteration
+# left about 2,400 RECTONLY markers on M4 and 1,500 on M5; the same routes
+# without the rule left none.
 set widths {}
 set spacings {}
 set on_layers 0
@@ -291,7 +294,7 @@ foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] ne "ROUTING"} continue
   if {[$layer getName] eq $min_clock_layer} { set on_layers 1 }
   if {$on_layers} {
-    lappend widths [$layer getName] [expr {2.0 * [$layer getWidth] / $dbu}]
+    lappend widths [$layer getName] [expr {[$layer getWidth] / double($dbu)}]
     lappend spacings [$layer getName] [expr {2.0 * [$layer getSpacing] / $dbu}]
   }
   if {[$layer getName] eq $max_routing_layer} break
