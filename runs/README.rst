@@ -83,10 +83,10 @@ its name.
      - not recorded
    * - backend-3
      - ``476b43f``
-     - detailed route (unfinished)
+     - detailed route (stopped)
      - +0.2 (global route, after repair)
      - 0
      - +26.4 SS, +10.0 FF (global route)
      - 0
-     - 593 router markers after 14 iterations
+     - 525 router markers after 17 iterations
      - 12,500 (floorplan)

@@ -6,8 +6,8 @@ backend-3: make signoff in a clone, through global route and into detailed routi
 changed had started, and the stages rerun whenever the content of their
 inputs changes, so every stage ran on the scripts of ``476b43f``. Synthesis
 ran once more from ``7d4ecc7`` on (``-nofsm``). RTL of ``6af65cb``. The run
-was still in detailed routing when the session's landing time came, so no
-final database, GDS or signoff verdict exists for it.
+was stopped in detailed routing, so no final database, GDS or signoff verdict
+exists for it.
 
 Two earlier passes of the same clone stopped and were fixed before this one.
 The global-route stage ran setup repair inside the incremental router and
@@ -26,8 +26,8 @@ Results by stage (SS unless noted, func mode)::
                      (func, 2,009 hold cells); shift hold +27.5 / +10.0 ps (97)
     global route     0 overflow, 949,256 um; WNS -39.0 ps before repair,
                      +0.2 ps after; hold +26.4 ps SS, +10.0 ps FF (108 cells)
-    detailed route   593 violations after 14 iterations, falling by about 25
-                     an iteration (M4 and M5 RECTONLY markers)
+    detailed route   525 markers after 17 iterations, 1,097 after the 18th,
+                     mostly RECTONLY on M4 and M5; stopped unfinished
 
 Clock trees on the tree database (``scripts/clock_tree.tcl``, placement
 parasitics)::
@@ -57,16 +57,29 @@ read 2,660 SLVT cells of 94,547 (2.81%, limit 25%).
 Detailed routing reached these counts (violations at the end of each
 iteration)::
 
-    iteration      0      1      2     3     4     5     6   7   8   9  10  11  12  13
-    violations 45,286 13,092 11,092 2,793 1,590 1,279 1,084 979 868 759 684 640 619 593
+    iteration      0      1      2     3     4     5     6   7   8   9  10  11  12  13  14  15  16    17
+    violations 45,286 13,092 11,092 2,793 1,590 1,279 1,084 979 868 759 684 640 619 593 546 543 525 1,097
 
 After iteration 13 the markers were 258 RECTONLY on M4, 315 RECTONLY on M5,
-11 spacing, 8 recheck and one short. The kit's technology LEF sets RECTONLY
-on M2 to M7. At this rate
-the stage would need its whole budget of 64 iterations. Next: find where the
-markers sit (the macro pin rows are the suspects, since every macro pin is an
-M4 square at the macro's edge) and cap the router's iterations so that the
-flow always reaches the ECO, final and sign-off stages.
+11 spacing, 8 recheck and one short; RECTONLY had been the largest class from
+the first iteration on (2,359 on M4 and 1,547 on M5). The kit's technology
+LEF sets RECTONLY on M2 to M7. The run could not finish before the landing
+time, and it was stopped in the iteration after that, without a routed
+database, to give the machine to the experiment below.
+
+To find the cause, the router's first iteration was run again on the same
+global-route database with the trunk rule taken off the 523 nets that had it
+(twice the width and twice the spacing on M4 to M7)::
+
+    first iteration        trunk rule    no trunk rule
+    RECTONLY M4 / M5       2,359 / 1,547      0 / 0
+    metal spacing M4 / M5  2,268 / 1,195    211 / 112
+    all markers               45,286         40,774
+
+Every RECTONLY marker came with the double width. Commit ``514a445`` keeps
+the trunk rule at twice the spacing and the layer's own width. The router
+now also stops after 24 iterations and an ECO's after 8 (``450d22b``), so the
+flow reaches the ECO, final and sign-off stages with whatever is left.
 
 Not run: the ECO stage, fill, GDS, the final netlist, ``signoff run`` on a
 routed layout, and the project's routed checks (TT hold, M7 reservation on

@@ -20,9 +20,11 @@ review in [doc/design_review.rst](doc/design_review.rst).
 The block is not signed off. `make signoff` has not yet run to its end:
 in run backend-3 it went through synthesis, floorplan, placement, the clock
 trees, scan stitching, repair in both modes and global routing with repair,
-and detailed routing was still converging (593 markers after 14 iterations,
-almost all RECTONLY on M4 and M5) when the session's landing time came. So
-there is no final database, GDS or `signoff run` verdict on a layout yet.
+and detailed routing had 525 markers left after 17 iterations, almost all
+RECTONLY on M4 and M5, when it was stopped. A rerun of the router's first
+iteration showed that every RECTONLY marker came with the double width of
+the clock trunk rule, which is now double spacing only. There is no final
+database, GDS or `signoff run` verdict on a layout yet.
 
 **RTL freeze.** The RTL is frozen at commit `6af65cb`. A change to `rtl/`
 from here on needs a reason from a report, a review finding or a failing
@@ -48,7 +50,7 @@ Figures come from run backend-3 (`make signoff` in a clone, scripts of
 | Clock-pin slew at TT | 60 ps (signoff) | 114 ps at one register; 51 ps with the fix of `9932e5b`, tree stage alone | backend-3 tree; tree-1 |
 | SLVT share | at most 25% | 2.81% | backend-3 global route, `476b43f` |
 | Hold-cell share | under 8% | not measured (stopped, see `signoff/pending`) | |
-| Detailed routing | no marker | 593 markers, still converging | backend-3, `476b43f` |
+| Detailed routing | no marker | 525 markers after 17 iterations, stopped | backend-3, `476b43f` |
 | Requests per cycle (workload) | 2.00 | 1.98 | bench `test=workload`, `6af65cb` |
 | Copy beats per cycle (workload) | 1.00 | 0.93 | bench `test=workload`, `6af65cb` |
 | Coverage | 90% of lines and branches | 99.82% of lines, 98.96% of branches | `make ci` in a clean clone, `9932e5b` |
