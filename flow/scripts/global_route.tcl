@@ -32,6 +32,7 @@ slack_summary global_route "routed"
 # stopped with GRT-0229 on a wrapped usage count when setup repair ran inside it.
 # Only the legalizer's moves are rerouted incrementally.
 set_dont_use $dont_use_cells
+hold_cells_fixed 1
 repair_design
 global_route -start_incremental
 detailed_placement
@@ -41,6 +42,7 @@ slack_summary global_route "after electrical repair"
 
 # setup, then hold on the delay cells
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+hold_cells_fixed 0
 repair_hold global_route
 global_route -start_incremental
 detailed_placement

@@ -18,21 +18,27 @@ proc repair_hold {stage} {
 
 # Hold cells renamed with the prefix, since the resizer names them after itself.
 # The incremental router knows cells by name, so this waits until it has finished.
-# Every hold cell is then marked dont_touch, because a later setup repair had
-# resized one into a BUFx2 under its hold_ name.
 proc name_hold_cells {stage tag} {
   global hold_prefix
   set block [ord::get_db_block]
   set renamed 0
   set index 0
   foreach inst [$block getInsts] {
-    if {![string match HB* [[$inst getMaster] getName]]} continue
-    if {![string match $hold_prefix* [$inst getName]]} {
-      while {[$block findInst "$hold_prefix${tag}_$index"] ne "NULL"} { incr index }
-      $inst rename "$hold_prefix${tag}_$index"
-      incr renamed
-    }
-    $inst setDoNotTouch 1
+    if {![string match HB* [[$inst getMaster] getName]] || [string match $hold_prefix* [$inst getName]]} continue
+    while {[$block findInst "$hold_prefix${tag}_$index"] ne "NULL"} { incr index }
+    $inst rename "$hold_prefix${tag}_$index"
+    incr renamed
   }
   puts "$stage: $renamed hold cells named $hold_prefix${tag}_*"
+}
+
+# Hold cells held while setup and electrical repair run
+# A setup repair at global route resized one hold cell into a BUFx2 under its
+# hold_ name. Left dont_touch during hold repair, they stopped it with RSZ-3009
+# where a port's only loads were hold cells, so they are held only around the
+# other repairs.
+proc hold_cells_fixed {fixed} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match HB* [[$inst getMaster] getName]]} { $inst setDoNotTouch $fixed }
+  }
 }

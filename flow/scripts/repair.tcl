@@ -35,6 +35,7 @@ slack_summary repair "before $mode"
 
 # electrical and setup
 set_dont_use $dont_use_cells
+hold_cells_fixed 1
 if {$mode eq "func"} { repair_design }
 # With the RTL far from the clock, one setup pass ran for over ten minutes without
 # finishing, so SETUP_REPAIR=0 skips it until the logic is close.
@@ -44,6 +45,7 @@ if {$setup_repair} {
   puts "repair: $mode: setup repair skipped (SETUP_REPAIR=0)"
 }
 
+hold_cells_fixed 0
 repair_hold repair
 name_hold_cells repair $mode
 
