@@ -51,7 +51,10 @@ the same placement (the tree stage alone). That fix is not in this run.
 ``scripts/hold_share.tcl`` on the global-route database stopped on
 ``hold_func_1432``, a BUFx2: setup repair at global route had resized one hold
 cell into an ordinary buffer under its ``hold_`` name. Commit ``408729c``
-marks hold cells dont_touch once they are named. ``scripts/slvt_share.tcl``
+marked hold cells dont_touch once named, which stopped the next shift-mode
+hold repair with RSZ-3009 (at ``egr0_cpl[3]``, whose only loads were hold
+cells) in a check run on this placement; since ``4156c55`` they are held only
+around setup and electrical repair. ``scripts/slvt_share.tcl``
 read 2,660 SLVT cells of 94,547 (2.81%, limit 25%).
 
 Detailed routing reached these counts (violations at the end of each
