@@ -80,7 +80,21 @@ global-route database with the trunk rule taken off the 523 nets that had it
     all markers               45,286         40,774
 
 Every RECTONLY marker came with the double width. Commit ``514a445`` keeps
-the trunk rule at twice the spacing and the layer's own width. The router
+the trunk rule at twice the spacing and the layer's own width. A check run
+on this placement with the scripts of ``4156c55`` (tree, stitching, repair in
+both modes, global route, then the router's first iteration, 12 and 14
+threads) confirmed it::
+
+    first iteration        double spacing only
+    RECTONLY M4 / M5            0 / 0
+    metal spacing M4 / M5     822 / 455
+    all markers               45,373
+
+The same check run read setup -127.8 ps at global route before repair and
+-67.6 ps after it, against -39.0 and +0.2 ps in backend-3, with hold at
++27.9 ps (SS) and +10.0 ps (FF). Its tree differs by the leaf buffers of
+``9932e5b`` and the trunk rule, and its hold cells were held dont_touch
+during setup repair. The cause of the worse setup was not analyzed. The router
 now also stops after 24 iterations and an ECO's after 8 (``450d22b``), so the
 flow reaches the ECO, final and sign-off stages with whatever is left.
 
