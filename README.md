@@ -57,6 +57,10 @@ Figures come from run backend-3 (`make signoff` in a clone, scripts of
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `make ci` in a clean clone, `9932e5b` |
 | Hold at TT, routed; IR drop; DRC; LVS | met | not run | |
 
+A check run on the backend-3 placement with the latest tree and hold-cell
+scripts read -67.6 ps of setup at global route after repair, against +0.2 ps
+in backend-3 itself; the cause is not yet analyzed (run record backend-3).
+
 Closed: the specification's ports, clocks and memories, the Murphi models
 (`make model`), the floorplan targets checked by `scripts/check_floorplan.tcl`,
 the early sign-off checks of the constraints on the placed database,
