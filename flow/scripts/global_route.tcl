@@ -32,8 +32,8 @@ slack_summary global_route "routed"
 # stopped with GRT-0229 on a wrapped usage count when setup repair ran inside it.
 # Only the legalizer's moves are rerouted incrementally.
 set_dont_use $dont_use_cells
-hold_cells_fixed 1
 repair_design
+rename_resized_hold_cells global_route
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/5_1_global_route.congestion_design.rpt
@@ -42,7 +42,7 @@ slack_summary global_route "after electrical repair"
 
 # setup, then hold on the delay cells
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-hold_cells_fixed 0
+rename_resized_hold_cells global_route
 repair_hold global_route
 global_route -start_incremental
 detailed_placement

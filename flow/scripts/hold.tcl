@@ -32,13 +32,23 @@ proc name_hold_cells {stage tag} {
   puts "$stage: $renamed hold cells named $hold_prefix${tag}_*"
 }
 
-# Hold cells held while setup and electrical repair run
-# A setup repair at global route resized one hold cell into a BUFx2 under its
-# hold_ name. Left dont_touch during hold repair, they stopped it with RSZ-3009
-# where a port's only loads were hold cells, so they are held only around the
-# other repairs.
-proc hold_cells_fixed {fixed} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match HB* [[$inst getMaster] getName]]} { $inst setDoNotTouch $fixed }
+# Hold cells that a later repair resized
+# Setup repair may resize, move or remove any cell, hold cells too: held dont_touch
+# through setup repair at global route, the shift-mode hold cells at the AHB inputs
+# (116 ps at SS each) stayed on functional paths and setup read -67.6 ps after repair,
+# against +0.2 ps with them free. A hold cell that a repair turned into another cell
+# is no longer a delay cell, so it loses the hold prefix.
+proc rename_resized_hold_cells {stage} {
+  global hold_prefix
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match $hold_prefix* $name] || [string match HB* [[$inst getMaster] getName]]} continue
+    set new "repair_[string range $name [string length $hold_prefix] end]"
+    while {[$block findInst $new] ne "NULL"} { append new _r }
+    $inst rename $new
+    incr renamed
   }
+  puts "$stage: $renamed resized hold cells renamed without the prefix"
 }

@@ -35,7 +35,6 @@ slack_summary repair "before $mode"
 
 # electrical and setup
 set_dont_use $dont_use_cells
-hold_cells_fixed 1
 if {$mode eq "func"} { repair_design }
 # With the RTL far from the clock, one setup pass ran for over ten minutes without
 # finishing, so SETUP_REPAIR=0 skips it until the logic is close.
@@ -45,7 +44,7 @@ if {$setup_repair} {
   puts "repair: $mode: setup repair skipped (SETUP_REPAIR=0)"
 }
 
-hold_cells_fixed 0
+rename_resized_hold_cells repair
 repair_hold repair
 name_hold_cells repair $mode
 
