@@ -33,7 +33,6 @@ slack_summary global_route "routed"
 # Only the legalizer's moves are rerouted incrementally.
 set_dont_use $dont_use_cells
 repair_design
-rename_resized_hold_cells global_route
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/5_1_global_route.congestion_design.rpt
@@ -42,11 +41,11 @@ slack_summary global_route "after electrical repair"
 
 # setup, then hold on the delay cells
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-rename_resized_hold_cells global_route
 repair_hold global_route
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/5_1_global_route.congestion_timing.rpt
+rename_resized_hold_cells global_route
 name_hold_cells global_route grt
 check_placement -verbose
 global_connect

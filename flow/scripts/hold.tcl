@@ -37,7 +37,8 @@ proc name_hold_cells {stage tag} {
 # through setup repair at global route, the shift-mode hold cells at the AHB inputs
 # (116 ps at SS each) stayed on functional paths and setup read -67.6 ps after repair,
 # against +0.2 ps with them free. A hold cell that a repair turned into another cell
-# is no longer a delay cell, so it loses the hold prefix.
+# is no longer a delay cell, so it loses the hold prefix. The incremental router
+# knows cells by name (DRT-0297 on a renamed cell), so this too waits until it has finished.
 proc rename_resized_hold_cells {stage} {
   global hold_prefix
   set block [ord::get_db_block]
