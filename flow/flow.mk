@@ -151,7 +151,7 @@ $(FLOW_DIR)/5_route.sha256: $(FLOW_DIR)/5_1_global_route.odb FORCE
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.sha256
 	$(call openroad_stage,detail_route.tcl)
 
-# hold cells for the last misses on the extracted layout, in each mode
+# threshold-voltage swaps for the last misses on the extracted layout, in each mode (no new wires)
 eco: $(FLOW_DIR)/5_3_eco.odb
 
 $(FLOW_DIR)/5_2_eco_func.sha256: $(FLOW_DIR)/5_route.odb FORCE

@@ -1,16 +1,36 @@
-# Mastic-ILV ECO on the routed database: hold cells at the endpoints still short on the
-# extracted layout, one mode a run (MODE=func, then MODE=shift), and their wires routed
+# Mastic-ILV ECO on the routed database, one mode a run (MODE=func, then MODE=shift)
+#
+# The last timing misses on the extracted layout are mended by threshold-voltage swaps:
+# the kit's L, R and SL twins of a cell have the same outline and pins and differ
+# only in their implant layers, so a swap changes no wire and needs no new routing.
+# A hold miss slows cells on its path (SL to L, L to R) where their setup slack can
+# take it, and a setup miss (func only) speeds them up (R to L, L to SL) where their
+# hold slack can. Each swap is kept only if its endpoint improved and no other path
+# through the cell fell below the reserve.
+#
+# Inserting delay cells and routing them incrementally was tried first: on a routed
+# database the router took every net's guides from the incremental global route and
+# rerouted the whole block over the old wires (over a million markers in its first
+# iteration), so no cell is added here.
 
 source [file join [file dirname [info script]] settings.tcl]
 
 set mode $::env(MODE)
 set source_stage [dict get {func 5_route shift 5_2_eco_func} $mode]
 set stage [dict get {func 5_2_eco_func shift 5_3_eco} $mode]
+# a hold or setup slack below this counts as a miss (ps)
+set eco_target_ps 0.0
+# slack that a swap must leave on the other check of every path through the cell (ps)
+set eco_reserve_ps 10.0
+set eco_rounds 4
+# One session times one mode. A shift-mode hold swap slows a cell that functional
+# paths also pass, so the func run writes each swappable cell's functional setup
+# slack, and the shift run slows only cells with $eco_setup_reserve_ps of it.
+set func_slack_file $flow_dir/5_2_eco_func.setup_slack.txt
 
 read_db [stage_db $source_stage]
 read_corners $repair_corners
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 
@@ -22,76 +42,139 @@ if {$mode eq "shift"} {
 }
 
 # parasitics of the routed layout at both corners
-set spef $flow_dir/$source_stage.spef
+set spef $flow_dir/$stage.spef
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rc_rules
 write_spef $spef
 foreach corner $repair_corners {
   read_spef -corner $corner $spef
 }
+slack_summary eco "before $mode"
 
-# hold cells
-# Each endpoint still short of hold gets one delay cell right at its pin, while its
-# setup slack can take the cell's delay.
-set endpoints {}
-foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
-  lappend endpoints [get_property $path endpoint]
+# the twin of a cell in another flavour, or "" where the kit has none
+proc twin {lib_cell_name flavour} {
+  if {![regsub {_75t_(SL|L|R)$} $lib_cell_name "_75t_$flavour" name]} { return "" }
+  set cells [get_lib_cells -quiet */$name]
+  if {![llength $cells]} { return "" }
+  return [lindex $cells 0]
 }
-puts "eco: $mode: [llength $endpoints] endpoints short of hold"
-if {![llength $endpoints]} {
-  write_db [stage_db $stage]
-  exit 0
+proc flavour {lib_cell_name} {
+  if {[regexp {_75t_(SL|L|R)$} $lib_cell_name -> f]} { return $f }
+  return ""
 }
 
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-dict for {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
-set before [dict create]
-foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
-set skipped 0
-set touched {}
-set index 0
-foreach pin $endpoints {
-  if {[get_property $pin slack_max] < $eco_setup_reserve_ps} {
-    incr skipped
-    continue
+# cells of a path's data part that may be swapped: no register, clock gate or macro
+proc path_cells {path_end} {
+  set cells {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} continue
+    set inst [get_cells -quiet -of_objects $pin]
+    if {![llength $inst]} continue
+    set ref [get_property $inst ref_name]
+    if {[string match {*DFF*} $ref] || [string match {SDF*} $ref] || [string match {ICG*} $ref] || [flavour $ref] eq ""} continue
+    lappend cells [list $inst $pin]
   }
-  set iterm [sta::sta_to_db_pin $pin]
-  set box [[$iterm getInst] getBBox]
-  set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-  lappend touched [[$iterm getNet] getName]
-  while {[$block findInst "${hold_prefix}eco_${mode}_$index"] ne "NULL"} { incr index }
-  insert_buffer -buffer_cell $eco_hold_cell -load_pins $pin -location $location -buffer_name "${hold_prefix}eco_${mode}_$index"
+  return $cells
 }
 
-set added {}
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} { lappend added $inst }
+set func_setup {}
+if {$mode eq "shift"} {
+  set f [open $func_slack_file]
+  while {[gets $f line] >= 0} { dict set func_setup [lindex $line 0] [lindex $line 1] }
+  close $f
 }
-puts "eco: $mode: [llength $added] hold cells added, $skipped endpoints left for lack of setup slack"
 
-# legal sites for the new cells only
-# Every other cell is locked around the legalizer, so nothing already routed moves.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc pin_slack {pin kind} {
+  set s [get_property $pin [expr {$kind eq "max" ? "slack_max" : "slack_min"}]]
+  if {$s eq "" || $s eq "INF"} { return 1e9 }
+  return $s
+}
+
+# one round over the misses of one kind; returns the number of swaps kept
+# kind min: hold misses, cells slowed; kind max: setup misses, cells sped up
+proc mend {kind} {
+  global eco_target_ps eco_reserve_ps eco_setup_reserve_ps mode func_setup
+  if {$kind eq "min"} {
+    set other max
+    set steps {SL L L R}
+  } else {
+    set other min
+    set steps {R L L SL}
   }
+  set kept 0
+  # A swap retimes the design and leaves earlier path objects dangling, so only
+  # the endpoints are kept, and each one's worst path is found again when its turn comes.
+  set endpoints {}
+  foreach path_end [find_timing_paths -path_delay $kind -slack_max $eco_target_ps -group_path_count 100000 -endpoint_path_count 1] {
+    lappend endpoints [get_property $path_end endpoint]
+  }
+  foreach endpoint $endpoints {
+    set slack [pin_slack $endpoint $kind]
+    if {$slack >= $eco_target_ps} continue
+    set path_end [find_timing_paths -path_delay $kind -to $endpoint -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $path_end]} continue
+    # the cells with the most slack on the other check go first
+    set candidates {}
+    foreach cell [path_cells $path_end] {
+      lassign $cell inst pin
+      set other_slack [pin_slack $pin $other]
+      if {$mode eq "shift"} {
+        # functional setup slack, less the reserve that the shift run keeps for it
+        set name [get_full_name $inst]
+        set func [expr {[dict exists $func_setup $name] ? [dict get $func_setup $name] : -1e9}]
+        set other_slack [expr {min($other_slack, $func - $eco_setup_reserve_ps + $eco_reserve_ps)}]
+      }
+      lappend candidates [list $inst $pin $other_slack]
+    }
+    foreach candidate [lsort -real -decreasing -index 2 $candidates] {
+      lassign $candidate inst pin other_slack
+      if {$other_slack < $eco_reserve_ps} break
+      set from [get_property $inst ref_name]
+      if {![dict exists $steps [flavour $from]]} continue
+      set to [twin $from [dict get $steps [flavour $from]]]
+      if {$to eq ""} continue
+      replace_cell $inst $to
+      set new_slack [pin_slack $endpoint $kind]
+      if {$new_slack > $slack && [pin_slack $pin $other] >= $eco_reserve_ps} {
+        set slack $new_slack
+        incr kept
+        if {$slack >= $eco_target_ps} break
+      } else {
+        replace_cell $inst [lindex [get_lib_cells */$from] 0]
+      }
+    }
+  }
+  return $kept
 }
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-global_connect
 
-# new wires
-foreach name [lsort -unique $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+set total 0
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  set held [mend min]
+  set sped [expr {$mode eq "func" ? [mend max] : 0}]
+  puts "eco: $mode: round $round, $held swaps for hold, $sped for setup"
+  incr total [expr {$held + $sped}]
+  if {$held + $sped == 0} break
 }
-global_route -end_incremental
-detailed_route -droute_end_iter $eco_route_iterations -output_drc $flow_dir/$stage.drc.rpt -verbose 1
+puts "eco: $mode: $total cells swapped to another threshold voltage"
+
+slack_summary eco "after $mode"
+foreach {kind label} {min hold max setup} {
+  set left [llength [find_timing_paths -path_delay $kind -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
+  puts "eco: $mode: $left endpoints still short of $label"
+}
+
+if {$mode eq "func"} {
+  set f [open $func_slack_file w]
+  foreach inst [get_cells *] {
+    if {[flavour [get_property $inst ref_name]] ni {SL L}} continue
+    set worst 1e9
+    foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+      set worst [expr {min($worst, [pin_slack $pin max])}]
+    }
+    puts $f "[get_full_name $inst] $worst"
+  }
+  close $f
+}
 
 write_db [stage_db $stage]
