@@ -64,10 +64,18 @@ proc flavour {lib_cell_name} {
 }
 
 # cells of a path's data part that may be swapped: no register, clock gate or macro
+# A path's points begin with the launching clock's tree, whose buffers are shared by
+# many registers; they are skipped up to the startpoint.
 proc path_cells {path_end} {
   set cells {}
+  set start [get_full_name [get_property $path_end startpoint]]
+  set data 0
   foreach point [get_property $path_end points] {
     set pin [get_property $point pin]
+    if {!$data} {
+      set data [expr {[get_full_name $pin] eq $start}]
+      continue
+    }
     if {[get_property $pin direction] ne "output"} continue
     set inst [get_cells -quiet -of_objects $pin]
     if {![llength $inst]} continue
