@@ -11,6 +11,30 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]
 
+# constants and the scan clock port
+# Synthesis left 13 tie cells, one of them driving 66 loads: signoff read 0.42 ns of
+# slew at their pins on the routed layout (limit 0.32). Each load gets a tie cell of
+# its own beside it, as the stock flow does at the floorplan.
+set tie_masters {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match TIE* $master] && [lsearch -exact $tie_masters $master] < 0} { lappend tie_masters $master }
+}
+foreach master $tie_masters {
+  foreach mterm [[[ord::get_db] findMaster $master] getMTerms] {
+    if {[$mterm getIoType] eq "OUTPUT"} { repair_tie_fanout -separation 0.5 $master/[$mterm getName] }
+  }
+}
+# scan_clk feeds both clock muxes straight from its port, and signoff wants a buffer
+# at every digital port; buffer_ports leaves it out, being under case analysis.
+set bterm [$block findBTerm scan_clk]
+set box [$bterm getBBox]
+set dbu [$block getDbUnitsPerMicron]
+insert_buffer -buffer_cell $clock_root_pad_buffer -net scan_clk -buffer_name scan_clk_port_buffer \
+  -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+detailed_placement
+check_placement -verbose
+
 # routes
 # The reserved M7 tracks are obstructions in the database, so the router's M7
 # capacity is already two thirds of its tracks. Over the macros only M5 to M7 are
@@ -32,7 +56,10 @@ slack_summary global_route "routed"
 # stopped with GRT-0229 on a wrapped usage count when setup repair ran inside it.
 # Only the legalizer's moves are rerouted incrementally.
 set_dont_use $dont_use_cells
-repair_design
+# Slews on the routed layout came out up to a third above the estimate on global
+# routes (346 pins over 0.32 ns at SS in signoff after the release run's detailed
+# route, none here), so electrical repair keeps a margin.
+repair_design -slew_margin 30 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/5_1_global_route.congestion_design.rpt
