@@ -184,9 +184,16 @@ $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.def: $(FLOW_DIR)/6_final.odb
 
 # The platform's layer map is in its KLayout technology, whose LEF paths are filled in
 # at run time. The SRAM and register file macros have no layout, so they stay empty instances.
-$(FLOW_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+# The DEF reader splits each wire into two-point paths unless told to join them, and
+# then drops a first or last segment shorter than half the width: the release run's
+# GDS lacked 21 such M2 stubs of the database (signoff's lvs, gds/wires).
+$(FLOW_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt flow/flow.mk
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@.new \
 	  --lef-files $(STREAM_LEFS) --reference-dir $(abspath $(FLOW_DIR))
+	sed 's|<lefdef>|<lefdef>\n   <joined-paths>true</joined-paths>|' $@.new > $@
+	grep -q '<joined-paths>true</joined-paths>' $@
+	rm $@.new
 
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/klayout.lyt
 	set -o pipefail; GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=mastic_ilv \
