@@ -163,6 +163,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   puts "eco: $mode: round $round, $held swaps for hold, $sped for setup"
   incr total [expr {$held + $sped}]
   if {$held + $sped == 0} break
+  # A swap leaves its nets without their extracted parasitics (the release run's
+  # first ECO read -387 ps of setup after its swaps, a fresh session on the same
+  # database -1.4 ps), so they are read again before the next round and the summary.
+  foreach corner $repair_corners {
+    read_spef -corner $corner $spef
+  }
 }
 puts "eco: $mode: $total cells swapped to another threshold voltage"
 
