@@ -154,14 +154,20 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.sha256
 # threshold-voltage swaps for the last misses on the extracted layout, in each mode (no new wires)
 eco: $(FLOW_DIR)/5_3_eco.odb
 
-$(FLOW_DIR)/5_2_eco_func.sha256: $(FLOW_DIR)/5_route.odb FORCE
-	$(call checksum,$< constraints/func.sdc $(SETTINGS) $(FLOW_SCRIPTS)/eco.tcl,)
+$(FLOW_DIR)/5_route_spef.sha256: $(FLOW_DIR)/5_route.odb FORCE
+	$(call checksum,$< $(SETTINGS) $(FLOW_SCRIPTS)/extract.tcl,)
+
+$(FLOW_DIR)/5_route.spef: $(FLOW_DIR)/5_route_spef.sha256
+	$(call openroad_stage,extract.tcl)
+
+$(FLOW_DIR)/5_2_eco_func.sha256: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef FORCE
+	$(call checksum,$< $(FLOW_DIR)/5_route.spef constraints/func.sdc $(SETTINGS) $(FLOW_SCRIPTS)/eco.tcl,)
 
 $(FLOW_DIR)/5_2_eco_func.odb: $(FLOW_DIR)/5_2_eco_func.sha256
 	$(call openroad_stage,eco.tcl,MODE=func)
 
-$(FLOW_DIR)/5_3_eco.sha256: $(FLOW_DIR)/5_2_eco_func.odb FORCE
-	$(call checksum,$< constraints/shift.sdc $(SETTINGS) $(FLOW_SCRIPTS)/eco.tcl,)
+$(FLOW_DIR)/5_3_eco.sha256: $(FLOW_DIR)/5_2_eco_func.odb $(FLOW_DIR)/5_route.spef FORCE
+	$(call checksum,$< $(FLOW_DIR)/5_route.spef constraints/shift.sdc $(SETTINGS) $(FLOW_SCRIPTS)/eco.tcl,)
 
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.sha256
 	$(call openroad_stage,eco.tcl,MODE=shift)

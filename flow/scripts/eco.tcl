@@ -41,11 +41,9 @@ if {$mode eq "shift"} {
   set_case_analysis 0 [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == SE"]
 }
 
-# parasitics of the routed layout at both corners
-set spef $flow_dir/$stage.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rc_rules
-write_spef $spef
+# parasitics of the routed layout at both corners, extracted in a session of its own
+# (flow/scripts/extract.tcl), since extraction drops the router's patch wires
+set spef $flow_dir/5_route.spef
 foreach corner $repair_corners {
   read_spef -corner $corner $spef
 }
