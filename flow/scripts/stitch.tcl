@@ -109,6 +109,18 @@ foreach {root range} $scan_domains {
 
 # connections
 set buffer_master [$db findMaster $scan_port_buffer]
+# scan_out reads 0 outside test, as the RTL's tie does: each chain's last bit passes
+# an AND with test_mode, taken behind the port's input buffer.
+set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
+set test_port_net [[$block findBTerm test_mode] getNet]
+set test_mode_net ""
+foreach iterm [$test_port_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match BUF* [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+    set test_mode_net [[$inst findITerm Y] getNet]
+  }
+}
+if {$test_mode_net eq "" || $test_mode_net eq "NULL"} { error "stitch: test_mode has no port buffer" }
 set shared 0
 set pairs 0
 foreach entry [lsort -integer -index 0 $chains] {
@@ -156,7 +168,15 @@ foreach entry [lsort -integer -index 0 $chains] {
   set input [[$driver getInst] findITerm A]
   set tie_net [$input getNet]
   $input disconnect
-  $input connect $previous
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  set box [[$driver getInst] getBBox]
+  $gate setLocation [$box xMin] [$box yMin]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $test_mode_net
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm Y] connect $gated
+  $input connect $gated
   if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
     set tie [[lindex [$tie_net getITerms] 0] getInst]
     if {[string match TIE* [[$tie getMaster] getName]]} { odb::dbInst_destroy $tie }
