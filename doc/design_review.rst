@@ -131,8 +131,10 @@ with the bench of the following commits, and of the runs named in the row.
        21.6 um apart, cross the block's M7 straps. Vertical current runs on
        wider M5.
      - The ir check of ``signoff`` with the M8 crossings as its sources
-     - not run (it needs the routed database; detailed routing was still
-       converging in backend-3)
+     - ran in backend-4 and backend-5 with these sources, and stopped before
+       the analysis: the workload run on the final netlist fails on
+       ``scan_out is not tied low`` (listed in ``signoff/pending``; stitching
+       gates scan_out with test_mode since ``b992878``, not yet in a full run)
    * - R11
      - The outline is over 1.3:1. The sign-off's utilization counts macros,
        the flow's ``CORE_UTILIZATION`` would build a core 36 % larger, and
@@ -154,8 +156,10 @@ with the bench of the following commits, and of the runs named in the row.
        with HB cells.
      - ``scripts/hold_share.tcl`` and ``scripts/clock_tree.tcl``, run
        backend-trial-1
-     - on the tree database of backend-3, skew 75.6 ps and insertion
-       325.4 ps at SS, within the limits; not yet run on a routed database
+     - passes on the routed database of backend-5: skew 76.6 ps and
+       insertion 311.9 ps at SS, clock-pin slew 51.7 ps at most, hold-cell
+       share 1.61%, and signoff's hold met at every corner in both modes
+       (worst +5.5 ps at FF)
    * - R13
      - Re-migrating a region whose source and target sit behind one
        controller puts 0.795 G/s on its 0.8 G/s, so any hash imbalance stalls

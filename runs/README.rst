@@ -4,7 +4,9 @@ Runs
 One row for each run that decided something. Timing is at the SS corner in
 ``func`` (ps). Hold is the worst hold slack after repair. Area is
 standard-cell area with scan and taps. Each run has a record in the folder of
-its name.
+its name. ``signoff.csv`` is generated: ``make signoff RECORD=1`` has
+``signoff run --record`` write it, and the committed file comes from
+backend-5.
 
 .. list-table::
    :header-rows: 1
@@ -90,3 +92,21 @@ its name.
      - 0
      - 525 router markers after 17 iterations
      - 12,500 (floorplan)
+   * - backend-4
+     - ``e8126ed``
+     - signoff (``make signoff`` to its end)
+     - -1.4 (signoff, SS); -8.3 at ``ahb_hrdata[6]``
+     - -1.4 (registers), -32.6 (outputs)
+     - +3.5 (shift, FF, signoff); +0.4 at TT (own script)
+     - 0
+     - router 0; signoff 38,529 router-rule and 24,186 deck markers
+     - 13,350 (routed)
+   * - backend-5
+     - ``a0fd719``
+     - signoff (``make signoff`` to its end)
+     - +0.0 at registers; -9.3 at ``ahb_hrdata[8]`` (signoff, SS)
+     - -39.1 (outputs only)
+     - +5.5 (FF, both modes, signoff); +5.9 at TT (own script)
+     - 0
+     - router 0; signoff routing 0, drc passes
+     - 13,438 (routed)

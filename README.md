@@ -9,7 +9,7 @@ keep flowing, and a conflict tracker keeps each request on the right side of
 the copy. The block is one flat level, `mastic_ilv`, in the ASAP7 kit, with
 nine SRAM macros, `clk_fab` at 1.06 GHz and `clk_mc` at 800 MHz.
 
-![Global-routed layout of backend-3, cells coloured by unit](runs/backend-3/global_route.png)
+![Final layout of backend-5, cells coloured by unit](runs/backend-5/final.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports and registers in [doc/interface.rst](doc/interface.rst), and the design
@@ -17,60 +17,72 @@ review in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The block is not signed off. `make signoff` has not yet run to its end:
-in run backend-3 it went through synthesis, floorplan, placement, the clock
-trees, scan stitching, repair in both modes and global routing with repair,
-and detailed routing had 525 markers left after 17 iterations, almost all
-RECTONLY on M4 and M5, when it was stopped. A rerun of the router's first
-iteration showed that every RECTONLY marker came with the double width of
-the clock trunk rule, which is now double spacing only. There is no final
-database, GDS or `signoff run` verdict on a layout yet.
+The block is not signed off. `make signoff` has run to its end twice
+(backend-4 and backend-5): synthesis, floorplan, placement, the clock trees,
+scan stitching, repair in both modes, global and detailed routing (no
+router marker left), the ECO, fill, GDS and the final netlist, then every
+`signoff run` check in both modes and the project's own scripts. The last
+verdict, backend-5 at commit `a0fd719`, is `SIGNOFF FAIL`: 19 checks pass,
+among them drc, lvs, routing, crossings, equiv, placement and grid; the
+checks that fail are listed below and in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen at commit `6af65cb`. A change to `rtl/`
 from here on needs a reason from a report, a review finding or a failing
 test, given in its commit message.
 
-Figures come from run backend-3 (`make signoff` in a clone, scripts of
-`476b43f`, RTL of `6af65cb`) unless the row says otherwise.
+Figures come from run backend-5 (`make signoff` in a clone, commit
+`a0fd719`, RTL of `6af65cb`) unless the row says otherwise. Timing is
+signoff's, on the extracted final layout.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Cells | about 50,000 (limit 100,000) | 88,266 at synthesis | backend-3, `476b43f` |
+| Cells | about 50,000 (limit 100,000) | 88,257 at synthesis, 95,553 placed at the end | backend-5, `a0fd719` |
 | Tracker entries | 16 to 48 | 16 | chosen for the cell count, trial-place-1 |
-| Standard-cell area at floorplan | | 12,500 um2 with scan flops and taps | backend-3, `476b43f` |
+| Standard-cell area | | 12,500 um2 at the floorplan with scan flops and taps (backend-3); 13,438 um2 routed | backend-5, `a0fd719` |
 | Utilization (floorplan definition) | 52% | 52.7% | backend-3, `476b43f` |
-| Core and die | aspect at most 1.3 | core 207.036 x 161.190 um (1.284), die 211.356 x 165.510 um | backend-3, `476b43f` |
-| Macro area | | 7,559.7 um2 (nine macros) | backend-3, `476b43f` |
-| Setup, SS, placed | met | WNS 0.0 ps | backend-3, `476b43f` |
-| Setup, SS, global route after repair | met | WNS +0.2 ps | backend-3, `476b43f` |
-| Hold, global route after repair | met | +26.4 ps SS, +10.0 ps FF | backend-3, `476b43f` |
-| Insertion delay | 350 ps at every corner | 325.4 ps (SS, clk_fab) | backend-3 tree, `476b43f` |
-| Skew within a domain | 80 ps | 75.6 ps (SS, clk_fab) | backend-3 tree, `476b43f` |
-| Mean insertion difference | 30 ps | 15.8 ps (FF) | backend-3 tree, `476b43f` |
-| Clock-pin slew at TT | 60 ps (signoff) | 114 ps at one register; 51 ps with the fix of `9932e5b`, tree stage alone | backend-3 tree; tree-1 |
-| SLVT share | at most 25% | 2.81% | backend-3 global route, `476b43f` |
-| Hold-cell share | under 8% | not measured (stopped, see `signoff/pending`) | |
-| Detailed routing | no marker | 525 markers after 17 iterations, stopped | backend-3, `476b43f` |
-| Requests per cycle (workload) | 2.00 | 1.98 | bench `test=workload`, `6af65cb` |
-| Copy beats per cycle (workload) | 1.00 | 0.93 | bench `test=workload`, `6af65cb` |
-| Coverage | 90% of lines and branches | 99.82% of lines, 98.96% of branches | `make ci` in a clean clone, `9932e5b` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `make ci` in a clean clone, `9932e5b` |
-| Hold at TT, routed; IR drop; DRC; LVS | met | not run | |
-
-A check run on the backend-3 placement with the latest tree and hold-cell
-scripts read -67.6 ps of setup at global route after repair, against +0.2 ps
-in backend-3 itself; the cause is not yet analyzed (run record backend-3).
+| Core and die | aspect at most 1.3 | core 207.036 x 161.190 um (1.284), die 211.356 x 165.510 um | backend-5, `a0fd719` |
+| Macro area | | 7,559.7 um2 (nine macros) | backend-5, `a0fd719` |
+| Setup, every mode and corner | met | registers met; -9.3 ps at 9 AHB read-data outputs (func, SS) | backend-5, `a0fd719` |
+| Hold, every mode and corner | met | +5.5 ps worst (FF, func and shift) | backend-5, `a0fd719` |
+| Hold at TT, both modes | met | +12.0 ps func, +5.9 ps shift | backend-5, `a0fd719` |
+| Insertion delay | 350 ps at every corner | 311.9 ps (SS, clk_fab) | backend-5, `a0fd719` |
+| Skew within a domain | 80 ps | 76.6 ps (SS, clk_fab) | backend-5, `a0fd719` |
+| Mean insertion difference | 30 ps | 10.7 ps (SS) | backend-5, `a0fd719` |
+| Clock-pin slew | 60 ps (signoff) | 51.7 ps (SS, clk_mc) | backend-5, `a0fd719` |
+| Hold-cell share | under 8% | 1.61% (2,126 cells) | backend-5, `a0fd719` |
+| SLVT share | at most 25% | 3.00% | backend-5, `a0fd719` |
+| M7 reservation | no shape on a reserved track | 0 of 5,387 M7 boxes | backend-5, `a0fd719` |
+| Detailed routing, DRC, LVS | no marker | router 0; signoff routing, drc and lvs pass | backend-5, `a0fd719` |
+| Slew | 0.32 ns (Liberty) | 2 pins over, 0.383 ns worst, at the clk_mc clock mux's test_mode inverter | backend-5, `a0fd719` |
+| Gate-level simulation, IR drop | pass, within 1.5% | not met: the bench stops on the final netlist (see below), so power and IR have no workload | backend-5, `a0fd719` |
+| Final netlist against the RTL | proved | 2,410 register next states and 5 outputs not proved (signoff rtl) | backend-5, `a0fd719` |
+| Scan shift, four-state reset | pass | every chain shifts; reset simulation passes | backend-5, `a0fd719` |
+| Requests per cycle (workload) | 2.00 | 1.98 | backend-5 (bench on the RTL) |
+| Copy beats per cycle (workload) | 1.00 | 0.93 | backend-5 (bench on the RTL) |
+| Coverage | 90% of lines and branches | 99.82% of lines, 98.96% of branches | backend-5 (signoff) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | backend-5 (signoff) |
 
 Closed: the specification's ports, clocks and memories, the Murphi models
-(`make model`), the floorplan targets checked by `scripts/check_floorplan.tcl`,
-the early sign-off checks of the constraints on the placed database,
-coverage, the mutant bars, the clock-domain crossings (signoff's crossings
-check with the listed schemes passes on a floorplan database of the RTL of
-`6af65cb`, synthesized before `-nofsm`), and timing at global route.
+(`make model`), the floorplan targets, the clock trees (insertion, skew,
+mean difference and clock-pin slew at every corner), hold in every mode and
+corner and at TT, the hold-cell and SLVT shares, the M7 reservation,
+routing, DRC and LVS, the clock-domain crossings, equivalence of the final
+netlist with the synthesized one, the scan shift and four-state reset
+simulations, coverage and the mutant bars.
 
-Open: the two throughput goals, detailed routing and everything after it
-(ECO, fill, GDS, final netlist), and every sign-off check that needs a
-routed layout. `signoff/pending` lists each open item with its figure.
+Open, each in `signoff/pending` with its figure:
+
+- Gate-level simulation of the final netlist, and with it power and IR
+  drop: the bench requires scan_out low in functional operation, which the
+  RTL's tie gives and the stitched chains do not. Stitching gates scan_out
+  with test_mode since `b992878`; that change has not been through a full
+  run.
+- signoff's rtl check: 2,410 register next states, 5 outputs and 20 macro
+  inputs of the final netlist are not proved equal to the RTL; 58 RTL
+  registers have no partner in the netlist. Not analyzed.
+- Output setup of -9.3 ps at the AHB read-data outputs (func, SS).
+- Slew at the clk_mc clock mux's test_mode inverter (0.383 ns against 0.32).
+- The two throughput goals.
 
 ## Use
 
