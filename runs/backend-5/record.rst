@@ -71,7 +71,11 @@ Still failing:
   test_mode since ``b992878`` (checked on backend-4's tree database with
   ``scripts/scan_shift.sh``), not yet in a full run.
 - ``rtl``: the same unproved points as in backend-4 (5 outputs, 2,410
-  registers, 20 macro inputs; 58 RTL registers without a partner).
+  registers, 20 macro inputs; 58 RTL registers without a partner). The
+  synthesized netlist names u_copy's output register after the top-level
+  net (46 flops ``cp_req[i]$_DFFE_PP_``; the other 18 bits are gone) and
+  ``stream_count`` without its instance path, so those registers are not
+  paired by name and the unproved points spread from them.
 - ``electrical``: ``u_mc_clk_mux/_2_/Y`` 0.339 ns and ``u_mc_clk_mux/_4_/A2``
   0.383 ns at SS, the test_mode inverter inside the clk_mc clock mux.
 - ``goals``: 1.98 requests and 0.93 copy beats per cycle.
