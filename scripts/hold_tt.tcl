@@ -14,6 +14,9 @@ if {[info exists ::env(HOLD_TT_MODE)]} {
   set mode $::env(HOLD_TT_MODE)
   read_db [stage_db $stage]
   read_libraries TT
+  # The SDC measures the mean clock arrival for the port budgets as it is read,
+  # so the parasitics come first.
+  read_spef $spef
   set ::clock_tree_built 1
   read_sdc constraints/$mode.sdc
 
@@ -24,7 +27,6 @@ if {[info exists ::env(HOLD_TT_MODE)]} {
     suppress_message STA 1521
     set_case_analysis 0 [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == SE"]
   }
-  read_spef $spef
   set paths [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1]
   if {![llength $paths]} { error "hold_tt: $mode: no hold path" }
   set worst [get_property [lindex $paths 0] slack]

@@ -31,6 +31,17 @@ set func_slack_file $flow_dir/5_2_eco_func.setup_slack.txt
 read_db [stage_db $source_stage]
 read_corners $repair_corners
 set block [ord::get_db_block]
+
+# parasitics of the routed layout at both corners, extracted in a session of its own
+# (flow/scripts/extract.tcl), since extraction drops the router's patch wires
+set spef $flow_dir/5_route.spef
+foreach corner $repair_corners {
+  read_spef -corner $corner $spef
+}
+
+# The port budgets count from the registers' mean clock arrival, which the SDC
+# measures as it is read, so it is read after the parasitics. Read before them,
+# the AHB outputs timed 11 ps better than in signoff (backend-5, ahb_hrdata[8]).
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 
@@ -39,13 +50,6 @@ read_sdc constraints/$mode.sdc
 if {$mode eq "shift"} {
   suppress_message STA 1521
   set_case_analysis 0 [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == SE"]
-}
-
-# parasitics of the routed layout at both corners, extracted in a session of its own
-# (flow/scripts/extract.tcl), since extraction drops the router's patch wires
-set spef $flow_dir/5_route.spef
-foreach corner $repair_corners {
-  read_spef -corner $corner $spef
 }
 slack_summary eco "before $mode"
 

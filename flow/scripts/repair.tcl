@@ -30,12 +30,21 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 estimate_parasitics -placement
+# The port budgets count from the mean clock arrival that the SDC measures when it
+# is read, so it is read again on the estimated parasitics.
+read_sdc constraints/$mode.sdc
 
 slack_summary repair "before $mode"
 
 # electrical and setup
 set_dont_use $dont_use_cells
-if {$mode eq "func"} { repair_design }
+# Electrical limits hold in every mode, so test_mode and scan_en are free here
+# (a net under case analysis has no slew in the timer).
+if {$mode eq "func"} {
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  repair_design
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+}
 # With the RTL far from the clock, one setup pass ran for over ten minutes without
 # finishing, so SETUP_REPAIR=0 skips it until the logic is close.
 if {$setup_repair} {
