@@ -113,10 +113,12 @@ SETUP_REPAIR ?= 1
 cts: $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/4_cts.png
 
 $(FLOW_DIR)/4_1_cts.sha256: $(FLOW_DIR)/3_place.odb FORCE
-	$(call checksum,$< constraints/func.sdc $(SETTINGS) $(FLOW_SCRIPTS)/cts.tcl,)
+	$(call checksum,$< constraints/func.sdc constraints/shift.sdc $(SETTINGS) $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/scan_clock.tcl,)
 
+# the functional trees, then scan_clk into both clock muxes
 $(FLOW_DIR)/4_1_cts.odb: $(FLOW_DIR)/4_1_cts.sha256
 	$(call openroad_stage,cts.tcl)
+	$(call openroad_stage,scan_clock.tcl)
 
 $(FLOW_DIR)/4_2_stitch.sha256: $(FLOW_DIR)/4_1_cts.odb FORCE
 	$(call checksum,$< $(SETTINGS) $(FLOW_SCRIPTS)/stitch.tcl,)

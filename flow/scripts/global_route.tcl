@@ -11,7 +11,7 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]
 
-# constants and the scan clock port
+# constants
 # Synthesis left 13 tie cells, one of them driving 66 loads: signoff read 0.42 ns of
 # slew at their pins on the routed layout (limit 0.32). Each load gets a tie cell of
 # its own beside it, as the stock flow does at the floorplan.
@@ -25,13 +25,6 @@ foreach master $tie_masters {
     if {[$mterm getIoType] eq "OUTPUT"} { repair_tie_fanout -separation 0.5 $master/[$mterm getName] }
   }
 }
-# scan_clk feeds both clock muxes straight from its port, and signoff wants a buffer
-# at every digital port; buffer_ports leaves it out, being under case analysis.
-set bterm [$block findBTerm scan_clk]
-set box [$bterm getBBox]
-set dbu [$block getDbUnitsPerMicron]
-insert_buffer -buffer_cell $clock_root_pad_buffer -net scan_clk -buffer_name scan_clk_port_buffer \
-  -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
 detailed_placement
 check_placement -verbose
 
@@ -49,6 +42,9 @@ global_route -congestion_report_file $flow_dir/5_1_global_route.congestion.rpt -
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+# The port budgets count from the mean clock arrival that the SDC measures when it
+# is read, so it is read again on the routes' parasitics.
+read_sdc constraints/func.sdc
 slack_summary global_route "routed"
 
 # electrical repair
@@ -59,11 +55,18 @@ set_dont_use $dont_use_cells
 # Slews on the routed layout came out up to a third above the estimate on global
 # routes (346 pins over 0.32 ns at SS in signoff after the release run's detailed
 # route, none here), so electrical repair keeps a margin.
+# Case analysis holds test_mode and scan_en constant, and the timer gives a constant
+# net no slew, so repair passed over the test_mode wire into the clk_mc clock mux
+# (0.38 ns at SS in signoff, backend-5). The limits hold in every mode, so the
+# repair runs with both free.
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin 30 -cap_margin 20
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/5_1_global_route.congestion_design.rpt
 estimate_parasitics -global_routing
+read_sdc constraints/func.sdc
 slack_summary global_route "after electrical repair"
 
 # setup, then hold on the delay cells

@@ -90,7 +90,6 @@ set hold_prefix hold_
 set setup_margin 0
 set hold_margin 10
 set max_hold_share_pct 8.0
-set eco_hold_cell HB1xp67_ASAP7_75t_L
 set eco_setup_reserve_ps 40
 set max_slvt_share_pct 25.0
 
@@ -98,9 +97,7 @@ set max_slvt_share_pct 25.0
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.1 M6 0.1 M7 0.1}
 # The router's markers fell by about 25 an iteration after the tenth in
 # backend-3, so the stage stops after 24 and the flow goes on with what is left.
-# An ECO reroutes only the touched nets and their neighbours.
 set route_iterations 24
-set eco_route_iterations 8
 # Each flavour has its own implant, so every flavour's fill is offered.
 set filler_cells {}
 foreach vt {L R SL} {
