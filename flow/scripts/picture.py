@@ -30,22 +30,42 @@ with open(os.path.join(flow_dir, stage + ".cells.txt")) as cells:
 outline = layout.layer(100, 0, "die")
 top.shapes(outline).insert(die)
 
+# legend right of the die, one swatch and name for each unit drawn
+names = {
+    "macro": "SRAM macros", "u_tracker": "conflict tracker", "u_xbar": "egress crossbar",
+    "u_occupancy": "occupancy", "u_migctl": "migration controller", "u_copy": "copy engine",
+    "g_lane": "ingress lanes", "u_remap": "remap table", "u_regs": "registers",
+    "u_cpl_sync": "completion sync", "g_egress": "egress FIFOs", "u_sampler": "sampler",
+    "other": "clock tree, repair, other",
+}
+label_layer = layout.layer(101, 0, "label")
+step = die.height() / 16
+x = die.right + step
+y = die.top - step
+for unit in [u for u in names if u in layers]:
+    top.shapes(layers[unit]).insert(pya.DBox(x, y - 0.6 * step, x + 0.6 * step, y))
+    top.shapes(label_layer).insert(pya.DText(names[unit], pya.DTrans(x + 0.9 * step, y - 0.55 * step)))
+    y -= step
+
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 index = view.create_layout(True)
 view.active_cellview().layout().assign(layout)
 view.active_cellview().cell_name = "mastic_ilv"
-for unit, layer in list(layers.items()) + [("die", outline)]:
+view.set_config("default-text-size", f"{0.45 * step:.2f}")
+view.set_config("text-font", "0")
+view.set_config("apply-text-trans", "true")
+for unit, layer in list(layers.items()) + [("die", outline), ("label", label_layer)]:
     props = pya.LayerPropertiesNode()
     props.source = f"{layout.get_info(layer).layer}/0@1"
     props.name = unit
-    colour = colours.get(unit, 0xa0a0a0) if unit != "die" else 0x000000
+    colour = colours.get(unit, 0xa0a0a0) if unit not in ("die", "label") else 0x000000
     props.fill_color = colour
     props.frame_color = colour if unit != "macro" else 0x000000
     props.dither_pattern = 0 if unit != "die" else 1
     props.width = 1
     view.insert_layer(view.end_layers(), props)
 view.max_hier()
-view.zoom_fit()
-view.save_image(os.path.join(flow_dir, stage + ".png"), 900, 720)
+view.zoom_box(pya.DBox(die.left - step / 2, die.bottom - step / 2, die.right + 7 * step, die.top + step / 2))
+view.save_image(os.path.join(flow_dir, stage + ".png"), 1200, 720)

@@ -19,7 +19,7 @@ foreach inst [$block getInsts] {
     continue
   } else {
     set unit [lindex [split [$inst getName] /] 0]
-    regsub {\[.*$} $unit {} unit
+    regsub {\\?\[.*$} $unit {} unit
     if {![string match u_* $unit] && ![string match g_* $unit]} { set unit other }
   }
   set box [$inst getBBox]
