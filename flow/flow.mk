@@ -10,7 +10,7 @@ OPENROAD ?= openroad
 FLOW_SCRIPTS := flow/scripts
 SETTINGS := $(FLOW_SCRIPTS)/settings.tcl
 
-.PHONY: synth floorplan place check_floorplan power_sources cts route eco final signoff FORCE
+.PHONY: synth floorplan place check_floorplan power_sources cts route eco final views check_abstract check_abstract_selftest update_views signoff FORCE
 .DELETE_ON_ERROR:
 
 # Write the checksums of a stage's inputs, touching the file only when they change.
@@ -207,11 +207,89 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/klayout.lyt
 	  -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_DIR)/logs/stream.log
 
+# hand-off views for the top: parasitics, constraints and timing models in each mode and
+# corner, the abstract, with the GDS and the netlist of the final stage
+VIEWS_DIR = $(FLOW_DIR)/views
+VIEW_MODES = func shift
+VIEW_CORNERS = SS TT FF
+VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/mastic_ilv_$(corner).spef)
+VIEW_SDCS = $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/mastic_ilv_$(mode).sdc)
+VIEW_LIBS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/mastic_ilv_$(mode)_$(corner).lib))
+views: $(VIEW_SPEFS) $(VIEW_SDCS) $(VIEW_LIBS) $(VIEWS_DIR)/mastic_ilv.lef $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v
+
+# One view's OpenROAD session, its run time at the end of its log.
+# $(1): script, $(2): log name, $(3): further environment
+define view_stage
+	@mkdir -p $(FLOW_DIR)/logs
+	set -o pipefail; start=$$(date +%s); $(3) FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) $(OPENROAD) -threads $(THREADS) -no_splash -exit \
+	  $(FLOW_SCRIPTS)/$(1) 2>&1 | tee $(FLOW_DIR)/logs/$(2).log; \
+	  echo "$(2): $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_DIR)/logs/$(2).log
+endef
+
+$(VIEWS_DIR)/spef.sha256: $(FLOW_DIR)/6_final.odb FORCE
+	$(call checksum,$< $(SETTINGS) $(FLOW_SCRIPTS)/views_spef.tcl,)
+
+$(VIEWS_DIR)/mastic_ilv_SS.spef: $(VIEWS_DIR)/spef.sha256
+	$(call view_stage,views_spef.tcl,views_spef)
+
+$(VIEWS_DIR)/mastic_ilv_TT.spef $(VIEWS_DIR)/mastic_ilv_FF.spef: $(VIEWS_DIR)/mastic_ilv_SS.spef
+
+$(VIEWS_DIR)/sdc_%.sha256: $(FLOW_DIR)/6_final.odb $(VIEWS_DIR)/mastic_ilv_SS.spef FORCE
+	$(call checksum,$(FLOW_DIR)/6_final.odb $(VIEWS_DIR)/mastic_ilv_SS.spef constraints/$*.sdc $(SETTINGS) $(FLOW_SCRIPTS)/views_sdc.tcl,)
+
+.PRECIOUS: $(VIEWS_DIR)/sdc_%.sha256
+$(VIEWS_DIR)/mastic_ilv_%.sdc: $(VIEWS_DIR)/sdc_%.sha256
+	$(call view_stage,views_sdc.tcl,views_sdc_$*,MODE=$*)
+
+# $(1): mode, $(2): corner
+define view_lib
+$(VIEWS_DIR)/lib_$(1)_$(2).sha256: $(FLOW_DIR)/6_final.odb $(VIEWS_DIR)/mastic_ilv_$(1).sdc $(VIEWS_DIR)/mastic_ilv_$(2).spef FORCE
+	$$(call checksum,$(FLOW_DIR)/6_final.odb $(VIEWS_DIR)/mastic_ilv_$(1).sdc $(VIEWS_DIR)/mastic_ilv_$(2).spef $(SETTINGS) $(FLOW_SCRIPTS)/views_lib.tcl,)
+
+$(VIEWS_DIR)/mastic_ilv_$(1)_$(2).lib: $(VIEWS_DIR)/lib_$(1)_$(2).sha256
+	$$(call view_stage,views_lib.tcl,views_lib_$(1)_$(2),MODE=$(1) CORNER=$(2))
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_lib,$(mode),$(corner)))))
+
+# The abstract is checked as soon as it is written, so that a miss leaves no view behind.
+$(VIEWS_DIR)/lef.sha256: $(FLOW_DIR)/6_final.odb FORCE
+	$(call checksum,$< $(SETTINGS) $(FLOW_SCRIPTS)/views_lef.tcl scripts/check_abstract.tcl,)
+
+$(VIEWS_DIR)/mastic_ilv.lef: $(VIEWS_DIR)/lef.sha256
+	$(call view_stage,views_lef.tcl,views_lef)
+	FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) ABSTRACT=$@ $(OPENROAD) -threads $(THREADS) -no_splash -exit scripts/check_abstract.tcl
+
+check_abstract: $(VIEWS_DIR)/mastic_ilv.lef
+	FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) ABSTRACT=$< $(OPENROAD) -threads $(THREADS) -no_splash -exit scripts/check_abstract.tcl
+
+# The check must fail on an abstract that obstructs M7 whole, as write_abstract_lef draws it,
+# on one whose M7 obstructions are gone, and on one with an M8 shape.
+SELFTEST_DIR = $(VIEWS_DIR)/selftest
+check_abstract_selftest: $(VIEWS_DIR)/mastic_ilv.lef
+	@mkdir -p $(SELFTEST_DIR)
+	awk '/^  SIZE/ { width = $$2; height = $$4 } /^  OBS/ { obs = 1 } \
+	  obs && /^    LAYER M7 ;/ { print; print "      RECT 0.000 0.000 " width " " height " ;"; skip = 1; next } \
+	  skip && /^      RECT/ { next } { skip = 0; print }' $< > $(SELFTEST_DIR)/whole_m7.lef
+	awk '/^  OBS/ { obs = 1 } obs && /^    LAYER M7 ;/ { skip = 1; next } skip && /^      RECT/ { next } { skip = 0; print }' $< > $(SELFTEST_DIR)/no_m7.lef
+	awk '/^  OBS/ { print; print "    LAYER M8 ;"; print "      RECT 0.000 0.000 10.000 10.000 ;"; next } { print }' $< > $(SELFTEST_DIR)/m8.lef
+	for case in whole_m7:'[1-9][0-9]* M7 rectangles on a reserved track' no_m7:'[1-9][0-9]* layout shapes not covered' m8:'[1-9][0-9]* M8 or M9 shapes'; do \
+	  name=$${case%%:*}; expected=$${case#*:}; \
+	  FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) ABSTRACT=$(SELFTEST_DIR)/$$name.lef $(OPENROAD) -threads $(THREADS) -no_splash -exit \
+	    scripts/check_abstract.tcl > $(SELFTEST_DIR)/$$name.log 2>&1 && { echo "selftest: $$name.lef passed the check"; exit 1; }; \
+	  grep '^check_abstract' $(SELFTEST_DIR)/$$name.log; \
+	  grep -q "$$expected" $(SELFTEST_DIR)/$$name.log || { echo "selftest: $$name.lef failed for another reason"; exit 1; }; \
+	  echo "selftest: $$name.lef fails as it should"; \
+	done
+
+# the committed copies, after a final run
+update_views: $(VIEW_LIBS) $(VIEWS_DIR)/mastic_ilv.lef
+	cp $^ views/
+
 # pictures of the later stages
 $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb $(FLOW_SCRIPTS)/picture_dump.tcl $(FLOW_SCRIPTS)/picture.py
 	STAGE=$* FLOW_DIR=$(FLOW_DIR) THREADS=1 $(OPENROAD) -no_splash -exit $(FLOW_SCRIPTS)/picture_dump.tcl
 	STAGE=$* FLOW_DIR=$(FLOW_DIR) klayout -zz -r $(FLOW_SCRIPTS)/picture.py
 
 # sign-off: the signoff command's checks and the project's own scripts on the final layout
-signoff: final
+signoff: final views
 	FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) scripts/signoff.sh
