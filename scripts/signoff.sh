@@ -61,6 +61,7 @@ own clock_tree tcl scripts/clock_tree.tcl
 own hold_share tcl scripts/hold_share.tcl
 own slvt_share tcl scripts/slvt_share.tcl
 own m7_reservation tcl scripts/m7_reservation.tcl
+own check_abstract tcl scripts/check_abstract.tcl
 own floorplan tcl scripts/check_floorplan.tcl
 own scan_shift scripts/scan_shift.sh
 own reset_4state scripts/reset_4state.sh --via-yosys
