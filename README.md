@@ -103,6 +103,8 @@ database, and the floorplan check. Other targets:
 | `make bench`, `make mutants`, `make coverage` | the bench on the RTL, the mutants and coverage through `signoff` |
 | `make model` | the two Murphi models (needs the Debian package `rumur`) |
 | `make early` | `signoff run --early` on the placed database |
+| `make views` | the hand-off views from the final database (see below) |
+| `make check_abstract`, `make check_abstract_selftest` | the abstract check, and its failure on three bad abstracts |
 
 The project's own scripts, each failing on a miss and when it cannot run:
 
@@ -114,8 +116,56 @@ The project's own scripts, each failing on a miss and when it cannot run:
 | `scripts/slvt_share.tcl` | share of SLVT cells |
 | `scripts/check_floorplan.tcl` | utilization as the plan defines it, outline, macro and port placement, scan flops |
 | `scripts/m7_reservation.tcl` | no block shape on a reserved M7 track of the routed layout |
+| `scripts/check_abstract.tcl` | the abstract leaves every reserved M7 track free, has nothing on M8 or M9, and covers every M7 shape of the routed layout |
 | `scripts/scan_shift.sh` | a pattern through every scan chain of the final netlist |
 | `scripts/reset_4state.sh` | no control output unknown after reset, in a four-state simulation |
+
+## Hand-off views
+
+The top reads the block through views that `make views` builds from the
+final database (`build/flow/6_final.odb`). `make signoff` builds them ahead of
+its `signoff run`, whose `rebuilt` check holds the committed abstract and
+timing models equal to the ones just built (Liberty figures within 1% or
+0.5 ps). After a final run, `make update_views` copies the built abstract and
+models into `views/`. Each view is rebuilt when the content of its inputs
+changes, as the flow's stages are.
+
+| View | Built in `build/flow/` | Committed |
+|---|---|---|
+| Abstract | `views/mastic_ilv.lef` | `views/mastic_ilv.lef` |
+| Timing models, `func` and `shift` at SS, TT and FF | `views/mastic_ilv_MODE_CORNER.lib` | `views/` |
+| Constraints for the top | `views/mastic_ilv_func.sdc`, `views/mastic_ilv_shift.sdc` | no |
+| Parasitics at SS, TT and FF | `views/mastic_ilv_CORNER.spef` | no |
+| Layout with fill, netlist | `6_final.gds`, `6_final.v` | no |
+
+The abstract obstructs M1 to M6 over the whole block. On M7 it keeps every
+reserved track free for the top: each M7 track that the block uses is
+obstructed only over the spans of its shapes, and the supply straps are pins.
+Nothing is drawn on M8 or M9. `scripts/check_abstract.tcl` reads the LEF
+against the M7 track grid and the routed database and fails on an M7
+rectangle on a reserved track, on any M8 or M9 shape, and on an M7 shape of
+the layout that no rectangle covers. It runs as soon as the abstract is
+written, and again in `make signoff`. `make check_abstract_selftest` shows it
+failing on three bad abstracts: M7 obstructed whole (as
+`write_abstract_lef` draws it), M7 obstructions left out, and an added M8
+shape.
+
+The constraints for the top are those of `constraints/func.sdc` and
+`constraints/shift.sdc` with two changes. Drivers and loads are left out,
+since the top's own cells and wires drive and load the ports. The port
+budgets, which the block counts from the mean clock arrival at its
+registers, count from the clock at the block's port instead: the block's mean
+arrival at SS is added to each input delay and taken from each output delay.
+Setup budgets are then exact at SS, and hold budgets ask for a little more
+than the block needs at the faster corners. Clocks, uncertainties, case
+analysis, exceptions and derates are the block's.
+
+Each timing model is written by `write_timing_model` in an OpenROAD session
+of its own, with only its corner's libraries and SPEF loaded, from the
+constraints for the top, with clocks propagated. With several corners
+loaded, the fast model would take the slow clock-to-output, and a driving
+cell on a clock port would be counted into every arc. The kit has one set of extraction
+rules, so the three SPEF files come from one extraction and are equal.
 
 ## Tools
 
