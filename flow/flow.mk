@@ -272,7 +272,7 @@ check_abstract_selftest: $(VIEWS_DIR)/mastic_ilv.lef
 	  skip && /^      RECT/ { next } { skip = 0; print }' $< > $(SELFTEST_DIR)/whole_m7.lef
 	awk '/^  OBS/ { obs = 1 } obs && /^    LAYER M7 ;/ { skip = 1; next } skip && /^      RECT/ { next } { skip = 0; print }' $< > $(SELFTEST_DIR)/no_m7.lef
 	awk '/^  OBS/ { print; print "    LAYER M8 ;"; print "      RECT 0.000 0.000 10.000 10.000 ;"; next } { print }' $< > $(SELFTEST_DIR)/m8.lef
-	for case in whole_m7:'[1-9][0-9]* M7 rectangles on a reserved track' no_m7:'[1-9][0-9]* layout shapes not covered' m8:'[1-9][0-9]* M8 or M9 shapes'; do \
+	for case in whole_m7:'[1-9][0-9]* M7 rectangles on a reserved track' no_m7:'[1-9][0-9]* layout shapes not covered' m8:'[1-9][0-9]* LEF shapes above M7'; do \
 	  name=$${case%%:*}; expected=$${case#*:}; \
 	  FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) ABSTRACT=$(SELFTEST_DIR)/$$name.lef $(OPENROAD) -threads $(THREADS) -no_splash -exit \
 	    scripts/check_abstract.tcl > $(SELFTEST_DIR)/$$name.log 2>&1 && { echo "selftest: $$name.lef passed the check"; exit 1; }; \

@@ -2,7 +2,8 @@
 # Run from the repository's root: FLOW_DIR=build/flow THREADS=4 [ABSTRACT=file.lef] openroad -exit scripts/check_abstract.tcl
 # ABSTRACT defaults to the built view. The LEF is read as text, so that every
 # rectangle counts as written. It fails on an M7 rectangle on a reserved track, on any
-# M8 or M9 shape, and on an M7 shape of the layout that no M7 rectangle covers.
+# shape above M7 in the LEF or the layout, and on an M7 shape of the layout that no M7
+# rectangle covers.
 
 source flow/scripts/settings.tcl
 
@@ -50,9 +51,10 @@ if {$lef_units != $dbu} { error "check_abstract: $abstract has $lef_units units 
 if {![dict exists $rects M7]} { error "check_abstract: $abstract has no M7 rectangle" }
 set lef_m7 [dict get $rects M7]
 
-# M8 and M9
+# above M7
+set upper_layers {V7 M8 V8 M9}
 set upper 0
-foreach name {M8 M9} {
+foreach name $upper_layers {
   if {[dict exists $rects $name]} { incr upper [llength [dict get $rects $name]] }
 }
 
@@ -131,6 +133,7 @@ proc cover {x0 y0 x1 y1 what} {
 }
 
 # signal wires and their vias
+set layout_upper 0
 set path_iterator [odb::new_dbWirePathItr]
 set path [odb::new_dbWirePath]
 set path_shape [odb::new_dbWirePathShape]
@@ -145,6 +148,7 @@ foreach net [$block getNets] {
         set via [$shape getTechVia]
         if {$via eq "NULL"} { set via [$shape getVia] }
         if {$via eq "NULL"} continue
+        if {[[$via getTopLayer] getName] in $upper_layers} { incr layout_upper }
         lassign [$shape getViaXY] x y
         foreach box [$via getBoxes] {
           if {[$box getTechLayer] eq $m7} {
@@ -153,6 +157,8 @@ foreach net [$block getNets] {
         }
       } elseif {[$shape getTechLayer] eq $m7} {
         cover [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] "wire of [$net getName]"
+      } elseif {[[$shape getTechLayer] getName] in $upper_layers} {
+        incr layout_upper
       }
     }
   }
@@ -165,6 +171,7 @@ foreach net [$block getNets] {
       if {[$box isVia]} {
         set via [$box getTechVia]
         if {$via eq "NULL"} { set via [$box getBlockVia] }
+        if {[[$via getTopLayer] getName] in $upper_layers} { incr layout_upper }
         lassign [$box getViaXY] x y
         foreach cut [$via getBoxes] {
           if {[$cut getTechLayer] eq $m7} {
@@ -173,6 +180,8 @@ foreach net [$block getNets] {
         }
       } elseif {[$box getTechLayer] eq $m7} {
         cover [$box xMin] [$box yMin] [$box xMax] [$box yMax] "supply wire of [$net getName]"
+      } elseif {[[$box getTechLayer] getName] in $upper_layers} {
+        incr layout_upper
       }
     }
   }
@@ -183,14 +192,16 @@ foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       if {[$box getTechLayer] eq $m7} { cover [$box xMin] [$box yMin] [$box xMax] [$box yMax] "pin [$bterm getName]" }
+      if {[[$box getTechLayer] getName] in $upper_layers} { incr layout_upper }
     }
   }
 }
 
 puts "check_abstract: $abstract, [llength $lef_m7] M7 rectangles, $reserved reserved tracks, $shapes M7 shapes of the layout"
-puts "check_abstract: $on_reserved M7 rectangles on a reserved track, $upper M8 or M9 shapes, $uncovered layout shapes not covered, $unread unread lines"
+puts "check_abstract: $on_reserved M7 rectangles on a reserved track, $upper LEF shapes above M7, $uncovered layout shapes not covered, $unread unread lines"
+puts "check_abstract: $layout_upper shapes of the layout above M7"
 if {!$shapes} { error "check_abstract: [stage_db 6_final] has no M7 shape" }
-if {$on_reserved || $upper || $uncovered || $unread} {
+if {$on_reserved || $upper || $uncovered || $unread || $layout_upper} {
   puts "check_abstract: FAIL"
   exit 1
 }

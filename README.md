@@ -116,7 +116,7 @@ The project's own scripts, each failing on a miss and when it cannot run:
 | `scripts/slvt_share.tcl` | share of SLVT cells |
 | `scripts/check_floorplan.tcl` | utilization as the plan defines it, outline, macro and port placement, scan flops |
 | `scripts/m7_reservation.tcl` | no block shape on a reserved M7 track of the routed layout |
-| `scripts/check_abstract.tcl` | the abstract leaves every reserved M7 track free, has nothing on M8 or M9, and covers every M7 shape of the routed layout |
+| `scripts/check_abstract.tcl` | the abstract leaves every reserved M7 track free, has nothing above M7, and covers every M7 shape of the routed layout |
 | `scripts/scan_shift.sh` | a pattern through every scan chain of the final netlist |
 | `scripts/reset_4state.sh` | no control output unknown after reset, in a four-state simulation |
 
@@ -143,8 +143,8 @@ reserved track free for the top: each M7 track that the block uses is
 obstructed only over the spans of its shapes, and the supply straps are pins.
 Nothing is drawn on M8 or M9. `scripts/check_abstract.tcl` reads the LEF
 against the M7 track grid and the routed database and fails on an M7
-rectangle on a reserved track, on any M8 or M9 shape, and on an M7 shape of
-the layout that no rectangle covers. It runs as soon as the abstract is
+rectangle on a reserved track, on any shape above M7 in the LEF or the
+layout, and on an M7 shape of the layout that no rectangle covers. It runs as soon as the abstract is
 written, and again in `make signoff`. `make check_abstract_selftest` shows it
 failing on three bad abstracts: M7 obstructed whole (as
 `write_abstract_lef` draws it), M7 obstructions left out, and an added M8
