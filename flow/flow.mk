@@ -215,13 +215,15 @@ VIEW_CORNERS = SS TT FF
 VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/mastic_ilv_$(corner).spef)
 VIEW_SDCS = $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/mastic_ilv_$(mode).sdc)
 VIEW_LIBS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/mastic_ilv_$(mode)_$(corner).lib))
+# Views are written with a fixed thread count whatever THREADS is, so that a rebuild gives the committed files.
+VIEW_THREADS = 4
 views: $(VIEW_SPEFS) $(VIEW_SDCS) $(VIEW_LIBS) $(VIEWS_DIR)/mastic_ilv.lef $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v
 
 # One view's OpenROAD session, its run time at the end of its log.
 # $(1): script, $(2): log name, $(3): further environment
 define view_stage
 	@mkdir -p $(FLOW_DIR)/logs
-	set -o pipefail; start=$$(date +%s); $(3) FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) $(OPENROAD) -threads $(THREADS) -no_splash -exit \
+	set -o pipefail; start=$$(date +%s); $(3) FLOW_DIR=$(FLOW_DIR) THREADS=$(VIEW_THREADS) $(OPENROAD) -threads $(VIEW_THREADS) -no_splash -exit \
 	  $(FLOW_SCRIPTS)/$(1) 2>&1 | tee $(FLOW_DIR)/logs/$(2).log; \
 	  echo "$(2): $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_DIR)/logs/$(2).log
 endef
@@ -257,10 +259,10 @@ $(VIEWS_DIR)/lef.sha256: $(FLOW_DIR)/6_final.odb FORCE
 
 $(VIEWS_DIR)/mastic_ilv.lef: $(VIEWS_DIR)/lef.sha256
 	$(call view_stage,views_lef.tcl,views_lef)
-	FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) ABSTRACT=$@ $(OPENROAD) -threads $(THREADS) -no_splash -exit scripts/check_abstract.tcl
+	FLOW_DIR=$(FLOW_DIR) THREADS=$(VIEW_THREADS) ABSTRACT=$@ $(OPENROAD) -threads $(VIEW_THREADS) -no_splash -exit scripts/check_abstract.tcl
 
 check_abstract: $(VIEWS_DIR)/mastic_ilv.lef
-	FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) ABSTRACT=$< $(OPENROAD) -threads $(THREADS) -no_splash -exit scripts/check_abstract.tcl
+	FLOW_DIR=$(FLOW_DIR) THREADS=$(VIEW_THREADS) ABSTRACT=$< $(OPENROAD) -threads $(VIEW_THREADS) -no_splash -exit scripts/check_abstract.tcl
 
 # The check must fail on an abstract that obstructs M7 whole, as write_abstract_lef draws it,
 # on one whose M7 obstructions are gone, and on one with an M8 shape.
@@ -274,7 +276,7 @@ check_abstract_selftest: $(VIEWS_DIR)/mastic_ilv.lef
 	awk '/^  OBS/ { print; print "    LAYER M8 ;"; print "      RECT 0.000 0.000 10.000 10.000 ;"; next } { print }' $< > $(SELFTEST_DIR)/m8.lef
 	for case in whole_m7:'[1-9][0-9]* M7 rectangles on a reserved track' no_m7:'[1-9][0-9]* layout shapes not covered' m8:'[1-9][0-9]* LEF shapes above M7'; do \
 	  name=$${case%%:*}; expected=$${case#*:}; \
-	  FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) ABSTRACT=$(SELFTEST_DIR)/$$name.lef $(OPENROAD) -threads $(THREADS) -no_splash -exit \
+	  FLOW_DIR=$(FLOW_DIR) THREADS=$(VIEW_THREADS) ABSTRACT=$(SELFTEST_DIR)/$$name.lef $(OPENROAD) -threads $(VIEW_THREADS) -no_splash -exit \
 	    scripts/check_abstract.tcl > $(SELFTEST_DIR)/$$name.log 2>&1 && { echo "selftest: $$name.lef passed the check"; exit 1; }; \
 	  grep '^check_abstract' $(SELFTEST_DIR)/$$name.log; \
 	  grep -q "$$expected" $(SELFTEST_DIR)/$$name.log || { echo "selftest: $$name.lef failed for another reason"; exit 1; }; \
