@@ -28,8 +28,19 @@ if {[info exists ::env(HOLD_TT_MODE)]} {
   set paths [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1]
   if {![llength $paths]} { error "hold_tt: $mode: no hold path" }
   set worst [get_property [lindex $paths 0] slack]
-  set endpoints [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
-  puts [format "MODE %s worst %.1f violations %d" $mode $worst $endpoints]
+  set startpoint [get_full_name [get_property [lindex $paths 0] startpoint]]
+  set endpoint [get_full_name [get_property [lindex $paths 0] endpoint]]
+  set violations 0
+  set total 0.0
+  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$slack < 0} {
+      incr violations
+      set total [expr {$total + $slack}]
+    }
+  }
+  puts [format "MODE %s worst %.1f total %.1f violations %d" $mode $worst $total $violations]
+  puts "PATH $mode from $startpoint to $endpoint"
   report_checks -path_delay min -format end -group_path_count 5
   exit 0
 }
@@ -52,11 +63,16 @@ foreach mode $modes {
     puts $output
     error "hold_tt: the $mode session failed"
   }
-  if {![regexp -line {^MODE \S+ worst (\S+) violations (\d+)} $output -> worst violations]} {
+  if {![regexp -line {^MODE \S+ worst (\S+) total (\S+) violations (\d+)} $output -> worst total violations]} {
     puts $output
     error "hold_tt: the $mode session reported no slack"
   }
-  puts [format "hold_tt: %s at TT, worst hold slack %.1f ps, %d endpoints below 0" $mode $worst $violations]
+  puts [format "hold_tt: %s at TT, worst hold slack %.1f ps, total negative slack %.1f ps, %d endpoints below 0" $mode $worst $total $violations]
+  if {![regexp -line {^PATH \S+ (from \S+ to \S+)$} $output -> path]} {
+    puts $output
+    error "hold_tt: the $mode session reported no worst path"
+  }
+  puts "hold_tt: $mode at TT, worst path $path"
   if {$worst < 0} {
     puts "MISS: $mode hold at TT, worst [format %.1f $worst] ps"
     incr misses
