@@ -10,7 +10,7 @@ OPENROAD ?= openroad
 FLOW_SCRIPTS := flow/scripts
 SETTINGS := $(FLOW_SCRIPTS)/settings.tcl
 
-.PHONY: synth floorplan place check_floorplan power_sources cts route eco final signoff FORCE
+.PHONY: synth floorplan place check_floorplan power_sources cts route eco final signoff hold_report FORCE
 .DELETE_ON_ERROR:
 
 # Write the checksums of a stage's inputs, touching the file only when they change.
@@ -213,5 +213,21 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb $(FLOW_SCRIPTS)/picture_dump.tcl $(FLOW_SCR
 	STAGE=$* FLOW_DIR=$(FLOW_DIR) klayout -zz -r $(FLOW_SCRIPTS)/picture.py
 
 # sign-off: the signoff command's checks and the project's own scripts on the final layout
+# The hold report is written whatever the verdict, and a report that fails fails the target.
 signoff: final
-	FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) scripts/signoff.sh
+	FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) scripts/signoff.sh; status=$$?; \
+	  $(MAKE) hold_report || status=1; exit $$status
+
+# hold report: doc/hold_report.rst from signoff's timing and the own scripts' logs of one run
+# RUN names the run (as in runs/README.rst); COMMIT is the commit that it built.
+RUN ?=
+COMMIT ?= $(shell git rev-parse --short HEAD)
+SIGNOFF_DIR ?= $(BUILD)/signoff/mastic_ilv
+REPORT_LOGS ?= $(FLOW_DIR)/logs/signoff
+hold_report:
+	@mkdir -p $(REPORT_LOGS)
+	FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) $(OPENROAD) -threads $(THREADS) -no_splash -exit \
+	  scripts/hold_classes.tcl > $(REPORT_LOGS)/hold_classes.log 2>&1 || { tail -n 5 $(REPORT_LOGS)/hold_classes.log; exit 1; }
+	python3 scripts/hold_report.py --run "$(RUN)" --commit "$(COMMIT)" --signoff $(SIGNOFF_DIR) \
+	  --hold-tt $(REPORT_LOGS)/hold_tt.log --hold-share $(REPORT_LOGS)/hold_share.log \
+	  --classes $(REPORT_LOGS)/hold_classes.log
