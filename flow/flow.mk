@@ -10,7 +10,7 @@ OPENROAD ?= openroad
 FLOW_SCRIPTS := flow/scripts
 SETTINGS := $(FLOW_SCRIPTS)/settings.tcl
 
-.PHONY: synth floorplan place check_floorplan power_sources cts route eco final signoff hold_report FORCE
+.PHONY: synth floorplan place check_floorplan power_sources cts route eco final signoff hold_report integration_tables FORCE
 .DELETE_ON_ERROR:
 
 # Write the checksums of a stage's inputs, touching the file only when they change.
@@ -231,3 +231,8 @@ hold_report:
 	python3 scripts/hold_report.py --run "$(RUN)" --commit "$(COMMIT)" --signoff $(SIGNOFF_DIR) \
 	  --hold-tt $(REPORT_LOGS)/hold_tt.log --hold-share $(REPORT_LOGS)/hold_share.log \
 	  --classes $(REPORT_LOGS)/hold_classes.log
+
+# pins and clock arrivals of doc/integration.rst, from the final DEF and signoff's timing of one run
+integration_tables:
+	python3 scripts/integration_tables.py --def $(FLOW_DIR)/6_final.def --signoff $(SIGNOFF_DIR) \
+	  --run "$(RUN)" --commit "$(COMMIT)"
