@@ -13,7 +13,10 @@ nine SRAM macros, `clk_fab` at 1.06 GHz and `clk_mc` at 800 MHz.
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports and registers in [doc/interface.rst](doc/interface.rst), and the design
-review in [doc/design_review.rst](doc/design_review.rst).
+review in [doc/design_review.rst](doc/design_review.rst). What the chip needs
+to place the block is in [doc/integration.rst](doc/integration.rst), hold on
+the final layout in [doc/hold_report.rst](doc/hold_report.rst), and the draft
+release note in [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Status
 
@@ -97,7 +100,9 @@ database, and the floorplan check. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | the whole flow to GDS, then every check of `signoff run signoff/mastic_ilv.toml` and the project's own scripts (`scripts/signoff.sh`); `RECORD=1` records the run's figures in `runs/signoff.csv` |
+| `make signoff RUN=name` | the whole flow to GDS, then every check of `signoff run signoff/mastic_ilv.toml` and the project's own scripts (`scripts/signoff.sh`), then `make hold_report`; `RECORD=1` records the run's figures in `runs/signoff.csv` |
+| `make hold_report RUN=name` | fills the tables of `doc/hold_report.rst` from the build's signoff timing and own-script logs (`COMMIT` defaults to the clone's) |
+| `make integration_tables RUN=name` | fills the pins and clock tables of `doc/integration.rst` from the build's final DEF and signoff timing |
 | `make place` | synthesis, floorplan, power grid, scan flops, placement, layout picture |
 | `make route`, `make eco`, `make final` | the back end in stages, each rerun when the content of its inputs changes |
 | `make bench`, `make mutants`, `make coverage` | the bench on the RTL, the mutants and coverage through `signoff` |
