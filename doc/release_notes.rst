@@ -32,13 +32,13 @@ Contents
      - integration notes and hold report carry backend-5 figures (*update*)
    * - Flow
      - ``flow/``, ``scripts/``, ``constraints/`` and the signoff
-       configuration; ``make signoff`` builds the GDS and the netlist from
-       the RTL and extracts the parasitics
+       configuration. ``make signoff`` builds the GDS and the netlist from
+       the RTL and extracts the parasitics.
      - as run in backend-5, plus ``b992878`` (scan_out gated with
        ``test_mode``) and the report scripts, not yet through a full run
    * - GDS
-     - the final layout with fill and decap cells; the macros are empty
-       cells, to be merged from their own layout
+     - the final layout with fill and decap cells. The macros are empty
+       cells, to be merged from their own layout.
      - written, passes signoff's drc and lvs (*update*)
    * - Netlist
      - the final Verilog netlist, without fill, decap and taps
@@ -73,17 +73,17 @@ signoff configuration. All figures are backend-5's (*update*).
      - backend-5
    * - Gate-level simulation
      - every bench run on the final netlist stops at ``scan_out is not tied
-       low``; the gating of ``b992878`` has not been through a full run
+       low``. The gating of ``b992878`` has not been through a full run.
    * - Power and IR drop
      - no workload activity, for the same reason, so the 1.5% share of the
        IR budget is unchecked
    * - Final netlist against the RTL
      - 5 of 574 outputs, 2,410 of 14,388 register next states and 20 macro
-       inputs not proved; 58 RTL registers without a partner in the netlist,
-       from register names that synthesis changed; not analyzed further
+       inputs not proved. 58 RTL registers have no partner in the netlist,
+       because synthesis changed their names. Not analyzed further.
    * - Output setup
      - -9.3 ps at ``ahb_hrdata[8]`` at SS, 9 of 589 output endpoints,
-       39.1 ps in all; every register path meets setup
+       39.1 ps in all. Every register path meets setup.
    * - Slew
      - 2 pins over 0.32 ns at SS on the ``test_mode`` inverter of the
        ``clk_mc`` clock mux, 0.383 ns worst
@@ -109,4 +109,4 @@ Not run or not checked
 - The LEF abstract and the Liberty models have no generator or check in the
   flow of backend-5.
 - Hold at TT differs between the project's script and signoff in ``shift``
-  (+5.9 ps against +12.0 ps); the cause was not analyzed.
+  (+5.9 ps against +12.0 ps), and the cause was not analyzed.
