@@ -87,6 +87,12 @@ Open, each in `signoff/pending` with its figure:
 - Slew at the clk_mc clock mux's test_mode inverter (0.383 ns against 0.32).
 - The two throughput goals.
 
+Not covered by any limit: in `shift` the `clk_mc` tree arrives 61.7 ps after
+the `clk_fab` tree at SS (backend-5, signoff's timing), and the shift repair
+put 58 hold cells on the `clk_mc` synchronizer inputs for it. The 30 ps
+limit on the trees' mean difference is checked in `func` only (see the hold
+report).
+
 ## Use
 
 The test command, which CI runs through `.ci/run`:
