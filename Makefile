@@ -3,7 +3,8 @@
 SHELL := /bin/bash
 CONFIG := signoff/mastic_ilv.toml
 BUILD := build
-THREADS ?= 8
+# Runs repeat exactly at a fixed thread count, so it is pinned here.
+THREADS := 12
 
 .PHONY: all ci lock bench mutants reset4state early model clean
 
