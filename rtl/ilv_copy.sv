@@ -727,20 +727,48 @@ module ilv_copy (
     end
   end
 
-  // beat hold register
-  // A checked beat whose macro is wanted by the write-out waits here for a
-  // cycle or more. Only when the held beat and a new one need the same
-  // macro is that macro closed to the write-out.
-  logic         hold_valid;
-  logic [3:0]   hold_line;
-  logic [2:0]   hold_beat;
-  logic [255:0] hold_data;
-  logic         forced;
-  logic         write_hold;
-  logic         write_arrive;
-  logic         arrive_to_hold;
+  // beat hold pool
+  // A checked beat whose macro is read by the write-out waits in one of
+  // five hold registers. Every beat has a word of its own, so the pool is no
+  // queue, and each macro that is not read writes its oldest held beat, else
+  // the arriving one. A macro is closed to the write-out only when the pool
+  // is full and neither the pool nor the arriving beat has a beat for the
+  // other macro.
+  localparam int HOLDS = 5;
 
-  assign forced = hold_valid && arrive_ok && hold_beat[0] == arrive_beat[0];
+  logic [HOLDS-1:0]            hold_valid;
+  logic [HOLDS-1:0][3:0]       hold_line;
+  logic [HOLDS-1:0][2:0]       hold_beat;
+  logic [HOLDS-1:0][255:0]     hold_data;
+  logic [HOLDS-1:0][HOLDS-1:0] hold_older;
+  logic [1:0][HOLDS-1:0]       hold_first;
+  logic [1:0]                  hold_has;
+  logic [1:0]                  closed;
+  logic [1:0]                  write_hold;
+  logic [1:0][3:0]             store_line;
+  logic [HOLDS-1:0]            hold_free;
+  logic [HOLDS-1:0]            hold_take;
+  logic                        write_arrive;
+  logic                        arrive_to_hold;
+
+  // oldest held beat of each macro
+  // Taking the lowest register instead can leave a beat there for tens of
+  // cycles, and its line's write request waits all that time.
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      hold_has[k] = 1'b0;
+      for (int i = 0; i < HOLDS; i++) begin
+        hold_first[k][i] = hold_valid[i] && hold_beat[i][0] == 1'(k);
+        for (int j = 0; j < HOLDS; j++) begin
+          if (j != i && hold_valid[j] && hold_beat[j][0] == 1'(k) && hold_older[j][i]) begin
+            hold_first[k][i] = 1'b0;
+          end
+        end
+        hold_has[k] = hold_has[k] | hold_first[k][i];
+      end
+      closed[k] = &hold_valid && arrive_ok && arrive_beat[0] == 1'(k) && !hold_has[1 - k];
+    end
+  end
 
   // write-out queue
   // Lines whose write request has been taken wait here in request order,
@@ -817,7 +845,8 @@ module ilv_copy (
   // beats written per line
   always_comb begin
     for (int l = 0; l < LINES; l++) begin
-      line_beats_next[l] = line_beats[l] + 4'(write_hold && hold_line == 4'(l)) + 4'(write_arrive && arrive_line == 4'(l));
+      line_beats_next[l] = line_beats[l] + 4'(write_hold[0] && store_line[0] == 4'(l)) + 4'(write_hold[1] && store_line[1] == 4'(l))
+                         + 4'(write_arrive && arrive_line == 4'(l));
       line_filled[l] = line_state[l] == LINE_READING && line_beats_next[l] == 4'd8;
     end
   end
@@ -879,12 +908,10 @@ module ilv_copy (
       logic [3:0] position;
       logic       present;
       logic       fetched;
-      logic       clash;
       position = {1'b0, send_beat} + 4'(w);
       present = position[3] ? stream_count[1] && !mc_busy : stream_count != 2'd0 && (!mc_busy || head_keep);
       fetched = ring_valid[position[1:0]] || (fetch_valid && fetch_slot == position[1:0]);
-      clash = forced && hold_beat[0] == position[0];
-      if (present && !fetched && !clash) begin
+      if (present && !fetched && !closed[position[0]]) begin
         fetch_go = 1'b1;
         fetch_position = position;
       end
@@ -893,27 +920,59 @@ module ilv_copy (
 
   assign fetch_far = fetch_position[3];
 
-  assign write_hold = hold_valid && (!fetch_go || hold_beat[0] != fetch_position[0]);
-  assign write_arrive = arrive_ok && (!fetch_go || arrive_beat[0] != fetch_position[0]) && !(write_hold && hold_beat[0] == arrive_beat[0]);
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      write_hold[k] = hold_has[k] && !(fetch_go && fetch_position[0] == 1'(k));
+      store_line[k] = 4'd0;
+      for (int i = 0; i < HOLDS; i++) begin
+        store_line[k] = store_line[k] | ({4{hold_first[k][i]}} & hold_line[i]);
+      end
+    end
+  end
+
+  assign write_arrive = arrive_ok && !(fetch_go && fetch_position[0] == arrive_beat[0]) && !hold_has[arrive_beat[0]];
   assign arrive_to_hold = arrive_ok && !write_arrive;
 
-  always_ff @(posedge clk) begin
-    if (rst || mc_busy) begin
-      hold_valid <= 1'b0;
+  // The arriving beat takes the lowest register that is free after this
+  // cycle's writes. The closed macros make sure there is one.
+  always_comb begin
+    for (int i = 0; i < HOLDS; i++) begin
+      hold_free[i] = !hold_valid[i] || (write_hold[hold_beat[i][0]] && hold_first[hold_beat[i][0]][i]);
     end
-    else if (arrive_to_hold) begin
-      hold_valid <= 1'b1;
-    end
-    else if (write_hold) begin
-      hold_valid <= 1'b0;
+    hold_take = '0;
+    for (int i = HOLDS - 1; i >= 0; i--) begin
+      if (hold_free[i]) begin
+        hold_take = '0;
+        hold_take[i] = arrive_to_hold;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (arrive_to_hold) begin
-      hold_line <= arrive_line;
-      hold_beat <= arrive_beat;
-      hold_data <= arrive_data;
+    for (int i = 0; i < HOLDS; i++) begin
+      if (rst || mc_busy) begin
+        hold_valid[i] <= 1'b0;
+      end
+      else if (hold_take[i]) begin
+        hold_valid[i] <= 1'b1;
+      end
+      else if (hold_free[i]) begin
+        hold_valid[i] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < HOLDS; i++) begin
+      if (hold_take[i]) begin
+        hold_line[i] <= arrive_line;
+        hold_beat[i] <= arrive_beat;
+        hold_data[i] <= arrive_data;
+        for (int j = 0; j < HOLDS; j++) begin
+          hold_older[i][j] <= 1'b0;
+          hold_older[j][i] <= j != i;
+        end
+      end
     end
   end
 
@@ -948,14 +1007,17 @@ module ilv_copy (
       logic from_hold;
       logic from_arrive;
       logic drain;
-      from_hold = write_hold && hold_beat[0] == 1'(k);
+      from_hold = write_hold[k];
       from_arrive = write_arrive && arrive_beat[0] == 1'(k);
       drain = fetch_go && fetch_position[0] == 1'(k);
       ram_ce[k] = from_hold || from_arrive || drain;
       ram_we[k] = from_hold || from_arrive;
       ram_addr[k] = {stream_line[{1'b0, fetch_far}], fetch_position[2:1]};
       if (from_hold) begin
-        ram_addr[k] = {hold_line, hold_beat[2:1]};
+        ram_addr[k] = {store_line[k], 2'd0};
+        for (int i = 0; i < HOLDS; i++) begin
+          ram_addr[k][1:0] = ram_addr[k][1:0] | ({2{hold_first[k][i]}} & hold_beat[i][2:1]);
+        end
       end
       else if (from_arrive) begin
         ram_addr[k] = {arrive_line, arrive_beat[2:1]};
@@ -963,12 +1025,10 @@ module ilv_copy (
 
       // A held beat of this macro is written before any arriving beat, and
       // while it is not written the macro is read, so the data select needs
-      // only the hold register's flags.
-      if (hold_valid && hold_beat[0] == 1'(k)) begin
-        ram_wdata[k] = hold_data;
-      end
-      else begin
-        ram_wdata[k] = arrive_data;
+      // only the pool's flags.
+      ram_wdata[k] = hold_has[k] ? 256'd0 : arrive_data;
+      for (int i = 0; i < HOLDS; i++) begin
+        ram_wdata[k] = ram_wdata[k] | ({256{hold_first[k][i]}} & hold_data[i]);
       end
     end
   end
