@@ -324,6 +324,30 @@ then sent on ``cpwr``. The line is freed when the last beat of its burst is
 taken. Within a chunk the writes go in the order in which their lines fill,
 a line counting as filled when its eighth beat is taken on ``cprd``.
 
+Every beat takes two accesses of a single-port macro, a write when it
+arrives and a read when it is sent. At one beat a cycle both macros are
+therefore busy in every cycle, one writing and the other reading. Read data
+may return in any beat order, so the arriving beat often wants the macro
+that the write-out must read next. Two small buffers let one side wait:
+
+* The write-out reads into a ring of four registers that holds the next four
+  beats to send, in slot ``beat[1:0]``, and ``cpwr`` is driven from the ring
+  alone. Of the beats in that window that have not been read, the first
+  whose macro is open is read, so the write-out can take a later beat from
+  the other macro. The window reaches into the next line in the write-out
+  queue.
+* An arriving beat whose macro is read in that cycle waits in a pool of five
+  hold registers. Every beat has a word of its own, so the pool is not a
+  queue. Each macro that is not read writes its oldest held beat, else the
+  arriving beat. A macro is closed to the write-out only in a cycle in which
+  the pool is full and every held beat and the arriving beat belong to that
+  macro, so that the arriving beat always finds a register.
+
+A line's write request is picked only once its eighth beat is in the macros,
+so a held beat holds back its line. We write the oldest held beat first
+because taking the lowest register left some beats there for tens of
+cycles.
+
 The engine issues at most one request, read or write, every two cycles, and
 writes go ahead of reads. One beat a cycle needs one read and one write every
 eight cycles, so this is not a limit.
@@ -348,15 +372,36 @@ write-out. At
 one beat a cycle, 16 lines last for L up to 100 cycles. Above that the rate
 falls as about 128 / (L + 28) beats a cycle.
 
-That figure assumes that every beat finds its macro free. Each copy-buffer
-macro has one port, and at one beat a cycle the even and the odd macro are
-both wanted in almost every cycle, one for the arriving beat and one for the
-write-out. When read data returns in random beat order, an arriving beat and
-the next beat to write often need the same macro, and the write-out loses
-that cycle. The bench's workload run (beats shuffled, L about 66 cycles)
-reads 0.93 beat a cycle. The same run with the beats returned in order, in a
-scratch copy of the bench, read 1.00. Reaching the goal with
-shuffled beats needs a queue of about four beats for each macro.
+That figure holds only if the write-out rarely waits for a macro. The pool
+must take the surplus of one parity among the beats received for lines still
+being read, because those beats wait while the write-out reads the other
+macro. In the bench's workload test with a single hold register, that
+surplus was three beats or more in 9.6 % of the cycles, five or more in
+0.65 % and six or more in 0.1 %. The pool size was chosen from the same test
+(beats shuffled, L about 66 cycles, seed 1), run with the pool size changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold registers
+     - Copy beats a cycle
+   * - 1
+     - 0.931
+   * - 2
+     - 0.970
+   * - 3
+     - 0.985
+   * - 4
+     - 0.993
+   * - 5
+     - 0.996
+   * - 6
+     - 0.996
+
+With five registers the bench's workload test (``make bench``) reads 1.00
+copy beat a cycle (0.996 over its window), and the ``copy_rate`` test reads
+0.99, 0.80 and 0.58 beat a cycle at round trips of about 100, 140 and 200
+cycles. A sixth register gains nothing that this test can show.
 
 A pseudo-channel moves 32 B per ``clk_mc`` cycle, 0.75 beat per ``clk_fab``
 cycle. One beat a cycle therefore needs two migrations into different
@@ -378,7 +423,10 @@ changes the epoch bit that copy reads carry, and drops the copy requests in
 the staging queues. Each entry's ``s`` returns to ``d``, and its count of
 write completions restarts at 0. This holds in every cycle from the second
 cycle after the fabric side sees the memory side's request to the end of the
-handshake, and no chunk starts from the first such cycle. The two cycles let
+handshake, and no chunk starts from the first such cycle. The hold pool is
+emptied in the same cycles. It only ever holds beats of lines still being
+read, because a line goes to the write-out only once all its beats are in
+the macros, so a started burst finds its beats in the macros and the ring. The two cycles let
 completions counted before the handshake still move ``d``. A completion that
 the controller returned just before ``rst_mc_n`` fell and that has not been
 counted by then is lost with the reset, so its chunk is copied again. A ``cpwr`` burst that has
