@@ -511,6 +511,10 @@ module ilv_copy (
   end
 
   // pick and request stages
+  // The request's constant fields (copy command bit, tag bit 11, qos) are
+  // wired, not registered: synthesis drops a register that only holds a
+  // constant, and the RTL check then finds it without a partner.
+  logic [54:0] cp_fields;
   logic       cp_write;
   logic [3:0] cp_line;
   logic [4:0] cp_dst_pc;
@@ -559,13 +563,15 @@ module ilv_copy (
 
     if (pick_to_request) begin
       cp_ctl <= form_ctl;
-      cp_req <= form_request;
+      cp_fields <= {form_request[58:56], form_request[54:44], form_request[40:0]};
       cp_write <= pick_is_write;
       cp_line <= pick_line;
       cp_dst_pc <= form_dst_pc;
       cp_entry <= form_entry;
     end
   end
+
+  assign cp_req = {4'd0, 1'b1, cp_fields[54:52], 1'b1, cp_fields[51:41], 3'd7, cp_fields[40:0]};
 
   // pacing records
   // A write is charged to its record when it leaves the pick stage. While a
@@ -898,7 +904,7 @@ module ilv_copy (
   logic [1:0] fetch_slot;
   logic       fetch_macro;
   logic [3:0] fetch_line;
-  logic [11:0] fetch_id;
+  logic [8:0]  fetch_id;
   logic [4:0] fetch_pc;
 
   always_comb begin
@@ -990,7 +996,7 @@ module ilv_copy (
       fetch_slot <= fetch_position[1:0];
       fetch_macro <= fetch_position[0];
       fetch_line <= stream_line[{1'b0, fetch_far}];
-      fetch_id <= {3'b110, stream_entry[{1'b0, fetch_far}], stream_line[{1'b0, fetch_far}]};
+      fetch_id <= {stream_entry[{1'b0, fetch_far}], stream_line[{1'b0, fetch_far}]};
       fetch_pc <= stream_pc[{1'b0, fetch_far}];
     end
   end
@@ -1056,7 +1062,7 @@ module ilv_copy (
   // flops through one 4:1 multiplexer. The macro output would leave too little
   // of the cycle for the port's output budget.
   logic [3:0][255:0] ring_data;
-  logic [3:0][11:0]  ring_id;
+  logic [3:0][8:0]   ring_id;
   logic [3:0][4:0]   ring_pc;
   logic [3:0][3:0]   ring_line;
   logic              landing;
@@ -1130,7 +1136,7 @@ module ilv_copy (
     cpwr_data = 256'd0;
     for (int i = 0; i < 4; i++) begin
       cpwr_valid = cpwr_valid | (send_copy[0][i] & ring_valid[i]);
-      cpwr_id = cpwr_id | ({12{send_copy[0][i]}} & ring_id[i]);
+      cpwr_id = cpwr_id | ({12{send_copy[0][i]}} & {3'b110, ring_id[i]});
       cpwr_pc = cpwr_pc | ({5{send_copy[0][i]}} & ring_pc[i]);
       for (int g = 0; g < 8; g++) begin
         cpwr_data[32 * g +: 32] = cpwr_data[32 * g +: 32] | ({32{send_copy[g + 1][i]}} & ring_data[i][32 * g +: 32]);

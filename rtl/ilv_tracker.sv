@@ -550,13 +550,19 @@ module ilv_tracker #(
   end
 
   // way write and frame return
+  // The way's valid bit is always 1, so it is wired and not registered
+  // (synthesis drops a register that only holds a constant).
+  logic [30:0] tbl_wr_fields;
+
+  assign tbl_wr_data = {1'b1, tbl_wr_fields};
+
   always_ff @(posedge clk) begin
     if (retire_take) begin
       retire_entry <= pointer;
       retire_remig <= pointer_remig;
       tbl_wr_set <= pointer_region[7:0];
       tbl_wr_way <= pointer_way;
-      tbl_wr_data <= {1'b1, pointer_region[18:8], pointer_new_pc, pointer_new_frame};
+      tbl_wr_fields <= {pointer_region[18:8], pointer_new_pc, pointer_new_frame};
       ret_pc <= pointer_old_pc;
       ret_frame <= pointer_old_frame;
     end

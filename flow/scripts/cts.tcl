@@ -262,11 +262,20 @@ for {set round 0} {$round < 3} {incr round} {
 }
 
 # clk_mc mean up to clk_fab
-# Buffers go in right after the clock mux, ahead of the whole tree, a few at a time.
+# Buffers go in ahead of the clk_mc mux's functional input, a few at a time. Put
+# after the mux they would delay the clk_mc tree in shift as well, where the
+# scan_clk branches then had to be padded to match (54 ps more insertion at SS).
 set fab_pins [all_registers -clock clk_fab -clock_pins]
 set mc_pins [all_registers -clock clk_mc -clock_pins]
 set root_net [$block findNet mc_clk]
-lassign [centre [[[$root_net getFirstOutput] getInst] getBBox]] x y
+set mux_gate [[$root_net getFirstOutput] getInst]
+set port_net [[$block findBTerm clk_mc] getNet]
+set mux_input ""
+foreach iterm [$mux_gate getITerms] {
+  if {[$iterm getNet] eq $port_net} { set mux_input [$iterm getName] }
+}
+if {$mux_input eq ""} { error "cts: clk_mc does not reach [$mux_gate getName]" }
+lassign [centre [$mux_gate getBBox]] x y
 set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 set root_pads 0
 for {set round 0} {$round < 4} {incr round} {
@@ -274,7 +283,8 @@ for {set round 0} {$round < 4} {incr round} {
   set count [expr {int(floor($deficit / $clock_root_pad_estimate_ps + 0.5))}]
   if {$count < 1} break
   for {set index 0} {$index < $count} {incr index} {
-    insert_buffer -buffer_cell $clock_root_pad_buffer -net mc_clk -buffer_name clkpad_root_$root_pads -location $location
+    insert_buffer -buffer_cell $clock_root_pad_buffer -net [[[$block findITerm $mux_input] getNet] getName] \
+      -load_pins [get_pins $mux_input] -buffer_name clkpad_root_$root_pads -location $location
     incr root_pads
   }
   estimate_parasitics -placement

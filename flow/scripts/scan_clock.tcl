@@ -11,12 +11,12 @@ source [file join [file dirname [info script]] settings.tcl]
 
 read_db [stage_db 4_1_cts]
 read_libraries SS
-set ::clock_tree_built 1
 read_sdc constraints/shift.sdc
 # OpenSTA passes no rising edge through a clock gate whose SE is held at 1, so the
 # gates' SE pins are held at 0, which passes their clocks on ENA.
 suppress_message STA 1521
 set_case_analysis 0 [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == SE"]
+set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -144,33 +144,34 @@ puts [format "scan_clock: %d pads, skew %.1f ps, insertion %.1f ps, clk_mc centr
 set masters {}
 foreach size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f} {
   foreach flavour {SL L R} {
-    set master [[ord::get_db] findMaster ${size}_ASAP7_75t_$flavour]
-    if {$master ne "NULL"} { lappend masters $master }
-  }
-}
-for {set pass 0} {$pass < 2} {incr pass} {
-  dict for {mux buffer} $branch_buffers {
-    set best [$buffer getMaster]
-    lassign [score] best_skew best_insertion offset
-    foreach master $masters {
-      $buffer swapMaster $master
-      lassign [score] skew insertion offset
-      if {$skew < $best_skew - 0.05 || (abs($skew - $best_skew) <= 0.05 && $insertion < $best_insertion)} {
-        set best $master
-        set best_skew $skew
-        set best_insertion $insertion
-      }
-    }
-    $buffer swapMaster $best
+    set cells [get_lib_cells -quiet */${size}_ASAP7_75t_$flavour]
+    if {[llength $cells]} { lappend masters [get_name [lindex $cells 0]] }
   }
 }
 dict for {mux buffer} $branch_buffers {
-  puts "scan_clock: $mux branch buffer [[$buffer getMaster] getName]"
+  set name [$buffer getName]
+  set best [[$buffer getMaster] getName]
+  lassign [score] best_skew best_insertion offset
+  foreach master $masters {
+    replace_cell $name $master
+    estimate_parasitics -placement
+    lassign [score] skew insertion offset
+    if {$skew < $best_skew - 0.05 || (abs($skew - $best_skew) <= 0.05 && $insertion < $best_insertion)} {
+      set best $master
+      set best_skew $skew
+      set best_insertion $insertion
+    }
+  }
+  replace_cell $name $best
+  estimate_parasitics -placement
+  puts "scan_clock: $mux branch buffer $best"
 }
+
+detailed_placement
+estimate_parasitics -placement
 lassign [score] skew insertion offset
 puts [format "scan_clock: shift at SS, skew %.1f ps, insertion %.1f ps, clk_mc centre %+.1f ps from clk_fab's" $skew $insertion $offset]
 
-detailed_placement
 check_placement -verbose
 global_connect
 write_db [stage_db 4_1_cts]

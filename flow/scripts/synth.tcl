@@ -7,7 +7,18 @@ hierarchy -check -top $::env(DESIGN_NAME)
 # coarse synthesis, one module kept for each unit
 # State registers keep the RTL's encoding (-nofsm), so that sign-off can match
 # them register by register against the RTL.
-synth -nofsm -run :fine
+synth -nofsm -run :coarse
+yosys proc
+
+# register names
+# Every register is kept, so that equal registers are not merged, and its output
+# wire is marked, so that the flop is named after the register and not after the
+# net of the parent that it drives. A merged register is known only by its net's
+# name, which the back end's buffers take away (58 RTL registers without a
+# partner in backend-5's final netlist, against 16 in the synthesized one).
+yosys setattr -set keep 1 t:\$*dff*
+yosys setattr -set rtl_register 1 t:\$*dff* {%co:+[Q]} w:* %i
+synth -nofsm -run coarse:fine
 convert_liberty_areas
 keep_hierarchy -min_cost $::env(SYNTH_MINIMUM_KEEP_SIZE)
 synth -nofsm -flatten -run coarse:fine {*}$::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
@@ -15,8 +26,11 @@ synth -nofsm -top $::env(DESIGN_NAME) -run fine: {*}$::env(SYNTH_ARGS)
 
 chformal -remove
 delete t:\$print
-renames -wire
-opt -purge
+splitnets
+yosys rename -wire t:*DFF*
+yosys setattr -unset rtl_register w:*
+opt_expr
+opt_clean -purge
 
 # latches
 techmap -map $::env(LATCH_MAP_FILE)
@@ -27,8 +41,11 @@ techmap -map $::env(LATCH_MAP_FILE)
 clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE
 
 # flops
+# No opt_merge from here on, since merged registers lose their names.
+yosys setattr -unset keep t:*DFF*
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
-opt
+opt_expr
+opt_clean
 setundef -zero
 
 # logic
