@@ -5,7 +5,7 @@ CONFIG := signoff/mastic_ilv.toml
 BUILD := build
 THREADS ?= 8
 
-.PHONY: all ci lock bench mutants reset4state early model clean
+.PHONY: all ci lock bench mutants mutant_proofs reset4state early model clean
 
 all: place
 
@@ -21,6 +21,12 @@ bench:
 
 mutants:
 	signoff run $(CONFIG) --only mutants -j $(THREADS) --out $(BUILD)/signoff/mutants
+
+# Equivalence proofs of the mutants that the bench leaves alive
+MUTANT_PROOFS ?= formal/mutants/proofs.toml
+
+mutant_proofs:
+	formal/mutants/prove.py --list $(MUTANT_PROOFS) --build $(BUILD)/mutant_proofs
 
 coverage:
 	signoff run $(CONFIG) --only coverage -j $(THREADS) --out $(BUILD)/signoff/coverage

@@ -27,6 +27,7 @@ step() {
 step lock make lock
 step bench make bench
 step mutants make mutants
+step mutant_proofs make mutant_proofs
 step coverage make coverage
 step reset4state make reset4state
 

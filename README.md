@@ -91,8 +91,8 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs `signoff lock`, the bench through `signoff run --only
-lock,design,bench`, the mutants, coverage, the four-state reset simulation,
-synthesis, floorplan and placement, `signoff run --early` on the placed
+lock,design,bench`, the mutants and the proofs of the survivors, coverage,
+the four-state reset simulation, synthesis, floorplan and placement, `signoff run --early` on the placed
 database, and the floorplan check. Other targets:
 
 | Target | What it does |
@@ -101,6 +101,7 @@ database, and the floorplan check. Other targets:
 | `make place` | synthesis, floorplan, power grid, scan flops, placement, layout picture |
 | `make route`, `make eco`, `make final` | the back end in stages, each rerun when the content of its inputs changes |
 | `make bench`, `make mutants`, `make coverage` | the bench on the RTL, the mutants and coverage through `signoff` |
+| `make mutant_proofs` | equivalence proofs of the surviving mutants (`formal/mutants`); `MUTANT_PROOFS=formal/mutants/bad_input.toml` runs mutations that must fail |
 | `make model` | the two Murphi models (needs the Debian package `rumur`) |
 | `make early` | `signoff run --early` on the placed database |
 
