@@ -244,3 +244,120 @@ with the bench of the following commits, and of the runs named in the row.
      - ``test=ahb`` (a second slave drives ``hready`` while the block is in
        reset)
      - passes
+
+Surviving mutants
+-----------------
+
+The mutants check of backend-5 left three mutants that no bench run
+catches. Each is now proved to change no output of the block, from a start
+of zeros (as in the mutants check) and with every input free in every
+cycle, resets included. Two of them change a module output in cycles where
+the reader ignores it, so their proofs compare that output only where it is
+read, and a second proof shows the reader's side of that rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 28 40 24
+
+   * - Survivor
+     - Mutation
+     - Why it changes nothing
+     - Proofs
+   * - 10
+     - ``wr_valid`` stuck at 1 in the write-data enable of egress FIFO 1
+       (``ilv_egress_fifo``)
+     - ``write_data`` now loads on every cycle with ``wr_ready``, but it can
+       only do so while the write stage is empty or is written out in that
+       cycle, so a held word is never replaced. The new value shows only on
+       ``push_pc`` and ``push_copy`` while ``push`` is low, and on the
+       regfile's ``wdata_in`` while ``wen_in`` is low.
+     - ``egress_fifo_write_data``, with ``occupancy_push_fields`` for the
+       reader
+   * - 23
+     - Bit 5 of the next ``wait_count`` stuck at 1 (``ilv_copy``)
+     - While a start waits, the count runs 0, 33, 34 and so on to 63, then
+       32, where the original runs 0 to 32. It is 32 in exactly the same
+       cycle, and ``wait_count`` is read only by the compare with 32.
+     - ``copy_wait_count``
+   * - 108
+     - Reset value of ``busy_q`` inverted (``ilv_occupancy``)
+     - After a reset, ``busy_seen`` rises one cycle early and gives a
+       ``lost_valid`` pulse with a ``lost_count`` of 0, or moves the pulse of
+       a memory-side reset that starts in the first cycle one cycle earlier.
+       Both counts are 0 because every count was cleared by the reset.
+     - ``occupancy_busy_reset``, with ``regs_lost_input`` for the reader
+
+The proofs are listed in ``formal/mutants/proofs.toml`` and run with ``make
+mutant_proofs``. For each one the module is read with ``read_slang`` and the
+passes of the mutants check, and the mutated cell is found from a text
+pattern in the source. The pattern must match exactly one place, and exactly
+one cell of the stated type must start on that line in the logic of the
+stated register, or the proof fails. The mutation is applied with Yosys
+``mutate``, and SBY proves a miter of the original and the mutated copy.
+Macro pins are cut (their inputs are compared and their outputs become
+shared inputs), and every register is compared as well. The registers that
+the mutation does change are tied to the original by lemmas, which are
+asserted and proved with the rest.
+
+Two proofs are k-induction on smtbmc with z3. The other three prove the
+first two cycles on smtbmc with z3, then one step from any state that meets
+the comparisons and lemmas with abc pdr (this step needs a single clock),
+and a cover shows that the step's assumptions can be met. A failed,
+undecided or timed-out proof (900 s) fails the target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Compared
+     - Result
+     - Time (s)
+   * - ``egress_fifo_write_data``
+     - every output and register, except ``push_pc`` and ``push_copy``
+       (only with ``push``), the regfile's ``wdata_in`` (only with
+       ``wen_in``) and ``write_data`` (equal while ``write_valid``), on both
+       clocks
+     - pass
+     - 1.1
+   * - ``occupancy_push_fields``
+     - every output and register of ``ilv_occupancy`` when a FIFO's push
+       fields differ in cycles without its push
+     - pass
+     - 17.2
+   * - ``occupancy_busy_reset``
+     - every output and register, except the ``busy_q`` to ``lost_valid``
+       chain (four lemmas on the cycles after a reset) and ``lost_valid``,
+       which is compared as ``lost_valid ? lost_count : 0``
+     - pass
+     - 6.6
+   * - ``regs_lost_input``
+     - every output and register of ``ilv_regs`` when ``lost_valid`` and
+       ``lost_count`` differ but ``lost_valid ? lost_count : 0`` does not
+     - pass
+     - 11.2
+   * - ``copy_wait_count``
+     - every output and register, except ``wait_count`` (lemma: while
+       ``start_wait``, the original is at most 32 and the mutant is 0 or the
+       original with bit 5 set)
+     - pass
+     - 5.4
+
+The results are from ``make mutant_proofs`` on commit ``c531b9d`` (42 s in
+all). On the same commit ``make mutant_proofs
+MUTANT_PROOFS=formal/mutants/bad_input.toml`` fails as it must, with every
+entry failing. ``wr_valid`` stuck at 1 in the FIFO's write-stage enable
+changes ``fill`` in the first cycle of the base case. Bit 4 instead of bit 5
+of ``wait_count`` fails the step, because the lemma no longer holds (this
+shows the target failing, not a trace of a changed output). A pattern with
+two matches is refused. Without its lemmas, ``occupancy_busy_reset`` fails
+the step at ``lost_count``, and without the input rule ``regs_lost_input``
+fails at ``lost_add`` in the first cycle.
+
+Some steps were read and not proved. The push fields of each FIFO go only
+to ``ilv_occupancy``, and ``lost_valid`` and ``lost_count`` only to
+``ilv_regs``, as connected in ``mastic_ilv``. The regfile macro's model
+writes nothing while ``wen_in`` is low, so it ignores ``wdata_in`` then.
+The proofs start from zeros, as the mutants check does, and not from an
+arbitrary state followed by a reset. The mutants check itself still counts
+the three as survivors, so its figures (28 of 30, 19 of 20 in control) are
+unchanged.

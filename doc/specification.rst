@@ -738,9 +738,8 @@ on timing:
 - In the copy_reset run the controller model can count a completion on the
   same ``clk_mc`` edge on which ``rst_mc_n`` falls, so that case depends on the
   simulator's event order. The RTL drops it, as specified.
-- Three mutants of the last draw survive. Each is argued, but not proved, to
-  change no output: the write-data enable of egress FIFO 1 (the held
-  word only changes while the write stage is empty), bit 5 of the copy-start
-  wait counter stuck at 1 (the count still reaches 32 on the 32nd step), and
-  the reset value of the occupancy busy flag (its only effect is an earlier
-  ``LOST`` pulse that adds 0).
+- Three mutants of the last draw survive the bench: the write-data enable
+  of egress FIFO 1, bit 5 of the copy-start wait counter stuck at 1, and
+  the reset value of the occupancy busy flag. Each is proved to change no
+  output of the block (design review, Surviving mutants), two of them only
+  under the rule of their reader, which is proved as well.
