@@ -6,7 +6,7 @@ BUILD := build
 # Runs repeat exactly at a fixed thread count, so it is pinned here.
 THREADS := 12
 
-.PHONY: all ci lock bench mutants reset4state early model clean
+.PHONY: all ci lock bench mutants mutant_proofs reset4state early model clean
 
 all: place
 
@@ -22,6 +22,12 @@ bench:
 
 mutants:
 	signoff run $(CONFIG) --only mutants -j $(THREADS) --out $(BUILD)/signoff/mutants
+
+# Equivalence proofs of the mutants that the bench leaves alive
+MUTANT_PROOFS ?= formal/mutants/proofs.toml
+
+mutant_proofs:
+	formal/mutants/prove.py --list $(MUTANT_PROOFS) --build $(BUILD)/mutant_proofs
 
 coverage:
 	signoff run $(CONFIG) --only coverage -j $(THREADS) --out $(BUILD)/signoff/coverage
