@@ -311,6 +311,15 @@ package ilv_ref_pkg;
     bit              inject_full;
     int              injected_full;
 
+    // Where and when each lane request was taken, for the directed tests
+    longint unsigned took_acc [2][2048];
+    longint unsigned took_cycle [2][2048];
+    place_t          took_place [2][2048];
+
+    // Reads taken at the old place of a chunk whose copy had started
+    int              started_reads_old;
+    int              copy_checked;
+
     // AHB bus master queues
     ahb_xfer_t       ahb_q [$];
     ahb_res_t        ahb_res [int];
@@ -338,6 +347,8 @@ package ilv_ref_pkg;
       next_mig_id = 1;
       slot_peak = 0;
       fill_slack = 0;
+      started_reads_old = 0;
+      copy_checked = 0;
       inflight_peak = 0;
       front_hits = 0;
       front_gap = 1000;
@@ -979,7 +990,7 @@ package ilv_ref_pkg;
           if (m.id == chase_mig && chunk == front_chunk && rec.cycle >= front_resume)
             front_after++;
           if (m.rd_seen[chunk])
-            fail($sformatf("request %h (desc %h) reached the old place of chunk %0d after its copy read", r, rec.desc, chunk));
+            started_old(rec, r, m, chunk);
         end else if (is_new) begin
           m.uncertain[chunk] = 0;
           if (!m.done[chunk])
@@ -990,9 +1001,13 @@ package ilv_ref_pkg;
       end else begin
         now = lookup(a);
         foreach (retired[i])
-          if (retired[i].region == a[39:21] && p == retired[i].old_place && p != now)
-            fail($sformatf("request %h (desc %h) of retired region %h reached its old place %s",
-                           r, rec.desc, retired[i].region, place_str(p)));
+          if (retired[i].region == a[39:21] && p == retired[i].old_place && p != now) begin
+            if (rec.desc[54:52] == 3'd0 && rec.cycle <= retired[i].done_cycle[chunk] + FLIP_SLACK)
+              started_reads_old++;
+            else
+              fail($sformatf("request %h (desc %h) of retired region %h reached its old place %s",
+                             r, rec.desc, retired[i].region, place_str(p)));
+          end
         if (p != rec.place_acc && p != now)
           fail($sformatf("request %h (desc %h) at %s, expected %s", r, rec.desc, place_str(p), place_str(now)));
       end
@@ -1001,6 +1016,9 @@ package ilv_ref_pkg;
       order_cycle[lane][k] = rec.cycle;
       order_valid[lane][k] = 1;
       pend_v[lane][slot] = 0;
+      took_acc[lane][slot] = rec.cycle;
+      took_cycle[lane][slot] = fab_cycle;
+      took_place[lane][slot] = p;
       egress_lane[k]++;
       if (fab_cycle - rec.cycle < lat_min)
         lat_min = fab_cycle - rec.cycle;
@@ -1014,6 +1032,22 @@ package ilv_ref_pkg;
       t.tokens = rec.tokens;
       t.addr = a;
       t.check = rec.check ? rec.tok_known : 8'h0;
+    endfunction
+
+    // A request at the old place of a chunk whose first copy read has left. Only a read may be
+    // there, and only if I3 routed it before d passed the chunk. Completions reach the tracker's d
+    // a few cycles after the controller model returns them, and a request takes three cycles from
+    // acceptance to I3, hence the slack.
+    localparam int FLIP_SLACK = 12;
+
+    function void started_old(req_rec_t rec, logic [63:0] r, ilv_mig m, int chunk);
+      if (rec.desc[54:52] != 3'd0)
+        fail($sformatf("request %h (desc %h, cmd %0d) reached the old place of chunk %0d after its copy read",
+                       r, rec.desc, rec.desc[54:52], chunk));
+      if (m.done[chunk] && rec.cycle > m.done_cycle[chunk] + FLIP_SLACK)
+        fail($sformatf("read %h (desc %h) accepted %0d cycles after the copy writes of chunk %0d completed reached the old place",
+                       r, rec.desc, rec.cycle - m.done_cycle[chunk], chunk));
+      started_reads_old++;
     endfunction
 
     // Acceptance order per lane and controller
@@ -1231,6 +1265,7 @@ package ilv_ref_pkg;
         fail($sformatf("copy write of block %0d of region %h has no source read", block, m.region));
       if (m.src_data[block] != data)
         fail($sformatf("copy write of block %0d of region %h moves wrong data", block, m.region));
+      copy_checked++;
     endfunction
 
     function void copy_write_completed(int mig, int block);

@@ -2326,3 +2326,209 @@
         end
       end
     endtask
+
+    // ---------------------------------------------------------------------
+    // flip_read: requests to a chunk between the completed and started pointers
+    // ---------------------------------------------------------------------
+    task send_tracked(input int l, input logic [39:0] a, input logic [3:0] cmd, output int slot);
+      slot = int'((model.next_seq[l] + model.dir_q[l].size()) % 2048);
+      model.took_cycle[l][slot] = 0;
+      send(l, a, cmd, 3'd1, 1'b1, 1'b1);
+    endtask
+
+    function bit took(int l, int slot);
+      return model.took_cycle[l][slot] != 0;
+    endfunction
+
+    task wait_took(input int l, input int slot, input int limit, input string what, output bit ok);
+      int n;
+      n = 0;
+      ok = 1;
+      while (!took(l, slot)) begin
+        cycles(1);
+        n++;
+        if (n > limit) begin
+          flag("flip_read", $sformatf("%s: not taken by a controller within %0d cycles", what, limit));
+          ok = 0;
+          return;
+        end
+      end
+    endtask
+
+    task expect_taken(input int l, input int slot, input place_t p, input int latency, input string what);
+      bit ok;
+      longint unsigned lat;
+      wait_took(l, slot, latency > 0 ? latency + 200 : 3000, what, ok);
+      if (!ok)
+        return;
+      lat = model.took_cycle[l][slot] - model.took_acc[l][slot];
+      note($sformatf("%s: taken at %s, %0d cycles after acceptance", what, model.place_str(model.took_place[l][slot]), lat));
+      if (model.took_place[l][slot] != p)
+        flag("flip_read", $sformatf("%s: taken at %s, expected %s", what, model.place_str(model.took_place[l][slot]), model.place_str(p)));
+      if (latency > 0 && lat > longint'(latency))
+        flag("flip_read", $sformatf("%s: %0d cycles from acceptance to the controller, at most %0d expected", what, lat, latency));
+    endtask
+
+    task test_flip_read();
+      ilv_mig      m;
+      place_t      newp;
+      logic [18:0] region;
+      int          s;
+      int          d;
+      int          c;
+      int          n;
+      int          r0;
+      int          w0;
+      int          r0b;
+      int          r1;
+      int          r1d;
+      int          r1s;
+      int          o1;
+      int          r1n;
+      int          lost;
+
+      region = pool_region(4, 0);
+      reg_write(REG_CTRL, 32'h4);
+      reg_write(REG_PACE, 32'h0030_00FF);
+      model.cprd_delay = 40;
+      push_frame(5'd20, 15'h0901);
+
+      // Destination completions held, so d stays at 0 while chunks start
+      model.cpl_hold_k[2] = 1;
+      migrate(region, 5'd20, 1, 1, m);
+      newp.pc = 5'd20;
+      newp.remap = 1;
+      newp.frame = 15'h0901;
+      n = 0;
+      while (!m.rd_seen[4]) begin
+        cycles(1);
+        n++;
+        if (n > 5000)
+          fail("flip_read: chunk 4 never started");
+      end
+      read_ptr(m, s, d);
+      c = 2;
+      note($sformatf("flip_read: started pointer %0d, completed pointer %0d, requests to chunk %0d", s, d, c));
+      if (!(d <= c && c < s))
+        fail($sformatf("flip_read: chunk %0d not between completed %0d and started %0d", c, d, s));
+
+      // Lane 0: a read, a write and a read of the written unit
+      send_tracked(0, unit_addr(region, c, 1, 0, 0), 4'd0, r0);
+      send_tracked(0, unit_addr(region, c, 5, 0, 0), 4'd1, w0);
+      send_tracked(0, unit_addr(region, c, 5, 0, 0), 4'd0, r0b);
+      expect_taken(0, r0, m.old_place, 40, "read of a started chunk on lane 0");
+      cycles(40);
+
+      // Lane 1 with lane 0's write waiting: reads at d and s - 1 and of chunk c, then another command
+      send_tracked(1, unit_addr(region, d, 3, 1, 1), 4'd0, r1d);
+      send_tracked(1, unit_addr(region, s - 1, 7, 0, 1), 4'd0, r1s);
+      send_tracked(1, unit_addr(region, c, 9, 0, 1), 4'd0, r1);
+      send_tracked(1, unit_addr(region, c, 9, 1, 1), 4'd2, o1);
+      expect_taken(1, r1d, m.old_place, 40, "read of the chunk at d on lane 1");
+      expect_taken(1, r1s, m.old_place, 40, "read of the chunk at s - 1 on lane 1");
+      expect_taken(1, r1, m.old_place, 40, "read of chunk c on lane 1");
+
+      // Nothing else moves while the completions are held
+      cycles(600);
+      read_ptr(m, s, d);
+      if (d > c)
+        fail($sformatf("flip_read: completed pointer %0d passed chunk %0d with the completions held", d, c));
+      if (took(0, w0))
+        flag("flip_write", $sformatf("write of chunk %0d taken at %s while its copy writes wait for completion",
+                                     c, model.place_str(model.took_place[0][w0])));
+      if (took(0, r0b))
+        flag("flip_write", "read behind a waiting write of the same unit passed it");
+      if (took(1, o1))
+        flag("flip_write", $sformatf("command 2 to chunk %0d taken at %s while its copy writes wait for completion",
+                                     c, model.place_str(model.took_place[1][o1])));
+
+      // Once the chunk flips, the write and everything behind it go to the new place
+      model.cpl_hold_k[2] = 0;
+      expect_taken(0, w0, newp, 0, "write of chunk c after the release");
+      if (took(0, w0) && (!m.done[c] || model.took_cycle[0][w0] < m.done_cycle[c]))
+        flag("flip_write", "write of chunk c taken before its chunk's copy writes completed");
+      expect_taken(0, r0b, newp, 0, "read behind the write");
+      if (took(0, w0) && took(0, r0b) && model.took_cycle[0][r0b] < model.took_cycle[0][w0])
+        flag("flip_write", "read behind the write reached a controller first");
+      expect_taken(1, o1, newp, 0, "command 2 of chunk c after the release");
+      send_tracked(1, unit_addr(region, c, 9, 0, 1), 4'd0, r1n);
+      expect_taken(1, r1n, newp, 0, "read of chunk c after the flip");
+      $display("FIGURE flip_reads_at_old_place %0d", model.started_reads_old);
+
+      reg_write(REG_CTRL, 32'h0);
+      drain_lanes(4000, lost);
+    endtask
+
+    // ---------------------------------------------------------------------
+    // copy_shuffle: shuffled read beats at the workload's round trip, then rst_mc_n mid-copy
+    // ---------------------------------------------------------------------
+    task read_back_done(input ilv_mig m);
+      int s;
+      int d;
+      read_ptr(m, s, d);
+      note($sformatf("copy_shuffle: reading back %0d chunks of region %h", d, m.region));
+      for (int c = 0; c < d; c++)
+        for (int b = 0; b < 16; b++)
+          send((c + b) % 2, {m.region, 9'(c), 4'(b), 8'b0}, 4'd0, 3'd7, 1'b1, 1'b1);
+      wait_sent(d * 16 * 16 + 4000);
+    endtask
+
+    task test_copy_shuffle();
+      ilv_mig m1;
+      ilv_mig m2;
+      real    r;
+      int     lost;
+      longint unsigned bursts;
+
+      set_pool(1);
+      reg_write(REG_CTRL, 32'h4);
+      reg_write(REG_PACE, 32'h0030_00FF);
+      model.cprd_delay = 60;
+      model.shuffle_cprd = 1;
+      model.stale_cprd = 1;
+      push_frame(5'd12, 15'h0A01);
+      push_frame(5'd29, 15'h0A02);
+      migrate(pool_region(2, 0), 5'd12, 1, 1, m1);
+      migrate(pool_region(19, 0), 5'd29, 1, 1, m2);
+
+      // One beat a cycle with shuffled beats
+      measure_copy(60, 8192, r);
+      $display("FIGURE copy_shuffle_beats_per_cycle %.2f", r);
+      note($sformatf("copy_shuffle: %.3f beats a cycle, controller round trip %.1f cycles", r, ratio(model.rt_sum, model.rt_n)));
+      if (r < 0.99)
+        flag("copy_shuffle", $sformatf("%.3f copy beats a cycle with shuffled beats, one beat a cycle expected", r));
+
+      // Every line written out was checked against its source read
+      reg_write(REG_CTRL, 32'h0);
+      drain_all(20000);
+      bursts = model.cpwr_beats / 8;
+      note($sformatf("copy_shuffle: %0d copy writes checked of %0d bursts", model.copy_checked, bursts));
+      if (model.cpwr_beats % 8 != 0 || longint'(model.copy_checked) != bursts)
+        flag("copy_shuffle", $sformatf("%0d cpwr beats, %0d copy writes checked against their source", model.cpwr_beats, model.copy_checked));
+      reg_write(REG_CTRL, 32'h4);
+
+      // rst_mc_n while beats arrive and leave, some with the write-out held back
+      for (int i = 0; i < 8; i++) begin
+        cycles(500 + $urandom_range(900));
+        model.cpwr_ready_pct = (i % 2 == 1) ? 60 : 100;
+        cycles($urandom_range(150));
+        note($sformatf("copy_shuffle: rst_mc_n %0d, %0d beats on cpwr so far", i, model.cpwr_beats));
+        pulse_reset(0, 1, $urandom_range(7), 0.0, 4.0 + $urandom_range(2), 0.0);
+        model.cpwr_ready_pct = 100;
+        wait_ready(400, "copy_shuffle rst_mc_n");
+      end
+
+      // The rate is back to one beat a cycle once the resets are over
+      measure_copy(60, 4096, r);
+      $display("FIGURE copy_shuffle_after_resets_beats_per_cycle %.2f", r);
+      if (r < 0.99)
+        flag("copy_shuffle", $sformatf("%.3f copy beats a cycle after the resets, one beat a cycle expected", r));
+
+      // Data at the new place of every completed chunk
+      reg_write(REG_CTRL, 32'h0);
+      drain_all(20000);
+      read_back_done(m1);
+      read_back_done(m2);
+      drain_all(20000);
+      check_occ_zero("copy_shuffle");
+    endtask

@@ -534,43 +534,67 @@ module mastic_ilv_tb;
   end
 
   // Run
+  // A run may name several tests, separated by commas, which follow one another in one
+  // simulation. The bench has at most twelve runs, so short directed tests share one.
   longint unsigned watchdog_cycles;
+  string           run_tests [$];
+
+  function automatic longint unsigned test_budget(string name);
+    case (name)
+      "workload":     return 400000;
+      "resets":       return 200000;
+      "reset_min":    return 200000;
+      "reset_phase":  return 150000;
+      "copy_rate":    return 150000;
+      "stream_admit": return 150000;
+      "copy_reset":   return 250000;
+      "ahb":          return 60000;
+      "order":        return 200000;
+      "hash":         return 100000;
+      "sampler":      return 150000;
+      "stress":       return 100000;
+      "flip_read":    return 40000;
+      "copy_shuffle": return 120000;
+      default:        return 100000;
+    endcase
+  endfunction
 
   initial begin
+    int from;
     watchdog_cycles = 400000;
     #1;
-    case (test_name)
-      "workload":     watchdog_cycles = 400000;
-      "resets":       watchdog_cycles = 200000;
-      "reset_min":    watchdog_cycles = 200000;
-      "reset_phase":  watchdog_cycles = 150000;
-      "copy_rate":    watchdog_cycles = 150000;
-      "stream_admit": watchdog_cycles = 150000;
-      "copy_reset":   watchdog_cycles = 250000;
-      "ahb":          watchdog_cycles = 60000;
-      "order":        watchdog_cycles = 200000;
-      "hash":         watchdog_cycles = 100000;
-      "sampler":      watchdog_cycles = 150000;
-      "stress":       watchdog_cycles = 100000;
-      default:        watchdog_cycles = 100000;
-    endcase
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        run_tests.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
+    watchdog_cycles = 0;
+    foreach (run_tests[i])
+      watchdog_cycles += test_budget(run_tests[i]);
     bench = new(tb_if);
     bench.start_up();
-    case (test_name)
-      "workload":     bench.test_workload();
-      "resets":       bench.test_resets();
-      "reset_min":    bench.test_reset_min();
-      "reset_phase":  bench.test_reset_phase();
-      "copy_rate":    bench.test_copy_rate();
-      "stream_admit": bench.test_stream_admit();
-      "copy_reset":   bench.test_copy_reset();
-      "ahb":          bench.test_ahb();
-      "order":        bench.test_order();
-      "hash":         bench.test_hash();
-      "sampler":      bench.test_sampler();
-      "stress":       bench.test_stress();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (run_tests[i]) begin
+      if (run_tests.size() > 1)
+        $display("[%0t] test %s", $time, run_tests[i]);
+      case (run_tests[i])
+        "workload":     bench.test_workload();
+        "resets":       bench.test_resets();
+        "reset_min":    bench.test_reset_min();
+        "reset_phase":  bench.test_reset_phase();
+        "copy_rate":    bench.test_copy_rate();
+        "stream_admit": bench.test_stream_admit();
+        "copy_reset":   bench.test_copy_reset();
+        "ahb":          bench.test_ahb();
+        "order":        bench.test_order();
+        "hash":         bench.test_hash();
+        "sampler":      bench.test_sampler();
+        "stress":       bench.test_stress();
+        "flip_read":    bench.test_flip_read();
+        "copy_shuffle": bench.test_copy_shuffle();
+        default:        fail($sformatf("unknown test %s", run_tests[i]));
+      endcase
+    end
     $display("FIGURE cycles %0d", model.fab_cycle);
     if (flags_total > 0) begin
       foreach (flag_count[k])
