@@ -2486,10 +2486,11 @@
       model.cprd_delay = 60;
       model.shuffle_cprd = 1;
       model.stale_cprd = 1;
-      push_frame(5'd12, 15'h0A01);
-      push_frame(5'd29, 15'h0A02);
-      migrate(pool_region(2, 0), 5'd12, 1, 1, m1);
-      migrate(pool_region(19, 0), 5'd29, 1, 1, m2);
+      // Controllers 1 and 3 only, clear of the flip_read run's migration from pc 4 to pc 20
+      push_frame(5'd28, 15'h0A01);
+      push_frame(5'd12, 15'h0A02);
+      migrate(pool_region(9, 0), 5'd28, 1, 1, m1);
+      migrate(pool_region(26, 0), 5'd12, 1, 1, m2);
 
       // One beat a cycle with shuffled beats
       measure_copy(60, 8192, r);
