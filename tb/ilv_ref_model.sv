@@ -315,9 +315,11 @@ package ilv_ref_pkg;
     longint unsigned took_acc [2][2048];
     longint unsigned took_cycle [2][2048];
     place_t          took_place [2][2048];
+    logic [63:0]     took_desc [2][2048];
 
     // Reads taken at the old place of a chunk whose copy had started
     int              started_reads_old;
+    int              passed_waiting;
     int              copy_checked;
 
     // AHB bus master queues
@@ -348,6 +350,7 @@ package ilv_ref_pkg;
       slot_peak = 0;
       fill_slack = 0;
       started_reads_old = 0;
+      passed_waiting = 0;
       copy_checked = 0;
       inflight_peak = 0;
       front_hits = 0;
@@ -738,6 +741,7 @@ package ilv_ref_pkg;
       cpwr_clear();
       for (int l = 0; l < 2; l++)
         for (int s = 0; s < 2048; s++) begin
+          took_cycle[l][s] = 0;
           purged_v[l][s] = pend_v[l][s];
           purged[l][s] = pend[l][s].desc;
           pend_v[l][s] = 0;
@@ -1012,13 +1016,15 @@ package ilv_ref_pkg;
           fail($sformatf("request %h (desc %h) at %s, expected %s", r, rec.desc, place_str(p), place_str(now)));
       end
       if (order_valid[lane][k] && rec.cycle <= order_cycle[lane][k])
-        fail($sformatf("lane %0d requests reordered at controller %0d (desc %h)", lane, k, rec.desc));
-      order_cycle[lane][k] = rec.cycle;
+        passed_check(lane, k, rec, r);
+      else
+        order_cycle[lane][k] = rec.cycle;
       order_valid[lane][k] = 1;
       pend_v[lane][slot] = 0;
       took_acc[lane][slot] = rec.cycle;
       took_cycle[lane][slot] = fab_cycle;
       took_place[lane][slot] = p;
+      took_desc[lane][slot] = rec.desc;
       egress_lane[k]++;
       if (fab_cycle - rec.cycle < lat_min)
         lat_min = fab_cycle - rec.cycle;
@@ -1048,6 +1054,38 @@ package ilv_ref_pkg;
         fail($sformatf("read %h (desc %h) accepted %0d cycles after the copy writes of chunk %0d completed reached the old place",
                        r, rec.desc, rec.cycle - m.done_cycle[chunk], chunk));
       started_reads_old++;
+    endfunction
+
+    // A request other than a read that waits for its chunk's copy steps aside, and later
+    // requests of its lane for other chunks may pass it. Nothing else is taken out of lane order.
+    function void passed_check(bit lane, int k, req_rec_t w, logic [63:0] r);
+      ilv_mig m;
+      int     chunk;
+      int     n;
+      chunk = int'(w.desc[20:12]);
+      if (w.desc[54:52] == 3'd0)
+        fail($sformatf("lane %0d requests reordered at controller %0d: read %h (desc %h) taken after a later request",
+                       lane, k, r, w.desc));
+      m = mig_of_region(w.desc[39:21]);
+      if (m == null)
+        foreach (retired[i])
+          if (retired[i].region == w.desc[39:21])
+            m = retired[i];
+      if (m == null)
+        fail($sformatf("lane %0d requests reordered at controller %0d: request %h (desc %h) of no migrating region taken after a later request",
+                       lane, k, r, w.desc));
+      if (m.done[chunk] && w.cycle > m.done_cycle[chunk] + FLIP_SLACK)
+        fail($sformatf("lane %0d requests reordered at controller %0d: request %h (desc %h) accepted after chunk %0d completed taken after a later request",
+                       lane, k, r, w.desc, chunk));
+      n = 0;
+      for (int s = 0; s < 2048; s++)
+        if (took_cycle[lane][s] != 0 && took_acc[lane][s] > w.cycle && took_place[lane][s].pc[4:3] == 2'(k)) begin
+          if (took_desc[lane][s][39:12] == w.desc[39:12])
+            fail($sformatf("lane %0d: request of desc %h passed the waiting request %h (desc %h) of the same chunk",
+                           lane, took_desc[lane][s], r, w.desc));
+          n++;
+        end
+      passed_waiting += n;
     endfunction
 
     // Acceptance order per lane and controller

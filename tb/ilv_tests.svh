@@ -2385,7 +2385,16 @@
       int          r1s;
       int          o1;
       int          r1n;
+      int          x1;
+      int          x2;
+      int          x3;
+      int          x4;
+      int          w2;
+      int          x5;
       int          lost;
+      logic [39:0] a1;
+      logic [39:0] a4;
+      logic [39:0] a5;
 
       region = pool_region(4, 0);
       reg_write(REG_CTRL, 32'h4);
@@ -2393,8 +2402,10 @@
       model.cprd_delay = 40;
       push_frame(5'd20, 15'h0901);
 
-      // Destination completions held, so d stays at 0 while chunks start
+      // Destination completions held, so d stays at 0 while chunks start. The controller model
+      // keeps taking requests meanwhile, so that controller 2 stays open to the lanes.
       model.cpl_hold_k[2] = 1;
+      model.ctrl_cap = 1000;
       migrate(region, 5'd20, 1, 1, m);
       newp.pc = 5'd20;
       newp.remap = 1;
@@ -2409,8 +2420,8 @@
       read_ptr(m, s, d);
       c = 2;
       note($sformatf("flip_read: started pointer %0d, completed pointer %0d, requests to chunk %0d", s, d, c));
-      if (!(d <= c && c < s))
-        fail($sformatf("flip_read: chunk %0d not between completed %0d and started %0d", c, d, s));
+      if (!(d <= c && c + 2 < s))
+        fail($sformatf("flip_read: chunk %0d not between completed %0d and started %0d less two", c, d, s));
 
       // Lane 0: a read, a write and a read of the written unit
       send_tracked(0, unit_addr(region, c, 1, 0, 0), 4'd0, r0);
@@ -2428,6 +2439,23 @@
       expect_taken(1, r1s, m.old_place, 40, "read of the chunk at s - 1 on lane 1");
       expect_taken(1, r1, m.old_place, 40, "read of chunk c on lane 1");
 
+      // Later requests of lane 1 for other chunks pass its waiting command
+      a1 = unit_addr(pool_region(5, 0), 7, 2, 0, 1);
+      a4 = unit_addr(pool_region(21, 0), 7, 2, 0, 1);
+      send_tracked(1, a1, 4'd0, x1);
+      send_tracked(1, unit_addr(region, s - 1, 2, 0, 1), 4'd0, x2);
+      send_tracked(1, unit_addr(region, 300, 2, 0, 1), 4'd0, x3);
+      send_tracked(1, a4, 4'd1, x4);
+      expect_taken(1, x1, model.hashed_place(a1), 40, "read of another region passing the waiting command");
+      expect_taken(1, x2, m.old_place, 40, "read of another started chunk passing the waiting command");
+      expect_taken(1, x3, m.old_place, 40, "read of a chunk not started passing the waiting command");
+      expect_taken(1, x4, model.hashed_place(a4), 40, "write to the waiting command's new controller passing it");
+
+      // A second waiting write finds the side buffer taken and holds the lane
+      a5 = unit_addr(pool_region(5, 0), 8, 2, 0, 1);
+      send_tracked(1, unit_addr(region, s - 1, 4, 1, 1), 4'd1, w2);
+      send_tracked(1, a5, 4'd0, x5);
+
       // Nothing else moves while the completions are held
       cycles(600);
       read_ptr(m, s, d);
@@ -2441,6 +2469,11 @@
       if (took(1, o1))
         flag("flip_write", $sformatf("command 2 to chunk %0d taken at %s while its copy writes wait for completion",
                                      c, model.place_str(model.took_place[1][o1])));
+      if (took(1, w2))
+        flag("flip_write", $sformatf("write to chunk %0d taken at %s while its copy writes wait for completion",
+                                     s - 1, model.place_str(model.took_place[1][w2])));
+      if (took(1, x5))
+        flag("flip_write", "request behind a second waiting write passed it with the side buffer taken");
 
       // Once the chunk flips, the write and everything behind it go to the new place
       model.cpl_hold_k[2] = 0;
@@ -2451,12 +2484,18 @@
       if (took(0, w0) && took(0, r0b) && model.took_cycle[0][r0b] < model.took_cycle[0][w0])
         flag("flip_write", "read behind the write reached a controller first");
       expect_taken(1, o1, newp, 0, "command 2 of chunk c after the release");
+      expect_taken(1, w2, newp, 0, "second write after the release");
+      expect_taken(1, x5, model.hashed_place(a5), 0, "read behind the second write after the release");
+      if (took(1, w2) && (!m.done[s - 1] || model.took_cycle[1][w2] < m.done_cycle[s - 1]))
+        flag("flip_write", "second write taken before its chunk's copy writes completed");
       send_tracked(1, unit_addr(region, c, 9, 0, 1), 4'd0, r1n);
       expect_taken(1, r1n, newp, 0, "read of chunk c after the flip");
       $display("FIGURE flip_reads_at_old_place %0d", model.started_reads_old);
+      note($sformatf("flip_read: %0d requests passed a waiting one", model.passed_waiting));
 
       reg_write(REG_CTRL, 32'h0);
       drain_lanes(4000, lost);
+      model.ctrl_cap = 48;
     endtask
 
     // ---------------------------------------------------------------------
