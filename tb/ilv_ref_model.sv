@@ -1057,7 +1057,7 @@ package ilv_ref_pkg;
     endfunction
 
     // A request other than a read that waits for its chunk's copy steps aside, and later
-    // requests of its lane for other chunks may pass it. Nothing else is taken out of lane order.
+    // requests of its lane for other 256 B blocks may pass it. Nothing else is taken out of lane order.
     function void passed_check(bit lane, int k, req_rec_t w, logic [63:0] r);
       ilv_mig m;
       int     chunk;
@@ -1080,8 +1080,8 @@ package ilv_ref_pkg;
       n = 0;
       for (int s = 0; s < 2048; s++)
         if (took_cycle[lane][s] != 0 && took_acc[lane][s] > w.cycle && took_place[lane][s].pc[4:3] == 2'(k)) begin
-          if (took_desc[lane][s][39:12] == w.desc[39:12])
-            fail($sformatf("lane %0d: request of desc %h passed the waiting request %h (desc %h) of the same chunk",
+          if (took_desc[lane][s][39:8] == w.desc[39:8])
+            fail($sformatf("lane %0d: request of desc %h passed the waiting request %h (desc %h) of the same block",
                            lane, took_desc[lane][s], r, w.desc));
           n++;
         end

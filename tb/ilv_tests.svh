@@ -2380,6 +2380,7 @@
       int          r0;
       int          w0;
       int          r0b;
+      int          r0c;
       int          r1;
       int          r1d;
       int          r1s;
@@ -2423,11 +2424,13 @@
       if (!(d <= c && c + 2 < s))
         fail($sformatf("flip_read: chunk %0d not between completed %0d and started %0d less two", c, d, s));
 
-      // Lane 0: a read, a write and a read of the written unit
+      // Lane 0: a read, a write, a read of another block of its chunk and a read of the written unit
       send_tracked(0, unit_addr(region, c, 1, 0, 0), 4'd0, r0);
       send_tracked(0, unit_addr(region, c, 5, 0, 0), 4'd1, w0);
+      send_tracked(0, unit_addr(region, c, 6, 1, 0), 4'd0, r0c);
       send_tracked(0, unit_addr(region, c, 5, 0, 0), 4'd0, r0b);
       expect_taken(0, r0, m.old_place, 40, "read of a started chunk on lane 0");
+      expect_taken(0, r0c, m.old_place, 40, "read of another block of the waiting write's chunk");
       cycles(40);
 
       // Lane 1 with lane 0's write waiting: reads at d and s - 1 and of chunk c, then another command
@@ -2465,7 +2468,7 @@
         flag("flip_write", $sformatf("write of chunk %0d taken at %s while its copy writes wait for completion",
                                      c, model.place_str(model.took_place[0][w0])));
       if (took(0, r0b))
-        flag("flip_write", "read behind a waiting write of the same unit passed it");
+        flag("flip_write", "read behind a waiting write of the same block passed it");
       if (took(1, o1))
         flag("flip_write", $sformatf("command 2 to chunk %0d taken at %s while its copy writes wait for completion",
                                      c, model.place_str(model.took_place[1][o1])));
