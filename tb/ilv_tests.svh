@@ -2375,6 +2375,8 @@
       logic [18:0] region;
       int          s;
       int          d;
+      int          s2;
+      int          d2;
       int          c;
       int          n;
       int          r0;
@@ -2461,9 +2463,9 @@
 
       // Nothing else moves while the completions are held
       cycles(600);
-      read_ptr(m, s, d);
-      if (d > c)
-        fail($sformatf("flip_read: completed pointer %0d passed chunk %0d with the completions held", d, c));
+      read_ptr(m, s2, d2);
+      if (d2 > c)
+        fail($sformatf("flip_read: completed pointer %0d passed chunk %0d with the completions held", d2, c));
       if (took(0, w0))
         flag("flip_write", $sformatf("write of chunk %0d taken at %s while its copy writes wait for completion",
                                      c, model.place_str(model.took_place[0][w0])));
@@ -2528,10 +2530,18 @@
       model.cprd_delay = 60;
       model.shuffle_cprd = 1;
       model.stale_cprd = 1;
-      // Controllers 1 and 3 only, clear of the flip_read run's migration from pc 4 to pc 20
-      push_frame(5'd28, 15'h0A01);
+      // Two migrations, each from one controller to another. The migration that flip_read
+      // leaves from pc 4 to pc 20 is one of them when it comes first in the run, because a
+      // third would take a share of the lines.
+      m1 = null;
+      foreach (model.migs[i])
+        if (model.migs[i].state == 1)
+          m1 = model.migs[i];
+      if (m1 == null) begin
+        push_frame(5'd28, 15'h0A01);
+        migrate(pool_region(9, 0), 5'd28, 1, 1, m1);
+      end
       push_frame(5'd12, 15'h0A02);
-      migrate(pool_region(9, 0), 5'd28, 1, 1, m1);
       migrate(pool_region(26, 0), 5'd12, 1, 1, m2);
 
       // One beat a cycle with shuffled beats
