@@ -2395,6 +2395,11 @@
       int          w2;
       int          x5;
       int          lost;
+      int          ce;
+      int          w3;
+      int          r3;
+      logic [31:0] tok3;
+      logic [39:0] a3;
       logic [39:0] a1;
       logic [39:0] a4;
       logic [39:0] a5;
@@ -2495,6 +2500,54 @@
         flag("flip_write", "second write taken before its chunk's copy writes completed");
       send_tracked(1, unit_addr(region, c, 9, 0, 1), 4'd0, r1n);
       expect_taken(1, r1n, newp, 0, "read of chunk c after the flip");
+
+      // rst_mc_n with a write in the side buffer: s returns to d, so the write goes to the old
+      // place ahead of the chunk's new copy reads, and the new place ends up with its data
+      model.cpl_hold_k[2] = 1;
+      cycles(50);
+      read_ptr(m, s, d);
+      n = 0;
+      while (s < d + 2) begin
+        cycles(50);
+        read_ptr(m, s, d);
+        n++;
+        if (n > 200)
+          fail($sformatf("flip_read: no chunk started past completed pointer %0d", d));
+      end
+      ce = d;
+      a3 = unit_addr(region, ce, 3, 0, 0);
+      send_tracked(0, a3, 4'd1, w3);
+      n = 0;
+      while (!model.pend_v[0][w3]) begin
+        cycles(1);
+        n++;
+        if (n > 200)
+          fail("flip_read: write before rst_mc_n not accepted");
+      end
+      tok3 = model.pend[0][w3].tokens[0];
+      cycles(100);
+      if (took(0, w3))
+        flag("flip_write", $sformatf("write to chunk %0d taken at %s while its copy writes wait for completion",
+                                     ce, model.place_str(model.took_place[0][w3])));
+      note($sformatf("flip_read: rst_mc_n with a write to chunk %0d waiting, started %0d, completed %0d", ce, s, d));
+      pulse_reset(0, 1, $urandom_range(7), 0.0, 4.0, 0.0);
+      model.cpl_hold_k[2] = 0;
+      wait_ready(400, "flip_read rst_mc_n");
+      expect_taken(0, w3, m.old_place, 0, "write waiting through rst_mc_n");
+
+      // The write was taken after the reset, so its data is known again
+      if (took(0, w3))
+        model.logical[longint'(a3[39:5])] = tok3;
+      n = 0;
+      while (!m.done[ce]) begin
+        cycles(10);
+        n++;
+        if (n > 2000)
+          fail($sformatf("flip_read: chunk %0d not copied again after rst_mc_n", ce));
+      end
+      cycles(20);
+      send_tracked(0, a3, 4'd0, r3);
+      expect_taken(0, r3, newp, 0, "read of the written unit after the new copy");
       $display("FIGURE flip_reads_at_old_place %0d", model.started_reads_old);
       note($sformatf("flip_read: %0d requests passed a waiting one", model.passed_waiting));
 
@@ -2517,12 +2570,31 @@
       wait_sent(d * 16 * 16 + 4000);
     endtask
 
+    // Wait until no copy write is left in the controllers or on cpwr
+    task quiet_copy();
+      longint unsigned last;
+      int still;
+      drain_all(20000);
+      still = 0;
+      last = model.cpwr_beats;
+      while (still < 200) begin
+        cycles(1);
+        if (model.cpwr_beats == last && model.ctrl_busy == 0)
+          still++;
+        else
+          still = 0;
+        last = model.cpwr_beats;
+      end
+    endtask
+
     task test_copy_shuffle();
       ilv_mig m1;
       ilv_mig m2;
       real    r;
       int     lost;
       longint unsigned bursts;
+      longint unsigned beats0;
+      int     checked0;
 
       set_pool(1);
       reg_write(REG_CTRL, 32'h4);
@@ -2530,6 +2602,12 @@
       model.cprd_delay = 60;
       model.shuffle_cprd = 1;
       model.stale_cprd = 1;
+      reg_write(REG_CTRL, 32'h0);
+      quiet_copy();
+      beats0 = model.cpwr_beats;
+      checked0 = model.copy_checked;
+      reg_write(REG_CTRL, 32'h4);
+
       // Two migrations, each from one controller to another. The migration that flip_read
       // leaves from pc 4 to pc 20 is one of them when it comes first in the run, because a
       // third would take a share of the lines.
@@ -2554,10 +2632,12 @@
       // Every line written out was checked against its source read
       reg_write(REG_CTRL, 32'h0);
       drain_all(20000);
-      bursts = model.cpwr_beats / 8;
-      note($sformatf("copy_shuffle: %0d copy writes checked of %0d bursts", model.copy_checked, bursts));
-      if (model.cpwr_beats % 8 != 0 || longint'(model.copy_checked) != bursts)
-        flag("copy_shuffle", $sformatf("%0d cpwr beats, %0d copy writes checked against their source", model.cpwr_beats, model.copy_checked));
+      quiet_copy();
+      bursts = (model.cpwr_beats - beats0) / 8;
+      note($sformatf("copy_shuffle: %0d copy writes checked of %0d bursts", model.copy_checked - checked0, bursts));
+      if ((model.cpwr_beats - beats0) % 8 != 0 || longint'(model.copy_checked - checked0) != bursts)
+        flag("copy_shuffle", $sformatf("%0d cpwr beats, %0d copy writes checked against their source",
+                                       model.cpwr_beats - beats0, model.copy_checked - checked0));
       reg_write(REG_CTRL, 32'h4);
 
       // rst_mc_n while beats arrive and leave, some with the write-out held back

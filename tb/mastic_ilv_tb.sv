@@ -595,6 +595,8 @@ module mastic_ilv_tb;
         default:        fail($sformatf("unknown test %s", run_tests[i]));
       endcase
     end
+    $display("[%0t] %0d reads taken at the old place of a started chunk, %0d requests taken ahead of a waiting one",
+             $time, model.started_reads_old, model.passed_waiting);
     $display("FIGURE cycles %0d", model.fab_cycle);
     if (flags_total > 0) begin
       foreach (flag_count[k])
