@@ -31,9 +31,11 @@ module ilv_ingress (
 
   output logic [18:0]         trk_next_region,
   output logic [8:0]          trk_next_chunk,
+  output logic                trk_next_read,
   output logic                trk_move,
   output logic [18:0]         trk_region,
   output logic [8:0]          trk_chunk,
+  output logic                trk_read,
   input  logic                trk_stall,
   input  logic                trk_new,
   input  logic [4:0]          trk_new_pc,
@@ -290,6 +292,8 @@ module ilv_ingress (
   assign trk_move = go2;
   assign trk_region = desc3.addr[39:21];
   assign trk_chunk = desc3.addr[20:12];
+  assign trk_next_read = desc2.cmd == 3'd0;
+  assign trk_read = desc3.cmd == 3'd0;
 
   always_ff @(posedge clk) begin
     if (go3) begin

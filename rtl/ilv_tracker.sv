@@ -1,9 +1,12 @@
 // Conflict tracker for regions under migration.
 // Every entry holds one region being copied, with its started pointer s and
 // its completed pointer d, and the I3 stage of both lanes compares against
-// all entries in the cycle to route, stall or redirect a request. The region
-// match is found while the request is still in I2 and kept up to date while
-// it waits, so I3 only compares the chunk with the pointers of the cycle.
+// all entries in the cycle to route, stall or redirect a request. Only a
+// request other than a read stalls on a chunk that has started and not
+// completed, because the old place keeps that chunk's data until it flips.
+// The region match is found while the request is still in I2 and kept up to
+// date while it waits, so I3 only compares the chunk with the pointers of the
+// cycle.
 // Copy-write completions of an entry's destination pseudo-channel advance d
 // by one chunk every 16, and an entry whose d reaches 512 writes its way into
 // the table and is freed once no lookup older than that write is left in the
@@ -18,9 +21,11 @@ module ilv_tracker #(
   // I3 lookup
   input  logic [1:0][18:0]       lane_next_region,
   input  logic [1:0][8:0]        lane_next_chunk,
+  input  logic [1:0]             lane_next_read,
   input  logic [1:0]             lane_move,
   input  logic [1:0][18:0]       lane_region,
   input  logic [1:0][8:0]        lane_chunk,
+  input  logic [1:0]             lane_read,
   output logic [1:0]             lane_stall,
   output logic [1:0]             lane_new,
   output logic [1:0][4:0]        lane_new_pc,
@@ -227,7 +232,8 @@ module ilv_tracker #(
   // that cycle, once for the I3 request staying and once for the I2 request
   // moving up. lane_move picks one of the registered answers, so I3 still
   // sees exactly the pointers of its own cycle without a compare in the
-  // stall chain.
+  // stall chain. A read never stalls, and its command is taken into the
+  // registered answer for the same reason.
   logic [N-1:0]      step_started;
   logic [N-1:0]      step_completed;
   logic [N-1:0]      step_restart;
@@ -288,8 +294,8 @@ module ilv_tracker #(
 
     always_ff @(posedge clk) begin
       moved[l] <= lane_move[l];
-      stall_stay[l] <= !rst && |stay_stall_hit[l];
-      stall_move[l] <= !rst && |move_stall_hit[l];
+      stall_stay[l] <= !rst && !lane_read[l] && |stay_stall_hit[l];
+      stall_move[l] <= !rst && !lane_next_read[l] && |move_stall_hit[l];
       new_stay[l] <= !rst && |stay_new_hit[l];
       new_move[l] <= !rst && |move_new_hit[l];
     end

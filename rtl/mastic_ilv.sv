@@ -254,9 +254,11 @@ module mastic_ilv #(
   logic                   sweep_next;
   logic [1:0][18:0]       lane_next_region;
   logic [1:0][8:0]        lane_next_chunk;
+  logic [1:0]             lane_next_read;
   logic [1:0]             lane_move;
   logic [1:0][18:0]       lane_region;
   logic [1:0][8:0]        lane_chunk;
+  logic [1:0]             lane_read;
   logic [1:0]             lane_stall;
   logic [1:0]             lane_new;
   logic [1:0][4:0]        lane_new_pc;
@@ -296,9 +298,11 @@ module mastic_ilv #(
       .tbl_write       (tbl_write),
       .trk_next_region (lane_next_region[n]),
       .trk_next_chunk  (lane_next_chunk[n]),
+      .trk_next_read   (lane_next_read[n]),
       .trk_move        (lane_move[n]),
       .trk_region      (lane_region[n]),
       .trk_chunk       (lane_chunk[n]),
+      .trk_read        (lane_read[n]),
       .trk_stall       (lane_stall[n]),
       .trk_new         (lane_new[n]),
       .trk_new_pc      (lane_new_pc[n]),
@@ -393,9 +397,11 @@ module mastic_ilv #(
     .rst_next         (fab_rst_next),
     .lane_next_region (lane_next_region),
     .lane_next_chunk  (lane_next_chunk),
+    .lane_next_read   (lane_next_read),
     .lane_move        (lane_move),
     .lane_region      (lane_region),
     .lane_chunk       (lane_chunk),
+    .lane_read        (lane_read),
     .lane_stall       (lane_stall),
     .lane_new         (lane_new),
     .lane_new_pc      (lane_new_pc),
