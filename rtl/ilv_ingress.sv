@@ -3,9 +3,12 @@
 // A descriptor is taken into a two-entry skid buffer (I0), hashed while its
 // remap set is read (I1), compared with the set's four ways (I2), routed by
 // the tracker's pointers (I3) and built into an egress request (I4) that waits
-// for its staging queue. The lane is in order and a stall holds every stage
-// behind it. A request remembers whether the table was written after its
-// lookup, so the tracker can tell when no stale lookup is left.
+// for its staging queue. A write that has to wait for its chunk's copy steps
+// aside from I3 into a one-entry side buffer, and later requests go past it
+// unless they are for its chunk. Otherwise the lane is in order and a stall
+// holds every stage behind it. A request remembers whether the table was
+// written after its lookup, so the tracker can tell when no stale lookup is
+// left.
 
 module ilv_ingress (
   input  logic                clk,
@@ -40,6 +43,12 @@ module ilv_ingress (
   input  logic                trk_new,
   input  logic [4:0]          trk_new_pc,
   input  logic [14:0]         trk_new_frame,
+  output logic                trk_side_enter,
+  output logic [8:0]          trk_side_chunk,
+  input  logic                trk_side_stall,
+  input  logic                trk_side_new,
+  input  logic [4:0]          trk_side_new_pc,
+  input  logic [14:0]         trk_side_new_frame,
 
   output logic [4:0]          place_valid,
   output logic [4:0][18:0]    place_region,
@@ -151,16 +160,34 @@ module ilv_ingress (
   logic [14:0] frame4;
   logic [3:0]  ctl4;
 
+  // Side buffer
+  logic        side_valid;
+  desc_t       side_desc;
+  logic [4:0]  side_hash_pc;
+  logic [1:0]  side_bg;
+  logic        side_hit;
+  logic [4:0]  side_way_pc;
+  logic [14:0] side_way_frame;
+  logic        side_stale;
+
   // Stage moves
   logic go1;
   logic go2;
   logic go3;
+  logic room4;
+  logic side_enter;
+  logic side_go;
+  logic side_block;
 
   // I3 moves on only when I4 is empty or its queue has room for it in any
   // case. The exact acceptance comes too late for the stall chain, and the
-  // room flag only holds I3 back when the queue is nearly full.
-  assign go3 = valid3 & ~trk_stall & (~valid4 | (|(ctl4 & eg_room)));
-  assign go2 = valid2 & (~valid3 | go3);
+  // room flag only holds I3 back when the queue is nearly full. The side
+  // buffer is older than I3 and goes into I4 first.
+  assign room4 = ~valid4 | (|(ctl4 & eg_room));
+  assign side_enter = valid3 & trk_stall & ~side_valid;
+  assign side_go = side_valid & ~trk_side_stall & room4;
+  assign go3 = valid3 & ~trk_stall & ~side_block & ~side_go & room4;
+  assign go2 = valid2 & (~valid3 | go3 | side_enter);
   assign go1 = valid1 & (~valid2 | go2) & ~tbl_busy;
   assign go0 = (skid_count != 2'd0) & (~valid1 | go1);
 
@@ -173,8 +200,8 @@ module ilv_ingress (
     end else begin
       valid1 <= go0 | (valid1 & ~go1);
       valid2 <= go1 | (valid2 & ~go2);
-      valid3 <= go2 | (valid3 & ~go3);
-      valid4 <= go3 | (valid4 & ~eg_ready);
+      valid3 <= go2 | (valid3 & ~go3 & ~side_enter);
+      valid4 <= go3 | side_go | (valid4 & ~eg_ready);
     end
   end
 
@@ -273,7 +300,7 @@ module ilv_ingress (
     end
   end
 
-  assign stale = (valid2 & stale2) | (valid3 & stale3);
+  assign stale = (valid2 & stale2) | (valid3 & stale3) | (side_valid & side_stale);
 
   // I3 tracker route
   always_ff @(posedge clk) begin
@@ -295,8 +322,78 @@ module ilv_ingress (
   assign trk_next_read = desc2.cmd == 3'd0;
   assign trk_read = desc3.cmd == 3'd0;
 
+  // I3 side buffer
+  // Takes a write that the tracker holds at I3, and gives it back to I4 once
+  // the tracker routes it. A request for the same chunk stays at I3 behind it.
+  // The chunk compare is registered a cycle ahead for the three ways the
+  // pair can be filled (I2 behind an entering write, I2 moving up past the
+  // buffer, I3 staying), so that it stays out of the stall chain.
+  logic same_enter;
+  logic same_move;
+  logic same_stay;
+  logic side_entered;
+  logic moved3;
+
   always_ff @(posedge clk) begin
-    if (go3) begin
+    if (rst) begin
+      side_valid <= 1'b0;
+      side_stale <= 1'b0;
+    end else begin
+      side_valid <= side_enter | (side_valid & ~side_go);
+      if (side_enter) begin
+        side_stale <= stale3 | tbl_write;
+      end else begin
+        side_stale <= side_stale | tbl_write;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (side_enter) begin
+      side_desc <= desc3;
+      side_hash_pc <= hash_pc3;
+      side_bg <= bg3;
+      side_hit <= hit3;
+      side_way_pc <= way_pc3;
+      side_way_frame <= way_frame3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    side_entered <= side_enter;
+    moved3 <= go2;
+    same_enter <= desc2.addr[39:12] == desc3.addr[39:12];
+    same_move <= desc2.addr[39:12] == side_desc.addr[39:12];
+    same_stay <= desc3.addr[39:12] == side_desc.addr[39:12];
+  end
+
+  assign side_block = side_valid & (side_entered ? same_enter : moved3 ? same_move : same_stay);
+
+  assign trk_side_enter = side_enter;
+  assign trk_side_chunk = side_desc.addr[20:12];
+
+  // I4 load, from the side buffer or from I3
+  always_ff @(posedge clk) begin
+    if (side_go) begin
+      desc4 <= side_desc;
+      bg4 <= side_bg;
+      if (trk_side_new) begin
+        remap4 <= 1'b1;
+        pc4 <= trk_side_new_pc;
+        frame4 <= trk_side_new_frame;
+        ctl4 <= 4'd1 << trk_side_new_pc[4:3];
+      end else if (side_hit) begin
+        remap4 <= 1'b1;
+        pc4 <= side_way_pc;
+        frame4 <= side_way_frame;
+        ctl4 <= 4'd1 << side_way_pc[4:3];
+      end else begin
+        remap4 <= 1'b0;
+        pc4 <= side_hash_pc;
+        frame4 <= '0;
+        ctl4 <= 4'd1 << side_hash_pc[4:3];
+      end
+    end else if (go3) begin
       desc4 <= desc3;
       bg4 <= bg3;
       if (trk_new) begin

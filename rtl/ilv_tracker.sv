@@ -31,6 +31,14 @@ module ilv_tracker #(
   output logic [1:0][4:0]        lane_new_pc,
   output logic [1:0][14:0]       lane_new_frame,
 
+  // side buffer of each lane
+  input  logic [1:0]             side_enter,
+  input  logic [1:0][8:0]        side_chunk,
+  output logic [1:0]             side_stall,
+  output logic [1:0]             side_new,
+  output logic [1:0][4:0]        side_new_pc,
+  output logic [1:0][14:0]       side_new_frame,
+
   // completions and memory reset
   input  logic [31:0][1:0]       cpl_copy,
   input  logic                   mc_busy,
@@ -309,6 +317,74 @@ module ilv_tracker #(
       for (int e = 0; e < N; e++) begin
         lane_new_pc[l] = lane_new_pc[l] | ({5{lane_match[l][e]}} & new_pc[e]);
         lane_new_frame[l] = lane_new_frame[l] | ({15{lane_match[l][e]}} & new_frame[e]);
+      end
+    end
+  end
+
+  // side buffer route
+  // A write held at I3 steps into its lane's side buffer and keeps the region
+  // match it had there. Its entry cannot be freed while it waits, since the
+  // buffer's stale bit holds retirement back, so only the one matched entry's
+  // pointers are selected and compared. The answer is formed a cycle ahead as
+  // at I3, and in the cycle the write enters it is the answer I3 formed for
+  // the write staying.
+  logic [1:0][N-1:0] side_match;
+  logic [1:0]        side_stall_hit;
+  logic [1:0]        side_new_hit;
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      if (rst) begin
+        side_match[l] <= '0;
+      end
+      else if (side_enter[l]) begin
+        side_match[l] <= stay_match[l];
+      end
+      else begin
+        side_match[l] <= side_match[l] & ~free_here;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      logic [N-1:0] pick;
+      logic [9:0]   pick_started;
+      logic [9:0]   pick_completed;
+      logic         pick_restart;
+      logic         pick_started_up;
+      logic         pick_completed_up;
+      logic [1:0]   side_route;
+      pick = side_match[l] & ~free_here;
+      pick_started = 10'd0;
+      pick_completed = 10'd0;
+      for (int e = 0; e < N; e++) begin
+        pick_started = pick_started | ({10{pick[e]}} & started[e]);
+        pick_completed = pick_completed | ({10{pick[e]}} & completed[e]);
+      end
+      pick_restart = |(pick & route_restart);
+      pick_started_up = |(pick & route_started);
+      pick_completed_up = |(pick & route_completed);
+      side_route = route(side_chunk[l], pick_started, pick_completed, rst, pick_restart, pick_started_up, pick_completed_up);
+      side_stall_hit[l] = |pick && side_route[1];
+      side_new_hit[l] = |pick && side_route[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      side_stall[l] <= !rst && (side_enter[l] ? |stay_stall_hit[l] : side_stall_hit[l]);
+      side_new[l] <= !rst && (side_enter[l] ? |stay_new_hit[l] : side_new_hit[l]);
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      side_new_pc[l] = 5'd0;
+      side_new_frame[l] = 15'd0;
+      for (int e = 0; e < N; e++) begin
+        side_new_pc[l] = side_new_pc[l] | ({5{side_match[l][e]}} & new_pc[e]);
+        side_new_frame[l] = side_new_frame[l] | ({15{side_match[l][e]}} & new_frame[e]);
       end
     end
   end

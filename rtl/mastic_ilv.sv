@@ -263,6 +263,12 @@ module mastic_ilv #(
   logic [1:0]             lane_new;
   logic [1:0][4:0]        lane_new_pc;
   logic [1:0][14:0]       lane_new_frame;
+  logic [1:0]             side_enter;
+  logic [1:0][8:0]        side_chunk;
+  logic [1:0]             side_stall;
+  logic [1:0]             side_new;
+  logic [1:0][4:0]        side_new_pc;
+  logic [1:0][14:0]       side_new_frame;
   logic [1:0][4:0]        place_valid;
   logic [1:0][4:0][18:0]  place_region;
   logic [1:0][4:0][8:0]   place_chunk;
@@ -307,6 +313,12 @@ module mastic_ilv #(
       .trk_new         (lane_new[n]),
       .trk_new_pc      (lane_new_pc[n]),
       .trk_new_frame   (lane_new_frame[n]),
+      .trk_side_enter     (side_enter[n]),
+      .trk_side_chunk     (side_chunk[n]),
+      .trk_side_stall     (side_stall[n]),
+      .trk_side_new       (side_new[n]),
+      .trk_side_new_pc    (side_new_pc[n]),
+      .trk_side_new_frame (side_new_frame[n]),
       .place_valid     (place_valid[n]),
       .place_region    (place_region[n]),
       .place_chunk     (place_chunk[n]),
@@ -406,6 +418,12 @@ module mastic_ilv #(
     .lane_new         (lane_new),
     .lane_new_pc      (lane_new_pc),
     .lane_new_frame   (lane_new_frame),
+    .side_enter       (side_enter),
+    .side_chunk       (side_chunk),
+    .side_stall       (side_stall),
+    .side_new         (side_new),
+    .side_new_pc      (side_new_pc),
+    .side_new_frame   (side_new_frame),
     .cpl_copy         (cpl_copy),
     .mc_busy          (mc_busy),
     .probe_region     (probe_region),
