@@ -5,8 +5,8 @@
 // the tracker's pointers (I3) and built into an egress request (I4) that waits
 // for its staging queue. A write that has to wait for its chunk's copy steps
 // aside from I3 into a one-entry side buffer, and later requests go past it
-// unless they are for its chunk. Otherwise the lane is in order and a stall
-// holds every stage behind it. A request remembers whether the table was
+// unless they are for its 256 B block. Otherwise the lane is in order and a
+// stall holds every stage behind it. A request remembers whether the table was
 // written after its lookup, so the tracker can tell when no stale lookup is
 // left.
 
@@ -324,10 +324,12 @@ module ilv_ingress (
 
   // I3 side buffer
   // Takes a write that the tracker holds at I3, and gives it back to I4 once
-  // the tracker routes it. A request for the same chunk stays at I3 behind it.
-  // The chunk compare is registered a cycle ahead for the three ways the
-  // pair can be filled (I2 behind an entering write, I2 moving up past the
-  // buffer, I3 staying), so that it stays out of the stall chain.
+  // the tracker routes it. A request for the same 256 B block stays at I3
+  // behind it, which keeps every pair of overlapping requests in order,
+  // because no request crosses a block. The block compare is registered a
+  // cycle ahead for the three ways the pair can be filled (I2 behind an
+  // entering write, I2 moving up past the buffer, I3 staying), so that it
+  // stays out of the stall chain.
   logic same_enter;
   logic same_move;
   logic same_stay;
@@ -362,9 +364,9 @@ module ilv_ingress (
   always_ff @(posedge clk) begin
     side_entered <= side_enter;
     moved3 <= go2;
-    same_enter <= desc2.addr[39:12] == desc3.addr[39:12];
-    same_move <= desc2.addr[39:12] == side_desc.addr[39:12];
-    same_stay <= desc3.addr[39:12] == side_desc.addr[39:12];
+    same_enter <= desc2.addr[39:8] == desc3.addr[39:8];
+    same_move <= desc2.addr[39:8] == side_desc.addr[39:8];
+    same_stay <= desc3.addr[39:8] == side_desc.addr[39:8];
   end
 
   assign side_block = side_valid & (side_entered ? same_enter : moved3 ? same_move : same_stay);
