@@ -502,16 +502,26 @@ Where requests meet
    * - Case
      - Outcome
    * - Both lanes on one chunk, or one address, in the same cycle
-     - The order between lanes is free. Each lane keeps its own order. The two
-       requests may reach one controller in either order when they are taken in
-       one cycle, lane 0 first.
+     - The order between lanes is free. Each lane keeps its own order, except
+       that later requests may pass a write waiting for a chunk flip (next
+       rows). The two requests may reach one controller in either order when
+       they are taken in one cycle, lane 0 first.
    * - A request against a chunk flip
      - A request in stage I3 sees the tracker's pointers of that cycle. It goes
-       to the old place if its chunk is at or above the started pointer, stalls
-       while its chunk lies between the completed and started pointers, and goes
-       to the new place once the completed pointer has passed its chunk. No
+       to the old place if its chunk is at or above the started pointer, and to
+       the new place once the completed pointer has passed its chunk. While its
+       chunk lies between the two pointers, a read (``cmd[2:0]`` 0) goes to the
+       old place and any other command waits in the lane's side buffer. No
        request goes to the new place before every copy write of its chunk has
        completed.
+   * - Later requests of a lane against a waiting write
+     - Requests for other 256 B blocks go past the waiting write and may reach
+       memory and complete before it. Requests for its block stay behind it,
+       and a second write that must wait stalls the lane until the first has
+       left. A read routed to the old place before its chunk flipped may be
+       served after a later write of its lane to the same block has been
+       served at the new place. The read returns the data from before that
+       write.
    * - A copy read against requests to its chunk
      - The first copy read of a chunk waits up to 32 cycles while either lane
        holds a request for that chunk in I0 to I3. Requests that passed I3
@@ -525,7 +535,7 @@ Where requests meet
      - Lookups in the same cycle as the table's read or write stall one cycle.
        A lookup after the write sees the new way. A request that looked up the
        old way is still routed by the tracker entry, which is freed only once no
-       such request remains in I2 or I3.
+       such request remains in I2, I3 or a side buffer.
    * - AHB ``TABLE_DATA`` write against a migration
      - Refused with ERROR under the conditions given for ``TABLE_DATA``.
    * - AHB command against the migration controller

@@ -83,8 +83,8 @@ copies, 256 cycles. Ingress is not ready until the sweep ends.
 Lane pipeline
 -------------
 
-A lane is one ingress port's path. It is in order, and a stall holds every
-stage behind it.
+A lane is one ingress port's path. It is in order except at the side buffer
+described below, and a stall holds every stage behind it.
 
 .. list-table::
    :header-rows: 1
@@ -99,6 +99,7 @@ stage behind it.
      - Compare the four ways' tags with the region's tag.
    * - I3
      - Compare the region with every tracker entry, and route by the pointers.
+       A write that must wait steps aside into the side buffer.
    * - I4
      - Build the egress request.
    * - I5
@@ -115,20 +116,25 @@ full.
 A request is routed at I3. If no tracker entry holds its region, it goes to
 the table's way on a hit, else to its hashed pseudo-channel. If an entry holds
 its region, the request's chunk ``c`` is compared with the entry's started
-pointer ``s`` and completed pointer ``d``.
+pointer ``s`` and completed pointer ``d``. A read is a request with
+``cmd[2:0]`` of 0. Every other command is treated as a write.
 
 .. list-table::
    :header-rows: 1
 
    * - Chunk
-     - Route
+     - Read
+     - Write
    * - ``c >= s``
      - The old place, which is the lane's own lookup (the way the entry
        replaced, or the hashed place).
+     - The old place.
    * - ``d <= c < s``
-     - None. The lane stalls at I3.
+     - The old place.
+     - None. The write waits in the side buffer.
    * - ``c < d``
      - The new place, ``(new pc, new frame)``.
+     - The new place.
 
 I3 compares with the pointers of the same cycle. The pointers move at the end
 of a cycle, so a request sees each chunk flip exactly once and never passes
@@ -138,6 +144,48 @@ The new place is used only for chunks whose every copy write has completed.
 That is stricter than moving on once the copy writes are queued, and it is
 what makes a ``rst_mc_n`` safe, because no request has used the new frame of
 a chunk whose copy may be lost.
+
+A write that the tracker holds at I3 moves into its lane's side buffer, one
+entry next to I3, and I3 takes the next request. The buffer keeps the
+write's lookup, its region match and its stale bit. The tracker routes it in
+every cycle by the pointers of that cycle, as it routes I3, and the write
+goes into I4 ahead of I3 as soon as it is routed. It leaves when ``d`` passes
+its chunk, or when ``rst_mc_n`` has moved ``s`` back to ``d`` and the chunk is
+at or above ``s`` again. While the buffer is full, a request at I3 for the
+same 256 B block stays at I3 behind it, and so does a second write that must
+wait. Requests for other blocks go past it. No request crosses a 256 B
+block, so two requests of one lane that overlap still reach memory in lane
+order. For example, with ``d = 40`` and ``s = 44``, a write to chunk 42 waits
+in the buffer while a read of another block of chunk 42 and a write to chunk
+300 behind it go on, the read to the old place. A read of the write's own
+block waits at I3 until the write has left.
+
+A read of a chunk in ``d <= c < s`` finds current data at the old place,
+because nothing writes the old place of a started chunk:
+
+- Every write that I3 routed to the old place before ``s`` passed the chunk
+  is in I4 or in the staging queue ahead of the chunk's first copy read (see
+  the copy engine). A later write waits until ``d`` passes the chunk and
+  then goes to the new place. The copy engine only reads the old place.
+- A read routed in ``d <= c < s`` sits behind those earlier writes in the
+  same pseudo-channel's queue and controller, so it returns them, its own
+  lane's writes among them.
+- After the flip the old place of the chunk is not written again, so a read
+  still on its way there returns the chunk's data at the flip, which was
+  current after the read was routed. A write of the same lane to the same
+  block that follows the read goes to the new place and may be served
+  first, which is harmless because the read does not see it.
+- ``rst_mc_n`` drops copy requests and moves ``s`` back to ``d``. The chunk
+  had not completed, so no request has used its new place, and the old place
+  is again where every request of the chunk goes. A read that was routed
+  there before the reset is served there or dropped with its FIFO.
+- An entry retires only once ``d`` is 512, so no read is routed by this rule
+  after that. A read routed to the old place just before may still be in I4
+  or in a queue when the old frame of a re-migration returns to the
+  free-frame list. A new migration can write that frame only through the
+  same pseudo-channel's queue, FIFO and controller, behind the read, because
+  the queue never takes the copy engine's request while an earlier lane
+  request for it is refused.
 
 Egress crossbar and staging queues
 ----------------------------------
@@ -281,12 +329,13 @@ copy count, which the role rule of the migration controller tests.
 
 An entry becomes retiring in the cycle after ``d`` reaches 512, and entries
 retire one at a time. The way is written into both table copies. Then the
-entry waits until no request in I2 or I3 has its stale bit set, the old frame
+entry waits until no request in I2, I3 or a side buffer has its stale bit
+set, the old frame
 of a re-migration returns to the free-frame list, and the entry is freed.
 ``DONE[15:0]`` counts it then.
 
-Every request in I2 and I3 carries a stale bit, which every table write sets
-at the end of its write cycle. A request in I1 stalls during the write and
+Every request in I2, I3 and the side buffers carries a stale bit, which every
+table write sets at the end of its write cycle. A request in I1 stalls during the write and
 reads the new way afterwards, so it never needs the bit. The entry waits for
 every stale request, not only those of its own write, so an AHB table write
 can hold a retirement back for a while. We use a bit and not a generation
@@ -331,15 +380,18 @@ eight cycles, so this is not a limit.
 To start chunk ``s`` of an entry, the engine waits while either lane holds a
 request for that chunk in I0 to I3, for at most 32 cycles, then decides to
 start, and ``s`` moves in the next cycle. The chunk's first copy read enters
-the staging queue at least one cycle after ``s`` moves. A request that I3 routed to the old place in the cycle in
-which ``s`` moved is then in I4, and the queue's lane-first order keeps it
+the staging queue at least one cycle after ``s`` moves. A request that I3 or a
+side buffer routed to the old place in the cycle in which ``s`` moved is then
+in I4, and the queue's lane-first order keeps it
 ahead of the copy read even when the wait has timed out. The wait lets a
 stream of requests get ahead of the copy instead of stalling behind it at
 every chunk. The engine compares the chunk with the ten places of I0 to I3
 (two skid-buffer entries, I1, I2 and I3 of each lane) in the cycle of the
 start decision, and the wait ends at the first cycle with no match. Once a
 chunk has started, its reads go to the old place behind every request already
-routed there.
+routed there. The side buffers are not among the ten places. A write waits
+in a side buffer only for a started chunk, and after ``rst_mc_n`` a write
+whose chunk is started again simply waits once more.
 
 Throughput. A line is held from its read's issue to its last beat on
 ``cpwr``, which is the read round trip L (from the read entering its staging
@@ -576,10 +628,14 @@ and ``d``, an ordered queue for each pseudo-channel behind two controllers,
 copy reads, ``cprd`` beats with the epoch bit, copy writes, completions,
 ``rst_mc_n`` and retirement. It checks the following:
 
-- Every user request is served at the place that holds the current data of
-  its block, and a read returns the last write served, across ``rst_mc_n``
-  as well.
-- Each lane keeps its order on a block.
+- Every user request is routed to the place that holds the current data of
+  its block, and every write is served there. A read returns the last write
+  served, across ``rst_mc_n`` as well. The exception is a read routed to the
+  old place of a started chunk and served after the chunk flipped. It must
+  return data that was current at its place at some time after it was
+  routed.
+- Each lane keeps its order on a block, except that a later request may be
+  served before such a read.
 - No unexpected message arrives. A current-epoch beat with no read
   outstanding, a copy write for a block that is not waiting for one, a copy
   completion with no copy request outstanding and a completion counted for a
@@ -590,13 +646,15 @@ copy reads, ``cprd`` beats with the epoch bit, copy writes, completions,
   step moves something forward and the resets are bounded, so rumur's
   deadlock detection reports any other stop.
 
-``model/pipeline.m`` runs the lanes from I0 to I4 cycle by cycle against one
-migration and its retirement. It checks that a request written into the old
-place's staging queue is ahead of the first copy read of its chunk, that a
-request reaches the new place's queue only after ``d`` has passed its chunk,
-and that a request which read the table before the retirement write is never
-routed by its hashed place after the entry is freed. It also checks that
-everything can finish from every state.
+``model/pipeline.m`` runs the lanes from I0 to I4 and the side buffers cycle
+by cycle against one migration and its retirement. It checks that a write
+written into the old place's staging queue is ahead of the first copy read
+of its chunk, that a request reaches the new place's queue only after ``d``
+has passed its chunk, and that a request which read the table before the
+retirement write is never routed by its hashed place after the entry is
+freed. It also checks that everything can finish from every state, but only
+without the side buffer, because the side buffer took that check past five
+minutes.
 
 The models are small. The main migration configuration has one region of two
 chunks of two blocks, two lanes with two and one requests, two
@@ -605,7 +663,13 @@ line and one ``rst_mc_n``. The roles configuration has two regions of one
 chunk, three pseudo-channels and the migration controller with its role rule.
 The pipeline model has two chunks, two requests on each lane, staging queues
 of two entries and one AHB table write, and its chunk-start wait is 2 cycles
-in place of 32. Neither model has more than two chunks of one migration in
+in place of 32. Its requests are all writes, except in the reads
+configuration, where lane 0 sends a write and then a read and lane 1 sends
+two reads. A chunk of the pipeline model stands for one 256 B block, so the
+rule that keeps a request for the side buffer's block behind it is checked
+only at chunk size, and the migration model, whose lanes pick any request at
+any time, cannot tell it apart from a lane that sent the requests in the
+other order. Neither model has more than two chunks of one migration in
 flight, so the four chunk slots of the copy engine are not checked. A second
 copy line, a second ``rst_mc_n`` or a fourth request took the main
 configuration past five minutes (with four requests it passed 111 million
@@ -700,6 +764,12 @@ assumption of this specification:
   migration into that pseudo-channel counts them as its writes. The
   outstanding copy count must therefore run from the FIFO write to the
   completion.
+- Only a read may use the old place of a chunk between ``d`` and ``s``
+  (migration oldwrite, pipeline oldwrite). A write sent there lands after
+  the chunk's copy read, so the new place does not get it and the write is
+  lost when the chunk flips. The pipeline model shows the write entering the
+  old queue behind the copy read, and the migration model shows the chunk
+  committed without it.
 - The copy reads of one migration are issued in chunk order (anyorder).
   Otherwise a later chunk takes every line, its writes wait for an earlier
   chunk, and that chunk's reads wait for a line.
@@ -712,9 +782,10 @@ assumption of this specification:
   and the request is then routed by its stale miss to the hashed place. A
   stall at I3 can last without limit, so no fixed width is safe. A one-bit
   generation together with table writes that wait while an older generation
-  is in I2 or I3 also passes (520,551 states, 146 s, in a separate run with
-  ``FREE_RULE`` set to 1, left out of ``make model`` to keep the pipeline
-  model under five minutes), but the stale bit needs no such wait.
+  is in I2 or I3 also passed (520,551 states, 146 s, in a separate run with
+  ``FREE_RULE`` set to 1 before reads and the side buffer were modelled, left
+  out of ``make model`` to keep the pipeline model under five minutes), but
+  the stale bit needs no such wait.
 - The NoC delivers or drops every ``cprd`` beat of an epoch before the next
   ``rst_mc_n`` ends (nodrain). Otherwise a beat that outlived two resets is
   taken as the answer to a re-issued read, and data from before a user write
