@@ -378,13 +378,12 @@ module ilv_tracker #(
     end
   end
 
-  always_comb begin
+  // An entry's new place is fixed while it is in use, so it is taken once
+  always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
-      side_new_pc[l] = 5'd0;
-      side_new_frame[l] = 15'd0;
-      for (int e = 0; e < N; e++) begin
-        side_new_pc[l] = side_new_pc[l] | ({5{side_match[l][e]}} & new_pc[e]);
-        side_new_frame[l] = side_new_frame[l] | ({15{side_match[l][e]}} & new_frame[e]);
+      if (side_enter[l]) begin
+        side_new_pc[l] <= lane_new_pc[l];
+        side_new_frame[l] <= lane_new_frame[l];
       end
     end
   end
