@@ -1,9 +1,12 @@
 // Conflict tracker for regions under migration.
 // Every entry holds one region being copied, with its started pointer s and
 // its completed pointer d, and the I3 stage of both lanes compares against
-// all entries in the cycle to route, stall or redirect a request. The region
-// match is found while the request is still in I2 and kept up to date while
-// it waits, so I3 only compares the chunk with the pointers of the cycle.
+// all entries in the cycle to route, stall or redirect a request. Only a
+// request other than a read stalls on a chunk that has started and not
+// completed, because the old place keeps that chunk's data until it flips.
+// The region match is found while the request is still in I2 and kept up to
+// date while it waits, so I3 only compares the chunk with the pointers of the
+// cycle.
 // Copy-write completions of an entry's destination pseudo-channel advance d
 // by one chunk every 16, and an entry whose d reaches 512 writes its way into
 // the table and is freed once no lookup older than that write is left in the
@@ -18,13 +21,23 @@ module ilv_tracker #(
   // I3 lookup
   input  logic [1:0][18:0]       lane_next_region,
   input  logic [1:0][8:0]        lane_next_chunk,
+  input  logic [1:0]             lane_next_read,
   input  logic [1:0]             lane_move,
   input  logic [1:0][18:0]       lane_region,
   input  logic [1:0][8:0]        lane_chunk,
+  input  logic [1:0]             lane_read,
   output logic [1:0]             lane_stall,
   output logic [1:0]             lane_new,
   output logic [1:0][4:0]        lane_new_pc,
   output logic [1:0][14:0]       lane_new_frame,
+
+  // side buffer of each lane
+  input  logic [1:0]             side_enter,
+  input  logic [1:0][8:0]        side_chunk,
+  output logic [1:0]             side_stall,
+  output logic [1:0]             side_new,
+  output logic [1:0][4:0]        side_new_pc,
+  output logic [1:0][14:0]       side_new_frame,
 
   // completions and memory reset
   input  logic [31:0][1:0]       cpl_copy,
@@ -227,7 +240,8 @@ module ilv_tracker #(
   // that cycle, once for the I3 request staying and once for the I2 request
   // moving up. lane_move picks one of the registered answers, so I3 still
   // sees exactly the pointers of its own cycle without a compare in the
-  // stall chain.
+  // stall chain. A read never stalls, and its command is taken into the
+  // registered answer for the same reason.
   logic [N-1:0]      step_started;
   logic [N-1:0]      step_completed;
   logic [N-1:0]      step_restart;
@@ -288,8 +302,8 @@ module ilv_tracker #(
 
     always_ff @(posedge clk) begin
       moved[l] <= lane_move[l];
-      stall_stay[l] <= !rst && |stay_stall_hit[l];
-      stall_move[l] <= !rst && |move_stall_hit[l];
+      stall_stay[l] <= !rst && !lane_read[l] && |stay_stall_hit[l];
+      stall_move[l] <= !rst && !lane_next_read[l] && |move_stall_hit[l];
       new_stay[l] <= !rst && |stay_new_hit[l];
       new_move[l] <= !rst && |move_new_hit[l];
     end
@@ -303,6 +317,73 @@ module ilv_tracker #(
       for (int e = 0; e < N; e++) begin
         lane_new_pc[l] = lane_new_pc[l] | ({5{lane_match[l][e]}} & new_pc[e]);
         lane_new_frame[l] = lane_new_frame[l] | ({15{lane_match[l][e]}} & new_frame[e]);
+      end
+    end
+  end
+
+  // side buffer route
+  // A write held at I3 steps into its lane's side buffer and keeps the region
+  // match it had there. Its entry cannot be freed while it waits, since the
+  // buffer's stale bit holds retirement back, so only the one matched entry's
+  // pointers are selected and compared. The answer is formed a cycle ahead as
+  // at I3, and in the cycle the write enters it is the answer I3 formed for
+  // the write staying.
+  logic [1:0][N-1:0] side_match;
+  logic [1:0]        side_stall_hit;
+  logic [1:0]        side_new_hit;
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      if (rst) begin
+        side_match[l] <= '0;
+      end
+      else if (side_enter[l]) begin
+        side_match[l] <= stay_match[l];
+      end
+      else begin
+        side_match[l] <= side_match[l] & ~free_here;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      logic [N-1:0] pick;
+      logic [9:0]   pick_started;
+      logic [9:0]   pick_completed;
+      logic         pick_restart;
+      logic         pick_started_up;
+      logic         pick_completed_up;
+      logic [1:0]   side_route;
+      pick = side_match[l] & ~free_here;
+      pick_started = 10'd0;
+      pick_completed = 10'd0;
+      for (int e = 0; e < N; e++) begin
+        pick_started = pick_started | ({10{pick[e]}} & started[e]);
+        pick_completed = pick_completed | ({10{pick[e]}} & completed[e]);
+      end
+      pick_restart = |(pick & route_restart);
+      pick_started_up = |(pick & route_started);
+      pick_completed_up = |(pick & route_completed);
+      side_route = route(side_chunk[l], pick_started, pick_completed, rst, pick_restart, pick_started_up, pick_completed_up);
+      side_stall_hit[l] = |pick && side_route[1];
+      side_new_hit[l] = |pick && side_route[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      side_stall[l] <= !rst && (side_enter[l] ? |stay_stall_hit[l] : side_stall_hit[l]);
+      side_new[l] <= !rst && (side_enter[l] ? |stay_new_hit[l] : side_new_hit[l]);
+    end
+  end
+
+  // An entry's new place is fixed while it is in use, so it is taken once
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      if (side_enter[l]) begin
+        side_new_pc[l] <= lane_new_pc[l];
+        side_new_frame[l] <= lane_new_frame[l];
       end
     end
   end

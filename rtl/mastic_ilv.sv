@@ -254,13 +254,21 @@ module mastic_ilv #(
   logic                   sweep_next;
   logic [1:0][18:0]       lane_next_region;
   logic [1:0][8:0]        lane_next_chunk;
+  logic [1:0]             lane_next_read;
   logic [1:0]             lane_move;
   logic [1:0][18:0]       lane_region;
   logic [1:0][8:0]        lane_chunk;
+  logic [1:0]             lane_read;
   logic [1:0]             lane_stall;
   logic [1:0]             lane_new;
   logic [1:0][4:0]        lane_new_pc;
   logic [1:0][14:0]       lane_new_frame;
+  logic [1:0]             side_enter;
+  logic [1:0][8:0]        side_chunk;
+  logic [1:0]             side_stall;
+  logic [1:0]             side_new;
+  logic [1:0][4:0]        side_new_pc;
+  logic [1:0][14:0]       side_new_frame;
   logic [1:0][4:0]        place_valid;
   logic [1:0][4:0][18:0]  place_region;
   logic [1:0][4:0][8:0]   place_chunk;
@@ -296,13 +304,21 @@ module mastic_ilv #(
       .tbl_write       (tbl_write),
       .trk_next_region (lane_next_region[n]),
       .trk_next_chunk  (lane_next_chunk[n]),
+      .trk_next_read   (lane_next_read[n]),
       .trk_move        (lane_move[n]),
       .trk_region      (lane_region[n]),
       .trk_chunk       (lane_chunk[n]),
+      .trk_read        (lane_read[n]),
       .trk_stall       (lane_stall[n]),
       .trk_new         (lane_new[n]),
       .trk_new_pc      (lane_new_pc[n]),
       .trk_new_frame   (lane_new_frame[n]),
+      .trk_side_enter     (side_enter[n]),
+      .trk_side_chunk     (side_chunk[n]),
+      .trk_side_stall     (side_stall[n]),
+      .trk_side_new       (side_new[n]),
+      .trk_side_new_pc    (side_new_pc[n]),
+      .trk_side_new_frame (side_new_frame[n]),
       .place_valid     (place_valid[n]),
       .place_region    (place_region[n]),
       .place_chunk     (place_chunk[n]),
@@ -393,13 +409,21 @@ module mastic_ilv #(
     .rst_next         (fab_rst_next),
     .lane_next_region (lane_next_region),
     .lane_next_chunk  (lane_next_chunk),
+    .lane_next_read   (lane_next_read),
     .lane_move        (lane_move),
     .lane_region      (lane_region),
     .lane_chunk       (lane_chunk),
+    .lane_read        (lane_read),
     .lane_stall       (lane_stall),
     .lane_new         (lane_new),
     .lane_new_pc      (lane_new_pc),
     .lane_new_frame   (lane_new_frame),
+    .side_enter       (side_enter),
+    .side_chunk       (side_chunk),
+    .side_stall       (side_stall),
+    .side_new         (side_new),
+    .side_new_pc      (side_new_pc),
+    .side_new_frame   (side_new_frame),
     .cpl_copy         (cpl_copy),
     .mc_busy          (mc_busy),
     .probe_region     (probe_region),
