@@ -772,6 +772,10 @@ module ilv_copy (
         end
         hold_has[k] = hold_has[k] | hold_first[k][i];
       end
+    end
+
+    // Both macros' flags first: each macro's closing reads the other's.
+    for (int k = 0; k < 2; k++) begin
       closed[k] = &hold_valid && arrive_ok && arrive_beat[0] == 1'(k) && !hold_has[1 - k];
     end
   end
