@@ -652,9 +652,7 @@ written into the old place's staging queue is ahead of the first copy read
 of its chunk, that a request reaches the new place's queue only after ``d``
 has passed its chunk, and that a request which read the table before the
 retirement write is never routed by its hashed place after the entry is
-freed. It also checks that everything can finish from every state, but only
-without the side buffer, because the side buffer took that check past five
-minutes.
+freed. It also checks that everything can finish from every state.
 
 The models are small. The main migration configuration has one region of two
 chunks of two blocks, two lanes with two and one requests, two
@@ -665,11 +663,12 @@ The pipeline model has two chunks, two requests on each lane, staging queues
 of two entries and one AHB table write, and its chunk-start wait is 2 cycles
 in place of 32. Its requests are all writes, except in the reads
 configuration, where lane 0 sends a write and then a read and lane 1 sends
-two reads. A chunk of the pipeline model stands for one 256 B block, so the
-rule that keeps a request for the side buffer's block behind it is checked
-only at chunk size, and the migration model, whose lanes pick any request at
-any time, cannot tell it apart from a lane that sent the requests in the
-other order. Neither model has more than two chunks of one migration in
+two reads. Letting every request be either kind made the progress check run
+past five minutes. The rule that keeps a request for the side buffer's block
+behind it is built into the pipeline model, where a chunk stands for one
+256 B block, but no property checks it. The migration model, whose lanes
+pick any request at any time, cannot tell it apart from a lane that sent the
+requests in the other order. Neither model has more than two chunks of one migration in
 flight, so the four chunk slots of the copy engine are not checked. A second
 copy line, a second ``rst_mc_n`` or a fourth request took the main
 configuration past five minutes (with four requests it passed 111 million
@@ -684,10 +683,11 @@ behaviours, not fewer. The pipeline model has no data, no copy writes, no
 second skid-buffer entry, no resets and no second region, and a staging
 queue's head leaves whenever the environment chooses.
 
-The results below are from one ``make model`` run with rumur 2025.02.02.
-Passing configurations ran on 2 threads. Failing ones ran on 1 thread, so
-their traces and state counts repeat exactly. Times vary by about 10 %
-between runs.
+The results below are from one ``make model`` run with rumur 2025.02.02
+(13 minutes in all). Passing configurations ran on 2 threads. Failing ones
+ran on 1 thread, so their traces and state counts repeat exactly. Times vary
+by about 10 % between runs. Migration main takes 246 s of its five minutes,
+because reads of a started chunk at the old place tripled its states.
 
 .. list-table::
    :header-rows: 1
@@ -700,53 +700,68 @@ between runs.
    * - migration main
      - none
      - no error
-     - 7,762,242
-     - 73 s
+     - 24,369,322
+     - 246 s
    * - migration roles
      - two regions of one chunk, three pseudo-channels, role rule
      - no error
-     - 1,546,576
-     - 16 s
+     - 2,576,032
+     - 24 s
    * - migration weak
      - new place as soon as the chunk's copy writes are queued
      - stale read, as expected
-     - 167,932
-     - 3 s
+     - 296,992
+     - 4 s
+   * - migration oldwrite
+     - writes of a started chunk to the old place as well
+     - chunk committed without the write, as expected
+     - 1,414,808
+     - 23 s
    * - migration norole
      - as roles, with the role rule off
      - copy completion miscounted, as expected
-     - 12,349
-     - 1 s
+     - 13,665
+     - under 1 s
    * - migration noidle
      - as roles, without the test for outstanding copy requests
      - copy completion miscounted, as expected
-     - 190,563
-     - 4 s
+     - 306,192
+     - 5 s
    * - migration nodrain
      - one request, two ``rst_mc_n``, no drain of ``cprd``
      - stale copy committed, as expected
-     - 36,551
+     - 51,968
      - under 1 s
    * - migration anyorder
      - one request, two lines, no reset, copy reads in any chunk order
      - deadlock, as expected
-     - 8,056
+     - 19,855
      - under 1 s
    * - pipeline main
      - none
      - no error
-     - 502,480
-     - 127 s
+     - 643,237
+     - 156 s
+   * - pipeline reads
+     - lane 0 a write and a read, lane 1 two reads
+     - no error
+     - 757,139
+     - 192 s
    * - pipeline sameedge
      - copy read written in the cycle in which ``s`` moves
-     - request behind the copy read, as expected
-     - 110,467
+     - write behind the copy read, as expected
+     - 144,298
+     - 5 s
+   * - pipeline oldwrite
+     - writes of a started chunk to the old place
+     - write behind the copy read, as expected
+     - 152,087
      - 5 s
    * - pipeline genwrap
      - 1-bit table generation in place of the stale bit
      - request routed by the hashed place, as expected
-     - 504,440
-     - 49 s
+     - 647,343
+     - 61 s
 
 Each failing configuration keeps the counterexample to one rule or
 assumption of this specification:

@@ -20,6 +20,8 @@ migration_main_SET :=
 migration_roles_SET := $(ROLES)
 migration_weak_SET := $(call const,STRICT_ROUTE,0)
 migration_weak_EXPECT := read returned stale data
+migration_oldwrite_SET := $(call const,STARTED_ROUTE,2)
+migration_oldwrite_EXPECT := chunk committed before the new place holds its data
 migration_norole_SET := $(ROLES) $(call const,ROLE_RULE,0)
 migration_norole_EXPECT := copy completion counted for a copy write not yet served
 migration_noidle_SET := $(ROLES) $(call const,ROLE_RULE,1)
@@ -31,14 +33,17 @@ migration_anyorder_SET := $(SMALL) $(call const,READ_IN_ORDER,0) $(call const,LI
 migration_anyorder_EXPECT := deadlock
 
 pipeline_main_SET :=
+pipeline_reads_SET := $(call const,KINDS,1)
 pipeline_sameedge_SET := $(call const,COPY_DELAY,0)
-pipeline_sameedge_EXPECT := request written into the old queue behind the copy read of its chunk
+pipeline_sameedge_EXPECT := write written into the old queue behind the copy read of its chunk
+pipeline_oldwrite_SET := $(call const,STARTED_ROUTE,2)
+pipeline_oldwrite_EXPECT := write written into the old queue behind the copy read of its chunk
 
 pipeline_genwrap_SET := $(call const,FREE_RULE,0)
 pipeline_genwrap_EXPECT := request that read the old table routed by the hashed place after the entry was freed
 
-MIGRATION := $(addprefix migration_,main roles weak norole noidle nodrain anyorder)
-PIPELINE := $(addprefix pipeline_,main sameedge genwrap)
+MIGRATION := $(addprefix migration_,main roles weak oldwrite norole noidle nodrain anyorder)
+PIPELINE := $(addprefix pipeline_,main reads sameedge oldwrite genwrap)
 CONFIGS := $(MIGRATION) $(PIPELINE)
 
 .PHONY: model clean

@@ -1,19 +1,23 @@
 -- Mastic-ILV migration protocol: the messages of one migration at the
 -- smallest size where requests collide.
 --
--- Checks: ownership (a user request is served at the place that holds the
--- current data of its block), data (a read returns the last write served,
--- also across rst_mc_n), per-lane order on one block, unexpected messages
+-- Checks: ownership (a user request is routed to the place that holds the
+-- current data of its block, and a write is served there), data (a read
+-- returns the last write served, or for a read left at the old place by a
+-- chunk flip the data of its place at some time after it was routed, also
+-- across rst_mc_n), per-lane order on one block, unexpected messages
 -- (a copy beat, copy write or copy completion that no state waits for), the
 -- copy of a chunk being current when d passes it, the final place of every
 -- block once all is quiet, and progress (a state with no step left must be
 -- the quiet final state, see the rule "all finished").
 --
 -- Leaves out: the pipeline stages and timing (routing at I3 is one atomic
--- step, see pipeline.m), the copy-start wait, pacing, the table
--- read-modify-write, re-migration, rst_fab_n, cpwr as a separate channel (a
--- copy write carries its data), the order between pseudo-channels of one
--- controller after the staging queue, LOST and the occupancy window. The
+-- step, see pipeline.m), the side buffer (a lane routes its requests in any
+-- order, so a write that waits is simply routed later), the copy-start
+-- wait, pacing, the table read-modify-write, re-migration, rst_fab_n, cpwr
+-- as a separate channel (a copy write carries its data), the order between
+-- pseudo-channels of one controller after the staging queue, LOST and the
+-- occupancy window. The
 -- reset handshake is one atomic step. The main configuration has one copy
 -- line, one rst_mc_n and three user requests (two on lane 0, one on lane 1),
 -- with staging queues of 2 and FIFOs of 1, because two lines, two resets or
@@ -24,19 +28,14 @@
 --   roles     2 regions of 1 chunk x 2 blocks, 3 pcs, one request a lane,
 --             migrations started by the migration controller.
 --   weak      main, new place once the copy writes are queued. Must fail.
+--   oldwrite  main, writes of a started chunk to the old place. Must fail.
 --   norole    roles without the role rule. Must fail.
 --   noidle    roles without the outstanding copy test. Must fail.
 --   nodrain   main with two rst_mc_n and no drain assumption. Must fail.
 --   anyorder  main with two lines and copy reads in any order. Must fail.
 --
 -- make model, rumur 2025.02.02, 2 threads (failing ones on 1 thread):
---   main      7,762,242 states, 73 to 82 s, no error
---   roles     1,546,576 states, 16 s, no error
---   weak      stale read after 167,932 states
---   norole    miscounted copy completion after 12,349 states
---   noidle    miscounted copy completion after 190,563 states
---   nodrain   stale copy after 36,551 states
---   anyorder  deadlock after 8,056 states
+--   see the model checking section of the specification
 
 const
   REGIONS : 1;
@@ -54,6 +53,12 @@ const
   -- 1: new place once every copy write of the chunk has completed
   -- 0: new place once every copy write of the chunk is queued
   STRICT_ROUTE : 1;
+
+  -- a request for a chunk with d <= c < s
+  -- 0: every request waits
+  -- 1: a read goes to the old place, a write waits
+  -- 2: a write goes to the old place as well
+  STARTED_ROUTE : 1;
 
   -- 2: full role rule, 1: without the outstanding copy test, 0: off
   ROLE_RULE : 2;
@@ -102,6 +107,7 @@ type
     seq : seq_t;
     data : data_t;
     epoch : epoch_t;
+    current : boolean;
   end;
 
   -- copy state of one block: IDLE, READ (line held, read outstanding),
@@ -205,12 +211,15 @@ end;
 
 -- routing at I3
 
-function route(r : region_t; c : chunk_t) : route_t;
+function route(r : region_t; c : chunk_t; write : boolean) : route_t;
 begin
   if tracker[r].state = COPYING then
     if c >= tracker[r].started then
       return hashed_place(r);
     elsif c >= tracker[r].completed then
+      if STARTED_ROUTE = 2 | (STARTED_ROUTE = 1 & !write) then
+        return hashed_place(r);
+      end;
       return REGIONS + PCS;
     else
       return frame_place(tracker[r].target);
@@ -273,13 +282,22 @@ begin
   return request.region = r & request.chunk = c & request.block = b;
 end;
 
--- an earlier request of the same lane to the same block still queued
+-- a read routed to the old place before its chunk flipped, whose data
+-- can no longer change
+function frozen_read(request : request_t) : boolean;
+begin
+  return request.kind = USER_READ
+         & request.place != owner[request.region][request.chunk][request.block];
+end;
+
+-- an earlier request of the same lane to the same block still queued,
+-- leaving out frozen reads
 function earlier_pending(request : request_t) : boolean;
 begin
   for k : ctl_t do
     for i : 0..STAGE_DEPTH-1 do
       if i < staging[k].count then
-        if is_user(staging[k].entry[i])
+        if is_user(staging[k].entry[i]) & !frozen_read(staging[k].entry[i])
            & staging[k].entry[i].lane = request.lane
            & staging[k].entry[i].seq < request.seq
            & same_block(staging[k].entry[i], request.region, request.chunk, request.block) then
@@ -291,7 +309,7 @@ begin
   for p : pc_t do
     for i : 0..FIFO_DEPTH-1 do
       if i < channel[p].count then
-        if is_user(channel[p].entry[i])
+        if is_user(channel[p].entry[i]) & !frozen_read(channel[p].entry[i])
            & channel[p].entry[i].lane = request.lane
            & channel[p].entry[i].seq < request.seq
            & same_block(channel[p].entry[i], request.region, request.chunk, request.block) then
@@ -301,6 +319,34 @@ begin
     end;
   end;
   return false;
+end;
+
+-- After a write to a block at a place, a queued read of that block at the
+-- same place is current only if the place now holds the block's data. A
+-- read keeps its flag while its place is not written, so it may return data
+-- that was current at any time after it was routed.
+procedure refresh_reads(r : region_t; c : chunk_t; b : block_t; place : place_t);
+begin
+  for k : ctl_t do
+    for i : 0..STAGE_DEPTH-1 do
+      if i < staging[k].count then
+        if staging[k].entry[i].kind = USER_READ & staging[k].entry[i].place = place
+           & same_block(staging[k].entry[i], r, c, b) then
+          staging[k].entry[i].current := memory[place][c][b] = truth[r][c][b];
+        end;
+      end;
+    end;
+  end;
+  for p : pc_t do
+    for i : 0..FIFO_DEPTH-1 do
+      if i < channel[p].count then
+        if channel[p].entry[i].kind = USER_READ & channel[p].entry[i].place = place
+           & same_block(channel[p].entry[i], r, c, b) then
+          channel[p].entry[i].current := memory[place][c][b] = truth[r][c][b];
+        end;
+      end;
+    end;
+  end;
 end;
 
 -- copy engine
@@ -502,8 +548,8 @@ end;
 ruleset l : lane_t; write : boolean; r : region_t; c : chunk_t; bl : block_t do
   rule "lane routes request"
     issued[l] < requests_of(l)
-    & route(r, c) != REGIONS + PCS
-    & staging_room(pc_ctl(place_pc(route(r, c))))
+    & route(r, c, write) != REGIONS + PCS
+    & staging_room(pc_ctl(place_pc(route(r, c, write))))
   ==>
   var request : request_t;
   begin
@@ -514,13 +560,15 @@ ruleset l : lane_t; write : boolean; r : region_t; c : chunk_t; bl : block_t do
       request.data := 2 + l * REQUESTS + issued[l] - 1;
     else
       request.kind := USER_READ;
+      request.current := true;
     end;
     request.region := r;
     request.chunk := c;
     request.block := bl;
     request.lane := l;
     request.seq := issued[l];
-    request.place := route(r, c);
+    request.place := route(r, c, write);
+    assert request.place = owner[r][c][bl] "user request routed to a place not holding the current data";
     staging_push(pc_ctl(place_pc(request.place)), request);
   end;
 end;
@@ -555,17 +603,20 @@ ruleset p : pc_t do
     channel_pop(p);
     switch request.kind
     case USER_READ:
-      assert request.place = owner[request.region][request.chunk][request.block]
-        "user request served by a place not holding the current data";
       assert !earlier_pending(request) "lane order broken on one block";
-      assert memory[request.place][request.chunk][request.block] = truth[request.region][request.chunk][request.block]
-        "read returned stale data";
+      if request.place = owner[request.region][request.chunk][request.block] then
+        assert memory[request.place][request.chunk][request.block] = truth[request.region][request.chunk][request.block]
+          "read returned stale data";
+      else
+        assert request.current "read returned stale data";
+      end;
     case USER_WRITE:
       assert request.place = owner[request.region][request.chunk][request.block]
         "user request served by a place not holding the current data";
       assert !earlier_pending(request) "lane order broken on one block";
       memory[request.place][request.chunk][request.block] := request.data;
       truth[request.region][request.chunk][request.block] := request.data;
+      refresh_reads(request.region, request.chunk, request.block, request.place);
     case COPY_READ:
       -- a beat of the same line and epoch bit from two resets back is
       -- delivered first (only without the drain assumption)
@@ -576,6 +627,7 @@ ruleset p : pc_t do
       copy_completions[p] := copy_completions[p] + 1;
     case COPY_WRITE:
       memory[request.place][request.chunk][request.block] := request.data;
+      refresh_reads(request.region, request.chunk, request.block, request.place);
       if STRICT_ROUTE = 1 then
         assert copy[request.region][request.chunk][request.block].state = WRITE
           "copy write served for a block not waiting for it";
@@ -811,7 +863,7 @@ end;
 invariant "quiet state has every block at its routed place"
   all_done() ->
     forall r : region_t do forall c : chunk_t do forall b : block_t do
-      route(r, c) = owner[r][c][b]
+      route(r, c, true) = owner[r][c][b]
       & memory[owner[r][c][b]][c][b] = truth[r][c][b]
     end end end;
 

@@ -1,12 +1,15 @@
 -- Mastic-ILV lane pipeline against one migration, cycle by cycle.
 --
--- Checks: a request written into the old place's staging queue is ahead of
--- the first copy read of its chunk (no request passes a chunk flip on the
+-- Checks: a write written into the old place's staging queue is ahead of
+-- the first copy read of its chunk (no write passes a chunk flip on the
 -- old side), a request written into the new place's queue comes after its
 -- chunk's completed pointer has passed, a request that read the table
 -- before the retirement write is never routed by the hashed place once the
 -- entry is freed, and progress (from every state the requests, the copy
--- and the retirement can all finish).
+-- and the retirement can all finish). A read of a started chunk goes to
+-- the old place, and a write that waits steps into its lane's side buffer,
+-- which is routed like I3 and goes into I4 ahead of it. A chunk stands for
+-- one 256 B block, so a request for the buffer's chunk stays behind it.
 --
 -- Leaves out: the data and the copy writes (migration.m has them), the
 -- two-entry skid buffer (I0 is one register), the egress FIFOs and
@@ -20,17 +23,22 @@
 --
 -- Configurations (the Makefile sets the constants below for each):
 --   main      first copy read written one cycle after s moves, stale bit
---             in each request set by every table write.
+--             in each request set by every table write, side buffer, every
+--             request a write.
+--   reads     main, with lane 0 sending a write and then a read and lane 1
+--             two reads.
 --   sameedge  first copy read written in the cycle s moves. Must fail.
+--   oldwrite  writes of a started chunk to the old place. Must fail.
 --   genwrap   1-bit table generation alone. Must fail.
 -- FREE_RULE 1 (1-bit generation, table writes wait while an older
 -- generation is in I2..I3) is not in make model, to stay within five
--- minutes. Run alone it found no error in 520,551 states (146 s).
+-- minutes. Run alone, before reads and the side buffer were modelled, it
+-- found no error in 520,551 states (146 s). SIDE 0 (a waiting write
+-- stalls I3) and PROGRESS 0 (no liveness property) are not used by make
+-- model.
 --
 -- make model, rumur 2025.02.02, 2 threads (failing ones on 1 thread):
---   main      502,480 states, 127 to 137 s (mostly the liveness proof), no error
---   sameedge  request behind the copy read after 110,467 states
---   genwrap   request routed by the hashed place after 504,440 states
+--   see the model checking section of the specification
 
 const
   CHUNKS : 2;
@@ -43,6 +51,22 @@ const
   -- cycles after the one in which s moves until its first copy read is
   -- offered to the queue
   COPY_DELAY : 1;
+
+  -- a request for a chunk with d <= c < s
+  -- 0: every request waits at I3
+  -- 1: a read goes to the old place, a write waits
+  -- 2: a write goes to the old place as well
+  STARTED_ROUTE : 1;
+
+  -- 1: a waiting write steps from I3 into its lane's side buffer
+  SIDE : 1;
+
+  -- 1: lane 0 sends a write and then a read, lane 1 sends two reads
+  -- 2: every request is a write
+  KINDS : 2;
+
+  -- 0: leave out the liveness property, to keep a larger run in time
+  PROGRESS : 1;
 
   -- how the entry knows that no request in I2..I3 read the table before
   -- the retirement write
@@ -64,6 +88,7 @@ type
 
   request_t : record
     chunk : chunk_t;
+    write : boolean;
     generation : 0..1;
     stale : boolean;
     hit : boolean;
@@ -81,6 +106,7 @@ type
 var
   issued : array [lane_t] of issued_t;
   stage : array [lane_t] of array [stage_t] of request_t;
+  side : array [lane_t] of request_t;
 
   queue : array [place_t] of record
     count : queue_count_t;
@@ -111,6 +137,16 @@ begin
   return !isundefined(stage[l][k].chunk);
 end;
 
+function fixed_write(l : lane_t; n : issued_t) : boolean;
+begin
+  return KINDS = 2 | (l = 0 & n = 0);
+end;
+
+function side_occupied(l : lane_t) : boolean;
+begin
+  return !isundefined(side[l].chunk);
+end;
+
 -- a table write has the table in this cycle, so lookups at I1 stall
 function table_busy() : boolean;
 begin
@@ -122,13 +158,15 @@ end;
 function older_generation_in_flight() : boolean;
 begin
   if FREE_RULE = 2 then
-    return exists l : lane_t do exists k : 2..3 do
-      occupied(l, k) & stage[l][k].stale
-    end end;
+    return exists l : lane_t do
+      (exists k : 2..3 do occupied(l, k) & stage[l][k].stale end)
+      | (side_occupied(l) & side[l].stale)
+    end;
   end;
-  return exists l : lane_t do exists k : 2..3 do
-    occupied(l, k) & stage[l][k].generation != generation
-  end end;
+  return exists l : lane_t do
+    (exists k : 2..3 do occupied(l, k) & stage[l][k].generation != generation end)
+    | (side_occupied(l) & side[l].generation != generation)
+  end;
 end;
 
 function holds_chunk(c : chunk_t) : boolean;
@@ -145,7 +183,11 @@ begin
     if request.chunk >= started then
       place := OLD;
     elsif request.chunk >= completed then
-      return false;
+      if STARTED_ROUTE = 2 | (STARTED_ROUTE = 1 & !request.write) then
+        place := OLD;
+      else
+        return false;
+      end;
     else
       place := NEW;
     end;
@@ -158,10 +200,10 @@ begin
   return true;
 end;
 
-procedure queue_push(p : place_t; copy : boolean; c : chunk_t);
+procedure queue_push(p : place_t; copy : boolean; write : boolean; c : chunk_t);
 begin
-  if p = OLD & !copy then
-    assert !read_queued[c] "request written into the old queue behind the copy read of its chunk";
+  if p = OLD & !copy & write then
+    assert !read_queued[c] "write written into the old queue behind the copy read of its chunk";
   end;
   if p = NEW & !copy then
     assert c < completed "request written into the new queue before its chunk completed";
@@ -188,7 +230,7 @@ end;
 function all_done() : boolean;
 begin
   return (forall l : lane_t do
-            issued[l] = REQUESTS & forall k : stage_t do !occupied(l, k) end
+            issued[l] = REQUESTS & !side_occupied(l) & forall k : stage_t do !occupied(l, k) end
           end)
          & queue[OLD].count = 0 & queue[NEW].count = 0
          & entry_state = FREE & ahb = NONE & !copy_pending;
@@ -197,6 +239,7 @@ end;
 startstate "reset"
 begin
   undefine stage;
+  undefine side;
   undefine queue;
   for l : lane_t do
     issued[l] := 0;
@@ -242,6 +285,9 @@ ruleset in0 : choice_t; in1 : choice_t; serve_old : boolean; serve_new : boolean
   var place : place_t;
   var routed : boolean;
   var next_stage : array [lane_t] of array [stage_t] of request_t;
+  var next_side : array [lane_t] of request_t;
+  var side_go : boolean;
+  var blocked : boolean;
   var start_chunk : boolean;
   var input : choice_t;
   var table_written : boolean;
@@ -263,7 +309,7 @@ ruleset in0 : choice_t; in1 : choice_t; serve_old : boolean; serve_new : boolean
       if occupied(l, 4) then
         place := stage[l][4].place;
         if !refused[place] & queue[place].count < QUEUE_DEPTH then
-          queue_push(place, false, stage[l][4].chunk);
+          queue_push(place, false, stage[l][4].write, stage[l][4].chunk);
         else
           refused[place] := true;
           moves[l][4] := false;
@@ -272,7 +318,7 @@ ruleset in0 : choice_t; in1 : choice_t; serve_old : boolean; serve_new : boolean
     end;
     if copy_pending & copy_delay = 0 then
       if !refused[OLD] & queue[OLD].count < QUEUE_DEPTH then
-        queue_push(OLD, true, copy_chunk);
+        queue_push(OLD, true, false, copy_chunk);
         read_queued[copy_chunk] := true;
         copy_pending := false;
         undefine copy_chunk;
@@ -282,6 +328,7 @@ ruleset in0 : choice_t; in1 : choice_t; serve_old : boolean; serve_new : boolean
     -- each lane, from I4 back to I0: a stage moves if the next one does
     for l : lane_t do
       undefine next_stage[l];
+      undefine next_side[l];
 
       -- I4
       if moves[l][4] then
@@ -290,13 +337,29 @@ ruleset in0 : choice_t; in1 : choice_t; serve_old : boolean; serve_new : boolean
         next_stage[l][4] := stage[l][4];
       end;
 
-      -- I3: route by s and d
+      -- side buffer: routed like I3, and into I4 ahead of I3
+      side_go := false;
+      if side_occupied(l) then
+        routed := route(side[l], place);
+        if routed & moves[l][4] then
+          next_stage[l][4] := side[l];
+          next_stage[l][4].place := place;
+          side_go := true;
+        else
+          next_side[l] := side[l];
+        end;
+      end;
+
+      -- I3: route by s and d, behind the side buffer on its chunk
       moves[l][3] := true;
       if occupied(l, 3) then
         routed := route(stage[l][3], place);
-        if routed & moves[l][4] then
+        blocked := side_occupied(l) & side[l].chunk = stage[l][3].chunk;
+        if routed & !blocked & !side_go & moves[l][4] then
           next_stage[l][4] := stage[l][3];
           next_stage[l][4].place := place;
+        elsif !routed & SIDE = 1 & !side_occupied(l) then
+          next_side[l] := stage[l][3];
         else
           next_stage[l][3] := stage[l][3];
           moves[l][3] := false;
@@ -348,6 +411,7 @@ ruleset in0 : choice_t; in1 : choice_t; serve_old : boolean; serve_new : boolean
       end;
       if input != CHUNKS & moves[l][0] then
         next_stage[l][0].chunk := input;
+        next_stage[l][0].write := fixed_write(l, issued[l]);
         issued[l] := issued[l] + 1;
       end;
     end;
@@ -371,7 +435,7 @@ ruleset in0 : choice_t; in1 : choice_t; serve_old : boolean; serve_new : boolean
       copy_chunk := started;
       copy_delay := COPY_DELAY;
       if COPY_DELAY = 0 & !refused[OLD] & queue[OLD].count < QUEUE_DEPTH then
-        queue_push(OLD, true, copy_chunk);
+        queue_push(OLD, true, false, copy_chunk);
         read_queued[copy_chunk] := true;
         copy_pending := false;
         undefine copy_chunk;
@@ -425,6 +489,9 @@ ruleset in0 : choice_t; in1 : choice_t; serve_old : boolean; serve_new : boolean
             next_stage[l][k].stale := true;
           end;
         end;
+        if !isundefined(next_side[l].chunk) then
+          next_side[l].stale := true;
+        end;
       end;
     end;
 
@@ -437,6 +504,7 @@ ruleset in0 : choice_t; in1 : choice_t; serve_old : boolean; serve_new : boolean
     end;
 
     stage := next_stage;
+    side := next_side;
   end;
 end;
 
@@ -447,4 +515,4 @@ begin
 end;
 
 liveness "requests, copy and retirement finish"
-  all_done();
+  PROGRESS = 0 | all_done();
