@@ -371,7 +371,10 @@ travels in the read's ``id``. When all eight beats of a line have arrived,
 its write request is issued to the destination controller and the line is
 then sent on ``cpwr``. The line is freed when the last beat of its burst is
 taken. Within a chunk the writes go in the order in which their lines fill,
-a line counting as filled when its eighth beat is taken on ``cprd``.
+a line counting as filled when its eighth beat is taken on ``cprd``. Its
+write request is picked once that beat is in the macros, which a beat held
+in the pool below can delay by a few cycles. The bench's check of the write
+order, which allows no slack, has not fired in any run with the pool.
 
 Every beat takes two accesses of a single-port macro, a write when it
 arrives and a read when it is sent. At one beat a cycle both macros are
@@ -862,7 +865,26 @@ branches, but some behaviours are not checked, and a few of its checks depend
 on timing:
 
 - The line share of each migration in the copy buffer and the round-robin
-  order of chunk starts between migrations are not checked.
+  order of chunk starts between migrations are not checked. With three
+  migrations at once, a bench run outside the regression (copy_shuffle with
+  seed 22) read 0.983 copy beats a cycle, and a migration started beside two
+  running ones kept four chunks started and none completed for at least 1,000
+  cycles. The cause was not found, and copy_shuffle measures exactly two
+  migrations.
+- That a read of a started chunk did not wait for the flip is checked only in
+  flip_read. In random traffic a read that wrongly waited and then went to the
+  new place would pass.
+- A read served at the old place after a later write to the same block at the
+  new place is checked only by the data the controller model returns, not by
+  an ordering check. The side buffer's stale bit holding a retirement back is
+  not tested directly.
+- The hold pool is emptied on ``rst_mc_n`` together with the chunks. A change
+  that leaves it full survives the bench; the pool then holds only beats of
+  lines that the reset frees, which is argued and not proved.
+- The copy-start wait does not look at the side buffers. After ``rst_mc_n`` a
+  waiting write can be passed by its restarted chunk and then waits again, and
+  a second write that must wait in a lane whose buffer is full stalls the lane
+  (126 cycles in the workload test with seed 2, outside the regression).
 - The sampler run starts polling the occupancy window only after its requests
   have been sent, so a wrong count in the first window would go unseen.
 - The workload run checks ``STATUS`` after polling the retirement of only the
