@@ -72,10 +72,10 @@ set_output_delay {*}$memory -max 625 $egress_out
 set_output_delay {*}$memory -min 0 $egress_out
 
 # scan data, west
-# Chains 0 to 13 hold clk_fab flops and chains 14 and 15 clk_mc flops, each at 40% of its clock.
+# Chains 0 to 14 hold clk_fab flops and chain 15 clk_mc flops, each at 40% of its clock.
 set fabric_chains {}
-foreach chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13} { lappend fabric_chains "scan_in\[$chain\]" }
-set memory_chains {scan_in[14] scan_in[15]}
+foreach chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} { lappend fabric_chains "scan_in\[$chain\]" }
+set memory_chains {scan_in[15]}
 set_input_delay {*}$fabric -max [expr {0.40 * 943}] [get_ports $fabric_chains]
 set_input_delay {*}$fabric -min 0 [get_ports $fabric_chains]
 set_input_delay {*}$memory -max [expr {0.40 * 1250}] [get_ports $memory_chains]

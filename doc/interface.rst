@@ -59,7 +59,7 @@ Clocks, resets and test
      - in
      - 16
      - west
-     - Chain inputs. Chains 0 to 13 hold ``clk_fab`` flops, chains 14 and 15 ``clk_mc`` flops.
+     - Chain inputs. Chains 0 to 14 hold ``clk_fab`` flops, chain 15 ``clk_mc`` flops.
    * - ``scan_out``
      - out
      - 16

@@ -630,7 +630,7 @@ Clocks and test
 Each functional clock passes one ``ilv_clk_mux``, where ``test_mode`` selects
 ``scan_clk``. In ``shift`` both trees run from ``scan_clk``. Every flop except
 the two reset synchronizers is on a scan chain. Chains never cross domains.
-Chains 0 to 13 hold ``clk_fab`` flops and chains 14 and 15 ``clk_mc`` flops,
+Chains 0 to 14 hold ``clk_fab`` flops and chain 15 ``clk_mc`` flops,
 about 1,000 flops at most each. ``ilv_clk_gate`` is the kit's clock gate with
 ``scan_en`` on its test input.
 

@@ -77,8 +77,11 @@ set max_insertion_ps 350
 set max_insertion_difference_ps 30
 
 # scan chains, by the clock tree that each domain's flops hang on
-set scan_domains {fab_clk {0 13} mc_clk {14 15}}
-set max_chain_length 1000
+# The copy engine's hold pool and the lanes' side buffers took the flops to
+# 15,735, which in 14 clk_fab chains gave 1,076 a chain. With 15 the clk_fab
+# chains hold 1,004 or 1,005, about the plan's 1,000, and clk_mc's one chain 670.
+set scan_domains {fab_clk {0 14} mc_clk {15 15}}
+set max_chain_length 1005
 set scan_band_height 12.0
 set scan_port_buffer BUFx2_ASAP7_75t_L
 
