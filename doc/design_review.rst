@@ -2,13 +2,25 @@ Mastic-ILV design review
 ========================
 
 The plan of Mastic-ILV went through two design reviews. The first found R1 to
-R13 and the second the cases S1 to S6. Each row below gives the failing case,
-the answer in the design and the test or run that checks it.
+R13 and the second the cases S1 to S6. Two later changes of the architecture,
+the hold pool of the copy engine and the routing of reads to the old place of
+a started chunk with a side buffer for waiting writes, were worked through the
+cases T1 to T11. Each row below gives the failing case, the answer in the
+design and the test or run that checks it.
 
 Bench tests are runs of the top-level bench, named by their ``test=NAME``
 argument. Model configurations are those of the Model checking section of the
 specification. The status is that of the bench runs on the RTL of commit ``6ab867e``
 with the bench of the following commits, and of the runs named in the row.
+The T rows were worked against the RTL of ``5d8595c``, the lane and tracker
+changes of ``d101247`` and the models of ``d347900``, whose Model checking
+section names the configurations of T3. Their bench runs used
+Verilator 5.046 outside ``signoff``, with seed 1 (seed 2 for ``copy_reset``
+and ``resets``), on the RTL of ``5d8595c`` with ``ilv_ingress``,
+``ilv_tracker`` and ``mastic_ilv`` taken from ``d101247`` and a behavioural
+model of the kit's clock gate. The bench's listed runs
+``test=ahb,flip_read,copy_shuffle`` with seed 8 and ``test=copy_reset`` with
+seed 7 also pass on that build.
 
 .. list-table::
    :header-rows: 1
@@ -244,6 +256,189 @@ with the bench of the following commits, and of the runs named in the row.
      - ``test=ahb`` (a second slave drives ``hready`` while the block is in
        reset)
      - passes
+   * - T1
+     - A channel controller still holds copy requests of pc 4 when
+       ``rst_fab_n`` alone clears the outstanding copy counts. After the
+       sweep a migration into pc 4 passes the role rule, and the held
+       copy-read completions of pc 4 arrive while its chunk 0 is in flight.
+       They are counted as its copy writes, so ``d`` passes chunk 0 before
+       any of its own writes has completed, and a read of chunk 0 goes to a
+       frame that does not hold the data yet. A copy read held across the
+       reset also returns ``cprd`` beats with epoch 0, which is the epoch
+       after reset, and they are taken as the answer to a new read of the
+       same line.
+     - high
+     - Open. The role rule cannot see requests that a controller took before
+       ``rst_fab_n``. Either the integration notes require ``rst_mc_n``
+       with every ``rst_fab_n`` taken while a copy runs, or no migration
+       starts after ``rst_fab_n`` until a drain time that the interface
+       states as a rule on the controllers.
+     - open: no test
+     - shown by a bench run outside the listed tests on the RTL of
+       ``5d8595c`` (completions of controller 0 held across ``rst_fab_n``,
+       then a migration into pc 4), which stops on ``completed pointer 1
+       ahead of the completions returned (0)``. The ``cprd`` part was
+       worked on paper only, because the bench's controller model drops
+       read beats at ``rst_fab_n``.
+   * - T2
+     - The copy write request of line 3 is offered on ``egr2``, or already
+       taken by controller 2, while its ``cpwr`` burst waits behind an
+       earlier one or has sent beats 0 to 3, and ``rst_fab_n`` falls. The
+       request stays offered and is taken, and the burst is never finished.
+       The interface gives no outcome for a controller that holds a write
+       whose data never comes, and the bench's controller model completes
+       such a write with no effect on memory, which neither the interface
+       nor the integration notes state. A controller that waits for the data stops that
+       pseudo-channel for good. Beats held in the copy engine's pool belong
+       to lines still being read, which have no request yet, so the pool
+       adds no case.
+     - medium
+     - Open. The interface and the integration notes must state what the
+       NoC and the controller do with a copy write whose burst ``rst_fab_n``
+       cut or never let start, for example complete it by ``id`` without
+       writing.
+     - open: no test (``test=resets`` resets the fabric in mid-migration
+       only under the controller model's assumption)
+     - worked on paper against the RTL of ``5d8595c``. ``test=resets``
+       passes in the Verilator run of T6 under that assumption.
+   * - T3
+     - The Murphi models of reads at the old place of a started chunk and of
+       the side buffer, as of ``d347900``.
+     - none
+     - No fault shown within the models. Migration main lets a read of a
+       chunk between ``d`` and ``s`` go to the old place and checks that it
+       returns data that was current at its place after it was routed, and
+       migration oldwrite and pipeline oldwrite show why a write must not go
+       there. Both models leave out re-migration and ``rst_fab_n``, so the
+       cases of T1 and T8 are outside them, and no property of the pipeline
+       model checks that a request for the side buffer's block stays behind
+       it (the specification says so).
+     - Murphi migration main, migration oldwrite, pipeline main, pipeline
+       reads and pipeline oldwrite. ``test=flip_read`` for the request behind
+       the side buffer's block.
+     - ``make model`` on the models of ``d347900`` (rumur 2025.02.02, 2
+       threads) gives every configuration its expected outcome. Migration
+       main passes with 24,369,322 states in 251 s, pipeline main in 155 s
+       and pipeline reads in 197 s, and both oldwrite configurations give
+       their counterexamples.
+   * - T4
+     - Lane 0 reads block 5 of chunk 2 while ``d`` is 0 and ``s`` is 7, so
+       the read goes to the old place on pc 4, where it waits behind a full
+       staging queue. The chunk flips. Lane 1 then writes block 5, and the
+       write goes to the new place on pc 20 and completes. Lane 0's read is
+       served afterwards and returns the data from before that write. The
+       data is right, because the read was accepted first, and a read
+       accepted after the write's completion is routed after the flip to the
+       new place. The interface states this outcome only for a later write
+       of the same lane, and makes the order between lanes free only for
+       requests in the same cycle. It also leaves out that a later read of
+       the same lane, at the new place, can complete before the earlier one.
+     - medium
+     - Open. The interface gets a case for requests of either lane against a
+       read routed to the old place, with the rule that a request accepted
+       after a write's completion sees that write.
+     - open: no test (``test=flip_read`` checks the route and the lane order
+       only)
+     - worked on paper against the RTL of ``d101247``
+   * - T5
+     - Lane 0 writes block 5 of chunk 2, and the write waits in its side
+       buffer. Lane 0 then reads two beats from the last beat of block 4
+       (``addr[7:5]`` of 7, ``beats`` of 1), a request that the interface
+       forbids but forwards. Its first block is not the write's, so it
+       passes the write and returns the first beat of block 5 from before
+       it. The interface says that only the first block of such a request
+       is ordered against a migration, but not that it can now also leave
+       its own lane's order.
+     - low
+     - Open. The interface says so.
+     - open: no test
+     - worked on paper against the RTL of ``d101247``
+   * - T6
+     - Lane 0 writes and lane 1 reads one block of a chunk between ``d``
+       and ``s``, in the same cycle or a few cycles apart, around the flip.
+     - none
+     - No fault shown. The read goes to the old place, which no request
+       writes once the chunk has started, so it returns the last write
+       served there before the copy read. The write waits in its side
+       buffer and goes to the new place once ``d`` passes the chunk. A
+       write routed before ``s`` passed the chunk is in I4 or the queue
+       ahead of the copy read, so the copy carries it.
+     - ``test=flip_read`` (lane 1 reads chunk c while lane 0's write
+       waits)
+     - passes in a Verilator run of the RTL of ``5d8595c`` with the lanes
+       and tracker of ``d101247``
+   * - T7
+     - The chunk flips while a read routed to its old place is still in a
+       staging queue or an egress FIFO.
+     - none
+     - No fault shown. After the flip no request writes the old place of
+       the chunk. Writes routed there before ``s`` passed the chunk are
+       ahead of the copy read in the same queue, FIFO and pseudo-channel,
+       and the flip waits for copy writes that follow that read, so the
+       queued read returns the chunk's data at the flip. After ``rst_mc_n``
+       the read is served there, or lost with its FIFO and counted in
+       ``LOST``.
+     - ``test=flip_read``, ``test=workload`` (the reference model takes a
+       read at the old place only if it was accepted before the flip)
+     - both pass in the Verilator run of T6
+   * - T8
+     - A read routed to the old place of chunk 511 of a re-migration waits
+       in I4 for a full queue. ``d`` reaches 512 and the entry retires, and
+       the old frame returns to the list, because the stale bit covers only
+       I2, I3 and the side buffers. A new migration then takes that frame.
+     - none
+     - No fault shown. The new migration's copy writes reach that
+       pseudo-channel only through the same queue, which takes no copy
+       request while an earlier lane request for it is refused, so they and
+       every user write after its flips stay behind the read.
+     - open: no test
+     - worked on paper against the RTL of ``d101247``
+   * - T9
+     - ``rst_mc_n`` in mid-copy, with beats in the hold pool, a ``cpwr``
+       burst started and a write waiting in a side buffer.
+     - none
+     - No fault shown. The pool holds only beats of lines still being read,
+       because a line's write is picked only once its eight beats are in the
+       macros, and the pool and those lines are cleared in the same cycles.
+       A head line whose beat 0 is offered keeps its ring entries and
+       finishes its burst, and the ring entries of the line behind it are
+       dropped. The waiting write goes to the old place once ``s`` is back
+       at ``d``, ahead of the chunk's new copy reads.
+     - ``test=copy_shuffle`` (eight ``rst_mc_n`` with shuffled beats, some
+       with ``cpwr`` held back), ``test=copy_reset``, ``test=flip_read``
+       (``rst_mc_n`` with a write in the side buffer)
+     - all pass in the Verilator run of T6, copy_shuffle at 1.00 beat a
+       cycle before and after the resets
+   * - T10
+     - A staging queue is full while a lane holds a read for the old place
+       in I4, a write in its side buffer and a request in I3.
+     - none
+     - No fault shown. I4 is loaded from the side buffer or from I3, one
+       request a cycle, and both wait for the same room flag, so a queue
+       still takes at most two lane requests a cycle and the three free
+       entries for a copy request still hold. The read in I4 keeps the copy
+       reads of its queue behind it, and a request held at I3 is routed
+       again in every cycle, so it sees a flip that happens while it waits.
+     - ``test=copy_reset`` (a stopped controller), ``test=copy_rate`` (fill
+       threshold)
+     - both pass in the Verilator run of T6
+   * - T11
+     - The copy engine's ordering with the hold pool: the writes of a chunk
+       in fill order, the chunks of a migration in order, and ``cpwr`` beats
+       0 to 7 of one burst after another.
+     - none
+     - No fault shown. A line's place in its chunk's write order is taken
+       when its eighth beat is accepted on ``cprd``, and a write is picked
+       only for the line whose place equals its chunk's write count and
+       whose beats are all in the macros. A chunk's writes wait while an
+       older chunk of the same migration has writes left to pick. The ring
+       sends beats 0 to 7 from slot ``beat[1:0]`` and fetches the next
+       line's beats only once that line's request is taken. The pool always
+       has a register for an arriving beat.
+     - ``test=copy_shuffle``, ``test=copy_rate``, ``test=workload`` (the
+       reference model checks chunk order, fill order, burst order and
+       beats)
+     - all pass in the Verilator run of T6
 
 Surviving mutants
 -----------------
