@@ -288,10 +288,10 @@ seed 7 also pass on that build.
        The interface gives no outcome for a controller that holds a write
        whose data never comes, and the bench's controller model completes
        such a write with no effect on memory, which neither the interface
-       nor the integration notes state. A controller that waits for the data stops that
-       pseudo-channel for good. Beats held in the copy engine's pool belong
-       to lines still being read, which have no request yet, so the pool
-       adds no case.
+       nor the integration notes state. A controller that waits for the
+       data stops that pseudo-channel for good. Beats held in the copy
+       engine's pool belong to lines still being read, which have no request
+       yet, so the pool adds no case.
      - medium
      - Open. The interface and the integration notes must state what the
        NoC and the controller do with a copy write whose burst ``rst_fab_n``
