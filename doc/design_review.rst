@@ -53,7 +53,8 @@ seed 7 also pass on that build.
        round trip up to which one beat a cycle holds and the rate above it.
      - ``test=copy_rate`` (round trips of about 100, 140 and 200 cycles),
        ``test=workload``
-     - passes; the workload run reads 0.93 beat a cycle against the goal of 1.00, which stays open
+     - passes; the workload run reads 1.00 beat a cycle (0.996) since the
+       copy engine's hold pool, against the goal of 1.00 (0.93 before)
    * - R3
      - A sequential stream over a migrating region stalls at the copy pointer
        at every chunk. It runs at about 0.09 requests a cycle for the whole
@@ -240,10 +241,11 @@ seed 7 also pass on that build.
        other order can deadlock.
      - ``test=copy_rate``, ``test=workload``, Murphi migration anyorder (the
        deadlock without chunk order)
-     - passes (migration anyorder gives its expected counterexample); the
-       workload run reads 0.93 beat a cycle against the goal of 1.00, which
-       stays open. The loss was measured to come from port conflicts on the
-       single-port copy-buffer macros when beats return out of order
+     - passes (migration anyorder gives its expected counterexample). The
+       workload run read 0.93 beat a cycle, a loss measured to come from port
+       conflicts on the single-port copy-buffer macros when beats return out
+       of order; with the hold pool it reads 1.00 (0.996) and
+       ``test=copy_shuffle`` holds the rate with shuffled beats
        (specification, Copy engine).
    * - S6
      - An AHB write taken while ``rst_fab_n`` is asserted is dropped but
@@ -273,11 +275,11 @@ seed 7 also pass on that build.
        with every ``rst_fab_n`` taken while a copy runs, or no migration
        starts after ``rst_fab_n`` until a drain time that the interface
        states as a rule on the controllers.
-     - open: no test
-     - shown by a bench run outside the listed tests on the RTL of
-       ``5d8595c`` (completions of controller 0 held across ``rst_fab_n``,
-       then a migration into pc 4), which stops on ``completed pointer 1
-       ahead of the completions returned (0)``. The ``cprd`` part was
+     - ``test=fab_stale``, outside the regression because it fails
+     - fails (listed miss): on the RTL of ``a8621b1`` it stops on
+       ``completed pointer 1 ahead of the completions returned (0)``
+       (completions of controller 0 held across ``rst_fab_n``, then a
+       migration into pc 4). The ``cprd`` part was
        worked on paper only, because the bench's controller model drops
        read beats at ``rst_fab_n``.
    * - T2

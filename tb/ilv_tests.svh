@@ -2665,3 +2665,51 @@
       drain_all(20000);
       check_occ_zero("copy_shuffle");
     endtask
+
+    // ---------------------------------------------------------------------
+    // fab_stale: copy reads held by a controller across rst_fab_n alone
+    // ---------------------------------------------------------------------
+    // Not in the regression: it fails on the current RTL (design review T1).
+    // The held completions of the old source are counted as the next
+    // migration's copy writes, so its completed pointer runs ahead.
+    task test_fab_stale();
+      ilv_mig      m;
+      ilv_mig      m2;
+      int          s;
+      int          d;
+      int          n;
+      logic [31:0] v;
+      reg_write(REG_CTRL, 32'h4);
+      reg_write(REG_PACE, 32'h0030_00FF);
+      model.cprd_delay = 40;
+      model.cpl_hold_k[0] = 1;
+      push_frame(5'd20, 15'h0901);
+      migrate(pool_region(4, 0), 5'd20, 1, 1, m);
+      cycles(800);
+      read_occ(4, v);
+      $display("fab_stale: before rst_fab_n: OCC of pc 4 = %h (copy outstanding %0d)", v, v[15:8]);
+      pulse_reset(1, 0, 3, 4.0, 0.0, 0.0);
+      wait_ready(600, "fab_stale rst_fab_n");
+      cycles(50);
+      read_occ(4, v);
+      $display("fab_stale: after rst_fab_n: OCC of pc 4 = %h (copy outstanding %0d), controller 0 jobs held", v, v[15:8]);
+      reg_write(REG_CTRL, 32'h4);
+      reg_write(REG_PACE, 32'h0030_00FF);
+      push_frame(5'd4, 15'h0902);
+      migrate(pool_region(12, 0), 5'd4, 1, 1, m2);
+      $display("fab_stale: migration into pc 4 accepted at cycle %0d", model.fab_cycle);
+      n = 0;
+      while (!m2.rd_seen[0]) begin
+        cycles(1);
+        n++;
+        if (n > 5000)
+          fail("fab_stale: chunk 0 never started");
+      end
+      $display("fab_stale: chunk 0 of the migration into pc 4 started at cycle %0d; completions of controller 0 released", model.fab_cycle);
+      model.cpl_hold_k[0] = 0;
+      for (int i = 0; i < 40; i++) begin
+        cycles(10);
+        read_ptr(m2, s, d);
+        $display("fab_stale: cycle %0d: s %0d d %0d, chunks with all 16 copy-write completions %0d", model.fab_cycle, s, d, m2.lowest_open());
+      end
+    endtask

@@ -592,6 +592,7 @@ module mastic_ilv_tb;
         "stress":       bench.test_stress();
         "flip_read":    bench.test_flip_read();
         "copy_shuffle": bench.test_copy_shuffle();
+        "fab_stale":    bench.test_fab_stale();
         default:        fail($sformatf("unknown test %s", run_tests[i]));
       endcase
     end
