@@ -522,6 +522,17 @@ Where requests meet
        served after a later write of its lane to the same block has been
        served at the new place. The read returns the data from before that
        write.
+   * - A read at the old place against a write of the other lane
+     - A read routed to the old place before its chunk flipped may be served
+       after a write of the other lane to the same block has completed at the
+       new place, and returns the data from before that write. A later read of
+       the first lane, routed to the new place after the flip, may complete
+       before it.
+   * - A request that crosses a 256 B block against a waiting write
+     - Only its first block is compared with the side buffer, so such a
+       request (which the descriptor rules forbid) can pass a waiting write of
+       its own lane to the next block and read that block's data from before
+       the write.
    * - A copy read against requests to its chunk
      - The first copy read of a chunk waits up to 32 cycles while either lane
        holds a request for that chunk in I0 to I3. Requests that passed I3
@@ -556,6 +567,12 @@ Where requests meet
        started pointer returns to its completed pointer, and the epoch changes,
        so that read data of lost reads is dropped. A copy write burst already
        started on ``cpwr`` is finished.
+   * - ``rst_fab_n`` while a migration copies
+     - ``rst_fab_n`` must then be asserted together with ``rst_mc_n``. Alone,
+       it clears the outstanding copy counts while a controller may still hold
+       copy requests: their completions can be counted for the next migration
+       into that pseudo-channel, and a copy write whose ``cpwr`` burst the
+       reset cut is left without data (design review T1 and T2, open).
    * - ``rst_fab_n`` against the memory side
      - The egress FIFOs are emptied, the memory side drops completions and
        offers no new request until the handshake ends. A request already
