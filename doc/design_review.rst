@@ -336,11 +336,12 @@ seed 7 also pass on that build.
        requests in the same cycle. It also leaves out that a later read of
        the same lane, at the new place, can complete before the earlier one.
      - medium
-     - Open. The interface gets a case for requests of either lane against a
-       read routed to the old place, with the rule that a request accepted
-       after a write's completion sees that write.
-     - open: no test (``test=flip_read`` checks the route and the lane order
-       only)
+     - The interface (Where requests meet) now has the case of a read at the
+       old place against a write of the other lane, and that a later read of
+       the same lane at the new place can complete before it. A request
+       accepted after a write's completion is routed to where the write went.
+     - no test of the outcome (``test=flip_read`` checks the route and the
+       lane order only)
      - worked on paper against the RTL of ``d101247``
    * - T5
      - Lane 0 writes block 5 of chunk 2, and the write waits in its side
@@ -352,8 +353,10 @@ seed 7 also pass on that build.
        is ordered against a migration, but not that it can now also leave
        its own lane's order.
      - low
-     - Open. The interface says so.
-     - open: no test
+     - The interface (Where requests meet) now says that such a request can
+       pass a waiting write of its own lane and read the next block's data
+       from before it.
+     - no test
      - worked on paper against the RTL of ``d101247``
    * - T6
      - Lane 0 writes and lane 1 reads one block of a chunk between ``d``
