@@ -270,11 +270,11 @@ seed 7 also pass on that build.
        after reset, and they are taken as the answer to a new read of the
        same line.
      - high
-     - Open. The role rule cannot see requests that a controller took before
-       ``rst_fab_n``. Either the integration notes require ``rst_mc_n``
-       with every ``rst_fab_n`` taken while a copy runs, or no migration
-       starts after ``rst_fab_n`` until a drain time that the interface
-       states as a rule on the controllers.
+     - Open in the design. The role rule cannot see requests that a
+       controller took before ``rst_fab_n``. Until the RTL holds back
+       migrations after ``rst_fab_n`` for a drain time, the interface (Where
+       requests meet) requires ``rst_mc_n`` with every ``rst_fab_n`` taken
+       while a migration copies.
      - ``test=fab_stale``, outside the regression because it fails
      - fails (listed miss): on the RTL of ``a8621b1`` it stops on
        ``completed pointer 1 ahead of the completions returned (0)``
@@ -295,10 +295,11 @@ seed 7 also pass on that build.
        engine's pool belong to lines still being read, which have no request
        yet, so the pool adds no case.
      - medium
-     - Open. The interface and the integration notes must state what the
-       NoC and the controller do with a copy write whose burst ``rst_fab_n``
-       cut or never let start, for example complete it by ``id`` without
-       writing.
+     - Open. With ``rst_mc_n`` asserted together with ``rst_fab_n``, as the
+       interface now requires while a migration copies, the controllers drop
+       the write. What the NoC and a controller do with such a write after
+       ``rst_fab_n`` alone (for example complete it by ``id`` without
+       writing) is still to be stated.
      - open: no test (``test=resets`` resets the fabric in mid-migration
        only under the controller model's assumption)
      - worked on paper against the RTL of ``5d8595c``. ``test=resets``
