@@ -78,7 +78,7 @@
       "+test=copy_rate +seed=5",
       "+test=stream_admit +seed=6",
       "+test=copy_reset +seed=7",
-      "+test=ahb,flip_read,copy_shuffle +seed=8",
+      "+test=ahb,flip_read,copy_shuffle,side_full +seed=8",
       "+test=order +seed=9",
       "+test=hash +seed=10",
       "+test=sampler +seed=11",

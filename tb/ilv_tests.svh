@@ -2665,3 +2665,135 @@
       drain_all(20000);
       check_occ_zero("copy_shuffle");
     endtask
+
+    // ---------------------------------------------------------------------
+    // side_full: ten migrations, a write held at I3 behind a full side buffer
+    // ---------------------------------------------------------------------
+    task wait_side_full(input int l, input int slot, input int limit, input string what, output bit ok);
+      int n;
+      n = 0;
+      ok = 1;
+      while (!took(l, slot)) begin
+        cycles(1);
+        n++;
+        if (n > limit) begin
+          flag("side_full", $sformatf("%s: not taken by a controller within %0d cycles", what, limit));
+          ok = 0;
+          return;
+        end
+      end
+    endtask
+
+    task test_side_full();
+      ilv_mig      m [10];
+      logic [4:0]  dst [10];
+      place_t      newp;
+      int          s;
+      int          d;
+      int          n;
+      int          w1;
+      int          w2;
+      int          x2;
+      int          lost;
+      bit          ok;
+      logic [39:0] ax;
+
+      // Clean start, so that the ten migrations take entries 0 to 9
+      reg_write(REG_CTRL, 32'h0);
+      drain_all(20000);
+      pulse_reset(1, 0, $urandom_range(7), 5.0, 0.0, 0.0);
+      wait_ready(400, "side_full start");
+      drain_all(8000);
+      done_known = 0;
+
+      // Sources in controller 0. Destinations in controllers 1 and 3, the tenth in controller 2,
+      // and every completion of those three held, so that no chunk completes yet.
+      reg_write(REG_CTRL, 32'h4);
+      reg_write(REG_PACE, 32'h0030_00FF);
+      model.cprd_delay = 40;
+      model.ctrl_cap = 1000;
+      for (int k = 1; k < 4; k++)
+        model.cpl_hold_k[k] = 1;
+      dst = '{5'd8, 5'd24, 5'd9, 5'd25, 5'd10, 5'd26, 5'd11, 5'd27, 5'd30, 5'd16};
+      for (int i = 0; i < 10; i++) begin
+        push_frame(dst[i], 15'(32'h0B01 + i));
+        migrate(pool_region(i % 8, 2 + i / 8), dst[i], 1, 1, m[i]);
+        if (m[i].entry != i)
+          fail($sformatf("side_full: migration %0d took tracker entry %0d", i, m[i].entry));
+      end
+
+      // Chunk 0 of entries 0 and 9 started, neither completed
+      n = 0;
+      while (!m[0].rd_seen[0] || !m[9].rd_seen[0]) begin
+        cycles(10);
+        n++;
+        if (n > 3000)
+          fail("side_full: chunk 0 of entries 0 and 9 never started");
+      end
+      cycles(100);
+      read_ptr(m[0], s, d);
+      if (s < 1 || d != 0)
+        fail($sformatf("side_full: entry 0 started %0d, completed %0d", s, d));
+      read_ptr(m[9], s, d);
+      if (s < 1 || d != 0)
+        fail($sformatf("side_full: entry 9 started %0d, completed %0d", s, d));
+      note($sformatf("side_full: ten migrations, entry 9 (region %h to pc %0d) started %0d", m[9].region, m[9].new_pc, s));
+
+      // Lane 0: a write of entry 0 fills the side buffer, a write of entry 9 must wait at I3,
+      // and a read of an unmigrated region queues behind it
+      ax = unit_addr(pool_region(5, 0), 40, 3, 0, 0);
+      send_tracked(0, unit_addr(m[0].region, 0, 2, 1, 0), 4'd1, w1);
+      send_tracked(0, unit_addr(m[9].region, 0, 7, 0, 0), 4'd1, w2);
+      send_tracked(0, ax, 4'd0, x2);
+      cycles(400);
+      if (took(0, w1) || took(0, w2) || took(0, x2))
+        flag("side_full", "a request was taken while both writes wait for their chunks");
+
+      // Entry 9's chunk completes: its write leaves I3 for the new place while the side buffer
+      // still holds entry 0's write
+      model.cpl_hold_k[2] = 0;
+      wait_side_full(0, w2, 3000, "write of entry 9 after its chunk completed", ok);
+      newp.pc = m[9].new_pc;
+      newp.remap = 1;
+      newp.frame = m[9].new_frame;
+      if (ok) begin
+        note($sformatf("side_full: entry 9's write taken at %s, %0d cycles after acceptance",
+                       model.place_str(model.took_place[0][w2]), model.took_cycle[0][w2] - model.took_acc[0][w2]));
+        if (model.took_place[0][w2] != newp)
+          flag("side_full", $sformatf("write of entry 9 taken at %s, expected %s",
+                                      model.place_str(model.took_place[0][w2]), model.place_str(newp)));
+        if (!m[9].done[0] || model.took_cycle[0][w2] < m[9].done_cycle[0])
+          flag("side_full", "write of entry 9 taken before its chunk's copy writes completed");
+      end
+      wait_side_full(0, x2, 200, "read behind entry 9's write", ok);
+      if (ok && model.took_place[0][x2] != model.hashed_place(ax))
+        flag("side_full", $sformatf("read behind entry 9's write taken at %s", model.place_str(model.took_place[0][x2])));
+      if (took(0, w1))
+        flag("side_full", "write of entry 0 taken with its destination's completions held");
+
+      // Entry 0's write leaves once its own chunk completes
+      model.cpl_hold_k[1] = 0;
+      model.cpl_hold_k[3] = 0;
+      wait_side_full(0, w1, 3000, "write of entry 0 after its chunk completed", ok);
+      newp.pc = m[0].new_pc;
+      newp.frame = m[0].new_frame;
+      if (ok && model.took_place[0][w1] != newp)
+        flag("side_full", $sformatf("write of entry 0 taken at %s, expected %s",
+                                    model.place_str(model.took_place[0][w1]), model.place_str(newp)));
+
+      // Copy of all ten with the completions flowing, every completed pointer against the
+      // completions returned
+      for (int i = 0; i < 40; i++) begin
+        cycles(100);
+        foreach (m[j])
+          read_ptr(m[j], s, d);
+      end
+      read_ptr(m[8], s, d);
+      note($sformatf("side_full: region %h into pc 30 completed %0d chunks", m[8].region, d));
+      if (d < 2)
+        flag("side_full", $sformatf("copy into pc 30 completed only %0d chunks", d));
+
+      reg_write(REG_CTRL, 32'h0);
+      drain_lanes(4000, lost);
+      model.ctrl_cap = 48;
+    endtask

@@ -555,6 +555,7 @@ module mastic_ilv_tb;
       "stress":       return 100000;
       "flip_read":    return 40000;
       "copy_shuffle": return 120000;
+      "side_full":    return 60000;
       default:        return 100000;
     endcase
   endfunction
@@ -592,6 +593,7 @@ module mastic_ilv_tb;
         "stress":       bench.test_stress();
         "flip_read":    bench.test_flip_read();
         "copy_shuffle": bench.test_copy_shuffle();
+        "side_full":    bench.test_side_full();
         default:        fail($sformatf("unknown test %s", run_tests[i]));
       endcase
     end
