@@ -361,3 +361,60 @@ The proofs start from zeros, as the mutants check does, and not from an
 arbitrary state followed by a reset. The mutants check itself still counts
 the three as survivors, so its figures (28 of 30, 19 of 20 in control) are
 unchanged.
+
+The mutants check on commit ``a8621b1`` left two more survivors in the
+draw over all modules, 1 and 3, beside 10 and 23. Both change outputs of
+the block, so each is answered with a bench test and not a proof.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 28 40 24
+
+   * - Survivor
+     - Mutation
+     - What it changes
+     - Test
+   * - 1
+     - ``!below_completed`` stuck at 1 in the route of a request staying at
+       I3, lane 0, tracker entry 9 (``ilv_tracker``)
+     - A write that has waited at I3 is still told to stall after ``d``
+       passes its chunk. With the side buffer free it steps into the buffer
+       and leaves from there a cycle or two late, which no check sees. With
+       the buffer holding another waiting write it stays at I3, and the lane
+       behind it, until that write leaves. Entry 9 is in use only with ten
+       migrations at once.
+     - ``side_full``
+   * - 3
+     - Bit 1 of the Gray to binary conversion stuck at 0 where bit 0 is
+       formed, in the increment of the copy count of pc 30 (``ilv_cpl_sync``)
+     - The memory side's count skips a value after every binary value
+       ending in 2 (2 to 4, 6 to 8), so the fabric side sees five copy
+       completions for every four and ``d`` of a migration into pc 30 runs
+       ahead of its copy writes. The hash run copies into pc 30 but reads the
+       pointers only until one chunk completes, and the short lead was
+       missed.
+     - ``side_full``
+
+``side_full`` runs last in the ``ahb`` run. It resets the fabric side, so
+that ten commanded migrations take tracker entries 0 to 9, with sources in
+controller 0 and the completions of controllers 1 to 3 held. One destination
+is pc 30 and entry 9's is pc 16. Lane 0 then sends a write of entry 0's
+chunk 0, which waits in the side buffer, a write of entry 9's chunk 0, which
+must wait at I3, and a read of an unmigrated region behind it. Once
+controller 2's completions are released, entry 9's write must reach its new
+place within 3,000 cycles while entry 0's write still waits, and the read
+must follow it within 200 cycles. After the release of the other two
+controllers, every pointer is read every 100 cycles for 4,000 cycles, and
+``d`` is checked against the copy writes that the controller model has
+completed.
+
+The test was run on the netlist of that mutants check, with the mutant
+chosen by its number. The run passes without a mutant. With survivor 1, entry
+9's write is not taken within 3,000 cycles and the read behind it is not
+taken either. With survivor 3, the pointer check fails (completed pointer 2,
+while only chunk 0 has all its completions). The earlier tests of the
+``ahb`` run print the same lines as before up to ``side_full``.
+
+The mutants check on commit ``63ab352``, the same draw, catches both in the
+``ahb`` run. It now reads 28 of 30 over all modules (26 before) and 20 of
+20 in control logic, with 10 and 23 the remaining survivors.

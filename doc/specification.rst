@@ -894,6 +894,10 @@ on timing:
 - In the copy_reset run the controller model can count a completion on the
   same ``clk_mc`` edge on which ``rst_mc_n`` falls, so that case depends on the
   simulator's event order. The RTL drops it, as specified.
+- A write that stays at I3 after its chunk has completed is checked only in
+  side_full, on lane 0 and tracker entry 9 with the side buffer full. A fault
+  that stalls such a write once more while the buffer is free only sends it
+  through the buffer a cycle or two late, and no check sees that.
 - Three mutants of the last draw survive the bench: the write-data enable
   of egress FIFO 1, bit 5 of the copy-start wait counter stuck at 1, and
   the reset value of the occupancy busy flag. Each is proved to change no
