@@ -898,8 +898,9 @@ on timing:
   side_full, on lane 0 and tracker entry 9 with the side buffer full. A fault
   that stalls such a write once more while the buffer is free only sends it
   through the buffer a cycle or two late, and no check sees that.
-- Three mutants of the last draw survive the bench: the write-data enable
-  of egress FIFO 1, bit 5 of the copy-start wait counter stuck at 1, and
-  the reset value of the occupancy busy flag. Each is proved to change no
-  output of the block (design review, Surviving mutants), two of them only
-  under the rule of their reader, which is proved as well.
+- Two mutants of the current draw survive the bench: the write-data enable
+  of egress FIFO 1 and bit 5 of the copy-start wait counter stuck at 1. Both
+  are proved to change no output of the block, as is the reset value of the
+  occupancy busy flag, a survivor of an earlier draw (design review,
+  Surviving mutants); the first only under the rule of its reader, which is
+  proved as well.
