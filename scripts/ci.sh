@@ -20,7 +20,26 @@ step() {
         echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
         tail -n 30 "$log"
     fi
-    grep -h "^SIGNOFF \|^FIGURE " "$log" || true
+    grep -h "^SIGNOFF \|^FIGURE \|^OPEN " "$log" || true
+}
+
+# A failing own script whose key has a row in signoff/pending is open, not failed,
+# as signoff treats its own rows; a passing one with a row is stale and fails.
+listed() {
+    local key=$1
+    shift
+    if "$@"; then
+        if grep -q "^$key[[:space:]]" signoff/pending; then
+            echo "signoff/pending lists $key, which passes"
+            return 1
+        fi
+        return 0
+    fi
+    if grep -q "^$key[[:space:]]" signoff/pending; then
+        echo "OPEN $key (signoff/pending)"
+        return 0
+    fi
+    return 1
 }
 
 # function
@@ -36,7 +55,7 @@ step synth make synth
 step floorplan make floorplan
 step place make place
 step early make early
-step floorplan_targets make check_floorplan
+step floorplan_targets listed floorplan make check_floorplan
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
