@@ -55,10 +55,10 @@ reason = "Gray-coded write pointer of each egress FIFO into clk_mc, cleared by t
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_egress[*].u_fifo.read_gray", "g_egress[*].u_fifo.read_bin"]
+from = ["g_egress[*].u_fifo.read_gray"]
 to = ["g_egress[*].u_fifo.u_sync_read.stage"]
 gated_by = ["g_egress[*].u_fifo.fab_clear"]
-reason = "Gray-coded read pointer of each egress FIFO into clk_fab, cleared by the fabric side of the reset handshake; synthesis merges its top bit with the equal top bit of the binary count"
+reason = "Gray-coded read pointer of each egress FIFO into clk_fab, cleared by the fabric side of the reset handshake"
 
 [[crossing]]
 scheme = "synchroniser"
