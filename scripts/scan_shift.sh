@@ -45,6 +45,8 @@ EOF
 } > "$work/wrappers.v"
 
 # testbench
+longest=0
+for length in "${lengths[@]}"; do (( length > longest )) && longest=$length; done
 {
   echo '`timescale 1ns / 1ps'
   echo 'module scan_shift_tb;'
@@ -54,8 +56,8 @@ EOF
   echo '  initial begin'
   for chain in "${!lengths[@]}"; do echo "    LENGTH[$chain] = ${lengths[$chain]};"; done
   echo '  end'
+  echo "  localparam int LONGEST = $longest;"
   cat <<'EOF'
-  localparam int LONGEST = 1000;
 
   logic scan_clk = 0;
   logic [15:0] scan_in = '0;
