@@ -111,3 +111,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and the chains are stitched after the clock tree"
 
+
+# Hand-off views, committed under views/ and rebuilt by make views
+[[rebuilt]]
+committed = "views/mastic_ilv.lef"
+built = "build/flow/views/mastic_ilv.lef"
+
+[[rebuilt]]
+committed = "views/mastic_ilv_*.lib"
+built = "build/flow/views/mastic_ilv_*.lib"
