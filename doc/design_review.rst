@@ -144,10 +144,11 @@ seed 7 also pass on that build.
        21.6 um apart, cross the block's M7 straps. Vertical current runs on
        wider M5.
      - The ir check of ``signoff`` with the M8 crossings as its sources
-     - ran in backend-4 and backend-5 with these sources, and stopped before
-       the analysis: the workload run on the final netlist fails on
-       ``scan_out is not tied low`` (listed in ``signoff/pending``; stitching
-       gates scan_out with test_mode since ``b992878``, not yet in a full run)
+     - fails in backend-6, the first run that reached the analysis: VDD
+       drops 2.59% (18.1 mV) at egress FIFO 1's macro by the south edge, and
+       VSS was not judged, since one committed feed point lies on no VSS wire
+       of the layout (listed in ``signoff/pending``). backend-4 and backend-5
+       stopped before the analysis, on ``scan_out is not tied low``
    * - R11
      - The outline is over 1.3:1. The sign-off's utilization counts macros,
        the flow's ``CORE_UTILIZATION`` would build a core 36 % larger, and

@@ -6,7 +6,7 @@ One row for each run that decided something. Timing is at the SS corner in
 standard-cell area with scan and taps. Each run has a record in the folder of
 its name. ``signoff.csv`` is generated: ``make signoff RECORD=1`` has
 ``signoff run --record`` write it, and the committed file comes from
-backend-5.
+backend-6.
 
 .. list-table::
    :header-rows: 1
@@ -110,3 +110,12 @@ backend-5.
      - 0
      - router 0; signoff routing 0, drc passes
      - 13,438 (routed)
+   * - backend-6
+     - ``a8621b1``
+     - signoff (``make signoff`` to its end, empty build folder)
+     - -161.2 (signoff, SS, 19 endpoints); -11.3 at ``ahb_hrdata[3]``
+     - -1,119 (registers), -11.3 (outputs)
+     - -15.6 (shift, FF, signoff); -8.0 at TT in shift (own script)
+     - 0
+     - router 0; signoff routing 0, drc passes
+     - 14,647 (routed)
