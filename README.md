@@ -9,7 +9,7 @@ keep flowing, and a conflict tracker keeps each request on the right side of
 the copy. The block is one flat level, `mastic_ilv`, in the ASAP7 kit, with
 nine SRAM macros, `clk_fab` at 1.06 GHz and `clk_mc` at 800 MHz.
 
-![Final layout of backend-5, cells coloured by unit](runs/backend-5/final.png)
+![Final layout of backend-6, cells coloured by unit](runs/backend-6/final.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports and registers in [doc/interface.rst](doc/interface.rst), and the design
@@ -20,78 +20,85 @@ release note in [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Status
 
-The block is not signed off. `make signoff` has run to its end twice
-(backend-4 and backend-5): synthesis, floorplan, placement, the clock trees,
-scan stitching, repair in both modes, global and detailed routing (no
-router marker left), the ECO, fill, GDS and the final netlist, then every
-`signoff run` check in both modes and the project's own scripts. The last
-verdict, backend-5 at commit `a0fd719`, is `SIGNOFF FAIL`: 19 checks pass,
-among them drc, lvs, routing, crossings, equiv, placement and grid; the
-checks that fail are listed below and in `signoff/pending`.
+The block is not signed off, and release 1.0 has not been made. The last
+`make signoff` is run backend-6, at commit `a8621b1`, from a fresh clone with
+an empty build folder and 12 threads: synthesis, floorplan, placement, the
+clock trees and the scan clock, scan stitching, repair in both modes, global
+and detailed routing (no router marker left), the ECO, fill, GDS, the final
+netlist and the hand-off views, then every `signoff run` check in both modes
+and the project's own scripts. Its verdict is `SIGNOFF FAIL`: 22 checks
+pass, among them both throughput goals, the gate-level simulation and power
+(for the first time on a final netlist), equiv, drc, lvs and routing; rtl,
+crossings, ir, slack, clocks and electrical fail (run record
+[runs/backend-6](runs/backend-6/record.rst)).
 
-**RTL freeze.** The RTL is frozen at commit `6af65cb`. A change to `rtl/`
-from here on needs a reason from a report, a review finding or a failing
-test, given in its commit message.
+**RTL freeze.** The RTL was frozen at commit `6af65cb`. Since then it has
+changed only with a reason from a report, a review or a failing test, given
+in each commit: the lane routing and side buffer and the copy engine's hold
+pool (the two throughput goals), the constant request and way bits (the rtl
+check), and the pool's flag order (the coverage run).
 
-Figures come from run backend-5 (`make signoff` in a clone, commit
-`a0fd719`, RTL of `6af65cb`) unless the row says otherwise. Timing is
-signoff's, on the extracted final layout.
+Figures come from run backend-6 (`make signoff RECORD=1` in a clone, commit
+`a8621b1`) unless the row says otherwise. Timing is signoff's, on the
+extracted final layout.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Cells | about 50,000 (limit 100,000) | 88,257 at synthesis, 95,553 placed at the end | backend-5, `a0fd719` |
+| Cells | about 50,000 (limit 100,000) | 93,467 at synthesis (15,735 flops), 102,616 placed at the end | backend-6, `a8621b1` |
 | Tracker entries | 16 to 48 | 16 | chosen for the cell count, trial-place-1 |
-| Standard-cell area | | 12,500 um2 at the floorplan with scan flops and taps (backend-3); 13,438 um2 routed | backend-5, `a0fd719` |
-| Utilization (floorplan definition) | 52% | 52.7% | backend-3, `476b43f` |
-| Core and die | aspect at most 1.3 | core 207.036 x 161.190 um (1.284), die 211.356 x 165.510 um | backend-5, `a0fd719` |
-| Macro area | | 7,559.7 um2 (nine macros) | backend-5, `a0fd719` |
-| Setup, every mode and corner | met | registers met; -9.3 ps at 9 AHB read-data outputs (func, SS) | backend-5, `a0fd719` |
-| Hold, every mode and corner | met | +5.5 ps worst (FF, func and shift) | backend-5, `a0fd719` |
-| Hold at TT, both modes | met | +12.0 ps func, +5.9 ps shift | backend-5, `a0fd719` |
-| Insertion delay | 350 ps at every corner | 311.9 ps (SS, clk_fab) | backend-5, `a0fd719` |
-| Skew within a domain | 80 ps | 76.6 ps (SS, clk_fab) | backend-5, `a0fd719` |
-| Mean insertion difference | 30 ps | 10.7 ps (SS) | backend-5, `a0fd719` |
-| Clock-pin slew | 60 ps (signoff) | 51.7 ps (SS, clk_mc) | backend-5, `a0fd719` |
-| Hold-cell share | under 8% | 1.61% (2,126 cells) | backend-5, `a0fd719` |
-| SLVT share | at most 25% | 3.00% | backend-5, `a0fd719` |
-| M7 reservation | no shape on a reserved track | 0 of 5,387 M7 boxes | backend-5, `a0fd719` |
-| Detailed routing, DRC, LVS | no marker | router 0; signoff routing, drc and lvs pass | backend-5, `a0fd719` |
-| Slew | 0.32 ns (Liberty) | 2 pins over, 0.383 ns worst, at the clk_mc clock mux's test_mode inverter | backend-5, `a0fd719` |
-| Gate-level simulation, IR drop | pass, within 1.5% | not met: the bench stops on the final netlist (see below), so power and IR have no workload | backend-5, `a0fd719` |
-| Final netlist against the RTL | proved | 2,410 register next states and 5 outputs not proved (signoff rtl) | backend-5, `a0fd719` |
-| Scan shift, four-state reset | pass | every chain shifts; reset simulation passes | backend-5, `a0fd719` |
-| Requests per cycle (workload) | 2.00 | 1.98 | backend-5 (bench on the RTL) |
-| Copy beats per cycle (workload) | 1.00 | 0.93 | backend-5 (bench on the RTL) |
-| Coverage | 90% of lines and branches | 99.82% of lines, 98.96% of branches | backend-5 (signoff) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | backend-5 (signoff) |
+| Standard-cell area | | 14,647 um2 routed | backend-6, `a8621b1` |
+| Utilization (floorplan definition) | 52% | 56.6% at the outline fixed at RTL freeze | backend-6, `a8621b1` (CI) |
+| Core and die | aspect at most 1.3, die at most 34,982 um2 | core 207.036 x 161.190 um (1.284), die 211.356 x 165.510 um (34,981.5 um2) | backend-6, `a8621b1` |
+| Macro area | | 7,559.7 um2 (nine macros) | backend-6, `a8621b1` |
+| Setup, every mode and corner | met | -161.2 ps at SS in func (19 endpoints); -11.3 ps at `ahb_hrdata[3]` | backend-6, `a8621b1` |
+| Hold, every mode and corner | met | -15.6 ps worst (shift, FF, 125 endpoints); -3.9 ps in func at FF | backend-6, `a8621b1` |
+| Hold at TT, both modes | met | +5.8 ps func, -8.0 ps shift | backend-6, `a8621b1` |
+| Insertion delay | 350 ps at every corner | 423.5 ps (SS, clk_fab); clk_mc 305.4 ps; shift 560.1 ps from scan_clk | backend-6, `a8621b1` |
+| Skew within a domain | 80 ps | 172.8 ps (SS, clk_fab); clk_mc 41.3 ps | backend-6, `a8621b1` |
+| Mean insertion difference | 30 ps | 1.4 ps (SS) | backend-6, `a8621b1` |
+| Clock-pin slew | 60 ps (signoff) | 381 ps at TT, 167 pins in u_copy's gated branches | backend-6, `a8621b1` |
+| Hold-cell share | under 8% | 1.48% (2,123 cells) | backend-6, `a8621b1` |
+| SLVT share | at most 25% | 4.29% | backend-6, `a8621b1` |
+| M7 reservation | no shape on a reserved track | 0 of 13,374 M7 boxes | backend-6, `a8621b1` |
+| Detailed routing, DRC, LVS | no marker | router 0; signoff routing, drc and lvs pass | backend-6, `a8621b1` |
+| Slew | 0.32 ns (Liberty) | 70 pins over at SS, 0.705 ns worst, all in u_tracker | backend-6, `a8621b1` |
+| Gate-level simulation, power | pass | pass; 80.0 mW in the workload | backend-6, `a8621b1` |
+| IR drop | within 1.5% per rail | VDD 2.59%; VSS not judged (a feed point off the VSS wires) | backend-6, `a8621b1` |
+| Final netlist against the RTL | proved | every point but one register (`track_pick`) | backend-6, `a8621b1` |
+| Scan shift, four-state reset | pass | every chain shifts (after `8d9bcaa`); reset simulation passes | backend-6, `a8621b1` |
+| Requests per cycle (workload) | 2.00 | 2.00 (2.000) | backend-6 (bench on the RTL) |
+| Copy beats per cycle (workload) | 1.00 | 1.00 (0.996) | backend-6 (bench on the RTL) |
+| Coverage | 90% of lines and branches | 99.55% of lines, 98.82% of branches | backend-6 (signoff) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 86.7%, 100% in control; the survivors proved or killed since | backend-6 (signoff) |
 
-Closed: the specification's ports, clocks and memories, the Murphi models
-(`make model`), the floorplan targets, the clock trees (insertion, skew,
-mean difference and clock-pin slew at every corner), hold in every mode and
-corner and at TT, the hold-cell and SLVT shares, the M7 reservation,
-routing, DRC and LVS, the clock-domain crossings, equivalence of the final
-netlist with the synthesized one, the scan shift and four-state reset
-simulations, coverage and the mutant bars.
+Closed: both throughput goals, the gate-level simulation and power of the
+final netlist, equivalence with the synthesized netlist and, but for one
+register, with the RTL, the M7 reservation, routing, DRC and LVS, the
+hold-cell and SLVT shares, the clk_mc tree and the trees' mean difference,
+the abstract check, coverage and the mutant bars, the four-state reset and
+the scan shift.
 
-Open, each in `signoff/pending` with its figure:
+Open, each in `signoff/pending` with its figure and cause:
 
-- Gate-level simulation of the final netlist, and with it power and IR
-  drop: the bench requires scan_out low in functional operation, which the
-  RTL's tie gives and the stitched chains do not. Stitching gates scan_out
-  with test_mode since `b992878`; that change has not been through a full
-  run.
-- signoff's rtl check: 2,410 register next states, 5 outputs and 20 macro
-  inputs of the final netlist are not proved equal to the RTL; 58 RTL
-  registers have no partner in the netlist. Not analyzed.
-- Output setup of -9.3 ps at the AHB read-data outputs (func, SS).
-- Slew at the clk_mc clock mux's test_mode inverter (0.383 ns against 0.32).
-- The two throughput goals.
+- Setup at SS in func (-161.2 ps) and hold at FF in both modes, with the
+  clk_fab tree's skew, insertion and clock-pin slew: flops of u_copy's gated
+  branches sit far from their leaf buffers (381 ps of clock slew), and hold
+  repair at global routing put delay cells on setup-critical paths.
+- Slew at 70 pins in the tracker, and port skew at a few u_regs registers.
+- IR drop on VDD (2.59%) near the south edge; VSS not judged.
+- The rtl check's one register, `track_pick`.
+- The shift tree: insertion from the `scan_clk` port stays over 350 ps even
+  with sound trees, since `scan_clk` enters at the west edge far from the
+  clock muxes.
+- Utilization at the frozen outline (56.6%) after the throughput changes.
 
-Not covered by any limit: in `shift` the `clk_mc` tree arrives 61.7 ps after
-the `clk_fab` tree at SS (backend-5, signoff's timing), and the shift repair
-put 58 hold cells on the `clk_mc` synchronizer inputs for it. The 30 ps
-limit on the trees' mean difference is checked in `func` only (see the hold
-report).
+Found by the design review and open: `rst_fab_n` alone during a copy
+(review T1 and T2). The interface requires `rst_mc_n` with it meanwhile, and
+the bench's `fab_stale` test, outside the regression, fails on it.
+
+Fixed after backend-6 and not yet through a full run: the crossings entry of
+the egress FIFOs' read pointer (`243c840`, checked on backend-6's database)
+and the scan shift script's pattern size (`8d9bcaa`, checked the same way).
 
 ## Use
 
@@ -102,7 +109,8 @@ The test command, which CI runs through `.ci/run`:
 It runs `signoff lock`, the bench through `signoff run --only
 lock,design,bench`, the mutants and the proofs of the survivors, coverage,
 the four-state reset simulation, synthesis, floorplan and placement, `signoff run --early` on the placed
-database, and the floorplan check. Other targets:
+database, and the floorplan check, which reports a miss that `signoff/pending` lists
+as OPEN, as `scripts/signoff.sh` does. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -123,7 +131,7 @@ The project's own scripts, each failing on a miss and when it cannot run:
 | Script | Checks |
 |---|---|
 | `scripts/hold_tt.tcl` | hold at TT in `func` and `shift` on the extracted layout |
-| `scripts/clock_tree.tcl` | skew, insertion delay and clock-pin slew of each domain at SS, TT and FF, and the two trees' mean insertion difference |
+| `scripts/clock_tree.tcl` | skew, insertion delay and clock-pin slew at SS, TT and FF of clk_fab and clk_mc in `func` and of scan_clk across every flop in `shift` (insertion from its port), and the two trees' mean insertion difference |
 | `scripts/hold_share.tcl` | hold-cell area as a share of standard-cell area |
 | `scripts/slvt_share.tcl` | share of SLVT cells |
 | `scripts/check_floorplan.tcl` | utilization as the plan defines it, outline, macro and port placement, scan flops |
@@ -140,7 +148,8 @@ its `signoff run`, whose `rebuilt` check holds the committed abstract and
 timing models equal to the ones just built (Liberty figures within 1% or
 0.5 ps). After a final run, `make update_views` copies the built abstract and
 models into `views/`. Each view is rebuilt when the content of its inputs
-changes, as the flow's stages are.
+changes, as the flow's stages are. The committed abstract and models are
+those of backend-6's final database.
 
 | View | Built in `build/flow/` | Committed |
 |---|---|---|
