@@ -8,10 +8,9 @@ engine and four egress FIFOs into ``clk_mc``, with nine SRAM and
 register-file macros. It runs ``clk_fab`` at 1.06 GHz and ``clk_mc`` at
 800 MHz, and shifts its 16 scan chains on ``scan_clk`` at 100 MHz.
 
-This draft carries the figures of run backend-6 (commit ``a8621b1``) where a
-row names it, and backend-5's (commit ``a0fd719``) where it is marked
-*update*. The block is released only on ``SIGNOFF PASS`` from ``signoff run``.
-Backend-6's verdict is ``SIGNOFF FAIL``.
+This draft carries the figures of run backend-6 (commit ``a8621b1``). The
+block is released only on ``SIGNOFF PASS`` from ``signoff run``, and
+backend-6's verdict is ``SIGNOFF FAIL``.
 
 Contents
 --------
