@@ -146,8 +146,8 @@ seed 7 also pass on that build.
      - The ir check of ``signoff`` with the M8 crossings as its sources
      - fails in backend-6, the first run that reached the analysis: VDD
        drops 2.59% (18.1 mV) at egress FIFO 1's macro by the south edge, and
-       VSS was not judged, since one committed feed point lies on no VSS wire
-       of the layout (listed in ``signoff/pending``). backend-4 and backend-5
+       VSS, judged with the feed points regenerated from that grid, drops
+       3.22% at egress FIFO 0's macro (listed in ``signoff/pending``). backend-4 and backend-5
        stopped before the analysis, on ``scan_out is not tied low``
    * - R11
      - The outline is over 1.3:1. The sign-off's utilization counts macros,

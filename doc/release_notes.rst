@@ -83,7 +83,7 @@ pending list of the signoff configuration, and release 1.0 waits on them.
    * - Slew
      - 70 pins over 0.32 ns at SS, all in u_tracker, 0.705 ns worst
    * - IR drop
-     - VDD 2.59% against 1.5%; VSS not judged
+     - VDD 2.59% and VSS 3.22% against 1.5%
    * - Final netlist against the RTL
      - one register differs, ``track_pick``
    * - Utilization

@@ -117,7 +117,10 @@ What failed, and what was found:
   worst). The clk_mc mux's ``test_mode`` net of backend-5 now passes.
 - ``ir``: VDD drop 2.59% (18.1 mV) against 1.5%, at egress FIFO 1's macro
   by the south edge. VSS was not judged: the committed feed point M7
-  (209.424, 16.2) lies on no VSS wire of this layout.
+  (209.424, 16.2) lies on no VSS wire of this layout. With the points
+  regenerated from this run's grid (``b9a1356``), ``signoff run --only
+  power,ir`` on this run's database reads VSS 3.22% (22.6 mV) at egress
+  FIFO 0's macro.
 - ``rtl``: one register differs, ``track_pick``, as in backend-5. Every
   other register, output and macro input is proved (backend-5: 2,410
   registers, 5 outputs and 20 macro inputs not proved).

@@ -63,7 +63,7 @@ extracted final layout.
 | Detailed routing, DRC, LVS | no marker | router 0; signoff routing, drc and lvs pass | backend-6, `a8621b1` |
 | Slew | 0.32 ns (Liberty) | 70 pins over at SS, 0.705 ns worst, all in u_tracker | backend-6, `a8621b1` |
 | Gate-level simulation, power | pass | pass; 80.0 mW in the workload | backend-6, `a8621b1` |
-| IR drop | within 1.5% per rail | VDD 2.59%; VSS not judged (a feed point off the VSS wires) | backend-6, `a8621b1` |
+| IR drop | within 1.5% per rail | VDD 2.59%; VSS 3.22% with the feed points regenerated (`b9a1356`, `--only power,ir` on backend-6's database) | backend-6, `a8621b1` |
 | Final netlist against the RTL | proved | every point but one register (`track_pick`) | backend-6, `a8621b1` |
 | Scan shift, four-state reset | pass | every chain shifts (after `8d9bcaa`); reset simulation passes | backend-6, `a8621b1` |
 | Requests per cycle (workload) | 2.00 | 2.00 (2.000) | backend-6 (bench on the RTL) |
@@ -85,7 +85,8 @@ Open, each in `signoff/pending` with its figure and cause:
   branches sit far from their leaf buffers (381 ps of clock slew), and hold
   repair at global routing put delay cells on setup-critical paths.
 - Slew at 70 pins in the tracker, and port skew at a few u_regs registers.
-- IR drop on VDD (2.59%) near the south edge; VSS not judged.
+- IR drop, VDD 2.59% and VSS 3.22%, worst among the FIFO macros at the south
+  edge.
 - The rtl check's one register, `track_pick`.
 - The shift tree: insertion from the `scan_clk` port stays over 350 ps even
   with sound trees, since `scan_clk` enters at the west edge far from the
