@@ -11,7 +11,9 @@
 // taken while the fabric side is in reset or sweeping, and to bad sizes,
 // unaligned addresses and refused TABLE_DATA writes.
 
-module ilv_regs (
+module ilv_regs #(
+  parameter int TRACKER_ENTRIES = 16
+) (
   input  logic                clk,
   input  logic                rst,
   input  logic                blocked,
@@ -45,7 +47,7 @@ module ilv_regs (
   output logic [4:0]          frame_push_pc,
   output logic [14:0]         frame_push_frame,
   output logic [7:0]          table_sel_set,
-  output logic [15:0]         track_pick,
+  output logic [7 + (TRACKER_ENTRIES + 7) / 8:0] track_pick,
   output logic [11:0]         occ_pick,
 
   input  logic                fab_busy,
@@ -96,6 +98,9 @@ module ilv_regs (
   localparam logic [9:0] ADDR_DONE       = 10'h01D;
 
   localparam logic [31:0] BLOCK_ID = 32'h4D49_4C56;
+
+  // One high select bit for each group of eight tracker entries
+  localparam int TRACK_GROUPS = (TRACKER_ENTRIES + 7) / 8;
 
   // Read selects
   localparam int READ_ID         = 0;
@@ -377,7 +382,7 @@ module ilv_regs (
       pace_fill_value <= 8'h30;
       mig_region <= '0;
       table_sel <= '0;
-      track_pick <= {8'd1, 8'd1};
+      track_pick <= {TRACK_GROUPS'(1), 8'd1};
       occ_pick <= {4'd1, 8'd1};
       lost <= '0;
       done_retired <= '0;
@@ -394,8 +399,9 @@ module ilv_regs (
       pace_fill_value <= pace_fill_view;
       mig_region <= mig_region_view;
       table_sel <= table_sel_view;
+      // An entry number past the tracker shifts out of the high half and selects nothing.
       if (write_now && data_word == ADDR_TRACK_SEL) begin
-        track_pick <= {8'd1 << ahb_hwdata[5:3], 8'd1 << ahb_hwdata[2:0]};
+        track_pick <= {TRACK_GROUPS'(1) << ahb_hwdata[5:3], 8'd1 << ahb_hwdata[2:0]};
       end
       if (write_now && data_word == ADDR_OCC_SEL) begin
         occ_pick <= {4'd1 << ahb_hwdata[4:3], 8'd1 << ahb_hwdata[2:0]};

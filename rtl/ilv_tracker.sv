@@ -91,9 +91,7 @@ module ilv_tracker #(
   output logic                   retired,
   output logic [5:0]             used_count,
   // Entry select as two one-hot halves, {entry[5:3], entry[2:0]}
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [15:0]            track_pick,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [7 + (TRACKER_ENTRIES + 7) / 8:0] track_pick,
   output logic [31:0]            track_info,
   output logic [31:0]            track_ptr
 );

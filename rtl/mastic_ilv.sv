@@ -155,7 +155,7 @@ module mastic_ilv #(
   logic [4:0]         frame_push_pc;
   logic [14:0]        frame_push_frame;
   logic [7:0]         table_sel_set;
-  logic [15:0]        track_pick;
+  logic [7 + (TRACKER_ENTRIES + 7) / 8:0] track_pick;
   logic [11:0]        occ_pick;
   logic               sweep;
   logic [5:0]         used_count;
@@ -180,7 +180,9 @@ module mastic_ilv #(
   logic               reg_tbl_done;
   logic [31:0]        reg_tbl_rdata;
 
-  ilv_regs u_regs (
+  ilv_regs #(
+    .TRACKER_ENTRIES (TRACKER_ENTRIES)
+  ) u_regs (
     .clk              (fab_clk),
     .rst              (fab_rst),
     .blocked          (fab_rst_raw | fab_rst | sweep),
