@@ -124,6 +124,15 @@ What failed, and what was found:
 - ``rtl``: one register differs, ``track_pick``, as in backend-5. Every
   other register, output and macro input is proved (backend-5: 2,410
   registers, 5 outputs and 20 macro inputs not proved).
+  Bits [15:10] of ``track_pick`` are read nowhere with 16 tracker entries.
+  Synthesis kept them as flops behind u_regs' port, and once the chains
+  were stitched they fed the scan inputs of live flops (``occ_pick[8]``,
+  ``u_view`` ``q[115]``). ``signoff run --only rtl`` passes on this run's
+  synthesized netlist with the floorplan database and fails with the
+  stitched one, so the chains expose the unread bits. Fixed in ``87d61e5``,
+  which sizes the register to the tracker (10 bits), and checked with
+  ``signoff run --only rtl`` on the new synthesis stitched through
+  ``4_2_stitch`` (passes, 21 points on random runs).
 - ``crossings``: the entry of the egress FIFOs' read pointer still named
   ``read_bin``, which matches no crossing now that synthesis keeps the
   Gray count's top bit apart. Fixed in ``243c840`` and checked with
