@@ -147,7 +147,13 @@ $(FLOW_DIR)/5_1_global_route.sha256: $(FLOW_DIR)/4_cts.odb FORCE
 $(FLOW_DIR)/5_1_global_route.odb: $(FLOW_DIR)/5_1_global_route.sha256
 	$(call openroad_stage,global_route.tcl)
 
-$(FLOW_DIR)/5_route.sha256: $(FLOW_DIR)/5_1_global_route.odb FORCE
+$(FLOW_DIR)/5_1_global_route_shift.sha256: $(FLOW_DIR)/5_1_global_route.odb FORCE
+	$(call checksum,$< constraints/shift.sdc $(SETTINGS) $(FLOW_SCRIPTS)/global_route_shift.tcl $(FLOW_SCRIPTS)/hold.tcl,)
+
+$(FLOW_DIR)/5_1_global_route_shift.odb: $(FLOW_DIR)/5_1_global_route_shift.sha256
+	$(call openroad_stage,global_route_shift.tcl)
+
+$(FLOW_DIR)/5_route.sha256: $(FLOW_DIR)/5_1_global_route_shift.odb FORCE
 	$(call checksum,$< $(SETTINGS) $(FLOW_SCRIPTS)/detail_route.tcl,)
 
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.sha256

@@ -17,7 +17,8 @@ CLASSES = (
     ("input_port", "Input ports"),
     ("register", "Other register paths"),
 )
-REPAIR_STAGES = (("func", "func repair"), ("shift", "shift repair"), ("grt", "global route"))
+REPAIR_STAGES = (("func", "func repair"), ("shift", "shift repair"), ("grt", "global route"),
+                 ("grt_shift", "global route shift"))
 ESTIMATE = "estimate"
 
 

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-read_db [stage_db 5_1_global_route]
+read_db [stage_db 5_1_global_route_shift]
 read_libraries SS
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
