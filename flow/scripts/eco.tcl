@@ -20,6 +20,10 @@ set source_stage [dict get {func 5_route shift 5_2_eco_func} $mode]
 set stage [dict get {func 5_2_eco_func shift 5_3_eco} $mode]
 # a hold or setup slack below this counts as a miss (ps)
 set eco_target_ps 0.0
+# With both corners in one session the SDC takes its port budgets' reference register
+# from the slow corner's arrivals, where signoff times each corner on its own. Port
+# hold at FF then read up to 5.8 ps apart (backend-6), so hold is mended to this.
+set eco_hold_target_ps 6.0
 # slack that a swap must leave on the other check of every path through the cell (ps)
 set eco_reserve_ps 10.0
 set eco_rounds 4
@@ -104,24 +108,26 @@ proc pin_slack {pin kind} {
 # one round over the misses of one kind; returns the number of swaps kept
 # kind min: hold misses, cells slowed; kind max: setup misses, cells sped up
 proc mend {kind} {
-  global eco_target_ps eco_reserve_ps eco_setup_reserve_ps mode func_setup
+  global eco_target_ps eco_hold_target_ps eco_reserve_ps eco_setup_reserve_ps mode func_setup
   if {$kind eq "min"} {
     set other max
     set steps {SL L L R}
+    set target $eco_hold_target_ps
   } else {
     set other min
     set steps {R L L SL}
+    set target $eco_target_ps
   }
   set kept 0
   # A swap retimes the design and leaves earlier path objects dangling, so only
   # the endpoints are kept, and each one's worst path is found again when its turn comes.
   set endpoints {}
-  foreach path_end [find_timing_paths -path_delay $kind -slack_max $eco_target_ps -group_path_count 100000 -endpoint_path_count 1] {
+  foreach path_end [find_timing_paths -path_delay $kind -slack_max $target -group_path_count 100000 -endpoint_path_count 1] {
     lappend endpoints [get_property $path_end endpoint]
   }
   foreach endpoint $endpoints {
     set slack [pin_slack $endpoint $kind]
-    if {$slack >= $eco_target_ps} continue
+    if {$slack >= $target} continue
     set path_end [find_timing_paths -path_delay $kind -to $endpoint -group_path_count 1 -endpoint_path_count 1]
     if {![llength $path_end]} continue
     # the cells with the most slack on the other check go first
@@ -149,7 +155,7 @@ proc mend {kind} {
       if {$new_slack > $slack && [pin_slack $pin $other] >= $eco_reserve_ps} {
         set slack $new_slack
         incr kept
-        if {$slack >= $eco_target_ps} break
+        if {$slack >= $target} break
       } else {
         replace_cell $inst [lindex [get_lib_cells */$from] 0]
       }

@@ -71,6 +71,11 @@ slack_summary global_route "after electrical repair"
 
 # setup, then hold on the delay cells
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+# Electrical repair again on what setup repair changed, ahead of hold repair,
+# which it would otherwise undo by sizing the slow delay cells up.
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design -slew_margin 30 -cap_margin 20
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_hold global_route
 global_route -start_incremental
 detailed_placement
