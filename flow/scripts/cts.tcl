@@ -128,17 +128,15 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $removed delay buffers taken off the register tree"
 
-# wide leaves
-# The builder clusters registers by distance alone. A few leaves had registers on
-# both sides of a remap table, and the global router took them around the table's
-# end (395 um of wire for 80 um of spread in backend-6, 381 ps of slew at the
-# registers). The gated branches' leaves also came out up to 60 um wide, where a
-# detour through the crowded tracker gave 236 ps at SS. The registers beyond a
-# macro, seen from the leaf driver, form groups of their own, and any group wider
-# than $leaf_span um is halved along its longer side until none is. The group
-# nearest the driver stays on its net and each other group gets a leaf buffer of
-# its own, of the driver's type and on the driver's parent net.
-set leaf_span 40.0
+# leaves across macros
+# The builder clusters registers by distance alone, and a few leaves had registers
+# on both sides of a remap table. The global router took such a leaf around the
+# table's end (395 um of wire for 80 um of spread in backend-6, 381 ps of slew at
+# its registers). The registers beyond a macro, seen from the leaf driver, get a
+# leaf buffer of their own on the driver's parent net, and a driver with all its
+# registers beyond a macro goes to them. Halving every leaf wider than 40 um as well
+# lengthened the trunks, which the router then sent around the same tables (hold
+# -176 ps at FF on the first global route of a trial, against -58 ps without).
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
@@ -155,22 +153,9 @@ proc beyond_macro {x0 y0 x1 y1} {
     if {$across_y && $within_x} { return [format "%d_%s" $index [expr {$y1 > $y0 ? "north" : "south"}]] }
     incr index
   }
-  return near
-}
-# sinks are {iterm x y}; returns groups no wider than the span
-proc halve {sinks} {
-  global leaf_span dbu
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
-  set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-  if {[llength $sinks] < 2 || $width + $height <= $leaf_span} { return [list $sinks] }
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [halve [lrange $sorted 0 [expr {$half - 1}]]] [halve [lrange $sorted $half end]]]
+  return ""
 }
 set side_buffers 0
-set side_nets 0
 set side_moves 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -178,67 +163,31 @@ foreach net [$block getNets] {
   if {$driver eq "NULL"} continue
   set driver_inst [$driver getInst]
   if {[lsearch -exact [concat $clock_buffers [dict values $clock_upsizing]] [[$driver_inst getMaster] getName]] < 0} continue
+  set parent [[$driver_inst findITerm A] getNet]
   lassign [centre [$driver_inst getBBox]] dx dy
-  set sides [dict create]
-  set others 0
+  set sinks 0
+  set groups [dict create]
   foreach sink [$net getITerms] {
     if {![$sink isInputSignal]} continue
+    incr sinks
     set master [[$sink getInst] getMaster]
-    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
-      incr others
-      continue
-    }
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
     lassign [centre [[$sink getInst] getBBox]] sx sy
-    dict lappend sides [beyond_macro $dx $dy $sx $sy] [list $sink $sx $sy]
+    set side [beyond_macro $dx $dy $sx $sy]
+    if {$side ne ""} { dict lappend groups $side $sink }
   }
-  # a driver with all its registers beyond a macro goes to them
-  if {[dict size $sides] == 1 && ![dict exists $sides near] && !$others} {
-    set members [lindex [dict values $sides] 0]
-    set dx [expr {round([::tcl::mathop::+ 0.0 {*}[lmap member $members {lindex $member 1}]] / [llength $members])}]
-    set dy [expr {round([::tcl::mathop::+ 0.0 {*}[lmap member $members {lindex $member 2}]] / [llength $members])}]
-    $driver_inst setLocation $dx $dy
-    incr side_moves
-    set sides [dict create near $members]
-  }
-  set groups {}
-  dict for {side members} $sides { lappend groups {*}[halve $members] }
-  # a lone group far from its driver takes the driver with it
-  if {[llength $groups] == 1 && !$others} {
-    set members [lindex $groups 0]
-    set xs [concat $dx [lmap member $members {lindex $member 1}]]
-    set ys [concat $dy [lmap member $members {lindex $member 2}]]
-    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-    if {$span > $leaf_span} {
-      $driver_inst setLocation [expr {round([::tcl::mathop::+ 0.0 {*}[lrange $xs 1 end]] / [llength $members])}] \
-        [expr {round([::tcl::mathop::+ 0.0 {*}[lrange $ys 1 end]] / [llength $members])}]
-      incr side_moves
-    }
-  }
-  if {[llength $groups] < 2} continue
-  # the group nearest the driver stays, unless the net drives tree cells as well
-  set nearest -1
-  if {!$others} {
-    set best inf
-    for {set index 0} {$index < [llength $groups]} {incr index} {
-      foreach member [lindex $groups $index] {
-        set distance [expr {abs([lindex $member 1] - $dx) + abs([lindex $member 2] - $dy)}]
-        if {$distance < $best} {
-          set best $distance
-          set nearest $index
-        }
-      }
-    }
-  }
-  set parent [[$driver_inst findITerm A] getNet]
-  incr side_nets
-  for {set index 0} {$index < [llength $groups]} {incr index} {
-    if {$index == $nearest} continue
-    set members [lindex $groups $index]
+  dict for {side members} $groups {
     set x 0.0
     set y 0.0
-    foreach member $members {
-      set x [expr {$x + [lindex $member 1] / double([llength $members])}]
-      set y [expr {$y + [lindex $member 2] / double([llength $members])}]
+    foreach sink $members {
+      lassign [centre [[$sink getInst] getBBox]] sx sy
+      set x [expr {$x + $sx / [llength $members]}]
+      set y [expr {$y + $sy / [llength $members]}]
+    }
+    if {[llength $members] == $sinks && [dict size $groups] == 1} {
+      $driver_inst setLocation [expr {int($x)}] [expr {int($y)}]
+      incr side_moves
+      continue
     }
     incr side_buffers
     set buffer [odb::dbInst_create $block [$driver_inst getMaster] clkbuf_side_$side_buffers]
@@ -248,14 +197,13 @@ foreach net [$block getNets] {
     set side_net [odb::dbNet_create $block clknet_side_$side_buffers]
     $side_net setSigType CLOCK
     [$buffer findITerm Y] connect $side_net
-    foreach member $members {
-      set sink [lindex $member 0]
+    foreach sink $members {
       $sink disconnect
       $sink connect $side_net
     }
   }
 }
-puts "cts: $side_buffers leaf buffers for $side_nets leaves across a macro or over $leaf_span um wide, $side_moves leaf drivers moved to their registers"
+puts "cts: $side_buffers leaf buffers for registers beyond a macro, $side_moves leaf drivers moved to their registers"
 
 # heavily loaded tree buffers upsized
 # The builder left a few branch buffers driving three times the load of their
