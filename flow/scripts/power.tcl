@@ -34,14 +34,23 @@ set m7_offset [expr {($midway - $core_west) / double($dbu)}]
 set m7_pitch [expr {$m7_strap_pitch_tracks * $track_pitch / double($dbu)}]
 set m7_shift [dict create VDD [expr {-$track_pitch / 2}] VSS [expr {$track_pitch / 2}]]
 
+# M6 straps
+# Each M6 strap is centred on a row of the top's M8 straps of its own net, so the
+# current fed in where M8 crosses an M7 strap goes straight down the V6 stack below.
+# Off a row that current first runs along the one-track M7, at 12.5 ohm/um.
+set core_south [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set m6_width [dict get $m6_strap width]
+set m6_pitch [dict get $m6_strap pitch]
+set m6_offset [expr {fmod([dict get $top_m8_offset VDD] - $core_south, $m6_pitch)}]
+set m6_spacing [expr {fmod([dict get $top_m8_offset VSS] - [dict get $top_m8_offset VDD], $m6_pitch) - $m6_width}]
+
 # core grid
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width [dict get $m5_strap width] -spacing [dict get $m5_strap spacing] \
   -pitch [dict get $m5_strap pitch] -offset [dict get $m5_strap offset]
-add_pdn_stripe -grid core -layer M6 -width [dict get $m6_strap width] -spacing [dict get $m6_strap spacing] \
-  -pitch [dict get $m6_strap pitch] -offset [dict get $m6_strap offset]
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset -starts_with POWER
 add_pdn_stripe -grid core -layer M7 -nets VDD -width $m7_width -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M7 -nets VSS -width $m7_width -pitch $m7_pitch -offset [expr {$m7_offset + $m7_pitch / 2}]
 add_pdn_connect -grid core -layers {M1 M2}
@@ -49,6 +58,21 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # pdngen's own M6-M7 via arrays stand closer than the V6 spacing rule allows.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# egress FIFO macros
+# A FIFO macro draws about 6 mW within 8.4 um of width, and the drop analysis feeds
+# each of its M4 pins at the pin's centre. So pairs of M5 straps stand over the middle
+# of the macro, in place of the one or two core straps that crossed it.
+set fifo_master [[ord::get_db] findMaster fakeregfile_64x64]
+set fifo_width [dict get $fifo_m5_strap width]
+set fifo_spacing [dict get $fifo_m5_strap spacing]
+set fifo_pitch [dict get $fifo_m5_strap pitch]
+set fifo_count [dict get $fifo_m5_strap count]
+set fifo_offset [expr {[$fifo_master getWidth] / 2.0 / $dbu - ($fifo_count - 1) * $fifo_pitch / 2 - ($fifo_width + $fifo_spacing) / 2}]
+define_pdn_grid -name fifo_macros -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid fifo_macros -layer M5 -width $fifo_width -spacing $fifo_spacing -pitch $fifo_pitch -offset $fifo_offset -number_of_straps $fifo_count
+add_pdn_connect -grid fifo_macros -layers {M4 M5}
+add_pdn_connect -grid fifo_macros -layers {M5 M6}
 
 # macro grids
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]

@@ -42,7 +42,10 @@ set reserved_period 3
 # power grid
 set rail_width 0.018
 set m5_strap {width 0.216 spacing 0.072 pitch 4.32 offset 0.3}
-set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+# The M6 pitch is a third of the top's M8 pitch, so the VDD and VSS rows of M8 both
+# fall on M6 straps, half a pitch apart.
+set m6_strap {width 0.288 pitch 7.2}
+set fifo_m5_strap {width 0.216 spacing 0.072 pitch 1.08 count 4}
 set m7_strap_pitch_tracks 84
 
 # power sources: the top's M8 straps, horizontal, from the block's origin
