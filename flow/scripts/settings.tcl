@@ -46,7 +46,10 @@ set m5_strap {width 0.216 spacing 0.072 pitch 4.32 offset 0.3}
 # fall on M6 straps, half a pitch apart.
 set m6_strap {width 0.288 pitch 7.2}
 set fifo_m5_strap {width 0.216 spacing 0.072 pitch 1.08 count 4}
-set m7_strap_pitch_tracks 84
+# Each M7 strap that the top's M8 rows cross is a feed point, and the egress FIFO
+# macros need them closer than 84 tracks apart. The pitch stays a multiple of six
+# tracks, so the VSS straps, half a pitch over, also lie midway in a group.
+set m7_strap_pitch_tracks 24
 
 # power sources: the top's M8 straps, horizontal, from the block's origin
 set top_m8_pitch 21.6
