@@ -1,3 +1,12 @@
+   * - backend-trial-2
+     - ``0a86f44``
+     - global route, four trials from backend-6's placement
+     - -150.6 (trial A, after repair at global route)
+     - -1,875
+     - -25.5 (FF, after repair at global route)
+     - 0
+     - not run
+     - not measured
 Runs
 ====
 
@@ -119,3 +128,12 @@ backend-6.
      - 0
      - router 0; signoff routing 0, drc passes
      - 14,647 (routed)
+   * - backend-trial-2
+     - ``0a86f44``
+     - global route, four trials from backend-6's placement
+     - -150.6 (trial A, after repair at global route)
+     - -1,875
+     - -25.5 (FF, after repair at global route)
+     - 0
+     - not run
+     - not measured
