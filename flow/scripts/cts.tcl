@@ -137,6 +137,10 @@ puts "cts: $removed delay buffers taken off the register tree"
 # registers beyond a macro goes to them. Halving every leaf wider than 40 um as well
 # lengthened the trunks, which the router then sent around the same tables (hold
 # -176 ps at FF on the first global route of a trial, against -58 ps without).
+# The builder puts some buffers on top of a macro (backend-7: a u_copy leaf driver
+# at x 63.4 over the second remap table, which spans 62.9 to 79.6), where no side
+# can be told, so the buffers are legalized first.
+detailed_placement
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
