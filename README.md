@@ -21,7 +21,7 @@ release note in [doc/release_notes.rst](doc/release_notes.rst).
 ## Status
 
 The block is not signed off, and release 1.0 has not been made. The last
-`make signoff` is run backend-6, at commit `a8621b1`, from a fresh clone with
+complete `make signoff` is run backend-6, at commit `a8621b1`, from a fresh clone with
 an empty build folder and 12 threads: synthesis, floorplan, placement, the
 clock trees and the scan clock, scan stitching, repair in both modes, global
 and detailed routing (no router marker left), the ECO, fill, GDS, the final
@@ -36,7 +36,8 @@ crossings, ir, slack, clocks and electrical fail (run record
 changed only with a reason from a report, a review or a failing test, given
 in each commit: the lane routing and side buffer and the copy engine's hold
 pool (the two throughput goals), the constant request and way bits (the rtl
-check), and the pool's flag order (the coverage run).
+check), the pool's flag order (the coverage run), and the tracker select's
+width (the rtl check).
 
 Figures come from run backend-6 (`make signoff RECORD=1` in a clone, commit
 `a8621b1`) unless the row says otherwise. Timing is signoff's, on the
@@ -44,10 +45,10 @@ extracted final layout.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Cells | about 50,000 (limit 100,000) | 93,467 at synthesis (15,735 flops), 102,616 placed at the end | backend-6, `a8621b1` |
+| Cells | about 50,000 (limit 100,000) | 93,467 at synthesis (15,735 flops), 102,616 placed at the end; 93,180 at synthesis after `87d61e5` | backend-6, `a8621b1`; backend-7, `2cf4f28` |
 | Tracker entries | 16 to 48 | 16 | chosen for the cell count, trial-place-1 |
 | Standard-cell area | | 14,647 um2 routed | backend-6, `a8621b1` |
-| Utilization (floorplan definition) | 52% | 56.6% at the outline fixed at RTL freeze | backend-6, `a8621b1` (CI) |
+| Utilization (floorplan definition) | 52% | 56.6% at the outline fixed at RTL freeze; 56.5% at `2cf4f28` | backend-6, `a8621b1`; CI at `2cf4f28` |
 | Core and die | aspect at most 1.3, die at most 34,982 um2 | core 207.036 x 161.190 um (1.284), die 211.356 x 165.510 um (34,981.5 um2) | backend-6, `a8621b1` |
 | Macro area | | 7,559.7 um2 (nine macros) | backend-6, `a8621b1` |
 | Setup, every mode and corner | met | -161.2 ps at SS in func (19 endpoints); -11.3 ps at `ahb_hrdata[3]` | backend-6, `a8621b1` |
@@ -63,8 +64,8 @@ extracted final layout.
 | Detailed routing, DRC, LVS | no marker | router 0; signoff routing, drc and lvs pass | backend-6, `a8621b1` |
 | Slew | 0.32 ns (Liberty) | 70 pins over at SS, 0.705 ns worst, all in u_tracker | backend-6, `a8621b1` |
 | Gate-level simulation, power | pass | pass; 80.0 mW in the workload | backend-6, `a8621b1` |
-| IR drop | within 1.5% per rail | VDD 2.59%; VSS 3.22% with the feed points regenerated (`b9a1356`, `--only power,ir` on backend-6's database) | backend-6, `a8621b1` |
-| Final netlist against the RTL | proved | every point but one register (`track_pick`) | backend-6, `a8621b1` |
+| IR drop | within 1.5% per rail | VDD 2.59%; VSS 3.22% with the feed points regenerated (`b9a1356`, `--only power,ir` on backend-6's database); with the grid of `7955b6e` on the same database VDD 0.78%, VSS 1.21% | backend-6, `a8621b1`; grid `7955b6e` |
+| Final netlist against the RTL | proved | every point but one register (`track_pick`); after `87d61e5` every register on the new synthesis stitched through the scan stage | backend-6, `a8621b1`; `87d61e5` |
 | Scan shift, four-state reset | pass | every chain shifts (after `8d9bcaa`); reset simulation passes | backend-6, `a8621b1` |
 | Requests per cycle (workload) | 2.00 | 2.00 (2.000) | backend-6 (bench on the RTL) |
 | Copy beats per cycle (workload) | 1.00 | 1.00 (0.996) | backend-6 (bench on the RTL) |
@@ -72,34 +73,59 @@ extracted final layout.
 | Mutants caught | 26 of 30, 14 of 20 in control | 86.7%, 100% in control; the survivors proved or killed since | backend-6 (signoff) |
 
 Closed: both throughput goals, the gate-level simulation and power of the
-final netlist, equivalence with the synthesized netlist and, but for one
-register, with the RTL, the M7 reservation, routing, DRC and LVS, the
-hold-cell and SLVT shares, the clk_mc tree and the trees' mean difference,
-the abstract check, coverage and the mutant bars, the four-state reset and
-the scan shift.
+final netlist, equivalence with the synthesized netlist, the M7 reservation,
+routing, DRC and LVS, the hold-cell and SLVT shares, the clk_mc tree and the
+trees' mean difference, the abstract check, coverage and the mutant bars, the
+four-state reset and the scan shift.
+
+Fixed after backend-6 and checked, but not yet through a complete run:
+
+- The rtl check's one register, `track_pick`: six unread bits that the scan
+  chains exposed; the register is now sized to the tracker (`87d61e5`).
+  `signoff run --only rtl` passes on the new synthesis, alone and stitched
+  through the scan stage.
+- IR drop: M6 straps on the top's M8 rows, M5 pairs over each egress FIFO
+  macro and M7 straps every 24 tracks (`916312d`, `7955b6e`). `signoff run
+  --only power,ir` on backend-6's database rebuilt with this grid reads VDD
+  0.78% and VSS 1.21%. Both rows are out of `signoff/pending`.
+- The crossings entry of the egress FIFOs' read pointer (`243c840`) and the
+  scan shift script's pattern size (`8d9bcaa`), each checked on backend-6's
+  database.
+
+Run backend-7 (commit `2cf4f28`, [record](runs/backend-7/record.rst)) took
+these with three flow changes through global routing: leaves split where
+their registers lie beyond a remap table (judged in
+[backend-trial-2](runs/backend-trial-2/record.rst)), hold repair in `shift`
+on the global routes, and a second electrical repair ahead of hold repair. It
+was ended in detailed routing at the end of its session, 971 router markers
+after 11 iterations, so it has no verdict. On its global routes setup read
+-191.1 ps at SS after repair (TNS -1,797 ps against backend-6's -5,363) and
+clock-pin slew 384 ps at one u_copy leaf, whose driver the tree builder had put
+on top of a remap table; `54a1b56` legalizes the buffers before the split.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- Setup at SS in func (-161.2 ps) and hold at FF in both modes, with the
-  clk_fab tree's skew, insertion and clock-pin slew: flops of u_copy's gated
-  branches sit far from their leaf buffers (381 ps of clock slew), and hold
-  repair at global routing put delay cells on setup-critical paths.
+- Setup at SS in func (-161.2 ps in backend-6) and hold at FF in both modes,
+  with the clk_fab tree's skew, insertion and clock-pin slew. The second
+  remap table splits the tracker's placement in two, and only M6 crosses the
+  table east to west, so the global router sends clock leaves and data nets
+  around its end (backend-trial-2). Hold repair at global routing adds delay
+  cells on some setup-critical paths.
 - Slew at 70 pins in the tracker, and port skew at a few u_regs registers.
-- IR drop, VDD 2.59% and VSS 3.22%, worst among the FIFO macros at the south
-  edge.
-- The rtl check's one register, `track_pick`.
 - The shift tree: insertion from the `scan_clk` port stays over 350 ps even
   with sound trees, since `scan_clk` enters at the west edge far from the
   clock muxes.
-- Utilization at the frozen outline (56.6%) after the throughput changes.
+- Utilization at the frozen outline (56.5% at `2cf4f28`) after the
+  throughput changes.
 
 Found by the design review and open: `rst_fab_n` alone during a copy
 (review T1 and T2). The interface requires `rst_mc_n` with it meanwhile, and
 the bench's `fab_stale` test, outside the regression, fails on it.
 
-Fixed after backend-6 and not yet through a full run: the crossings entry of
-the egress FIFOs' read pointer (`243c840`, checked on backend-6's database)
-and the scan shift script's pattern size (`8d9bcaa`, checked the same way).
+The committed views (`views/`) and the generated tables of
+`doc/integration.rst` and `doc/hold_report.rst` are backend-6's. The supply
+grid has changed since, so the next complete run must refresh them (`make
+update_views`, `make integration_tables`).
 
 ## Use
 
