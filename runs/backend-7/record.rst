@@ -87,9 +87,13 @@ tracker (``u_tracker/new_move[1]``, -191.1 ps; ``stall_move``, ``side_stall``,
 The picture shows why so many nets cross the second remap table: the
 tracker (red) is placed on both sides of it, between the two tables and east
 of the second, and the ingress lanes (purple) are spread over three places.
-Keeping the tracker east of the table (a placement region) would take most
-of the crossing traffic off the table's M6, which is the only east-west layer
-over it.
+Keeping the tracker east of the table would take its own nets off the
+table's M6, which is the only east-west layer over it. A first try on this
+run's scan database, a region of 42 x 103 um east of the table holding the
+tracker's 16,264 cells (inclusive, then exclusive), stopped in detailed
+placement (DPL-0036): 43 cells could not be legalized, most of them copy-engine
+cells and the buffers that electrical repair adds after global placement,
+which belong to no group. It was not taken further.
 
 Not run
 -------
