@@ -137,3 +137,12 @@ backend-6.
      - 0
      - not run
      - not measured
+   * - backend-7
+     - ``2cf4f28``
+     - ECO, functional pass (``make signoff`` ended there)
+     - -135.0 (ECO's timing, extracted, SS, 15 endpoints)
+     - -1,121
+     - -0.7 (func, FF, ECO's timing)
+     - 0
+     - router 49 after 24 iterations
+     - not measured

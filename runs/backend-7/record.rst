@@ -4,9 +4,12 @@ backend-7: leaves split at the remap tables, shift hold at global route, the reb
 ``make signoff RECORD=1 RUN=backend-7`` in a fresh clone of ``2cf4f28`` with
 an empty build folder and the thread count pinned at 12 in the Makefile,
 started at 04:57. It did not reach signoff: detailed routing converged more
-slowly than backend-6's, and the run was ended in detailed routing at the end
-of the working session, so this record has no verdict, no extracted timing and
-no own-script figures. Figures below are the flow's own, from its logs.
+slowly than backend-6's and stopped at its cap of 24 iterations with 49
+markers, and the run was ended after the ECO's functional pass, at the end of the
+working session.
+This record has no verdict and no own-script figures. Figures below are the
+flow's own, from its logs; the ECO's timing is on the extracted routed layout,
+which agreed with signoff's within 1.5 ps for setup in backend-6.
 
 Changes against backend-6 and what they did
 -------------------------------------------
@@ -58,9 +61,19 @@ Stages
     global route,   FF hold -14.0 ps before, -3.0 ps after, 97 hold cells
       shift
     detailed route  61,171 / 16,037 / 13,780 / 2,963 / 1,938 / 1,709 /
-                    1,642 / 1,488 / 1,382 / 1,127 / 971 violations in the
-                    first 11 iterations (backend-6: 46,093 / 12,969 / 11,828
-                    / 1,318 / 354 / ... / 0 in 12)
+                    1,642 / 1,488 / 1,382 / 1,127 / 971 / 695 / 573 / 398 /
+                    260 / 179 / 175 / 175 / 121 / 83 / 57 / 53 / 50 / 49 /
+                    49 markers, stopped at the cap of 24 iterations (18
+                    shorts, 15 metal spacing, 16 end-of-line, 1 cut
+                    spacing, mostly M3); backend-6: 46,093 / 12,969 / ... /
+                    0 in 12
+    ECO, func       before its swaps, on the extracted layout: SS setup
+                    -224.3 ps (TNS -10,112 ps), SS hold +19.4 ps, FF setup
+                    +138.0 ps, FF hold -0.7 ps (backend-6 before its swaps:
+                    -161.2, -1.0, +102.8, -6.8); after 431 swaps SS setup
+                    -135.0 ps (TNS -1,121 ps, 15 endpoints short), FF hold
+                    -0.7 ps (1 endpoint); backend-6 after: -161.2 ps (20
+                    endpoints), FF hold -3.9 ps
 
 .. image:: global_route.png
    :alt: Global-route stage of backend-7, cells coloured by unit
@@ -98,7 +111,7 @@ which belong to no group. It was not taken further.
 Not run
 -------
 
-Detailed routing to its end, the ECO, fill, GDS, the views, every signoff
-check and the project's own scripts. The slower convergence of detailed
-routing is not analyzed; this run had 2,622 hold cells from global route
+The ECO's shift pass, fill, GDS, the views, every signoff check and
+the project's own scripts. The slower convergence of detailed routing is not
+analyzed; this run had 2,622 hold cells from global route
 against backend-6's 292, and 270 one-track M7 supply straps against 77.

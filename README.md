@@ -97,11 +97,14 @@ these with three flow changes through global routing: leaves split where
 their registers lie beyond a remap table (judged in
 [backend-trial-2](runs/backend-trial-2/record.rst)), hold repair in `shift`
 on the global routes, and a second electrical repair ahead of hold repair. It
-was ended in detailed routing at the end of its session, 971 router markers
-after 11 iterations, so it has no verdict. On its global routes setup read
--191.1 ps at SS after repair (TNS -1,797 ps against backend-6's -5,363) and
-clock-pin slew 384 ps at one u_copy leaf, whose driver the tree builder had put
-on top of a remap table; `54a1b56` legalizes the buffers before the split.
+was ended after the ECO's functional pass at the end of its session, so it
+has no verdict. Detailed routing stopped at its cap of 24 iterations with 49
+markers. On the extracted routed layout the ECO read setup -135.0 ps at SS
+after its swaps (15 endpoints, TNS -1,121 ps; backend-6 -161.2 ps, 20
+endpoints) and hold -0.7 ps at FF (one endpoint). On its global routes one
+u_copy leaf read 384 ps of clock-pin slew at SS, because the tree builder had
+put its driver on top of a remap table; `54a1b56` legalizes the buffers before
+the split.
 
 Open, each in `signoff/pending` with its figure and cause:
 
