@@ -12,7 +12,21 @@ set block [ord::get_db_block]
 # Timing-driven placement repairs the whole netlist at each of its steps, which
 # took over 14 minutes for the first step alone at 90,000 cells, so placement is
 # driven by wire length and timing is repaired after the clock tree.
+# the tracker's box (settings.tcl), for global placement only
+set dbu [$block getDbUnitsPerMicron]
+set region [odb::dbRegion_create $block tracker_region]
+lassign [lmap v $tracker_region {expr {round($v * $dbu)}}] x0 y0 x1 y1
+odb::dbBox_create $region $x0 $y0 $x1 $y1
+set group [odb::dbGroup_create $region tracker_region]
+set members 0
+foreach inst [$block getInsts] {
+  if {[string match u_tracker/* [$inst getName]]} { $group addInst $inst; incr members }
+}
+puts "global_place: $members tracker cells held to the box $tracker_region"
 global_placement -density $place_density
+foreach inst [$group getInsts] { $group removeInst $inst }
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy $region
 
 # electrical repair
 # Synthesis leaves high-fanout nets such as the internal resets on one small
@@ -47,7 +61,6 @@ proc sram_driver {net} {
   return {}
 }
 
-set dbu [$block getDbUnitsPerMicron]
 set halo [expr {round($macro_halo * $dbu)}]
 set moved 0
 foreach macro [$block getInsts] {

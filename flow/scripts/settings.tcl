@@ -57,6 +57,12 @@ set top_m8_offset {VDD 5.4 VSS 16.2}
 
 # placement
 set place_density 0.62
+# The conflict tracker is held to one box during global placement: east of the
+# second remap table's halo, west of the even copy buffer's, from 60 um to the
+# core's top (about 4,380 um2 for some 2,500 um2 of tracker cells). Left free,
+# placement split it across the table, which only M6 crosses from east to west.
+# The box is taken away before detailed placement, so later cells go anywhere.
+set tracker_region {81.6 60.0 124.0 163.35}
 
 # clock trees
 # The platform's clock wire estimate is 51 ohm/um, well above M5's 19, so the
