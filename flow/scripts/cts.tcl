@@ -209,6 +209,98 @@ foreach net [$block getNets] {
 }
 puts "cts: $side_buffers leaf buffers for registers beyond a macro, $side_moves leaf drivers moved to their registers"
 
+# branches across tables
+# The same happens a level up: the builder put branch buffers at the centre of
+# their leaves, which can fall on a remap table, and legalization then took them
+# to the table's nearer side (a trial: clk_fab's branch 4_5 east of the first
+# table with 18 of its 21 leaves west of it, whose leaves then read 60 ps of wire
+# at FF and set the port skew of u_regs' registers). Only the tall macros count
+# here (over 40 um), since a route crosses an egress FIFO macro for a few um. A
+# driver whose sinks lie mostly beyond a table goes to them, and the sinks still
+# beyond get a buffer of the driver's type on the driver's parent net, at the same
+# depth as the driver. The pass repeats, since a new buffer is a sink one level up.
+set table_boxes {}
+foreach box $macro_boxes {
+  if {max([$box getDX], [$box getDY]) > 40 * $dbu} { lappend table_boxes $box }
+}
+proc beyond_table {x0 y0 x1 y1} {
+  global macro_boxes table_boxes
+  set saved $macro_boxes
+  set macro_boxes $table_boxes
+  set side [beyond_macro $x0 $y0 $x1 $y1]
+  set macro_boxes $saved
+  return $side
+}
+proc branch_groups {net x y} {
+  set near {}
+  set groups [dict create]
+  foreach sink [$net getITerms] {
+    if {![$sink isInputSignal] || [[$sink getInst] getMaster] eq "NULL" || [[[$sink getInst] getMaster] isBlock]} continue
+    lassign [centre [[$sink getInst] getBBox]] sx sy
+    set side [beyond_table $x $y $sx $sy]
+    if {$side eq ""} { lappend near $sink } else { dict lappend groups $side $sink }
+  }
+  return [list $near $groups]
+}
+proc sink_centre {members} {
+  set x 0.0
+  set y 0.0
+  foreach sink $members {
+    lassign [centre [[$sink getInst] getBBox]] sx sy
+    set x [expr {$x + $sx / [llength $members]}]
+    set y [expr {$y + $sy / [llength $members]}]
+  }
+  return [list [expr {int($x)}] [expr {int($y)}]]
+}
+set branch_buffers 0
+set branch_moves 0
+set tree_masters [concat $clock_buffers [dict values $clock_upsizing]]
+for {set round 0} {$round < 4} {incr round} {
+  set changed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set driver_inst [$driver getInst]
+    if {[lsearch -exact $tree_masters [[$driver_inst getMaster] getName]] < 0} continue
+    set parent [[$driver_inst findITerm A] getNet]
+    if {$parent eq "NULL"} continue
+    lassign [centre [$driver_inst getBBox]] dx dy
+    lassign [branch_groups $net $dx $dy] near groups
+    if {![dict size $groups]} continue
+    set largest ""
+    dict for {side members} $groups {
+      if {$largest eq "" || [llength $members] > [llength [dict get $groups $largest]]} { set largest $side }
+    }
+    if {[llength [dict get $groups $largest]] > [llength $near]} {
+      lassign [sink_centre [dict get $groups $largest]] x y
+      set width [[$driver_inst getMaster] getWidth]
+      $driver_inst setLocation [expr {$x - $width / 2}] $y
+      incr branch_moves
+      lassign [centre [$driver_inst getBBox]] dx dy
+      lassign [branch_groups $net $dx $dy] near groups
+    }
+    dict for {side members} $groups {
+      incr branch_buffers
+      set buffer [odb::dbInst_create $block [$driver_inst getMaster] clkbuf_branch_$branch_buffers]
+      lassign [sink_centre $members] x y
+      $buffer setLocation [expr {$x - [[$driver_inst getMaster] getWidth] / 2}] $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $parent
+      set branch_net [odb::dbNet_create $block clknet_branch_$branch_buffers]
+      $branch_net setSigType CLOCK
+      [$buffer findITerm Y] connect $branch_net
+      foreach sink $members {
+        $sink disconnect
+        $sink connect $branch_net
+      }
+    }
+    incr changed
+  }
+  if {!$changed} break
+}
+puts "cts: $branch_buffers branch buffers for sinks beyond a table, $branch_moves branch drivers moved to their sinks"
+
 # heavily loaded tree buffers upsized
 # The builder left a few branch buffers driving three times the load of their
 # neighbours, and the registers behind them set the insertion delay. A stronger
