@@ -4,7 +4,7 @@ SHELL := /bin/bash
 CONFIG := signoff/mastic_ilv.toml
 BUILD := build
 # Runs repeat exactly at a fixed thread count, so it is pinned here.
-THREADS := 12
+THREADS := 14
 
 .PHONY: all ci lock bench mutants mutant_proofs reset4state early model clean
 

@@ -31,7 +31,17 @@ estimate_parasitics -global_routing
 read_sdc constraints/shift.sdc
 slack_summary global_route_shift "before hold repair"
 
-# hold on the delay cells
+# hold on the delay cells, off the functional ports
+# This session times shift alone, where functional setup is out of sight. In a
+# trial the stage put delay cells of 100 to 180 ps at SS on an AHB input that
+# u_regs' registers share with their functional paths, and functional setup at SS
+# fell from +0.2 to -76.6 ps. Paths from and to the functional ports are left out of
+# this repair only; their shift-mode hold is mended by the ECO's shift pass, whose
+# swaps keep a reserve of functional setup slack (flow/scripts/eco.tcl).
+set functional_ports {req0_* req1_* cprd_* cpwr_* egr0_* egr1_* egr2_* egr3_* ahb_*}
+set_false_path -hold -from [get_ports -filter "direction == input" $functional_ports]
+set_false_path -hold -to [get_ports -filter "direction == output" $functional_ports]
+slack_summary global_route_shift "without the functional ports"
 repair_hold global_route_shift
 global_route -start_incremental
 detailed_placement
@@ -42,6 +52,6 @@ check_placement -verbose
 global_connect
 
 estimate_parasitics -global_routing
-slack_summary global_route_shift "after hold repair"
+slack_summary global_route_shift "after hold repair, without the functional ports"
 
 write_db [stage_db 5_1_global_route_shift]
