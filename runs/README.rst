@@ -1,12 +1,3 @@
-   * - backend-trial-2
-     - ``0a86f44``
-     - global route, four trials from backend-6's placement
-     - -150.6 (trial A, after repair at global route)
-     - -1,875
-     - -25.5 (FF, after repair at global route)
-     - 0
-     - not run
-     - not measured
 Runs
 ====
 
@@ -145,4 +136,22 @@ backend-6.
      - -0.7 (func, FF, ECO's timing)
      - 0
      - router 49 after 24 iterations
+     - not measured
+   * - backend-8
+     - ``3ef6d3a``
+     - global route, stopped (reference of backend-trial-3)
+     - -363.7 (global route, after electrical repair)
+     - -28,741 (routed)
+     - -68.3 (FF, before hold repair)
+     - not recorded
+     - not run
+     - not measured
+   * - backend-trial-3
+     - ``add2ef4`` to ``90e59c6``
+     - global route, three trials from backend-7's scan database
+     - +0.2 (trial B, after repair at global route)
+     - 0
+     - +10.0 (FF, after repair at global route)
+     - 0
+     - not run
      - not measured
