@@ -1,5 +1,5 @@
 backend-trial-3: the tracker's placement, branch buffers across the tables and shift-mode hold at global route
-=============================================================================================================
+==============================================================================================================
 
 Three changes judged at global route before the sign-off run backend-11. Each
 trial ran from a stored database through the stages that follow it, on the
