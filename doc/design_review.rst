@@ -144,11 +144,12 @@ seed 7 also pass on that build.
        21.6 um apart, cross the block's M7 straps. Vertical current runs on
        wider M5.
      - The ir check of ``signoff`` with the M8 crossings as its sources
-     - fails in backend-6, the first run that reached the analysis: VDD
-       drops 2.59% (18.1 mV) at egress FIFO 1's macro by the south edge, and
-       VSS, judged with the feed points regenerated from that grid, drops
-       3.22% at egress FIFO 0's macro (listed in ``signoff/pending``). backend-4 and backend-5
-       stopped before the analysis, on ``scan_out is not tied low``
+     - passes in backend-11 with the grid of ``7955b6e`` (M6 straps under
+       the top's M8 rows, four M5 pairs over each egress FIFO macro, M7
+       straps every 24 tracks): VDD 0.78%, VSS 1.19% at the egress FIFO
+       macros by the south edge. It failed in backend-6, the first run that
+       reached the analysis (VDD 2.59%, VSS 3.22%); backend-4 and backend-5
+       stopped before it
    * - R11
      - The outline is over 1.3:1. The sign-off's utilization counts macros,
        the flow's ``CORE_UTILIZATION`` would build a core 36 % larger, and

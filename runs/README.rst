@@ -6,7 +6,7 @@ One row for each run that decided something. Timing is at the SS corner in
 standard-cell area with scan and taps. Each run has a record in the folder of
 its name. ``signoff.csv`` is generated: ``make signoff RECORD=1`` has
 ``signoff run --record`` write it, and the committed file comes from
-backend-6.
+backend-11.
 
 .. list-table::
    :header-rows: 1
@@ -155,3 +155,12 @@ backend-6.
      - 0
      - not run
      - not measured
+   * - backend-11
+     - ``90e59c6``
+     - signoff (``SIGNOFF FAIL``: gatesim, rebuilt, two stale pending rows; slack open)
+     - -19.2 (signoff, 6 endpoints)
+     - -75
+     - +2.8 (FF, both modes, signoff)
+     - 0
+     - router 0 in 10 iterations; signoff routing 0, drc passes
+     - 14,475 (routed)

@@ -9,7 +9,7 @@ keep flowing, and a conflict tracker keeps each request on the right side of
 the copy. The block is one flat level, `mastic_ilv`, in the ASAP7 kit, with
 nine SRAM macros, `clk_fab` at 1.06 GHz and `clk_mc` at 800 MHz.
 
-![Final layout of backend-6, cells coloured by unit](runs/backend-6/final.png)
+![Final layout of backend-11, cells coloured by unit](runs/backend-11/final.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports and registers in [doc/interface.rst](doc/interface.rst), and the design
@@ -21,16 +21,26 @@ release note in [doc/release_notes.rst](doc/release_notes.rst).
 ## Status
 
 The block is not signed off, and release 1.0 has not been made. The last
-complete `make signoff` is run backend-6, at commit `a8621b1`, from a fresh clone with
-an empty build folder and 12 threads: synthesis, floorplan, placement, the
-clock trees and the scan clock, scan stitching, repair in both modes, global
-and detailed routing (no router marker left), the ECO, fill, GDS, the final
-netlist and the hand-off views, then every `signoff run` check in both modes
-and the project's own scripts. Its verdict is `SIGNOFF FAIL`: 22 checks
-pass, among them both throughput goals, the gate-level simulation and power
-(for the first time on a final netlist), equiv, drc, lvs and routing; rtl,
-crossings, ir, slack, clocks and electrical fail (run record
-[runs/backend-6](runs/backend-6/record.rst)).
+complete `make signoff` is run backend-11, at commit `90e59c6`, from a fresh
+clone with an empty build folder and 14 threads: synthesis, floorplan,
+placement, the clock trees and the scan clock, scan stitching, repair in both
+modes, global routing and its shift-mode hold stage, detailed routing (no
+router marker left, in 10 iterations), the ECO, fill, GDS, the final netlist
+and the hand-off views, then every `signoff run` check in both modes and the
+project's own scripts. Its verdict is `SIGNOFF FAIL`: 24 checks pass, among
+them both throughput goals, rtl, equiv, power, ir, drc, lvs and routing;
+`slack` is open on its pending row; `gatesim` and `rebuilt` fail, and `clocks`
+and `electrical` failed only because their rows in `signoff/pending` had
+nothing left under them (run record [runs/backend-11](runs/backend-11/record.rst)).
+
+What made the difference since backend-6 (`a8621b1`), each judged first at
+global route ([backend-trial-2](runs/backend-trial-2/record.rst),
+[backend-trial-3](runs/backend-trial-3/record.rst)): the conflict tracker held
+in one block east of the second remap table during global placement; clock
+tree buffers at every level moved to their sinks, or given a sibling, where a
+remap table, copy buffer or the sampler stood between them; the shift-mode
+hold repair at global route kept off the functional ports; and the supply grid
+rebuilt under the top's M8 rows.
 
 **RTL freeze.** The RTL was frozen at commit `6af65cb`. Since then it has
 changed only with a reason from a report, a review or a failing test, given
@@ -39,96 +49,71 @@ pool (the two throughput goals), the constant request and way bits (the rtl
 check), the pool's flag order (the coverage run), and the tracker select's
 width (the rtl check).
 
-Figures come from run backend-6 (`make signoff RECORD=1` in a clone, commit
-`a8621b1`) unless the row says otherwise. Timing is signoff's, on the
+Figures come from run backend-11 (`make signoff RECORD=1` in a clone, commit
+`90e59c6`) unless the row says otherwise. Timing is signoff's, on the
 extracted final layout.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Cells | about 50,000 (limit 100,000) | 93,467 at synthesis (15,735 flops), 102,616 placed at the end; 93,180 at synthesis after `87d61e5` | backend-6, `a8621b1`; backend-7, `2cf4f28` |
+| Cells | about 50,000 (limit 100,000) | 93,171 at synthesis (15,733 flops), 101,457 placed at the end | backend-11, `90e59c6` |
 | Tracker entries | 16 to 48 | 16 | chosen for the cell count, trial-place-1 |
-| Standard-cell area | | 14,647 um2 routed | backend-6, `a8621b1` |
-| Utilization (floorplan definition) | 52% | 56.6% at the outline fixed at RTL freeze; 56.5% at `2cf4f28` | backend-6, `a8621b1`; CI at `2cf4f28` |
-| Core and die | aspect at most 1.3, die at most 34,982 um2 | core 207.036 x 161.190 um (1.284), die 211.356 x 165.510 um (34,981.5 um2) | backend-6, `a8621b1` |
-| Macro area | | 7,559.7 um2 (nine macros) | backend-6, `a8621b1` |
-| Setup, every mode and corner | met | -161.2 ps at SS in func (19 endpoints); -11.3 ps at `ahb_hrdata[3]` | backend-6, `a8621b1` |
-| Hold, every mode and corner | met | -15.6 ps worst (shift, FF, 125 endpoints); -3.9 ps in func at FF | backend-6, `a8621b1` |
-| Hold at TT, both modes | met | +5.8 ps func, -8.0 ps shift | backend-6, `a8621b1` |
-| Insertion delay | 350 ps at every corner | 423.5 ps (SS, clk_fab); clk_mc 305.4 ps; shift 560.1 ps from scan_clk | backend-6, `a8621b1` |
-| Skew within a domain | 80 ps | 172.8 ps (SS, clk_fab); clk_mc 41.3 ps | backend-6, `a8621b1` |
-| Mean insertion difference | 30 ps | 1.4 ps (SS) | backend-6, `a8621b1` |
-| Clock-pin slew | 60 ps (signoff) | 381 ps at TT, 167 pins in u_copy's gated branches | backend-6, `a8621b1` |
-| Hold-cell share | under 8% | 1.48% (2,123 cells) | backend-6, `a8621b1` |
-| SLVT share | at most 25% | 4.29% | backend-6, `a8621b1` |
-| M7 reservation | no shape on a reserved track | 0 of 13,374 M7 boxes | backend-6, `a8621b1` |
-| Detailed routing, DRC, LVS | no marker | router 0; signoff routing, drc and lvs pass | backend-6, `a8621b1` |
-| Slew | 0.32 ns (Liberty) | 70 pins over at SS, 0.705 ns worst, all in u_tracker | backend-6, `a8621b1` |
-| Gate-level simulation, power | pass | pass; 80.0 mW in the workload | backend-6, `a8621b1` |
-| IR drop | within 1.5% per rail | VDD 2.59%; VSS 3.22% with the feed points regenerated (`b9a1356`, `--only power,ir` on backend-6's database); with the grid of `7955b6e` on the same database VDD 0.78%, VSS 1.21% | backend-6, `a8621b1`; grid `7955b6e` |
-| Final netlist against the RTL | proved | every point but one register (`track_pick`); after `87d61e5` every register on the new synthesis stitched through the scan stage | backend-6, `a8621b1`; `87d61e5` |
-| Scan shift, four-state reset | pass | every chain shifts (after `8d9bcaa`); reset simulation passes | backend-6, `a8621b1` |
-| Requests per cycle (workload) | 2.00 | 2.00 (2.000) | backend-6 (bench on the RTL) |
-| Copy beats per cycle (workload) | 1.00 | 1.00 (0.996) | backend-6 (bench on the RTL) |
-| Coverage | 90% of lines and branches | 99.55% of lines, 98.82% of branches | backend-6 (signoff) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 86.7%, 100% in control; the survivors proved or killed since | backend-6 (signoff) |
+| Standard-cell area | | 14,475 um2 routed | backend-11, `90e59c6` |
+| Utilization (floorplan definition) | 52% | 56.5% at the outline fixed at RTL freeze | backend-11, `90e59c6` |
+| Core and die | aspect at most 1.3, die at most 34,982 um2 | core 207.036 x 161.190 um (1.284), die 211.356 x 165.510 um (34,981.5 um2) | backend-11, `90e59c6` |
+| Macro area | | 7,559.7 um2 (nine macros) | backend-11, `90e59c6` |
+| Setup, every mode and corner | met | -19.2 ps at SS in func (6 of 32,866 endpoints, 75.1 ps in all); met in every other mode and corner | backend-11, `90e59c6` |
+| Hold, every mode and corner | met | met: +2.8 ps worst (FF, both modes) | backend-11, `90e59c6` |
+| Hold at TT, both modes | met | +5.0 ps func, +5.0 ps shift | backend-11, `90e59c6` |
+| Insertion delay | 350 ps at every corner | 318.2 ps (SS, clk_fab); clk_mc 302.5 ps; shift 369.7 ps from scan_clk at SS (TT 296.1, FF 260.6) | backend-11, `90e59c6` |
+| Skew within a domain | 80 ps | 84.2 ps at SS (clk_fab and shift), 70.0 at TT, 66.2 at FF; clk_mc 57.4 ps | backend-11, `90e59c6` |
+| Mean insertion difference | 30 ps | 1.2 ps (SS), 12.9 ps (FF) | backend-11, `90e59c6` |
+| Clock-pin slew | 60 ps (signoff) | 48.7 ps at TT | backend-11, `90e59c6` |
+| Port skew | 5% of the period (signoff) | 37.7 ps against 47.2 (clk_fab, SS) | backend-11, `90e59c6` |
+| Hold-cell share | under 8% | 1.70% (2,416 cells) | backend-11, `90e59c6` |
+| SLVT share | at most 25% | 3.33% | backend-11, `90e59c6` |
+| M7 reservation | no shape on a reserved track | 0 of 11,508 M7 boxes | backend-11, `90e59c6` |
+| Detailed routing, DRC, LVS | no marker | router 0; signoff routing, drc and lvs pass | backend-11, `90e59c6` |
+| Slew, capacitance | Liberty limits | no pin over, every mode and corner | backend-11, `90e59c6` |
+| Gate-level simulation | pass | synthesized netlist passes; final netlist fails from one of four start states (see below) | backend-11, `90e59c6` |
+| Power | | 79.3 mW in the workload | backend-11, `90e59c6` |
+| IR drop | within 1.5% per rail | VDD 0.78%, VSS 1.19% | backend-11, `90e59c6` |
+| Final netlist against the RTL | proved | rtl passes; 22 of 49,254 points rest on random cycles | backend-11, `90e59c6` |
+| Scan shift, four-state reset | pass | every chain shifts, 0 wrong bits; reset simulation passes | backend-11, `90e59c6` |
+| Requests per cycle (workload) | 2.00 | 2.00 (2.000) | backend-11 (bench on the RTL) |
+| Copy beats per cycle (workload) | 1.00 | 1.00 (0.996) | backend-11 (bench on the RTL) |
+| Coverage | 90% of lines and branches | 99.55% of lines, 98.82% of branches | backend-11 (signoff) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 93.3%, 100% in control | backend-11 (signoff) |
 
-Closed: both throughput goals, the gate-level simulation and power of the
-final netlist, equivalence with the synthesized netlist, the M7 reservation,
-routing, DRC and LVS, the hold-cell and SLVT shares, the clk_mc tree and the
-trees' mean difference, the abstract check, coverage and the mutant bars, the
-four-state reset and the scan shift.
-
-Fixed after backend-6 and checked, but not yet through a complete run:
-
-- The rtl check's one register, `track_pick`: six unread bits that the scan
-  chains exposed; the register is now sized to the tracker (`87d61e5`).
-  `signoff run --only rtl` passes on the new synthesis, alone and stitched
-  through the scan stage.
-- IR drop: M6 straps on the top's M8 rows, M5 pairs over each egress FIFO
-  macro and M7 straps every 24 tracks (`916312d`, `7955b6e`). `signoff run
-  --only power,ir` on backend-6's database rebuilt with this grid reads VDD
-  0.78% and VSS 1.21%. Both rows are out of `signoff/pending`.
-- The crossings entry of the egress FIFOs' read pointer (`243c840`) and the
-  scan shift script's pattern size (`8d9bcaa`), each checked on backend-6's
-  database.
-
-Run backend-7 (commit `2cf4f28`, [record](runs/backend-7/record.rst)) took
-these with three flow changes through global routing: leaves split where
-their registers lie beyond a remap table (judged in
-[backend-trial-2](runs/backend-trial-2/record.rst)), hold repair in `shift`
-on the global routes, and a second electrical repair ahead of hold repair. It
-was ended after the ECO's functional pass at the end of its session, so it
-has no verdict. Detailed routing stopped at its cap of 24 iterations with 49
-markers. On the extracted routed layout the ECO read setup -135.0 ps at SS
-after its swaps (15 endpoints, TNS -1,121 ps; backend-6 -161.2 ps, 20
-endpoints) and hold -0.7 ps at FF (one endpoint). On its global routes one
-u_copy leaf read 384 ps of clock-pin slew at SS, because the tree builder had
-put its driver on top of a remap table; `54a1b56` legalizes the buffers before
-the split.
+Closed: both throughput goals, hold in every mode and corner (TT too), the
+clock-pin slew and port skew, the electrical limits, IR drop, the rtl check
+and equivalence, power, the M7 reservation, routing, DRC and LVS, the
+hold-cell and SLVT shares, the clk_mc tree and the trees' mean difference,
+the abstract check, coverage and the mutant bars, the four-state reset and
+the scan shift.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- Setup at SS in func (-161.2 ps in backend-6) and hold at FF in both modes,
-  with the clk_fab tree's skew, insertion and clock-pin slew. The second
-  remap table splits the tracker's placement in two, and only M6 crosses the
-  table east to west, so the global router sends clock leaves and data nets
-  around its end (backend-trial-2). Hold repair at global routing adds delay
-  cells on some setup-critical paths.
-- Slew at 70 pins in the tracker, and port skew at a few u_regs registers.
-- The shift tree: insertion from the `scan_clk` port stays over 350 ps even
-  with sound trees, since `scan_clk` enters at the west edge far from the
-  clock muxes.
-- Utilization at the frozen outline (56.5% at `2cf4f28`) after the
-  throughput changes.
+- Setup at SS in func: -19.2 ps at 6 endpoints, from a lane between the remap
+  tables to the tracker east of the second table; the extracted routed layout
+  reads about 55 ps worse than the global route's estimate at its repair.
+- Gate-level simulation of the final netlist: all 12 tests fail from the
+  seed1 start state, once each at t=4 ns, with `ahb_hresp` 1 outside a data
+  phase at the bench's first AHB check; they pass from the other three start
+  states, and the synthesized netlist passes from all four. The cause is not
+  yet traced.
+- The clk_fab tree's skew at SS (84.2 ps against 80) and, in shift, skew and
+  insertion from the `scan_clk` port at SS (84.2 and 369.7 ps against 80 and
+  350), since `scan_clk` enters at the west edge far from the clock muxes.
+- Utilization at the frozen outline (56.5%) after the throughput changes.
+
+The committed views (`views/`) and the generated tables of
+`doc/integration.rst` and `doc/hold_report.rst` are backend-11's. `rebuilt`
+compared backend-6's views in that run, so it failed there; the next
+complete run compares these.
 
 Found by the design review and open: `rst_fab_n` alone during a copy
 (review T1 and T2). The interface requires `rst_mc_n` with it meanwhile, and
 the bench's `fab_stale` test, outside the regression, fails on it.
-
-The committed views (`views/`) and the generated tables of
-`doc/integration.rst` and `doc/hold_report.rst` are backend-6's. The supply
-grid has changed since, so the next complete run must refresh them (`make
-update_views`, `make integration_tables`).
 
 ## Use
 
@@ -179,7 +164,7 @@ timing models equal to the ones just built (Liberty figures within 1% or
 0.5 ps). After a final run, `make update_views` copies the built abstract and
 models into `views/`. Each view is rebuilt when the content of its inputs
 changes, as the flow's stages are. The committed abstract and models are
-those of backend-6's final database.
+those of backend-11's final database.
 
 | View | Built in `build/flow/` | Committed |
 |---|---|---|
