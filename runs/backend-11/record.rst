@@ -86,10 +86,14 @@ What failed, and what was found:
   state; the final netlist fails all 12 tests from the seed1 start state,
   each once at t=4 ns (``AHB outputs 1/1/00000000 outside a data phase``,
   ``ahb_hresp`` 1), and passes from seed2, seed3 and all ones, with the
-  throughput figures unchanged. u_regs' error front end is never reset by
-  design and settles some edges after the reset synchronizer asserts; the
-  cause of the one-edge difference from seed1 is not yet traced. Listed in
-  ``signoff/pending``.
+  throughput figures unchanged. Read from the RTL, not yet confirmed in
+  simulation: u_regs' error front end (``error_first``, ``error_second``)
+  is never reset, and a transfer whose wait is cut by ``rst_fab_n`` ends with
+  ERROR; ``phase`` is reset only through the reset synchronizer, so a start
+  state with ``phase`` in a wait state and the synchronizer not yet asserted
+  gives ERROR at the 4th edge, where the bench first checks. The draw of
+  start values differs between netlists, which would explain why the
+  synthesized netlist passes. Listed in ``signoff/pending``.
 - ``rebuilt``: the committed views were backend-6's. This run's views are
   committed with its record, so the check compares them from the next run.
 

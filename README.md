@@ -99,8 +99,10 @@ Open, each in `signoff/pending` with its figure and cause:
 - Gate-level simulation of the final netlist: all 12 tests fail from the
   seed1 start state, once each at t=4 ns, with `ahb_hresp` 1 outside a data
   phase at the bench's first AHB check; they pass from the other three start
-  states, and the synthesized netlist passes from all four. The cause is not
-  yet traced.
+  states, and the synthesized netlist passes from all four. Read from the RTL
+  and not yet confirmed in simulation: the never-reset error front end of
+  the register unit answers ERROR for a start state that looks like a wait
+  cut by the reset, before the reset synchronizer has asserted.
 - The clk_fab tree's skew at SS (84.2 ps against 80) and, in shift, skew and
   insertion from the `scan_clk` port at SS (84.2 and 369.7 ps against 80 and
   350), since `scan_clk` enters at the west edge far from the clock muxes.
