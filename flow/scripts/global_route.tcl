@@ -70,7 +70,7 @@ read_sdc constraints/func.sdc
 slack_summary global_route "after electrical repair"
 
 # setup, then hold on the delay cells
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+repair_timing -setup -setup_margin $grt_setup_margin -skip_last_gasp
 # Electrical repair again on what setup repair changed, ahead of hold repair,
 # which it would otherwise undo by sizing the slow delay cells up.
 unset_case_analysis [get_ports {test_mode scan_en}]

@@ -103,6 +103,12 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set hold_prefix hold_
 set setup_margin 0
+# Setup repair at global route aims this far above zero (ps): backend-11's
+# extracted routed layout read 54.5 ps worse at SS than the global route's
+# estimate after its repair (+0.2 ps). In a trial on backend-11's tree database
+# a 30 ps target left +15.3 ps at SS after repair, hold unchanged (+10.9 ps SS,
+# +9.6 ps FF) with 173 hold cells against 152.
+set grt_setup_margin 30
 set hold_margin 10
 set max_hold_share_pct 8.0
 set eco_setup_reserve_ps 40

@@ -89,6 +89,17 @@ figures to the last digit, and was stopped in detailed routing once B had done
 better. backend-10 (``df54f93``) was stopped in its early stages when the
 shift-stage finding above came in. Neither has a record of its own.
 
+Setup margin at global route
+----------------------------
+
+After backend-11 (``90e59c6``) had read -54.5 ps of setup at SS on its
+extracted routed layout where its global route's repair had left +0.2 ps,
+trial C reran the global-route stage on B's tree database with the setup
+repair aiming at +30 ps instead of 0 (12 threads). It found 691 endpoints
+under the target and left +15.3 ps at SS after repair, with hold at +10.9 ps
+(SS) and +9.6 ps (FF) and 173 hold cells against 152. It was not routed in
+detail; the flow takes it from the commit after the backend-11 record.
+
 What went into the flow
 -----------------------
 

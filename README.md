@@ -42,6 +42,13 @@ remap table, copy buffer or the sampler stood between them; the shift-mode
 hold repair at global route kept off the functional ports; and the supply grid
 rebuilt under the top's M8 rows.
 
+Since backend-11 the flow has one change that has not been through a
+complete run: setup repair at global route aims at +30 ps instead of 0,
+for the difference between the global route's estimate and the extracted
+layout (trial C of backend-trial-3: +15.3 ps at SS after the repair against
++0.2 ps, hold unchanged). The committed views will differ from the next
+run's wherever this moves the layout.
+
 **RTL freeze.** The RTL was frozen at commit `6af65cb`. Since then it has
 changed only with a reason from a report, a review or a failing test, given
 in each commit: the lane routing and side buffer and the copy engine's hold
