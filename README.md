@@ -33,14 +33,15 @@ them both throughput goals, rtl, equiv, power, ir, drc, lvs and routing;
 and `electrical` failed only because their rows in `signoff/pending` had
 nothing left under them (run record [runs/backend-11](runs/backend-11/record.rst)).
 
-What made the difference since backend-6 (`a8621b1`), each judged first at
-global route ([backend-trial-2](runs/backend-trial-2/record.rst),
-[backend-trial-3](runs/backend-trial-3/record.rst)): the conflict tracker held
-in one block east of the second remap table during global placement; clock
-tree buffers at every level moved to their sinks, or given a sibling, where a
-remap table, copy buffer or the sampler stood between them; the shift-mode
-hold repair at global route kept off the functional ports; and the supply grid
-rebuilt under the top's M8 rows.
+What made the difference since backend-6 (`a8621b1`): the conflict tracker
+held in one block east of the second remap table during global placement;
+clock tree buffers at every level moved to their sinks, or given a sibling,
+where a remap table, copy buffer or the sampler stood between them; the
+shift-mode hold repair at global route kept off the functional ports (these
+three judged first at global route, [backend-trial-2](runs/backend-trial-2/record.rst)
+and [backend-trial-3](runs/backend-trial-3/record.rst)); and the supply grid
+rebuilt under the top's M8 rows (checked first with `signoff run --only
+power,ir` on backend-6's database).
 
 Since backend-11 the flow has one change that has not been through a
 complete run: setup repair at global route aims at +30 ps instead of 0,
