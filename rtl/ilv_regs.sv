@@ -7,7 +7,7 @@
 // they were then. Writes take effect at the end of the data phase, and a read
 // right behind a write sees the written register. TABLE_DATA goes through the
 // remap table's maintenance port and the tracker registers take one wait
-// state. A two-flop front end outside the reset answers ERROR to any transfer
+// state. A three-flop front end outside the reset answers ERROR to any transfer
 // taken while the fabric side is in reset or sweeping, and to bad sizes,
 // unaligned addresses and refused TABLE_DATA writes.
 
@@ -145,17 +145,24 @@ module ilv_regs #(
 
   // Error front end, never reset
   // A transfer whose wait states are cut by rst_fab_n also ends with ERROR,
-  // so that a TABLE_DATA write lost to the reset is never answered OKAY.
+  // so that a TABLE_DATA write lost to the reset is never answered OKAY. The
+  // cut is taken only in the first cycle of blocked: phase is cleared only
+  // through the synchronized reset, a cycle after blocked rises, so a phase
+  // left in a wait state by the start-up state is never read as a wait cut
+  // once blocked has held for a cycle. From the third cycle that rst_fab_n is
+  // low, the front end's outputs follow from the AHB inputs alone.
   logic error_first;
   logic error_second;
+  logic blocked_before;
   logic waiting;
   logic cut;
 
-  assign cut = blocked & waiting & ~error_first & ~error_second;
+  assign cut = blocked & ~blocked_before & waiting & ~error_first & ~error_second;
 
   always_ff @(posedge clk) begin
     error_first <= (take & refuse) | cut;
     error_second <= error_first;
+    blocked_before <= blocked;
   end
 
   // Data phase
