@@ -253,7 +253,7 @@ seed 7 also pass on that build.
      - An AHB write taken while ``rst_fab_n`` is asserted is dropped but
        answered OKAY, so software takes it as done.
      - medium
-     - A two-flop front end that is never reset answers ERROR to any transfer
+     - A front end that is never reset answers ERROR to any transfer
        taken during the fabric reset, its handshake or the table sweep, and
        to a ``TABLE_DATA`` transfer whose wait states are cut by
        ``rst_fab_n``.
@@ -447,6 +447,44 @@ seed 7 also pass on that build.
        reference model checks chunk order, fill order, burst order and
        beats)
      - all pass in the Verilator run of T6
+
+Sign-off findings
+-----------------
+
+Faults that a sign-off run showed in the design itself, after the reviews,
+are listed here with their fix and test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 24 6 26 26 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - G1
+     - The block starts with ``u_regs.phase`` in a wait state
+       (``PHASE_CAPTURE``) and ``rst_fab_n`` low. The error front end, which
+       is never reset, read the start-up wait as a transfer cut by the reset
+       and answered ERROR in the third and fourth cycles, outside any data
+       phase. The interface said that the front end follows from the inputs
+       of the last two cycles alone, but its cut term also read ``phase``,
+       which only the synchronized reset clears, a cycle after ``blocked``
+       rises.
+     - medium
+     - A third flop outside the reset holds ``blocked`` of the cycle before,
+       and a cut is taken only in the first cycle of ``blocked``. A wait that
+       ``rst_fab_n`` really cuts still ends with ERROR, since the wait state
+       is cleared a cycle after the cut is taken.
+     - gatesim of ``signoff`` from the seed1 start state (all 12 listed
+       tests failed at 4 ns on the final netlist of backend-11, traced in a
+       Verilator build of that netlist: ``phase`` 1, ``error_second`` 1 at
+       the start, ``error_first`` set at the second edge), ``test=ahb`` (a
+       TABLE_DATA wait cut by ``rst_fab_n``)
+     - RTL bench passes at ``7f636de``; the gatesim result is that of the
+       next sign-off run
 
 Surviving mutants
 -----------------

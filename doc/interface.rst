@@ -366,9 +366,10 @@ Register reads and writes complete with no wait state, with these exceptions:
 An address phase taken while the fabric domain is in reset, or while its
 reset handshake or table sweep runs, is answered with the ERROR response and
 has no effect. So is a ``TABLE_DATA`` transfer whose wait states are cut by
-``rst_fab_n``. The front end that does this is never reset: its two state bits
-follow from the inputs of the last two cycles alone. A ``rst_mc_n`` alone does
-not affect the port.
+``rst_fab_n``. The front end that does this is never reset. It takes a cut
+only in the first cycle of the reset, so from the third cycle that
+``rst_fab_n`` is low its outputs follow from the AHB inputs alone, whatever
+state the block started in. A ``rst_mc_n`` alone does not affect the port.
 
 Registers
 ---------

@@ -622,7 +622,10 @@ an ``OCC_SEL`` write, are read a cycle later, and ``TABLE_DATA`` goes through
 the table's maintenance port, so these insert wait states. A small front end outside the reset answers with the ERROR
 response any transfer taken while the fabric side is in reset, and a transfer
 whose wait states are cut by ``rst_fab_n``, so that no write is lost with an
-OKAY. Its two flops follow from the inputs of the last two cycles alone.
+OKAY. A cut is taken only in the first cycle of the reset, since the wait
+state itself is cleared a cycle later through the synchronized reset, and a
+start-up state is never read as a cut. From the third cycle that ``rst_fab_n``
+is low, the front end's outputs follow from the AHB inputs alone.
 
 Clocks and test
 ---------------
