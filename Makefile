@@ -6,7 +6,7 @@ BUILD := build
 # Runs repeat exactly at a fixed thread count, so it is pinned here.
 THREADS := 14
 
-.PHONY: all ci lock bench mutants mutant_proofs reset4state early model clean
+.PHONY: all ci lock bench mutants mutant_proofs reset4state start_state early model clean
 
 all: place
 
@@ -35,6 +35,10 @@ coverage:
 # Four-state reset simulation
 reset4state:
 	scripts/reset_4state.sh --via-yosys
+
+# Bench's AHB test from a forced start-up state of the error front end
+start_state:
+	scripts/start_state.sh
 
 # Constraints and taps on the placed database
 early: $(BUILD)/flow/3_place.odb

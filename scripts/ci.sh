@@ -49,6 +49,7 @@ step mutants make mutants
 step mutant_proofs make mutant_proofs
 step coverage make coverage
 step reset4state make reset4state
+step start_state make start_state
 
 # flow through global placement
 step synth make synth

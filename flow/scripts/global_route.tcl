@@ -47,6 +47,59 @@ estimate_parasitics -global_routing
 read_sdc constraints/func.sdc
 slack_summary global_route "routed"
 
+# early leaves padded on the routes
+# The trees are balanced on placement estimates, which make the long trunks of the
+# register trees slower than they route. On backend-11's extracted layout the free
+# registers' leaves came out well ahead of the gated branches (the tracker's leaves
+# at 224 ps against 297 ps at the lanes' gated registers that feed them, SS), which
+# set the clk_fab skew and the worst setup path. Each leaf whose registers arrive
+# early on average, on the global routes, gets delay buffers ahead of its driver.
+proc register_sinks {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+      lappend pins [sta::find_pin [$iterm getName]]
+    }
+  }
+  return $pins
+}
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+  return [expr {$sum / [llength $pins]}]
+}
+set dbu [$block getDbUnitsPerMicron]
+set targets [dict create]
+foreach clock {clk_fab clk_mc} root $clock_roots {
+  dict set targets $root [mean_arrival [all_registers -clock $clock -clock_pins]]
+}
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set pins [register_sinks $net]
+  if {![llength $pins]} continue
+  set deficit [expr {[dict get $targets [clock_root $net]] - [mean_arrival $pins]}]
+  set count [expr {min(3, int(floor($deficit / $clock_pad_estimate_ps + 0.3)))}]
+  if {$count > 0} { lappend leaves [list [$driver getInst] $count] }
+}
+set leaf_pads 0
+foreach leaf $leaves {
+  lassign $leaf inst count
+  set input [$inst findITerm A]
+  lassign [$inst getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell $clock_pad_buffer -net [[$input getNet] getName] -load_pins [sta::find_pin [$input getName]] \
+      -buffer_name clkpad_leaf_[incr leaf_pads] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    [$input getNet] setSigType CLOCK
+  }
+}
+puts [format "global_route: %d delay buffers ahead of %d early leaves (means clk_fab %.1f ps, clk_mc %.1f ps)" \
+  $leaf_pads [llength $leaves] [dict get $targets fab_clk] [dict get $targets mc_clk]]
+
 # electrical repair
 # As in the stock flow, the repairs run outside the incremental router, which
 # stopped with GRT-0229 on a wrapped usage count when setup repair ran inside it.
