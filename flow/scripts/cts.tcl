@@ -337,7 +337,10 @@ proc sta_pin {iterm} {
 # registers on branch nets
 # The builder now and then hangs an outlying register on a branch net, where it
 # sees the branch's slew (114 ps at TT against signoff's 60 ps). The registers
-# of each such net get a leaf buffer of their own.
+# of each such net get a leaf buffer of their own. The builder's dummy loads
+# (clkload*, nothing on their outputs) don't make a net a branch: counted, they
+# put 66 registers of nine leaves one buffer deeper, and those set the insertion
+# delay of backend-11 (318.2 ps at SS against 309.3 for the next register).
 set lone_buffers 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -347,7 +350,8 @@ foreach net [$block getNets] {
     if {![$sink isInputSignal]} continue
     set master [[$sink getInst] getMaster]
     if {[string match BUF* [$master getName]]} {
-      set drives_buffers 1
+      set output [[$sink getInst] findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} { set drives_buffers 1 }
     } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
       lappend registers $sink
     }

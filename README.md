@@ -133,7 +133,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff lock`, the bench through `signoff run --only
 lock,design,bench`, the mutants and the proofs of the survivors, coverage,
-the four-state reset simulation, synthesis, floorplan and placement, `signoff run --early` on the placed
+the four-state reset simulation, the start-state check, synthesis, floorplan and placement, `signoff run --early` on the placed
 database, and the floorplan check, which reports a miss that `signoff/pending` lists
 as OPEN, as `scripts/signoff.sh` does. Other targets:
 
@@ -164,6 +164,7 @@ The project's own scripts, each failing on a miss and when it cannot run:
 | `scripts/check_abstract.tcl` | the abstract leaves every reserved M7 track free, has nothing above M7, and covers every M7 shape of the routed layout |
 | `scripts/scan_shift.sh` | a pattern through every scan chain of the final netlist |
 | `scripts/reset_4state.sh` | no control output unknown after reset, in a four-state simulation |
+| `scripts/start_state.sh` | the bench's AHB test on the RTL from the start state that failed gate-level simulation in backend-11 (review G1); it fails on the RTL of `33c9693` |
 
 ## Hand-off views
 
