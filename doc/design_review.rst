@@ -481,10 +481,12 @@ are listed here with their fix and test.
      - gatesim of ``signoff`` from the seed1 start state (all 12 listed
        tests failed at 4 ns on the final netlist of backend-11, traced in a
        Verilator build of that netlist: ``phase`` 1, ``error_second`` 1 at
-       the start, ``error_first`` set at the second edge), ``test=ahb`` (a
-       TABLE_DATA wait cut by ``rst_fab_n``)
-     - RTL bench passes at ``7f636de``; the gatesim result is that of the
-       next sign-off run
+       the start, ``error_first`` set at the second edge), ``make
+       start_state`` (the bench's AHB test from that state forced on the
+       RTL), ``test=ahb`` (a TABLE_DATA wait cut by ``rst_fab_n``)
+     - passes: the RTL bench at ``7f636de``, ``make start_state`` (which
+       fails on the RTL of ``33c9693``), and gatesim of backend-12 and
+       backend-13 from all four start states
 
 Surviving mutants
 -----------------

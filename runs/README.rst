@@ -6,7 +6,7 @@ One row for each run that decided something. Timing is at the SS corner in
 standard-cell area with scan and taps. Each run has a record in the folder of
 its name. ``signoff.csv`` is generated: ``make signoff RECORD=1`` has
 ``signoff run --record`` write it, and the committed file comes from
-backend-11.
+backend-13.
 
 .. list-table::
    :header-rows: 1
@@ -164,3 +164,21 @@ backend-11.
      - 0
      - router 0 in 10 iterations; signoff routing 0, drc passes
      - 14,475 (routed)
+   * - backend-12
+     - ``5b79e0b``
+     - signoff (``SIGNOFF FAIL``: rebuilt against backend-11's views, two stale pending rows)
+     - +0.7 (signoff)
+     - 0
+     - +1.2 (shift, FF, signoff)
+     - 0
+     - router 0 in 10 iterations; signoff routing 0, drc passes
+     - 14,479 (routed)
+   * - backend-13
+     - ``fa21733``
+     - signoff (``SIGNOFF PASS``)
+     - +0.7 (signoff)
+     - 0
+     - +1.2 (shift, FF, signoff)
+     - 0
+     - router 0 in 10 iterations; signoff routing 0, drc passes
+     - 14,479 (routed)

@@ -9,7 +9,7 @@ keep flowing, and a conflict tracker keeps each request on the right side of
 the copy. The block is one flat level, `mastic_ilv`, in the ASAP7 kit, with
 nine SRAM macros, `clk_fab` at 1.06 GHz and `clk_mc` at 800 MHz.
 
-![Final layout of backend-11, cells coloured by unit](runs/backend-11/final.png)
+![Final layout of backend-13, cells coloured by unit](runs/backend-13/final.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports and registers in [doc/interface.rst](doc/interface.rst), and the design
@@ -20,106 +20,94 @@ release note in [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Status
 
-The block is not signed off, and release 1.0 has not been made. The last
-complete `make signoff` is run backend-11, at commit `90e59c6`, from a fresh
-clone with an empty build folder and 14 threads: synthesis, floorplan,
-placement, the clock trees and the scan clock, scan stitching, repair in both
-modes, global routing and its shift-mode hold stage, detailed routing (no
-router marker left, in 10 iterations), the ECO, fill, GDS, the final netlist
-and the hand-off views, then every `signoff run` check in both modes and the
-project's own scripts. Its verdict is `SIGNOFF FAIL`: 24 checks pass, among
-them both throughput goals, rtl, equiv, power, ir, drc, lvs and routing;
-`slack` is open on its pending row; `gatesim` and `rebuilt` fail, and `clocks`
-and `electrical` failed only because their rows in `signoff/pending` had
-nothing left under them (run record [runs/backend-11](runs/backend-11/record.rst)).
+**The block is signed off.** Run backend-13, `make signoff RECORD=1` at commit
+`fa21733` from a fresh clone with an empty build folder and 14 threads, gave
+`SIGNOFF PASS`: every check of `signoff run signoff/mastic_ilv.toml` passed
+or had nothing to judge, in both modes, with the flow from synthesis to GDS,
+the hand-off views and the project's own scripts in the same run (run record
+[runs/backend-13](runs/backend-13/record.rst)). Release 1.0 has not been made
+yet: its `signoff run --release` at the release commit is still to run.
 
-What made the difference since backend-6 (`a8621b1`): the conflict tracker
-held in one block east of the second remap table during global placement;
-clock tree buffers at every level moved to their sinks, or given a sibling,
-where a remap table, copy buffer or the sampler stood between them; the
-shift-mode hold repair at global route kept off the functional ports (these
-three judged first at global route, [backend-trial-2](runs/backend-trial-2/record.rst)
-and [backend-trial-3](runs/backend-trial-3/record.rst)); and the supply grid
-rebuilt under the top's M8 rows (checked first with `signoff run --only
-power,ir` on backend-6's database).
+Two of the project's own targets stay open, each in `signoff/pending` with its
+figure, cause and attempts: the shift-mode insertion delay from the
+`scan_clk` port (383.9 ps at SS against 350) and utilization at the outline
+frozen at RTL freeze (56.6% against 52%).
 
-Since backend-11 the flow has one change that has not been through a
-complete run: setup repair at global route aims at +30 ps instead of 0,
-for the difference between the global route's estimate and the extracted
-layout (trial C of backend-trial-3: +15.3 ps at SS after the repair against
-+0.2 ps, hold unchanged). The committed views will differ from the next
-run's wherever this moves the layout.
+What closed the last misses since backend-11 (`90e59c6`): the error front end
+of the register unit no longer reads a start-up wait state as a transfer cut
+by the reset (review G1, which gate-level simulation of backend-11's final
+netlist had found); clock leaves that arrive early on the global routes get
+delay buffers ahead of their drivers; the builder's dummy loads no longer add
+a tree level; and setup repair at global route aims at +30 ps. backend-12
+(`5b79e0b`) ran these first and built the views that backend-13 compared
+([runs/backend-12](runs/backend-12/record.rst)).
 
 **RTL freeze.** The RTL was frozen at commit `6af65cb`. Since then it has
 changed only with a reason from a report, a review or a failing test, given
 in each commit: the lane routing and side buffer and the copy engine's hold
 pool (the two throughput goals), the constant request and way bits (the rtl
-check), the pool's flag order (the coverage run), and the tracker select's
-width (the rtl check).
+check), the pool's flag order (the coverage run), the tracker select's
+width (the rtl check), and the error front end's reset cut (gate-level
+simulation of backend-11, review G1).
 
-Figures come from run backend-11 (`make signoff RECORD=1` in a clone, commit
-`90e59c6`) unless the row says otherwise. Timing is signoff's, on the
-extracted final layout.
+Figures come from run backend-13 (`make signoff RECORD=1` in a clone, commit
+`fa21733`) unless the row says otherwise. Timing is signoff's, on the
+extracted final layout. backend-12 (`5b79e0b`) built the same layout and gave
+the same figures.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Cells | about 50,000 (limit 100,000) | 93,171 at synthesis (15,733 flops), 101,457 placed at the end | backend-11, `90e59c6` |
+| Cells | about 50,000 (limit 100,000) | 93,428 at synthesis (15,734 flops), 101,483 placed at the end | backend-13, `fa21733` |
 | Tracker entries | 16 to 48 | 16 | chosen for the cell count, trial-place-1 |
-| Standard-cell area | | 14,475 um2 routed | backend-11, `90e59c6` |
-| Utilization (floorplan definition) | 52% | 56.5% at the outline fixed at RTL freeze | backend-11, `90e59c6` |
-| Core and die | aspect at most 1.3, die at most 34,982 um2 | core 207.036 x 161.190 um (1.284), die 211.356 x 165.510 um (34,981.5 um2) | backend-11, `90e59c6` |
-| Macro area | | 7,559.7 um2 (nine macros) | backend-11, `90e59c6` |
-| Setup, every mode and corner | met | -19.2 ps at SS in func (6 of 32,866 endpoints, 75.1 ps in all); met in every other mode and corner | backend-11, `90e59c6` |
-| Hold, every mode and corner | met | met: +2.8 ps worst (FF, both modes) | backend-11, `90e59c6` |
-| Hold at TT, both modes | met | +5.0 ps func, +5.0 ps shift | backend-11, `90e59c6` |
-| Insertion delay | 350 ps at every corner | 318.2 ps (SS, clk_fab); clk_mc 302.5 ps; shift 369.7 ps from scan_clk at SS (TT 296.1, FF 260.6) | backend-11, `90e59c6` |
-| Skew within a domain | 80 ps | 84.2 ps at SS (clk_fab and shift), 70.0 at TT, 66.2 at FF; clk_mc 57.4 ps | backend-11, `90e59c6` |
-| Mean insertion difference | 30 ps | 1.2 ps (SS), 12.9 ps (FF) | backend-11, `90e59c6` |
-| Clock-pin slew | 60 ps (signoff) | 48.7 ps at TT | backend-11, `90e59c6` |
-| Port skew | 5% of the period (signoff) | 37.7 ps against 47.2 (clk_fab, SS) | backend-11, `90e59c6` |
-| Hold-cell share | under 8% | 1.70% (2,416 cells) | backend-11, `90e59c6` |
-| SLVT share | at most 25% | 3.33% | backend-11, `90e59c6` |
-| M7 reservation | no shape on a reserved track | 0 of 11,508 M7 boxes | backend-11, `90e59c6` |
-| Detailed routing, DRC, LVS | no marker | router 0; signoff routing, drc and lvs pass | backend-11, `90e59c6` |
-| Slew, capacitance | Liberty limits | no pin over, every mode and corner | backend-11, `90e59c6` |
-| Gate-level simulation | pass | synthesized netlist passes; final netlist fails from one of four start states (see below) | backend-11, `90e59c6` |
-| Power | | 79.3 mW in the workload | backend-11, `90e59c6` |
-| IR drop | within 1.5% per rail | VDD 0.78%, VSS 1.19% | backend-11, `90e59c6` |
-| Final netlist against the RTL | proved | rtl passes; 22 of 49,254 points rest on random cycles | backend-11, `90e59c6` |
-| Scan shift, four-state reset | pass | every chain shifts, 0 wrong bits; reset simulation passes | backend-11, `90e59c6` |
-| Requests per cycle (workload) | 2.00 | 2.00 (2.000) | backend-11 (bench on the RTL) |
-| Copy beats per cycle (workload) | 1.00 | 1.00 (0.996) | backend-11 (bench on the RTL) |
-| Coverage | 90% of lines and branches | 99.55% of lines, 98.82% of branches | backend-11 (signoff) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 93.3%, 100% in control | backend-11 (signoff) |
+| Standard-cell area | | 14,478.8 um2 routed | backend-13, `fa21733` |
+| Utilization (floorplan definition) | 52% | 56.6% at the outline fixed at RTL freeze (open) | backend-13, `fa21733` |
+| Core and die | aspect at most 1.3, die at most 34,982 um2 | core 207.036 x 161.190 um (1.284), die 211.356 x 165.510 um (34,981.5 um2) | backend-13, `fa21733` |
+| Macro area | | 7,559.7 um2 (nine macros) | backend-13, `fa21733` |
+| Setup, every mode and corner | met | met: +0.7 ps worst (func, SS), outputs +6.2 ps | backend-13, `fa21733` |
+| Hold, every mode and corner | met | met: +1.2 ps worst (shift, FF), func +4.2 ps at FF | backend-13, `fa21733` |
+| Hold at TT, both modes | met | +10.5 ps func, +7.1 ps shift (`scripts/hold_tt.tcl`) | backend-13, `fa21733` |
+| Insertion delay | 350 ps at every corner | 316.1 ps (SS, clk_fab); clk_mc 290.3 ps; shift 383.9 ps from scan_clk at SS (open; TT 307.2, FF 269.7) | backend-13, `fa21733` |
+| Skew within a domain | 80 ps | 70.9 ps at SS (clk_fab), 63.5 at TT, 64.0 at FF; clk_mc 44.5 ps; shift 71.6 ps | backend-13, `fa21733` |
+| Mean insertion difference | 30 ps | 3.5 ps (SS), 6.6 ps (FF) | backend-13, `fa21733` |
+| Clock-pin slew | 60 ps (signoff) | 50.2 ps at TT | backend-13, `fa21733` |
+| Port skew | 5% of the period (signoff) | 32.6 ps against 47.2 (clk_fab, FF) | backend-13, `fa21733` |
+| Hold-cell share | under 8% | 1.39% (1,974 cells) | backend-13, `fa21733` |
+| SLVT share | at most 25% | 3.44% | backend-13, `fa21733` |
+| M7 reservation | no shape on a reserved track | 0 of 11,459 M7 boxes | backend-13, `fa21733` |
+| Detailed routing, DRC, LVS | no marker | router 0; signoff routing, drc and lvs pass | backend-13, `fa21733` |
+| Slew, capacitance | Liberty limits | no pin over, every mode and corner | backend-13, `fa21733` |
+| Gate-level simulation | pass | synthesized and final netlists pass all 12 tests from all four start states | backend-13, `fa21733` |
+| Power | | 79.3 mW in the workload | backend-13, `fa21733` |
+| IR drop | within 1.5% per rail | VDD 0.96%, VSS 1.18% | backend-13, `fa21733` |
+| Final netlist against the RTL | proved | rtl passes; 21 of 49,257 points rest on random cycles | backend-13, `fa21733` |
+| Scan shift, four-state reset | pass | every chain shifts, 0 wrong bits; reset simulation passes | backend-13, `fa21733` |
+| Start-state check | pass | passes (`make start_state`, in CI) | CI at `256ec04` |
+| Requests per cycle (workload) | 2.00 | 2.00 (2.000) | backend-13 (bench on the RTL) |
+| Copy beats per cycle (workload) | 1.00 | 1.00 (0.996) | backend-13 (bench on the RTL) |
+| Coverage | 90% of lines and branches | 99.55% of lines, 98.82% of branches | backend-13 (signoff) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 93.3%, 100% in control | backend-13 (signoff) |
 
-Closed: both throughput goals, hold in every mode and corner (TT too), the
-clock-pin slew and port skew, the electrical limits, IR drop, the rtl check
-and equivalence, power, the M7 reservation, routing, DRC and LVS, the
-hold-cell and SLVT shares, the clk_mc tree and the trees' mean difference,
-the abstract check, coverage and the mutant bars, the four-state reset and
-the scan shift.
+Closed: every `signoff run` check (SIGNOFF PASS in backend-13), among them
+setup and hold in every mode and corner, gate-level simulation, both
+throughput goals, the electrical limits, clock-pin slew and port skew, IR
+drop, the rtl check and equivalence, power, routing, DRC and LVS, coverage,
+the mutant bars and `rebuilt` (the committed views equal the ones just
+built). Of the own scripts, hold at TT, the hold-cell and SLVT shares, the M7
+reservation, the abstract check, the scan shift and the four-state reset pass,
+and the clock trees meet every skew and the functional insertion delay.
 
-Open, each in `signoff/pending` with its figure and cause:
+Open, each in `signoff/pending` with its figure, cause and attempts:
 
-- Setup at SS in func: -19.2 ps at 6 endpoints, from a lane between the remap
-  tables to the tracker east of the second table; the extracted routed layout
-  reads about 55 ps worse than the global route's estimate at its repair.
-- Gate-level simulation of the final netlist: all 12 tests fail from the
-  seed1 start state, once each at t=4 ns, with `ahb_hresp` 1 outside a data
-  phase at the bench's first AHB check; they pass from the other three start
-  states, and the synthesized netlist passes from all four. Read from the RTL
-  and not yet confirmed in simulation: the never-reset error front end of
-  the register unit answers ERROR for a start state that looks like a wait
-  cut by the reset, before the reset synchronizer has asserted.
-- The clk_fab tree's skew at SS (84.2 ps against 80) and, in shift, skew and
-  insertion from the `scan_clk` port at SS (84.2 and 369.7 ps against 80 and
-  350), since `scan_clk` enters at the west edge far from the clock muxes.
-- Utilization at the frozen outline (56.5%) after the throughput changes.
+- Insertion delay in shift from the `scan_clk` port at SS: 383.9 ps against
+  350 (backend-11 read 369.7 ps). `scan_clk` enters at the west edge and
+  reaches the output of the clk_fab mux after 119.7 ps, against about 54 ps
+  from `clk_fab`, and the latest flop sits behind a clock gate that also
+  drives a sibling buffer beyond a remap table.
+- Utilization at the frozen outline (56.6%) after the throughput changes.
 
-The committed views (`views/`) and the generated tables of
-`doc/integration.rst` and `doc/hold_report.rst` are backend-11's. `rebuilt`
-compared backend-6's views in that run, so it failed there; the next
-complete run compares these.
+The committed views (`views/`) are backend-12's, which backend-13 rebuilt
+equal. The generated tables of `doc/integration.rst` and
+`doc/hold_report.rst` are backend-13's.
 
 Found by the design review and open: `rst_fab_n` alone during a copy
 (review T1 and T2). The interface requires `rst_mc_n` with it meanwhile, and
@@ -175,7 +163,7 @@ timing models equal to the ones just built (Liberty figures within 1% or
 0.5 ps). After a final run, `make update_views` copies the built abstract and
 models into `views/`. Each view is rebuilt when the content of its inputs
 changes, as the flow's stages are. The committed abstract and models are
-those of backend-11's final database.
+those of backend-12's final database, which backend-13 rebuilt equal.
 
 | View | Built in `build/flow/` | Committed |
 |---|---|---|
