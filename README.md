@@ -28,10 +28,12 @@ the hand-off views and the project's own scripts in the same run (run record
 [runs/backend-13](runs/backend-13/record.rst)). Release 1.0 has not been made
 yet: its `signoff run --release` at the release commit is still to run.
 
-Two of the project's own targets stay open, each in `signoff/pending` with its
-figure, cause and attempts: the shift-mode insertion delay from the
-`scan_clk` port (383.9 ps at SS against 350) and utilization at the outline
-frozen at RTL freeze (56.6% against 52%).
+The margins are thin: +0.7 ps of setup (func, SS) and +1.2 ps of hold
+(shift, FF) at worst. Two of the project's own targets stay open, each in
+`signoff/pending` with its figure and cause: the shift-mode insertion delay
+from the `scan_clk` port (383.9 ps at SS against 350, with the attempts so
+far) and utilization at the outline frozen at RTL freeze (56.6% against 52%,
+not attempted, since the cells over the plan serve the throughput goals).
 
 What closed the last misses since backend-11 (`90e59c6`): the error front end
 of the register unit no longer reads a start-up wait state as a transfer cut
