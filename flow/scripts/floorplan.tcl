@@ -8,6 +8,17 @@ read_verilog $flow_dir/1_synth.v
 link_design $design
 read_sdc constraints/flow.sdc
 
+# synthesis buffers
+# ABC's mapping ends in fanout buffering without placement (11,092 buffers,
+# 801 um2 or 6% of the cell area in backend-13's netlist), which is timing repair
+# before any cell has a place. They are removed here, and global placement's
+# repair_design buffers each net to the Liberty limits where its loads lie: in
+# trial-util-1 utilization at entry to placement went from 56.6% to 53.1%, and
+# the placed and repaired area from 13,737.6 to 13,625.4 um2.
+set buffers_before [llength [get_cells -hierarchical -filter "ref_name =~ BUF*"]]
+remove_buffers
+puts "floorplan: [expr {$buffers_before - [llength [get_cells -hierarchical -filter {ref_name =~ BUF*}]]}] synthesis buffers removed"
+
 # outline
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
