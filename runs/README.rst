@@ -182,3 +182,21 @@ backend-13.
      - 0
      - router 0 in 10 iterations; signoff routing 0, drc passes
      - 14,479 (routed)
+   * - trial-util (trial 1)
+     - ``860315a`` with the change of ``d630185``
+     - detailed placement
+     - -10.4
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - 13,625 (placed), 12,599 entering placement
+   * - trial-util (trial 3)
+     - ``860315a`` with smaller drives at synthesis
+     - detailed placement
+     - -20.1
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - 12,211 (placed), 11,607 entering placement
