@@ -219,6 +219,13 @@ puts "cts: $side_buffers leaf buffers for registers beyond a macro, $side_moves 
 # driver whose sinks lie mostly beyond a table goes to them, and the sinks still
 # beyond get a buffer of the driver's type on the driver's parent net, at the same
 # depth as the driver. The pass repeats, since a new buffer is a sink one level up.
+# Only a parent net that a tree buffer drives takes such a sibling: on the net of
+# a clock mux or a clock gate, the sibling's wire loads a weak cell. In backend-13
+# eight clock gates drove siblings, and the latest flop in shift sat behind one
+# of them (107.8 ps of slew at the gate); in the first start of backend-14 four
+# siblings hung on the clk_fab mux's output (206 ps of slew there, the register
+# tree's mean arrival 366.9 ps against 289.5). Such a net's driver keeps its place
+# and its sinks.
 set table_boxes {}
 foreach box $macro_boxes {
   if {max([$box getDX], [$box getDY]) > 40 * $dbu} { lappend table_boxes $box }
@@ -265,6 +272,8 @@ for {set round 0} {$round < 4} {incr round} {
     if {[lsearch -exact $tree_masters [[$driver_inst getMaster] getName]] < 0} continue
     set parent [[$driver_inst findITerm A] getNet]
     if {$parent eq "NULL"} continue
+    set parent_driver [$parent getFirstOutput]
+    if {$parent_driver eq "NULL" || [lsearch -exact $tree_masters [[[$parent_driver getInst] getMaster] getName]] < 0} continue
     lassign [centre [$driver_inst getBBox]] dx dy
     lassign [branch_groups $net $dx $dy] near groups
     if {![dict size $groups]} continue

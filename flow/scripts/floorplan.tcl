@@ -14,10 +14,37 @@ read_sdc constraints/flow.sdc
 # before any cell has a place. They are removed here, and global placement's
 # repair_design buffers each net to the Liberty limits where its loads lie: in
 # trial-util-1 utilization at entry to placement went from 56.6% to 53.1%, and
-# the placed and repaired area from 13,737.6 to 13,625.4 um2.
-set buffers_before [llength [get_cells -hierarchical -filter "ref_name =~ BUF*"]]
+# the placed and repaired area from 13,737.6 to 13,625.4 um2. A buffer on a port's
+# net stays: scan_out is tied low through its port buffer until the chains are
+# stitched, and buffer_ports gives no buffer to a tied output.
+set port_buffers {}
+set synthesis_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set on_port 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [llength [$net getBTerms]]} { set on_port 1 }
+  }
+  if {$on_port} { lappend port_buffers [sta::find_instance [$inst getName]] } else { incr synthesis_buffers }
+}
+set_dont_touch $port_buffers
 remove_buffers
-puts "floorplan: [expr {$buffers_before - [llength [get_cells -hierarchical -filter {ref_name =~ BUF*}]]}] synthesis buffers removed"
+unset_dont_touch $port_buffers
+set left 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match BUF* [[$inst getMaster] getName]]} { incr left }
+}
+foreach port {scan_out*} {
+  foreach bterm [get_ports $port] {
+    set driver [[[[ord::get_db_block] findBTerm [get_full_name $bterm]] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      error "floorplan: [get_full_name $bterm] lost its port buffer"
+    }
+  }
+}
+set synthesis_buffers [expr {$synthesis_buffers - ($left - [llength $port_buffers])}]
+puts "floorplan: $synthesis_buffers synthesis buffers removed, [llength $port_buffers] on ports kept, [expr {$left - [llength $port_buffers]}] others left by remove_buffers"
 
 # outline
 set die_width [expr {$core_width + 2 * $core_margin}]
