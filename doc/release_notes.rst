@@ -1,5 +1,5 @@
-Mastic-ILV release 1.0 (draft)
-==============================
+Mastic-ILV release 1.0
+======================
 
 Release 1.0 delivers ``mastic_ilv``, the address interleaver of one HBM3
 stack, as a flat hard block in the ASAP7 kit: two NoC request ports, the XOR
@@ -8,9 +8,14 @@ engine and four egress FIFOs into ``clk_mc``, with nine SRAM and
 register-file macros. It runs ``clk_fab`` at 1.06 GHz and ``clk_mc`` at
 800 MHz, and shifts its 16 scan chains on ``scan_clk`` at 100 MHz.
 
-This draft carries the figures of run backend-13 (commit ``fa21733``), whose
-verdict is ``SIGNOFF PASS``. The release itself waits on ``signoff run
---release`` and a ``make signoff`` from a clean clone of the release commit.
+Release 1.0 is commit ``860315a``. At that commit a ``make signoff`` from a
+fresh clone with an empty build folder gave ``SIGNOFF PASS`` (30 checks
+passed; frozen, antenna, levels and faults not applicable), and ``signoff run
+signoff/mastic_ilv.toml --release`` on the same build gave ``SIGNOFF PASS``
+with the same counts. Both held their figures within 2% of run backend-13
+(``fa21733``), whose flow inputs the release shares, and rebuilt the committed
+views equal. The run record is ``runs/release-1.0``; the figures below are
+that run's, which are backend-13's to the digit.
 
 Contents
 --------
@@ -20,7 +25,7 @@ Contents
 
    * - Item
      - What it is
-     - State in backend-13
+     - State in release-1.0
    * - RTL
      - ``rtl/``, frozen at ``6af65cb`` and changed since only with a reason
        from a report, with the macros' simulation models in ``models/``
@@ -28,7 +33,8 @@ Contents
    * - Documents
      - specification, interface, design review, integration notes, hold
        report, run records
-     - hold report and integration tables from backend-13
+     - hold report and integration tables from backend-13, whose figures the
+       release run repeated
    * - Flow
      - ``flow/``, ``scripts/``, ``constraints/`` and the signoff
        configuration. ``make signoff`` builds the GDS, the netlist and the
@@ -54,25 +60,26 @@ Contents
      - outline, pins, the M7 supply straps, and the M7 blockages that keep
        every third track free for the chip's NoC wires
      - ``views/mastic_ilv.lef`` from backend-12, rebuilt equal in
-       backend-13 and checked by ``scripts/check_abstract.tcl``
+       backend-13 and in the release run, and checked by
+       ``scripts/check_abstract.tcl``
    * - Liberty
      - timing models of the block for ``func`` and ``shift`` at SS, TT and
        FF, each written in a session of its own corner
      - ``views/mastic_ilv_MODE_CORNER.lib`` from backend-12, rebuilt
-       within 1% in backend-13
+       within 1% in backend-13 and in the release run
 
 Open items
 ----------
 
-These stand open in backend-13 (commit ``fa21733``), each with its row in the
-pending list of the signoff configuration. Both are the project's own
-targets; no check of ``signoff run`` fails.
+These stand open at the release commit ``860315a``, the first two with a row
+in the pending list of the signoff configuration. Both are the project's own
+targets; no check of ``signoff run`` fails, with or without ``--release``.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - backend-13
+     - release-1.0 (``860315a``)
    * - Insertion delay in ``shift``
      - 383.9 ps from ``scan_clk`` at SS against 350 (TT 307.2, FF 269.7);
        every skew and the functional insertion delay are met
@@ -82,7 +89,7 @@ targets; no check of ``signoff run`` fails.
      - design review T1 and T2; the interface requires ``rst_mc_n`` with it
        meanwhile
 
-Met in backend-13: every check of ``signoff run``, among them setup and hold
+Met in the release run: every check of ``signoff run``, among them setup and hold
 in every mode and corner (worst setup +0.7 ps, worst hold +1.2 ps), gate-level
 simulation of both netlists, both throughput goals (2.00 requests and 1.00
 copy beats a cycle), the clock-pin slew, port skew and electrical limits, IR
@@ -98,5 +105,23 @@ Not run or not checked
 - Antenna: the kit has no antenna rules.
 - Macro timing at SS and FF: the macros have typical models only, derated by
   10%, so every macro-pin figure is an estimate.
-- No release run: ``make signoff`` from a clean clone of the release commit
-  and ``signoff run --release`` have not been run.
+- The macros' layouts are not in the GDS; DRC and LVS treat them as their
+  LEF pins. The kit has no LVS deck: signoff's lvs traces the GDS's metal
+  and vias to the cells' pins and extracts no device.
+- DRC ran the kit's deck on 75 of the die's 374 windows, and leaves out
+  markers in 13 rules that the kit's stock blocks break too (44,007 markers
+  in the release run).
+- The rtl check proves all but 21 of 49,257 compare points, which rest on
+  20,000 random cycles; it compares with ``scan_en`` and ``test_mode`` at 0.
+- Power and IR drop rest on the macros' stated power and on activity from a
+  simulation without cell delays (no glitch power); they are estimates.
+
+After 1.0
+---------
+
+The development line after 1.0 removes ABC's fanout buffers before
+placement, which meets the utilization target by its definition (53.1% at
+entry to placement in the trial-util record), and stops the clock tree's
+branch pass from hanging buffers on a clock mux's or clock gate's net. No
+sign-off run of that flow has reached the end yet (run record backend-14).
+Release 1.0 does not contain these changes.

@@ -200,3 +200,30 @@ backend-13.
      - not run
      - not run
      - 12,211 (placed), 11,607 entering placement
+   * - backend-14 (first start)
+     - ``d630185``
+     - clock tree; stopped (the tree's mean at 366.9 ps, stitch failed)
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - not recorded
+   * - backend-14
+     - ``c502f98``
+     - detailed routing; killed once by the kernel's out-of-memory killer, then stopped
+     - -0.8 (global route, flow)
+     - -0.8 (global route, flow)
+     - +9.2 (FF, global route, flow)
+     - 0
+     - not reached
+     - not recorded
+   * - release-1.0
+     - ``860315a``
+     - signoff (``SIGNOFF PASS``) and ``signoff run --release`` (``SIGNOFF PASS``)
+     - +0.7 (signoff)
+     - 0
+     - +1.2 (shift, FF, signoff)
+     - 0
+     - router 0; signoff routing 0, drc passes
+     - 14,479 (routed)

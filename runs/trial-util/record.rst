@@ -87,9 +87,13 @@ What followed
 Trial 1 went into the flow (``d630185``, comment in ``floorplan.tcl``): it is
 the one change that meets the target by its definition with timing near the
 reference, and it takes timing repair that ran before any cell had a place out
-of synthesis. Its sign-off run is backend-14. Trial 3 is the one that would
-lower the placed density; it would need its own closure run, with the delay
-cells kept out of synthesis.
+of synthesis. Its first sign-off start, at ``d630185``, was stopped after the
+clock tree: the tree's branch pass had hung four buffers on the clk_fab mux's
+output, and the stitch stage then failed, since the tied ``scan_out`` ports had
+lost their port buffers. Both are fixed at ``c502f98`` (the floorplan keeps the
+48 buffers on port nets; see backend-14). Trial 3 is the one that would lower
+the placed density; it would need its own closure run, with the delay cells
+kept out of synthesis.
 
 The layout picture of trial 1 after detailed placement is
 ``place_trial1.png``.

@@ -9,31 +9,52 @@ keep flowing, and a conflict tracker keeps each request on the right side of
 the copy. The block is one flat level, `mastic_ilv`, in the ASAP7 kit, with
 nine SRAM macros, `clk_fab` at 1.06 GHz and `clk_mc` at 800 MHz.
 
-![Final layout of backend-13, cells coloured by unit](runs/backend-13/final.png)
+![Final layout of release 1.0 (run release-1.0, commit 860315a), cells coloured by unit](runs/release-1.0/final.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports and registers in [doc/interface.rst](doc/interface.rst), and the design
 review in [doc/design_review.rst](doc/design_review.rst). What the chip needs
 to place the block is in [doc/integration.rst](doc/integration.rst), hold on
-the final layout in [doc/hold_report.rst](doc/hold_report.rst), and the draft
-release note in [doc/release_notes.rst](doc/release_notes.rst).
+the final layout in [doc/hold_report.rst](doc/hold_report.rst), and the
+release note of 1.0 in [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Status
 
-**The block is signed off.** Run backend-13, `make signoff RECORD=1` at commit
-`fa21733` from a fresh clone with an empty build folder and 14 threads, gave
-`SIGNOFF PASS`: every check of `signoff run signoff/mastic_ilv.toml` passed
-or had nothing to judge, in both modes, with the flow from synthesis to GDS,
-the hand-off views and the project's own scripts in the same run (run record
-[runs/backend-13](runs/backend-13/record.rst)). Release 1.0 has not been made
-yet: its `signoff run --release` at the release commit is still to run.
+**Release 1.0 is signed off.** Release 1.0 is commit `860315a`. At that
+commit, `make signoff` from a fresh clone with an empty build folder and 14
+threads gave `SIGNOFF PASS` (30 checks passed; frozen, antenna, levels and
+faults not applicable), and `signoff run signoff/mastic_ilv.toml --release`
+on the same build gave `SIGNOFF PASS` with the same counts (run record
+[runs/release-1.0](runs/release-1.0/record.rst), release note
+[doc/release_notes.rst](doc/release_notes.rst)). Both runs rebuilt the
+committed views equal and held every recorded figure within 2% of backend-13
+(`fa21733`), whose flow inputs the release shares: the release run repeated
+backend-13's layout and figures to the digit. The release's `make signoff`
+was started without `RUN=`, so its last step, the hold report, stopped for
+want of a run name and the target exited 1 after the sign-off and every own
+script had finished; `make hold_report RUN=release-1.0` on the same build
+then wrote the report, with backend-13's figures.
 
 The margins are thin: +0.7 ps of setup (func, SS) and +1.2 ps of hold
-(shift, FF) at worst. Two of the project's own targets stay open, each in
-`signoff/pending` with its figure and cause: the shift-mode insertion delay
-from the `scan_clk` port (383.9 ps at SS against 350, with the attempts so
-far) and utilization at the outline frozen at RTL freeze (56.6% against 52%,
-not attempted, since the cells over the plan serve the throughput goals).
+(shift, FF) at worst. Two of the project's own targets stay open in release
+1.0, each in `signoff/pending` at `860315a` with its figure and cause: the
+shift-mode insertion delay from the `scan_clk` port (383.9 ps at SS against
+350, three attempts recorded) and utilization at the outline frozen at RTL
+freeze (56.6% against 52% +/- 2).
+
+**After 1.0 (this commit's flow is not signed off).** Commit `d630185`
+removes ABC's fanout buffers before placement, and `c502f98` keeps the
+buffers on port nets and stops the clock tree's branch pass from hanging
+buffers on a clock mux's or clock gate's net. Judged at placement (record
+[runs/trial-util](runs/trial-util/record.rst), three trials), utilization at
+entry to placement is 53.1%, inside the target, so `signoff/pending` no
+longer lists it and CI's floorplan check passes on it; placement-aware repair
+gives back most of the buffer area (placed area 13,625 against 13,738 um2).
+Its sign-off run backend-14 reached detailed routing (global route: setup
+-0.8 ps at SS after repair, hold met, wire length 910,931 against 1,061,811
+um) but not the end ([runs/backend-14](runs/backend-14/record.rst)). Until a
+run of this flow ends, the committed views are the release's, so a
+`make signoff` of this commit is expected to fail `rebuilt`.
 
 What closed the last misses since backend-11 (`90e59c6`): the error front end
 of the register unit no longer reads a start-up wait state as a transfer cut
@@ -52,44 +73,44 @@ check), the pool's flag order (the coverage run), the tracker select's
 width (the rtl check), and the error front end's reset cut (gate-level
 simulation of backend-11, review G1).
 
-Figures come from run backend-13 (`make signoff RECORD=1` in a clone, commit
-`fa21733`) unless the row says otherwise. Timing is signoff's, on the
-extracted final layout. backend-12 (`5b79e0b`) built the same layout and gave
-the same figures.
+Figures come from the release run release-1.0 (`make signoff` in a clone,
+commit `860315a`), which repeated backend-13's (`fa21733`), unless the row
+says otherwise. Timing is signoff's, on the extracted final layout.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Cells | about 50,000 (limit 100,000) | 93,428 at synthesis (15,734 flops), 101,483 placed at the end | backend-13, `fa21733` |
+| Cells | about 50,000 (limit 100,000) | 93,428 at synthesis (15,734 flops), 101,483 placed at the end | release-1.0, `860315a` |
 | Tracker entries | 16 to 48 | 16 | chosen for the cell count, trial-place-1 |
-| Standard-cell area | | 14,478.8 um2 routed | backend-13, `fa21733` |
-| Utilization (floorplan definition) | 52% | 56.6% at the outline fixed at RTL freeze (open) | backend-13, `fa21733` |
-| Core and die | aspect at most 1.3, die at most 34,982 um2 | core 207.036 x 161.190 um (1.284), die 211.356 x 165.510 um (34,981.5 um2) | backend-13, `fa21733` |
-| Macro area | | 7,559.7 um2 (nine macros) | backend-13, `fa21733` |
-| Setup, every mode and corner | met | met: +0.7 ps worst (func, SS), outputs +6.2 ps | backend-13, `fa21733` |
-| Hold, every mode and corner | met | met: +1.2 ps worst (shift, FF), func +4.2 ps at FF | backend-13, `fa21733` |
-| Hold at TT, both modes | met | +10.5 ps func, +7.1 ps shift (`scripts/hold_tt.tcl`) | backend-13, `fa21733` |
-| Insertion delay | 350 ps at every corner | 316.1 ps (SS, clk_fab); clk_mc 290.3 ps; shift 383.9 ps from scan_clk at SS (open; TT 307.2, FF 269.7) | backend-13, `fa21733` |
-| Skew within a domain | 80 ps | 70.9 ps at SS (clk_fab), 63.5 at TT, 64.0 at FF; clk_mc 44.5 ps; shift 71.6 ps | backend-13, `fa21733` |
-| Mean insertion difference | 30 ps | 3.5 ps (SS), 6.6 ps (FF) | backend-13, `fa21733` |
-| Clock-pin slew | 60 ps (signoff) | 50.2 ps at TT | backend-13, `fa21733` |
-| Port skew | 5% of the period (signoff) | 32.6 ps against 47.2 (clk_fab, FF) | backend-13, `fa21733` |
-| Hold-cell share | under 8% | 1.39% (1,974 cells) | backend-13, `fa21733` |
-| SLVT share | at most 25% | 3.44% | backend-13, `fa21733` |
-| M7 reservation | no shape on a reserved track | 0 of 11,459 M7 boxes | backend-13, `fa21733` |
-| Detailed routing, DRC, LVS | no marker | router 0; signoff routing, drc and lvs pass | backend-13, `fa21733` |
-| Slew, capacitance | Liberty limits | no pin over, every mode and corner | backend-13, `fa21733` |
-| Gate-level simulation | pass | synthesized and final netlists pass all 12 tests from all four start states | backend-13, `fa21733` |
-| Power | | 79.3 mW in the workload | backend-13, `fa21733` |
-| IR drop | within 1.5% per rail | VDD 0.96%, VSS 1.18% | backend-13, `fa21733` |
-| Final netlist against the RTL | proved | rtl passes; 21 of 49,257 points rest on random cycles | backend-13, `fa21733` |
-| Scan shift, four-state reset | pass | every chain shifts, 0 wrong bits; reset simulation passes | backend-13, `fa21733` |
+| Standard-cell area | | 14,478.8 um2 routed | release-1.0, `860315a` |
+| Utilization (floorplan definition) | 52% | 56.6% at the outline fixed at RTL freeze (open) | release-1.0, `860315a` |
+| Core and die | aspect at most 1.3, die at most 34,982 um2 | core 207.036 x 161.190 um (1.284), die 211.356 x 165.510 um (34,981.5 um2) | release-1.0, `860315a` |
+| Macro area | | 7,559.7 um2 (nine macros) | release-1.0, `860315a` |
+| Setup, every mode and corner | met | met: +0.7 ps worst (func, SS), outputs +6.2 ps | release-1.0, `860315a` |
+| Hold, every mode and corner | met | met: +1.2 ps worst (shift, FF), func +4.2 ps at FF | release-1.0, `860315a` |
+| Hold at TT, both modes | met | +10.5 ps func, +7.1 ps shift (`scripts/hold_tt.tcl`) | release-1.0, `860315a` |
+| Insertion delay | 350 ps at every corner | 316.1 ps (SS, clk_fab); clk_mc 290.3 ps; shift 383.9 ps from scan_clk at SS (open; TT 307.2, FF 269.7) | release-1.0, `860315a` |
+| Skew within a domain | 80 ps | 70.9 ps at SS (clk_fab), 63.5 at TT, 64.0 at FF; clk_mc 44.5 ps; shift 71.6 ps | release-1.0, `860315a` |
+| Mean insertion difference | 30 ps | 3.5 ps (SS), 6.6 ps (FF) | release-1.0, `860315a` |
+| Clock-pin slew | 60 ps (signoff) | 50.2 ps at TT | release-1.0, `860315a` |
+| Port skew | 5% of the period (signoff) | 32.6 ps against 47.2 (clk_fab, FF) | release-1.0, `860315a` |
+| Hold-cell share | under 8% | 1.39% (1,974 cells) | release-1.0, `860315a` |
+| SLVT share | at most 25% | 3.44% | release-1.0, `860315a` |
+| M7 reservation | no shape on a reserved track | 0 of 11,459 M7 boxes | release-1.0, `860315a` |
+| Detailed routing, DRC, LVS | no marker | router 0; signoff routing, drc and lvs pass | release-1.0, `860315a` |
+| Slew, capacitance | Liberty limits | no pin over, every mode and corner | release-1.0, `860315a` |
+| Gate-level simulation | pass | synthesized and final netlists pass all 12 tests from all four start states | release-1.0, `860315a` |
+| Power | | 79.3 mW in the workload | release-1.0, `860315a` |
+| IR drop | within 1.5% per rail | VDD 0.96%, VSS 1.18% | release-1.0, `860315a` |
+| Final netlist against the RTL | proved | rtl passes; 21 of 49,257 points rest on random cycles | release-1.0, `860315a` |
+| Scan shift, four-state reset | pass | every chain shifts, 0 wrong bits; reset simulation passes | release-1.0, `860315a` |
 | Start-state check | pass | passes (`make start_state`, in CI) | CI at `256ec04` |
-| Requests per cycle (workload) | 2.00 | 2.00 (2.000) | backend-13 (bench on the RTL) |
-| Copy beats per cycle (workload) | 1.00 | 1.00 (0.996) | backend-13 (bench on the RTL) |
-| Coverage | 90% of lines and branches | 99.55% of lines, 98.82% of branches | backend-13 (signoff) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 93.3%, 100% in control | backend-13 (signoff) |
+| Requests per cycle (workload) | 2.00 | 2.00 (2.000) | release-1.0 (bench on the RTL) |
+| Copy beats per cycle (workload) | 1.00 | 1.00 (0.996) | release-1.0 (bench on the RTL) |
+| Coverage | 90% of lines and branches | 99.55% of lines, 98.82% of branches | release-1.0 (signoff) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 93.3%, 100% in control | release-1.0 (signoff) |
 
-Closed: every `signoff run` check (SIGNOFF PASS in backend-13), among them
+Closed in release 1.0: every `signoff run` check (SIGNOFF PASS in both
+release runs), among them
 setup and hold in every mode and corner, gate-level simulation, both
 throughput goals, the electrical limits, clock-pin slew and port skew, IR
 drop, the rtl check and equivalence, power, routing, DRC and LVS, coverage,
@@ -98,17 +119,24 @@ built). Of the own scripts, hold at TT, the hold-cell and SLVT shares, the M7
 reservation, the abstract check, the scan shift and the four-state reset pass,
 and the clock trees meet every skew and the functional insertion delay.
 
-Open, each in `signoff/pending` with its figure, cause and attempts:
+Open in release 1.0, each in `signoff/pending` at `860315a` with its figure,
+cause and attempts:
 
 - Insertion delay in shift from the `scan_clk` port at SS: 383.9 ps against
   350 (backend-11 read 369.7 ps). `scan_clk` enters at the west edge and
   reaches the output of the clk_fab mux after 119.7 ps, against about 54 ps
   from `clk_fab`, and the latest flop sits behind a clock gate that also
-  drives a sibling buffer beyond a remap table.
-- Utilization at the frozen outline (56.6%) after the throughput changes.
+  drives a sibling buffer beyond a remap table. The flow after 1.0
+  (`c502f98`) no longer hangs such siblings on a gate's net; its effect at
+  the end of a run is not measured yet (at the clock tree stage backend-14
+  read 56.7 ps of shift skew against 95.1 and the same insertion, 414 ps on
+  placement parasitics). The row stays in `signoff/pending`.
+- Utilization at the frozen outline: 56.6% in release 1.0, after the
+  throughput changes. On the flow after 1.0 it is 53.1% (met, so its row is
+  gone); see above.
 
-The committed views (`views/`) are backend-12's, which backend-13 rebuilt
-equal. The generated tables of `doc/integration.rst` and
+The committed views (`views/`) are backend-12's, which backend-13 and both
+release runs rebuilt equal. The generated tables of `doc/integration.rst` and
 `doc/hold_report.rst` are backend-13's.
 
 Found by the design review and open: `rst_fab_n` alone during a copy
