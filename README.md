@@ -82,7 +82,7 @@ says otherwise. Timing is signoff's, on the extracted final layout.
 | Cells | about 50,000 (limit 100,000) | 93,428 at synthesis (15,734 flops), 101,483 placed at the end | release-1.0, `860315a` |
 | Tracker entries | 16 to 48 | 16 | chosen for the cell count, trial-place-1 |
 | Standard-cell area | | 14,478.8 um2 routed | release-1.0, `860315a` |
-| Utilization (floorplan definition) | 52% | 56.6% at the outline fixed at RTL freeze (open) | release-1.0, `860315a` |
+| Utilization (floorplan definition) | 52% | 56.6% at the outline fixed at RTL freeze (open in 1.0); 53.1% on the flow after 1.0, at entry to placement | release-1.0, `860315a`; trial-util and CI at `c502f98` |
 | Core and die | aspect at most 1.3, die at most 34,982 um2 | core 207.036 x 161.190 um (1.284), die 211.356 x 165.510 um (34,981.5 um2) | release-1.0, `860315a` |
 | Macro area | | 7,559.7 um2 (nine macros) | release-1.0, `860315a` |
 | Setup, every mode and corner | met | met: +0.7 ps worst (func, SS), outputs +6.2 ps | release-1.0, `860315a` |
