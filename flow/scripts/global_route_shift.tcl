@@ -46,6 +46,50 @@ repair_hold global_route_shift
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/5_1_global_route_shift.congestion_hold.rpt
+
+# hold at the chain heads
+# A chain's head is the flop nearest its scan_in port's buffer, which can still be
+# tens of microns away, so the path is mostly wire. The global routes' estimate of
+# such a wire runs well above its extraction: in backend-15, scan_in[2]'s head
+# (u_migctl/list_frame[391]) read +19.5 ps of hold at FF here and -7.6 ps on the
+# extracted layout (wire 42.3 ps estimated, 20.0 ps extracted), where the ECO's
+# threshold swaps had nothing left to slow. These paths are held to a margin of
+# their own, with a delay cell beside the head's scan input.
+estimate_parasitics -global_routing
+set dbu [$block getDbUnitsPerMicron]
+set head_cells 0
+for {set round 1} {$round <= $scan_head_rounds} {incr round} {
+  set heads {}
+  foreach port [get_ports scan_in*] {
+    set path_end [find_timing_paths -path_delay min -corner FF -from $port -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $path_end]} { error "global_route_shift: no hold path from [get_full_name $port]" }
+    set slack [get_property $path_end slack]
+    if {$slack >= $scan_head_hold_margin} continue
+    lappend heads [get_full_name [get_property $path_end endpoint]] $slack
+  }
+  if {![llength $heads]} break
+  global_route -start_incremental
+  foreach {pin_name slack} $heads {
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    puts [format "global_route_shift: round %d, %s at %+.1f ps of hold (FF), delay cell added" $round $pin_name $slack]
+    insert_buffer -buffer_cell $scan_head_cell -net [[$iterm getNet] getName] -load_pins [get_pins $pin_name] \
+      -buffer_name scan_head_[incr head_cells] -location [list $x $y]
+  }
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+puts "global_route_shift: $head_cells delay cells at the chain heads"
+foreach port [get_ports scan_in*] {
+  set path_end [find_timing_paths -path_delay min -corner FF -from $port -group_path_count 1 -endpoint_path_count 1]
+  set slack [get_property $path_end slack]
+  puts [format "global_route_shift: %s head %s at %+.1f ps of hold (FF)" [get_full_name $port] \
+    [get_full_name [get_property $path_end endpoint]] $slack]
+  if {$slack < $scan_head_hold_margin} { error "global_route_shift: [get_full_name $port]'s head short of the margin after $scan_head_rounds rounds" }
+}
 rename_resized_hold_cells global_route_shift
 name_hold_cells global_route_shift grt_shift
 check_placement -verbose

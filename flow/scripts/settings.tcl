@@ -110,6 +110,12 @@ set setup_margin 0
 # +9.6 ps FF) with 173 hold cells against 152.
 set grt_setup_margin 30
 set hold_margin 10
+# Hold at the chain heads (scan_in to the first flop), on global-route parasitics
+# at FF (flow/scripts/global_route_shift.tcl): backend-15's worst head lost 27.1 ps
+# from here to the extracted layout; the margin leaves about 13 ps above that.
+set scan_head_hold_margin 40
+set scan_head_cell HB4xp67_ASAP7_75t_R
+set scan_head_rounds 3
 set max_hold_share_pct 8.0
 set eco_setup_reserve_ps 40
 set max_slvt_share_pct 25.0
