@@ -6,7 +6,7 @@ One row for each run that decided something. Timing is at the SS corner in
 standard-cell area with scan and taps. Each run has a record in the folder of
 its name. ``signoff.csv`` is generated: ``make signoff RECORD=1`` has
 ``signoff run --record`` write it, and the committed file comes from
-backend-13.
+backend-16 (release 1.0's, at ``860315a``, from backend-13).
 
 .. list-table::
    :header-rows: 1
@@ -227,3 +227,21 @@ backend-13.
      - 0
      - router 0; signoff routing 0, drc passes
      - 14,479 (routed)
+   * - backend-15
+     - ``c502f98`` (checkout at ``ed8e5e3``), resumed from backend-14's global routes
+     - signoff (``SIGNOFF FAIL``: slack, rebuilt, record)
+     - +0.7 (signoff)
+     - 0
+     - -5.3 (shift, FF, signoff: the head of chain 2)
+     - 0
+     - router 0; signoff routing 0, drc passes
+     - 14,424 (routed)
+   * - backend-16
+     - ``b30e669``
+     - signoff (``SIGNOFF FAIL``: rebuilt only, the views being the release's)
+     - +0.2 (signoff)
+     - 0
+     - +4.7 (shift, FF, signoff)
+     - 0
+     - router 0; signoff routing 0, drc passes
+     - 14,425 (routed)

@@ -45,16 +45,23 @@ freeze (56.6% against 52% +/- 2).
 **After 1.0 (this commit's flow is not signed off).** Commit `d630185`
 removes ABC's fanout buffers before placement, and `c502f98` keeps the
 buffers on port nets and stops the clock tree's branch pass from hanging
-buffers on a clock mux's or clock gate's net. Judged at placement (record
-[runs/trial-util](runs/trial-util/record.rst), three trials), utilization at
-entry to placement is 53.1%, inside the target, so `signoff/pending` no
-longer lists it and CI's floorplan check passes on it; placement-aware repair
-gives back most of the buffer area (placed area 13,625 against 13,738 um2).
-Its sign-off run backend-14 reached detailed routing (global route: setup
--0.8 ps at SS after repair, hold met, wire length 910,931 against 1,061,811
-um) but not the end ([runs/backend-14](runs/backend-14/record.rst)). Until a
-run of this flow ends, the committed views are the release's, so a
-`make signoff` of this commit is expected to fail `rebuilt`.
+buffers on a clock mux's or clock gate's net (trials in
+[runs/trial-util](runs/trial-util/record.rst)). Utilization at entry to
+placement is 53.1%, inside the target, so `signoff/pending` no longer lists
+it. backend-15 ran that flow to the end, resumed from backend-14's global
+routes ([runs/backend-15](runs/backend-15/record.rst)): signoff failed only
+one hold path in shift at FF (-5.3 ps, `scan_in[2]` to the head of its
+chain, a wire that the global routes' estimate had put at twice its
+extracted delay), besides `rebuilt` and `record`. Commit `b30e669` holds the
+chain heads to 40 ps at global route with a delay cell. backend-16, a clean
+`make signoff RECORD=1` of `b30e669`, then passed every signoff check except
+`rebuilt`, which had to fail because the committed views were still the
+release's ([runs/backend-16](runs/backend-16/record.rst)): setup +0.2 ps
+(func, SS), worst hold +4.7 ps (shift, FF), IR drop VDD 0.78% and VSS 1.24%,
+95,436 cells placed against 101,483, wire 736,271 um against 881,153. Its
+views and `runs/signoff.csv` are committed here. A second run of these flow
+inputs with those views in place has not been made, so this flow is not yet
+signed off; release 1.0 stays the signed-off state.
 
 What closed the last misses since backend-11 (`90e59c6`): the error front end
 of the register unit no longer reads a start-up wait state as a transfer cut
@@ -127,17 +134,17 @@ cause and attempts:
   reaches the output of the clk_fab mux after 119.7 ps, against about 54 ps
   from `clk_fab`, and the latest flop sits behind a clock gate that also
   drives a sibling buffer beyond a remap table. The flow after 1.0
-  (`c502f98`) no longer hangs such siblings on a gate's net; its effect at
-  the end of a run is not measured yet (at the clock tree stage backend-14
-  read 56.7 ps of shift skew against 95.1 and the same insertion, 414 ps on
-  placement parasitics). The row stays in `signoff/pending`.
+  (`c502f98`) no longer hangs such siblings on a gate's net: backend-15 read
+  382.3 ps, backend-16 370.1 ps, still over 350 (four attempts, each in the
+  row). The row stays in `signoff/pending`.
 - Utilization at the frozen outline: 56.6% in release 1.0, after the
   throughput changes. On the flow after 1.0 it is 53.1% (met, so its row is
   gone); see above.
 
-The committed views (`views/`) are backend-12's, which backend-13 and both
-release runs rebuilt equal. The generated tables of `doc/integration.rst` and
-`doc/hold_report.rst` are backend-13's.
+The committed views (`views/`) are backend-16's, from the flow after 1.0
+(`b30e669`); release 1.0's are backend-12's, which backend-13 and both release
+runs rebuilt equal (at `860315a`). The generated tables of
+`doc/integration.rst` and `doc/hold_report.rst` are still release-1.0's.
 
 Found by the design review and open: `rst_fab_n` alone during a copy
 (review T1 and T2). The interface requires `rst_mc_n` with it meanwhile, and
@@ -193,7 +200,8 @@ timing models equal to the ones just built (Liberty figures within 1% or
 0.5 ps). After a final run, `make update_views` copies the built abstract and
 models into `views/`. Each view is rebuilt when the content of its inputs
 changes, as the flow's stages are. The committed abstract and models are
-those of backend-12's final database, which backend-13 rebuilt equal.
+those of backend-16's final database (`b30e669`); no run has rebuilt them
+yet. Release 1.0's are those of backend-12, which backend-13 rebuilt equal.
 
 | View | Built in `build/flow/` | Committed |
 |---|---|---|
