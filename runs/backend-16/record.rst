@@ -3,7 +3,7 @@ backend-16: the flow after 1.0 with the chain-head hold pass (views written)
 
 ``make signoff RECORD=1 RUN=backend-16`` in a fresh clone of ``b30e669`` with
 an empty build folder, the thread count pinned at 14 in the Makefile, no stage
-copied from another build and no pull while it ran (04:52 to past 08:55). Beside
+copied from another build and no pull while it ran (04:52 to 08:55). Beside
 it ran backend-15's sign-off at 4 threads (to 07:02) and a CI run at the
 lowest priority (07:03 to 07:40), so its times are longer than backend-13's.
 
@@ -11,6 +11,8 @@ The committed views were still the release's, so ``rebuilt`` was bound to
 fail: this run writes the views of the flow after 1.0, which are committed
 with its ``runs/signoff.csv``. A second run of the same flow inputs, with
 those views in place, is what can sign this flow off; it has not been made.
+On this run's build, ``signoff run --only rebuilt`` with the committed views
+of ``69e9efb`` in place passed (7 of 7 equal).
 
 Signoff verdict (``signoff run``, every check, both modes)
 ----------------------------------------------------------
@@ -51,7 +53,10 @@ Own scripts
 
 ::
 
-    hold_tt         PASS  func +11.1 ps, shift +8.3 ps at TT
+    hold_tt         PASS  func +11.1 ps, shift +8.3 ps at TT (the hold
+                          report, doc/hold_report.rst, was written from this
+                          run in its clone and is not committed: the
+                          committed one stays release-1.0's)
     clock_tree      OPEN  shift insertion 370.1 ps from scan_clk at SS
                           (350); clk_fab skew 64.1 ps and insertion
                           309.0 ps at SS, clk_mc skew 37.0 ps, shift skew
@@ -62,8 +67,8 @@ Own scripts
     check_abstract  PASS
     floorplan       PASS  every target met (utilization 53.1% at entry to
                           placement)
-    scan_shift      (running when this record was first committed)
-    reset_4state    (not yet run then)
+    scan_shift      PASS  every chain shifts, 0 wrong bits
+    reset_4state    PASS
 
 The clock trees came out 9 ps less balanced than in backend-15 (clk_fab skew
 64.1 against 55.1 ps at SS) and 12 ps shorter in shift (370.1 against 382.3
