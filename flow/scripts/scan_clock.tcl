@@ -2,10 +2,12 @@
 #
 # In shift, scan_clk reaches every flop through the AND gate of each clock mux, so
 # both trees form one domain, held to the trees' skew and insertion limits. The
-# mux gates are moved beside each mux's output gate, each mux gets a scan_clk
-# buffer of its own, and the two branches are then sized and padded so that the
-# clk_mc tree's window of arrivals sits in the middle of the clk_fab tree's. Only
-# shift passes these cells, so the functional trees are not touched.
+# mux gates are moved beside each mux's output gate. The port buffer drives the
+# gate of the mux nearest the port directly, and every other mux gets a buffer
+# of its own beside the port, so that the nearest mux's wire carries no other
+# branch. The far branch is then padded and sized so that the clk_mc tree's
+# window of arrivals sits in the middle of the clk_fab tree's. Only shift passes
+# these cells, so the functional trees are not touched.
 
 source [file join [file dirname [info script]] settings.tcl]
 
@@ -65,10 +67,13 @@ foreach mux $clock_muxes port {clk_fab clk_mc} {
 }
 detailed_placement
 
-# port buffer, and a buffer beside each mux's AND gate
+# port buffer, and a buffer beside it for each mux but the nearest
 # Signoff wants a buffer at every digital port, and buffer_ports leaves scan_clk
 # out, being under case analysis in func. Repeaters every 50 um along the 100 to
-# 170 um to the muxes added 6 ps of insertion at SS instead of saving any.
+# 170 um to the muxes added 6 ps of insertion at SS instead of saving any. With a
+# buffer beside each mux's gate, the clk_fab mux's branch spent 52 ps at SS
+# between the port buffer and its gate (backend-16, extracted): the wire on to
+# the clk_mc mux hung on the end of its 103 um, and the buffer added a stage.
 set branch_pins {}
 dict for {mux gate} $branch_gates {
   foreach iterm [$gate getITerms] {
@@ -77,17 +82,29 @@ dict for {mux gate} $branch_gates {
 }
 set bterm [$block findBTerm scan_clk]
 set box [$bterm getBBox]
+set port_x [expr {[$box xCenter] / double($dbu)}]
+set port_y [expr {[$box yCenter] / double($dbu)}]
+set nearest ""
+dict for {mux gate} $branch_gates {
+  lassign [centre $gate] x y
+  set distance [expr {abs($x / double($dbu) - $port_x) + abs($y / double($dbu) - $port_y)}]
+  if {$nearest eq "" || $distance < $nearest_distance} {
+    set nearest $mux
+    set nearest_distance $distance
+  }
+}
 insert_buffer -buffer_cell $clock_root_buffer -net scan_clk -buffer_name scan_clk_port_buffer \
-  -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+  -location [list $port_x $port_y]
 set branch_buffers {}
 dict for {mux gate} $branch_gates {
+  if {$mux eq $nearest} continue
   set pin_name [dict get $branch_pins $mux]
-  lassign [centre $gate] x y
   insert_buffer -buffer_cell $clock_root_buffer -net [[[$block findITerm $pin_name] getNet] getName] \
     -load_pins [get_pins $pin_name] -buffer_name scan_clk_buffer_$mux \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    -location [list $port_x $port_y]
   dict set branch_buffers $mux [[[[$block findITerm $pin_name] getNet] getFirstOutput] getInst]
 }
+puts [format "scan_clock: port buffer drives the gate of %s, %.1f um away" $nearest $nearest_distance]
 detailed_placement
 estimate_parasitics -placement
 
@@ -121,22 +138,37 @@ proc score {} {
   return [list [expr {$high - $low}] $high $centre_offset]
 }
 lassign [score] skew insertion offset
-puts [format "scan_clock: branch buffers in, skew %.1f ps, insertion %.1f ps, clk_mc centre %+.1f ps from clk_fab's" $skew $insertion $offset]
+puts [format "scan_clock: branch buffer in, skew %.1f ps, insertion %.1f ps, clk_mc centre %+.1f ps from clk_fab's" $skew $insertion $offset]
 
-# pad the earlier branch, then size both branch buffers
-# A pad is a small buffer ahead of the mux's AND gate. Sizes and flavours of the
-# branch buffers then trim the offset in steps of a few ps.
+# pad the far branch while it is the earlier, then size its buffer
+# A pad is a small buffer ahead of the mux's AND gate. Only the far branch takes
+# pads: one on the nearest mux's branch would give back what driving it directly
+# saves (a pad there cost 27 ps in a trial of this script with pads on either
+# branch). A pad that leaves the offset no smaller comes out again. Sizes and
+# flavours of the branch buffer then trim the offset in steps of a few ps.
+set far [lindex [dict keys $branch_buffers] 0]
 set pads 0
 for {set round 0} {$round < 6} {incr round} {
   lassign [score] skew insertion offset
   if {abs($offset) < $clock_root_pad_estimate_ps / 2.0} break
-  set mux [expr {$offset < 0 ? "u_mc_clk_mux" : "u_fab_clk_mux"}]
-  set pin_name [dict get $branch_pins $mux]
-  lassign [centre [dict get $branch_gates $mux]] x y
+  # offset is clk_mc's centre less clk_fab's
+  set far_early [expr {$far eq "u_mc_clk_mux" ? $offset < 0 : $offset > 0}]
+  if {!$far_early} break
+  set pin_name [dict get $branch_pins $far]
+  lassign [centre [dict get $branch_gates $far]] x y
+  set pad scan_clk_pad_[incr pads]
   insert_buffer -buffer_cell $clock_root_pad_buffer -net [[[$block findITerm $pin_name] getNet] getName] \
-    -load_pins [get_pins $pin_name] -buffer_name scan_clk_pad_[incr pads] \
+    -load_pins [get_pins $pin_name] -buffer_name $pad \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   estimate_parasitics -placement
+  lassign [score] skew insertion padded_offset
+  if {abs($padded_offset) >= abs($offset)} {
+    set pad_inst [[[[$block findITerm $pin_name] getNet] getFirstOutput] getInst]
+    remove_buffers [get_cells [$pad_inst getName]]
+    estimate_parasitics -placement
+    incr pads -1
+    break
+  }
 }
 lassign [score] skew insertion offset
 puts [format "scan_clock: %d pads, skew %.1f ps, insertion %.1f ps, clk_mc centre %+.1f ps" $pads $skew $insertion $offset]

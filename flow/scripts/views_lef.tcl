@@ -1,7 +1,8 @@
-# Mastic-ILV abstract for the top: pins, M1 to M6 obstructed whole, M7 by used track span
+# Mastic-ILV abstract for the top: pins, M1 to M6 obstructed whole, M7 on every track
+# but the reserved ones
 # write_abstract_lef obstructs M7 whole, which would close the reserved tracks to the
-# top. Its pins are kept and its obstructions replaced: each M7 track the block uses
-# gets one rectangle a span of its shapes, and a shape across tracks gets its own box.
+# top. Its pins are kept and its obstructions replaced: every M7 track that the block
+# may use is obstructed, and every reserved track is left free.
 
 source [file join [file dirname [info script]] settings.tcl]
 
@@ -77,56 +78,83 @@ foreach net [$block getNets] {
   }
 }
 
-# shapes by track, those inside a pin left out
-set spans [dict create]
+# Every M7 track that the block may use is obstructed over the die's height, whatever
+# today's wires use, so that the abstract follows only the die, the track grid, the
+# reservation and the supply pins, and not the router's choices. A supply pin's span
+# is left to the pin on its track. Two neighbouring tracks with the same spans share
+# one rectangle.
+set tracks [expr {int(([$die xMax] - $half_width - $track_origin) / $track_pitch) + 1}]
+set pins_by_track [dict create]
+foreach pin $pin_boxes {
+  lassign $pin px0 py0 px1 py1
+  set first [expr {int(ceil(double($px0 - $half_width - $track_origin) / $track_pitch))}]
+  set last [expr {int(floor(double($px1 + $half_width - $track_origin) / $track_pitch))}]
+  for {set track $first} {$track <= $last} {incr track} { dict lappend pins_by_track $track [list $py0 $py1] }
+}
+proc track_spans {track} {
+  global pins_by_track die
+  set spans [list [list [$die yMin] [$die yMax]]]
+  if {![dict exists $pins_by_track $track]} { return $spans }
+  foreach pin [lsort -integer -index 0 [dict get $pins_by_track $track]] {
+    lassign $pin py0 py1
+    set left {}
+    foreach span $spans {
+      lassign $span y0 y1
+      if {$py1 <= $y0 || $py0 >= $y1} { lappend left $span; continue }
+      if {$y0 < $py0} { lappend left [list $y0 $py0] }
+      if {$py1 < $y1} { lappend left [list $py1 $y1] }
+    }
+    set spans $left
+  }
+  return $spans
+}
 set boxes {}
+set used_tracks 0
+set run_first -1
+set run_spans {}
+for {set track 0} {$track <= $tracks} {incr track} {
+  set usable [expr {$track < $tracks && $track % $reserved_period != 0}]
+  set spans [expr {$usable ? [track_spans $track] : {}}]
+  if {$usable} { incr used_tracks }
+  if {$run_first >= 0 && (!$usable || $spans ne $run_spans)} {
+    set x0 [expr {$track_origin + $run_first * $track_pitch - $half_width}]
+    set x1 [expr {$track_origin + ($track - 1) * $track_pitch + $half_width}]
+    foreach span $run_spans {
+      lassign $span y0 y1
+      lappend boxes [list $x0 $y0 $x1 $y1]
+    }
+    set run_first -1
+  }
+  if {$usable && $run_first < 0} {
+    set run_first $track
+    set run_spans $spans
+  }
+}
+
+# Every M7 shape of the layout lies on an obstructed track or inside a pin; a shape
+# on a reserved track stops the abstract.
+set period [expr {$reserved_period * $track_pitch}]
 set inside 0
+set outside 0
 foreach shape $shapes {
   lassign $shape x0 y0 x1 y1
-  set covered 0
-  foreach pin $pin_boxes {
-    lassign $pin px0 py0 px1 py1
-    if {$x0 >= $px0 && $x1 <= $px1 && $y0 >= $py0 && $y1 <= $py1} { set covered 1; break }
-  }
-  if {$covered} { incr inside; continue }
-  set first [expr {int(ceil(double($x0 - $half_width - $track_origin) / $track_pitch))}]
-  set last [expr {int(floor(double($x1 + $half_width - $track_origin) / $track_pitch))}]
-  if {$first == $last} {
-    dict lappend spans $first $shape
-  } else {
-    lappend boxes $shape
-  }
-}
-
-# one rectangle a run of overlapping or touching shapes on a track
-# Shapes closer than two pitches end to end are joined too, since no wire of the top fits between them.
-set join [expr {2 * $track_pitch}]
-dict for {track members} $spans {
-  set run {}
-  foreach shape [lsort -integer -index 1 $members] {
-    lassign $shape x0 y0 x1 y1
-    if {[llength $run] && $y0 <= [lindex $run 3] + $join} {
-      lassign $run rx0 ry0 rx1 ry1
-      set run [list [expr {min($rx0, $x0)}] $ry0 [expr {max($rx1, $x1)}] [expr {max($ry1, $y1)}]]
-    } else {
-      if {[llength $run]} { lappend boxes $run }
-      set run $shape
-    }
-  }
-  lappend boxes $run
-}
-
-# a shape on a reserved track stops the abstract
-set period [expr {$reserved_period * $track_pitch}]
-foreach box $boxes {
-  lassign $box x0 y0 x1 y1
   set first [expr {int(ceil(double($x0 - $half_width - $track_origin) / $period))}]
   set track [expr {$track_origin + $first * $period}]
   if {$track - $half_width < $x1 && $track + $half_width > $x0} {
-    error "views_lef: M7 obstruction at x [expr {$x0 / double($dbu)}]-[expr {$x1 / double($dbu)}] on the reserved track at [expr {$track / double($dbu)}]"
+    error "views_lef: M7 shape at x [expr {$x0 / double($dbu)}]-[expr {$x1 / double($dbu)}] on the reserved track at [expr {$track / double($dbu)}]"
+  }
+  set covered 0
+  foreach box [concat $pin_boxes $boxes] {
+    lassign $box bx0 by0 bx1 by1
+    if {$x0 >= $bx0 && $x1 <= $bx1 && $y0 >= $by0 && $y1 <= $by1} { set covered 1; break }
+  }
+  if {!$covered} {
+    incr outside
+    if {$outside <= 10} { puts "views_lef: M7 shape $shape is covered by no rectangle" }
   }
 }
-puts "views_lef: [llength $shapes] M7 shapes, $inside inside pins, [dict size $spans] used tracks, [llength $boxes] M7 obstructions"
+if {$outside} { error "views_lef: $outside M7 shapes of the layout outside the abstract's M7 rectangles" }
+puts "views_lef: [llength $shapes] M7 shapes of the layout, all covered; $used_tracks usable M7 tracks, [llength $boxes] M7 obstructions"
 
 # pins from the tool's abstract, then the obstructions
 proc microns {value} {
