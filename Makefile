@@ -5,8 +5,10 @@ CONFIG := signoff/mastic_ilv.toml
 BUILD := build
 # Runs repeat exactly at a fixed thread count, so it is pinned here.
 THREADS := 14
+# signoff's jobs in the function steps, which CI sets beside the flow
+JOBS ?= $(THREADS)
 
-.PHONY: all ci lock bench mutants mutant_proofs reset4state start_state early model clean
+.PHONY: all ci threads lock bench mutants mutant_proofs coverage reset4state start_state early model clean
 
 all: place
 
@@ -18,10 +20,10 @@ lock:
 
 # Bench on the RTL (and mutants once the bench passes)
 bench:
-	signoff run $(CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench -j $(JOBS) --out $(BUILD)/signoff/bench
 
 mutants:
-	signoff run $(CONFIG) --only mutants -j $(THREADS) --out $(BUILD)/signoff/mutants
+	signoff run $(CONFIG) --only mutants -j $(JOBS) --out $(BUILD)/signoff/mutants
 
 # Equivalence proofs of the mutants that the bench leaves alive
 MUTANT_PROOFS ?= formal/mutants/proofs.toml
@@ -30,7 +32,7 @@ mutant_proofs:
 	formal/mutants/prove.py --list $(MUTANT_PROOFS) --build $(BUILD)/mutant_proofs
 
 coverage:
-	signoff run $(CONFIG) --only coverage -j $(THREADS) --out $(BUILD)/signoff/coverage
+	signoff run $(CONFIG) --only coverage -j $(JOBS) --out $(BUILD)/signoff/coverage
 
 # Four-state reset simulation
 reset4state:
@@ -50,6 +52,9 @@ model:
 
 ci:
 	scripts/ci.sh
+
+threads:
+	@echo $(THREADS)
 
 clean:
 	rm -rf $(BUILD)/*
