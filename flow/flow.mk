@@ -10,7 +10,7 @@ OPENROAD ?= openroad
 FLOW_SCRIPTS := flow/scripts
 SETTINGS := $(FLOW_SCRIPTS)/settings.tcl
 
-.PHONY: synth floorplan place check_floorplan power_sources cts route eco final views check_abstract check_abstract_selftest update_views signoff hold_report integration_tables FORCE
+.PHONY: synth floorplan place check_floorplan power_sources cts route eco final views check_abstract check_abstract_selftest hold_tt_selftest update_views signoff hold_report integration_tables FORCE
 .DELETE_ON_ERROR:
 
 # Write the checksums of a stage's inputs, touching the file only when they change.
@@ -290,6 +290,21 @@ check_abstract_selftest: $(VIEWS_DIR)/mastic_ilv.lef
 	  grep -q "$$expected" $(SELFTEST_DIR)/$$name.log || { echo "selftest: $$name.lef failed for another reason"; exit 1; }; \
 	  echo "selftest: $$name.lef fails as it should"; \
 	done
+
+# Hold at TT must miss in shift when the functional inputs may change 20 ps before
+# the clock, which no layout of backend-17's meets (its worst input, cprd_data[130], has 11.8 ps).
+HOLD_TT_SELFTEST_DIR = $(FLOW_DIR)/hold_tt_selftest
+hold_tt_selftest:
+	@mkdir -p $(HOLD_TT_SELFTEST_DIR)
+	cp constraints/func.sdc $(HOLD_TT_SELFTEST_DIR)/func.sdc
+	sed 's/-min 0 \$$functional_in/-min -20 $$functional_in/' constraints/shift.sdc > $(HOLD_TT_SELFTEST_DIR)/shift.sdc
+	grep -q -- '-min -20 $$functional_in' $(HOLD_TT_SELFTEST_DIR)/shift.sdc || { echo "selftest: shift.sdc has no early input delay"; exit 1; }
+	FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) CONSTRAINTS=$(HOLD_TT_SELFTEST_DIR) $(OPENROAD) -threads $(THREADS) -no_splash -exit \
+	  scripts/hold_tt.tcl > $(HOLD_TT_SELFTEST_DIR)/hold_tt.log 2>&1 && { echo "selftest: hold_tt passed on early inputs"; exit 1; }; \
+	  grep '^hold_tt\|^MISS' $(HOLD_TT_SELFTEST_DIR)/hold_tt.log; \
+	  grep -q '^MISS: shift hold at TT' $(HOLD_TT_SELFTEST_DIR)/hold_tt.log && ! grep -q '^MISS: func' $(HOLD_TT_SELFTEST_DIR)/hold_tt.log \
+	    || { echo "selftest: hold_tt failed for another reason"; exit 1; }; \
+	  echo "selftest: early inputs fail as they should"
 
 # the committed copies, after a final run
 update_views: $(VIEW_LIBS) $(VIEWS_DIR)/mastic_ilv.lef

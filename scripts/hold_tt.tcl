@@ -1,12 +1,14 @@
 # Mastic-ILV hold at the typical corner on the extracted layout, in func and in shift
 # Run from the repository's root: FLOW_DIR=build/flow THREADS=8 openroad -exit scripts/hold_tt.tcl
-# STAGE picks the routed database (default 6_final). The parasitics are extracted once
+# STAGE picks the routed database (default 6_final) and CONSTRAINTS the folder of
+# the modes' SDC files (default constraints). The parasitics are extracted once
 # into STAGE.spef, and each mode is timed in an openroad session of its own.
 
 source flow/scripts/settings.tcl
 
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "6_final"}]
 set spef $flow_dir/$stage.spef
+set constraints [expr {[info exists ::env(CONSTRAINTS)] ? $::env(CONSTRAINTS) : "constraints"}]
 set modes {func shift}
 
 # one mode
@@ -15,18 +17,20 @@ if {[info exists ::env(HOLD_TT_MODE)]} {
   read_db [stage_db $stage]
   read_libraries TT
   # The SDC measures the mean clock arrival for the port budgets as it is read,
-  # so the parasitics come first.
+  # so the parasitics and the clock gates' case analysis come first.
   read_spef $spef
-  set ::clock_tree_built 1
-  read_sdc constraints/$mode.sdc
 
   # OpenSTA passes no rising edge through a clock gate whose SE is held at 1, which
   # would leave every gated register untimed in shift. The gates' SE pins are held
-  # at 0 instead, which leaves their clocks passing on ENA.
+  # at 0 instead, which leaves their clocks passing on ENA. Set after the SDC, this
+  # left the gated registers out of the mean arrival, and on backend-17 moved the
+  # input delays' reference 3.5 ps early (cprd_data[130] +8.3 against +11.8 ps).
   if {$mode eq "shift"} {
     suppress_message STA 1521
     set_case_analysis 0 [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == SE"]
   }
+  set ::clock_tree_built 1
+  read_sdc $constraints/$mode.sdc
   set paths [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1]
   if {![llength $paths]} { error "hold_tt: $mode: no hold path" }
   set worst [get_property [lindex $paths 0] slack]
@@ -61,7 +65,7 @@ write_spef $spef
 
 set misses 0
 foreach mode $modes {
-  if {[catch {exec env HOLD_TT_MODE=$mode STAGE=$stage openroad -threads $threads -no_splash -exit [info script] 2>@1} output]} {
+  if {[catch {exec env HOLD_TT_MODE=$mode STAGE=$stage CONSTRAINTS=$constraints openroad -threads $threads -no_splash -exit [info script] 2>@1} output]} {
     puts $output
     error "hold_tt: the $mode session failed"
   }

@@ -167,6 +167,7 @@ as OPEN, as `scripts/signoff.sh` does. Other targets:
 | `make early` | `signoff run --early` on the placed database |
 | `make views` | the hand-off views from the final database (see below) |
 | `make check_abstract`, `make check_abstract_selftest` | the abstract check, and its failure on three bad abstracts |
+| `make hold_tt_selftest` | hold at TT on the final database in `FLOW_DIR`, which must miss in `shift` with the functional inputs 20 ps early |
 
 The project's own scripts, each failing on a miss and when it cannot run:
 
