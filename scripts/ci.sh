@@ -12,11 +12,10 @@ if [[ ! $flow_threads =~ ^[0-9]+$ ]]; then
     exit 1
 fi
 
-# The function steps take the cores that the flow leaves idle. Synthesis and the
-# floorplan stages run on one thread whatever THREADS says, so meanwhile a step
-# starts with all cores but one; from placement on it gets what THREADS leaves.
-# The flow's own thread count stays as the Makefile pins it, since placement
-# depends on it.
+# The function steps take the cores that the flow leaves idle: all but one while
+# synthesis and the floorplan stages run, on one thread whatever THREADS says, and
+# what THREADS leaves from placement on. The flow keeps the Makefile's thread
+# count, since placement depends on it.
 function_jobs() {
     case $(<build/ci/flow.stage) in
         synth | floorplan) echo $((cores - 1)) ;;

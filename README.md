@@ -148,11 +148,27 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff lock`, the bench through `signoff run --only
-lock,design,bench`, the mutants and the proofs of the survivors, coverage,
-the four-state reset simulation, the start-state check, synthesis, floorplan and placement, `signoff run --early` on the placed
-database, and the floorplan check, which reports a miss that `signoff/pending` lists
-as OPEN, as `scripts/signoff.sh` does. Other targets:
+It runs two lanes side by side. The function lane runs `signoff lock`, the
+bench through `signoff run --only lock,design,bench`, the mutants, coverage,
+the proofs of the surviving mutants, the four-state reset simulation and the
+start-state check. The flow lane runs synthesis, floorplan and placement,
+`signoff run --early` on the placed database, and the floorplan check, which
+reports a miss that `signoff/pending` lists as OPEN, as `scripts/signoff.sh`
+does. The flow keeps the Makefile's `THREADS`. The function steps' signoff
+jobs (`JOBS`) take all cores but one while synthesis and the floorplan
+stages run on one thread, and the cores that `THREADS` leaves from placement
+on. Each step prints one line as it ends, and its log under `build/ci/` ends
+with its wall and CPU time.
+
+Run one after another, the steps took 26 minutes in the CI run of `53f9c4d`,
+16.5 of them in the flow lane's five steps. Side by side, the CI run of
+`59d40df` took 34 minutes at nice 19 on a machine shared with three
+14-thread OpenROAD runs, the flow lane setting the time, and its synthesized,
+floorplanned and placed databases equal backend-17's. On a machine of its own
+the two lanes should take about 17 to 18 minutes, which is an estimate from
+the step times and not a measurement.
+
+Other targets:
 
 | Target | What it does |
 |---|---|
