@@ -89,7 +89,7 @@ extracted final layout.
 | Macro area | | 7,559.7 um2 (nine macros) | backend-17, `ba648a2` |
 | Setup, every mode and corner | met | met: +0.2 ps worst (func, SS), outputs +15.5 ps | backend-17, `ba648a2` |
 | Hold, every mode and corner | met | met: +4.7 ps worst (shift, FF), func +5.3 ps at FF | backend-17, `ba648a2` |
-| Hold at TT, both modes | met | +11.1 ps func, +8.3 ps shift (`scripts/hold_tt.tcl`) | backend-17, `ba648a2` |
+| Hold at TT, both modes | met | +11.1 ps func, +8.3 ps shift (`scripts/hold_tt.tcl`); +11.1 ps shift, as signoff reads it, with the script of `8472972` on the same database (see the hold report) | backend-17, `ba648a2` |
 | Insertion delay | 350 ps at every corner | 309.0 ps (SS, clk_fab); clk_mc 287.0 ps; shift 370.1 ps from scan_clk at SS (open; TT 296.1, FF 258.9) | backend-17, `ba648a2` |
 | Skew within a domain | 80 ps | 64.1 ps at SS (clk_fab), 57.2 at TT, 57.9 at FF; clk_mc 37.0 ps; shift 64.1 ps | backend-17, `ba648a2` |
 | Mean insertion difference | 30 ps | 5.7 ps (SS), 13.0 ps (FF) | backend-17, `ba648a2` |
