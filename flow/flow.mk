@@ -292,7 +292,8 @@ check_abstract_selftest: $(VIEWS_DIR)/mastic_ilv.lef
 	done
 
 # Hold at TT must miss in shift when the functional inputs may change 20 ps before
-# the clock, which no layout of backend-17's meets (its worst input, cprd_data[130], has 11.8 ps).
+# the clock (backend-17's worst input, cprd_data[130], has 11.8 ps). The target
+# builds nothing and takes the final database in FLOW_DIR, so that it runs on a release build.
 HOLD_TT_SELFTEST_DIR = $(FLOW_DIR)/hold_tt_selftest
 hold_tt_selftest:
 	@mkdir -p $(HOLD_TT_SELFTEST_DIR)
