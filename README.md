@@ -162,11 +162,12 @@ with its wall and CPU time.
 
 Run one after another, the steps took 26 minutes in the CI run of `53f9c4d`,
 16.5 of them in the flow lane's five steps. Side by side, the CI run of
-`59d40df` took 34 minutes at nice 19 on a machine shared with three
-14-thread OpenROAD runs, the flow lane setting the time, and its synthesized,
-floorplanned and placed databases equal backend-17's. On a machine of its own
-the two lanes should take about 17 to 18 minutes, which is an estimate from
-the step times and not a measurement.
+`9fa7cac` took 17.7 minutes (1,061 s) at nice 19 while two 14-thread
+detailed-routing runs shared the machine, and that of `59d40df` 34 minutes
+with a third 14-thread OpenROAD run. In both the flow lane set the time, and
+the synthesized, floorplanned and placed databases equal backend-17's. On a
+machine of its own the two lanes should take about 17 minutes, which is an
+estimate from the step times and not a measurement.
 
 Other targets:
 
