@@ -129,7 +129,14 @@ repair_timing -setup -setup_margin $grt_setup_margin -skip_last_gasp
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin 30 -cap_margin 20
 set_case_analysis 0 [get_ports {test_mode scan_en}]
+# The macros' inputs lost up to 18 ps of hold at FF from here to the routed and
+# extracted layout in backend-18 (the copy buffers' wd_in, against about 10 ps at
+# flops), and its ECO, which only swaps flavours, left wd_in[2] at -1.9 ps. Their
+# clock pins therefore carry 12 ps more hold uncertainty while hold is repaired.
+set macro_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fake*"] -filter "is_clock == 1"]
+set_clock_uncertainty -hold 20 $macro_clock_pins
 repair_hold global_route
+unset_clock_uncertainty -hold $macro_clock_pins
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/5_1_global_route.congestion_timing.rpt

@@ -42,7 +42,11 @@ set functional_ports {req0_* req1_* cprd_* cpwr_* egr0_* egr1_* egr2_* egr3_* ah
 set_false_path -hold -from [get_ports -filter "direction == input" $functional_ports]
 set_false_path -hold -to [get_ports -filter "direction == output" $functional_ports]
 slack_summary global_route_shift "without the functional ports"
+# macro inputs held to 12 ps more, as in the functional stage
+set macro_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fake*"] -filter "is_clock == 1"]
+set_clock_uncertainty -hold 20 $macro_clock_pins
 repair_hold global_route_shift
+unset_clock_uncertainty -hold $macro_clock_pins
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/5_1_global_route_shift.congestion_hold.rpt
