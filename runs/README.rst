@@ -264,3 +264,21 @@ backend-16, which backend-17 wrote again with the same content (release
      - 0
      - router 0
      - not recorded
+   * - repeat-1
+     - ``ba648a2`` (backend-17's databases)
+     - global route and two iterations of detailed routing under changed math code, addresses and scheduling: results equal
+     - -0.8 (global route, as backend-17)
+     - not recorded
+     - +9.2 (FF, global route)
+     - 0
+     - not run to the end
+     - not recorded
+   * - backend-18
+     - ``5dadb84``
+     - signoff (``SIGNOFF FAIL``: slack, one macro input's hold at FF, and rebuilt)
+     - +0.5 (signoff)
+     - 0
+     - -1.9 (FF, signoff)
+     - 0
+     - router 0; signoff routing 0, drc passes
+     - 14,404 (routed)
