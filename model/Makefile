@@ -15,6 +15,7 @@ const = -e 's/^  $(1) : .*/  $(1) : $(2);/'
 ROLES := $(call const,REGIONS,2) $(call const,CHUNKS,1) $(call const,BLOCKS,2) \
 	$(call const,REQUESTS,1) $(call const,PCS,3) $(call const,START_COPYING,0)
 SMALL := $(call const,REQUESTS,1) $(call const,LANE1_REQUESTS,0)
+FAB := $(ROLES) $(call const,LANE1_REQUESTS,0)
 
 migration_main_SET :=
 migration_roles_SET := $(ROLES)
@@ -31,6 +32,14 @@ migration_nodrain_EXPECT := chunk committed before the new place holds its data
 migration_anyorder_SET := $(SMALL) $(call const,READ_IN_ORDER,0) $(call const,LINES,2) \
 	$(call const,MAX_RESETS,0)
 migration_anyorder_EXPECT := deadlock
+migration_fabreset_SET := $(FAB) $(call const,MAX_FAB_RESETS,2)
+migration_fabnowait_SET := $(FAB) $(call const,MAX_FAB_RESETS,1) $(call const,FAB_WAIT,0)
+migration_fabnowait_EXPECT := copy completion counted for a copy write not yet served
+migration_fabbeats_SET := $(FAB) $(call const,MAX_FAB_RESETS,1) $(call const,FAB_WAIT,1)
+migration_fabbeats_EXPECT := cprd beat of a copy read from before rst_fab_n taken for a new read
+migration_fabepoch_SET := $(FAB) $(call const,MAX_FAB_RESETS,1) $(call const,KEEP_EPOCH,0) \
+	$(call const,START_EPOCH,1)
+migration_fabepoch_EXPECT := cprd beat of a copy read from before rst_fab_n taken for a new read
 
 pipeline_main_SET :=
 pipeline_reads_SET := $(call const,KINDS,1)
@@ -42,7 +51,8 @@ pipeline_oldwrite_EXPECT := write written into the old queue behind the copy rea
 pipeline_genwrap_SET := $(call const,FREE_RULE,0)
 pipeline_genwrap_EXPECT := request that read the old table routed by the hashed place after the entry was freed
 
-MIGRATION := $(addprefix migration_,main roles weak oldwrite norole noidle nodrain anyorder)
+MIGRATION := $(addprefix migration_,main roles weak oldwrite norole noidle nodrain anyorder \
+	fabreset fabnowait fabbeats fabepoch)
 PIPELINE := $(addprefix pipeline_,main reads sameedge oldwrite genwrap)
 CONFIGS := $(MIGRATION) $(PIPELINE)
 

@@ -11,17 +11,25 @@
 -- block once all is quiet, and progress (a state with no step left must be
 -- the quiet final state, see the rule "all finished").
 --
+-- rst_fab_n clears the fabric side and the address map, and the data that
+-- the map pointed at is then whatever the hashed places hold. Requests that
+-- a controller had taken are kept and served later, copy writes among them
+-- without their data. The lane order and the data of requests from before
+-- the reset are not checked.
+--
 -- Leaves out: the pipeline stages and timing (routing at I3 is one atomic
 -- step, see pipeline.m), the side buffer (a lane routes its requests in any
 -- order, so a write that waits is simply routed later), the copy-start
--- wait, pacing, the table read-modify-write, re-migration, rst_fab_n, cpwr
--- as a separate channel (a copy write carries its data), the order between
+-- wait, pacing, the table read-modify-write, re-migration, cpwr as a
+-- separate channel (a copy write carries its data), the order between
 -- pseudo-channels of one controller after the staging queue, LOST and the
--- occupancy window. The
--- reset handshake is one atomic step. The main configuration has one copy
--- line, one rst_mc_n and three user requests (two on lane 0, one on lane 1),
--- with staging queues of 2 and FIFOs of 1, because two lines, two resets or
--- four requests do not finish in five minutes.
+-- occupancy window. Each reset handshake is one atomic step. A copy beat
+-- of a read from before rst_fab_n is not tied to a buffer line: it is an
+-- error whenever it could be taken, that is, when it carries the current
+-- epoch and any copy read is outstanding. The main configuration has one
+-- copy line, one rst_mc_n and three user requests (two on lane 0, one on
+-- lane 1), with staging queues of 2 and FIFOs of 1, because two lines, two
+-- resets or four requests do not finish in five minutes.
 --
 -- Configurations (the Makefile sets the constants below for each):
 --   main      1 region of 2 chunks x 2 blocks, 2 pcs.
@@ -33,6 +41,10 @@
 --   noidle    roles without the outstanding copy test. Must fail.
 --   nodrain   main with two rst_mc_n and no drain assumption. Must fail.
 --   anyorder  main with two lines and copy reads in any order. Must fail.
+--   fabreset  roles with one rst_fab_n.
+--   fabnowait fabreset, no wait for the memory side's copy count. Must fail.
+--   fabbeats  fabreset, read data may follow its completion. Must fail.
+--   fabepoch  fabreset from epoch 1, epoch cleared by rst_fab_n. Must fail.
 --
 -- make model, rumur 2025.02.02, 2 threads (failing ones on 1 thread):
 --   see the model checking section of the specification
@@ -75,6 +87,20 @@ const
 
   MAX_RESETS : 1;
 
+  MAX_FAB_RESETS : 0;
+
+  -- after rst_fab_n, new migrations wait for the memory side's count of
+  -- copy requests taken and not completed
+  -- 0: no wait
+  -- 1: until the count is 0, with read data that may follow its completion
+  -- 2: until the count is 0, with every cprd beat ahead of its completion
+  FAB_WAIT : 2;
+
+  -- 1: rst_fab_n leaves the epoch bit as it is, 0: rst_fab_n clears it
+  KEEP_EPOCH : 1;
+
+  START_EPOCH : 0;
+
   COUNT_MAX : 8;
 
 type
@@ -108,6 +134,7 @@ type
     data : data_t;
     epoch : epoch_t;
     current : boolean;
+    old : boolean;
   end;
 
   -- copy state of one block: IDLE, READ (line held, read outstanding),
@@ -166,8 +193,15 @@ var
   truth : array [region_t] of array [chunk_t] of array [block_t] of data_t;
   owner : array [region_t] of array [chunk_t] of array [block_t] of place_t;
 
-  -- rst_mc_n pulses still allowed
+  -- cprd beats of copy reads taken before rst_fab_n, by epoch bit and by
+  -- the rst_mc_n pulses they have outlived
+  old_beats : array [epoch_t] of array [0..1] of count_t;
+
+  -- resets still allowed, and the wait after rst_fab_n
   resets_left : 0..MAX_RESETS;
+  fab_resets_left : 0..MAX_FAB_RESETS;
+  fab_waiting : boolean;
+  fab_reset_seen : boolean;
 
 -- places
 
@@ -298,6 +332,7 @@ begin
     for i : 0..STAGE_DEPTH-1 do
       if i < staging[k].count then
         if is_user(staging[k].entry[i]) & !frozen_read(staging[k].entry[i])
+           & !staging[k].entry[i].old
            & staging[k].entry[i].lane = request.lane
            & staging[k].entry[i].seq < request.seq
            & same_block(staging[k].entry[i], request.region, request.chunk, request.block) then
@@ -310,6 +345,7 @@ begin
     for i : 0..FIFO_DEPTH-1 do
       if i < channel[p].count then
         if is_user(channel[p].entry[i]) & !frozen_read(channel[p].entry[i])
+           & !channel[p].entry[i].old
            & channel[p].entry[i].lane = request.lane
            & channel[p].entry[i].seq < request.seq
            & same_block(channel[p].entry[i], request.region, request.chunk, request.block) then
@@ -369,9 +405,42 @@ end;
 
 function beats_in_flight() : boolean;
 begin
+  return (exists r : region_t do exists c : chunk_t do exists b : block_t do
+            exists e : epoch_t do !isundefined(beats[r][c][b][e]) end
+          end end end)
+         | (exists e : epoch_t do exists s : 0..1 do old_beats[e][s] != 0 end end);
+end;
+
+function copy_read_outstanding() : boolean;
+begin
   return exists r : region_t do exists c : chunk_t do exists b : block_t do
-    exists e : epoch_t do !isundefined(beats[r][c][b][e]) end
+    copy[r][c][b].state = READ
   end end end;
+end;
+
+-- The memory side counts the copy requests that the controllers have taken
+-- and not completed. A channel holds the requests of one pc in its FIFO and
+-- its controller, and after rst_fab_n only those that the controller took.
+-- With FAB_WAIT = 2 a copy read completes only once its beats are in.
+function memory_copy_count_zero() : boolean;
+begin
+  for p : pc_t do
+    for i : 0..FIFO_DEPTH-1 do
+      if i < channel[p].count then
+        if !is_user(channel[p].entry[i]) then
+          return false;
+        end;
+      end;
+    end;
+  end;
+  if FAB_WAIT = 2 then
+    for e : epoch_t do
+      if old_beats[e][0] != 0 then
+        return false;
+      end;
+    end;
+  end;
+  return true;
 end;
 
 function stale_beats() : boolean;
@@ -420,6 +489,7 @@ begin
   request.block := b;
   request.place := hashed_place(r);
   request.epoch := epoch;
+  request.old := false;
   staging_push(pc_ctl(source_pc(r)), request);
   copy[r][c][b].state := READ;
 end;
@@ -487,7 +557,7 @@ begin
       return false;
     end;
   end;
-  return !beats_in_flight();
+  return !fab_waiting & !beats_in_flight();
 end;
 
 startstate "reset"
@@ -540,8 +610,16 @@ begin
     tracker[0].write_count := 0;
     frame_used[1] := true;
   end;
-  epoch := 0;
+  epoch := START_EPOCH;
+  for e : epoch_t do
+    for n : 0..1 do
+      old_beats[e][n] := 0;
+    end;
+  end;
   resets_left := MAX_RESETS;
+  fab_resets_left := MAX_FAB_RESETS;
+  fab_waiting := false;
+  fab_reset_seen := false;
 end;
 
 -- a lane's next request, routed at I3 by s and d into the staging queue
@@ -567,6 +645,7 @@ ruleset l : lane_t; write : boolean; r : region_t; c : chunk_t; bl : block_t do
     request.block := bl;
     request.lane := l;
     request.seq := issued[l];
+    request.old := false;
     request.place := route(r, c, write);
     assert request.place = owner[r][c][bl] "user request routed to a place not holding the current data";
     staging_push(pc_ctl(place_pc(request.place)), request);
@@ -595,7 +674,7 @@ end;
 -- the controller serves the pc's oldest request
 ruleset p : pc_t do
   rule "controller serves"
-    channel[p].count > 0
+    channel[p].count > 0 & !channel[p].entry[0].old
   ==>
   var request : request_t;
   begin
@@ -638,6 +717,34 @@ ruleset p : pc_t do
       copy_completions[p] := copy_completions[p] + 1;
     end;
   end;
+
+  -- A request taken before rst_fab_n is served without the checks of the
+  -- address map it was routed by. A copy write among them has lost its data
+  -- and writes 1, a value that no user write carries.
+  rule "controller serves a request from before rst_fab_n"
+    channel[p].count > 0 & channel[p].entry[0].old
+  ==>
+  var request : request_t;
+  begin
+    request := channel[p].entry[0];
+    channel_pop(p);
+    switch request.kind
+    case USER_READ:
+    case USER_WRITE:
+      memory[request.place][request.chunk][request.block] := request.data;
+      if request.place = owner[request.region][request.chunk][request.block] then
+        truth[request.region][request.chunk][request.block] := request.data;
+      end;
+      refresh_reads(request.region, request.chunk, request.block, request.place);
+    case COPY_READ:
+      old_beats[request.epoch][0] := old_beats[request.epoch][0] + 1;
+      copy_completions[p] := copy_completions[p] + 1;
+    case COPY_WRITE:
+      memory[request.place][request.chunk][request.block] := 1;
+      refresh_reads(request.region, request.chunk, request.block, request.place);
+      copy_completions[p] := copy_completions[p] + 1;
+    end;
+  end;
 end;
 
 -- completions
@@ -649,8 +756,16 @@ ruleset p : pc_t do
   var c : chunk_t;
   begin
     copy_completions[p] := copy_completions[p] - 1;
-    assert copy_outstanding[p] > 0 "copy completion with no copy request outstanding";
-    copy_outstanding[p] := copy_outstanding[p] - 1;
+
+    -- the fabric side's count stops at 0, which only a completion of a
+    -- request from before rst_fab_n may reach, and with the wait only
+    -- while it lasts
+    if copy_outstanding[p] = 0 then
+      assert fab_reset_seen & (FAB_WAIT = 0 | fab_waiting)
+        "copy completion with no copy request outstanding";
+    else
+      copy_outstanding[p] := copy_outstanding[p] - 1;
+    end;
 
     -- counted by the destination pc
     if STRICT_ROUTE = 1 then
@@ -695,7 +810,7 @@ end;
 -- migration controller
 ruleset r : region_t; t : pc_t do
   rule "migration starts"
-    tracker[r].state = WAITING & target_allowed(r, t)
+    tracker[r].state = WAITING & !fab_waiting & target_allowed(r, t)
   ==>
   begin
     tracker[r].state := COPYING;
@@ -763,6 +878,7 @@ ruleset r : region_t; c : chunk_t; b : block_t do
     request.block := b;
     request.place := frame_place(tracker[r].target);
     request.data := copy[r][c][b].data;
+    request.old := false;
     staging_push(pc_ctl(tracker[r].target), request);
     copy[r][c][b].state := WRITE;
     undefine copy[r][c][b].data;
@@ -805,7 +921,7 @@ end;
 -- rst_mc_n, with the whole handshake as one step
 rule "rst_mc_n"
   resets_left > 0
-  & (NOC_DRAIN = 1 -> !stale_beats())
+  & (NOC_DRAIN = 1 -> !stale_beats() & old_beats[0][1] = 0 & old_beats[1][1] = 0)
 ==>
 var kept : stage_count_t;
 begin
@@ -850,6 +966,10 @@ begin
     end;
   end;
   epoch := 1 - epoch;
+  for e : epoch_t do
+    old_beats[e][1] := old_beats[e][0];
+    old_beats[e][0] := 0;
+  end;
   resets_left := resets_left - 1;
 end;
 
@@ -858,6 +978,104 @@ rule "no further rst_mc_n"
 ==>
 begin
   resets_left := 0;
+end;
+
+-- rst_fab_n, with the whole handshake as one step. A channel keeps the
+-- requests that its controller has taken, which are the oldest, and loses
+-- those still in the FIFO. Bit p of kept keeps channel p (PCS is at most 3).
+ruleset kept : 0..7 do
+  rule "rst_fab_n"
+    fab_resets_left > 0
+  ==>
+  var mask : 0..7;
+  var keep : boolean;
+  begin
+    -- staging queues, tracker, table, free frames and copy engine
+    undefine staging;
+    for k : ctl_t do
+      staging[k].count := 0;
+    end;
+    for r : region_t do
+      undefine tracker[r];
+      tracker[r].state := WAITING;
+      table[r].valid := false;
+      undefine table[r].pc;
+      for c : chunk_t do
+        for b : block_t do
+          copy[r][c][b].state := IDLE;
+          undefine copy[r][c][b].data;
+          owner[r][c][b] := hashed_place(r);
+          truth[r][c][b] := memory[hashed_place(r)][c][b];
+        end;
+      end;
+    end;
+
+    -- FIFOs emptied, completions dropped, fabric counts cleared
+    mask := kept;
+    for p : pc_t do
+      keep := mask % 2 = 1;
+      mask := mask / 2;
+      if keep then
+        for i : 0..FIFO_DEPTH-1 do
+          if i < channel[p].count then
+            channel[p].entry[i].old := true;
+          end;
+        end;
+      else
+        undefine channel[p].entry;
+        channel[p].count := 0;
+      end;
+      copy_completions[p] := 0;
+      copy_outstanding[p] := 0;
+      frame_used[p] := false;
+    end;
+
+    -- the NoC's side of the copy ports is reset with the fabric
+    undefine beats;
+    for e : epoch_t do
+      for n : 0..1 do
+        old_beats[e][n] := 0;
+      end;
+    end;
+
+    if KEEP_EPOCH = 0 then
+      epoch := 0;
+    end;
+    fab_waiting := FAB_WAIT != 0;
+    fab_reset_seen := true;
+    fab_resets_left := fab_resets_left - 1;
+  end;
+end;
+
+rule "no further rst_fab_n"
+  fab_resets_left > 0
+==>
+begin
+  fab_resets_left := 0;
+end;
+
+-- The wait ends once the count is 0 and the last completion has reached
+-- the fabric side's counts, which the count's own crossing guarantees.
+rule "wait after rst_fab_n ends"
+  fab_waiting
+  & memory_copy_count_zero()
+  & forall p : pc_t do copy_completions[p] = 0 end
+==>
+begin
+  fab_waiting := false;
+end;
+
+-- cprd: a beat of a read from before rst_fab_n can be taken by any line
+-- that has a read outstanding
+ruleset e : epoch_t; n : 0..1 do
+  rule "old cprd beat arrives"
+    old_beats[e][n] > 0
+  ==>
+  begin
+    assert !(e = epoch & copy_read_outstanding())
+      "cprd beat of a copy read from before rst_fab_n taken for a new read";
+    old_beats[e][n] := old_beats[e][n] - 1;
+  end;
 end;
 
 invariant "quiet state has every block at its routed place"
@@ -872,10 +1090,17 @@ invariant "quiet state has every block at its routed place"
 -- step left is then the only way to lose progress, and the checker's
 -- deadlock detection reports it unless it is the quiet final state.
 rule "all finished"
-  resets_left = 0 & all_done()
+  resets_left = 0 & fab_resets_left = 0 & all_done()
 ==>
 begin
 end;
+
+cover "migration held back by a copy request taken before rst_fab_n"
+  MAX_FAB_RESETS > 0 -> fab_waiting & !memory_copy_count_zero()
+                        & exists r : region_t do tracker[r].state = WAITING end;
+
+cover "cprd beat of a read from before rst_fab_n outlives rst_mc_n"
+  MAX_FAB_RESETS > 0 -> old_beats[0][1] + old_beats[1][1] > 0;
 
 cover "user data at the new place kept across rst_mc_n"
   epoch = 1 & tracker[0].state = COPYING & tracker[0].completed > 0
