@@ -195,7 +195,7 @@ var
 
   -- cprd beats of copy reads taken before rst_fab_n, by epoch bit and by
   -- the rst_mc_n pulses they have outlived
-  old_beats : array [epoch_t] of array [0..1] of count_t;
+  old_beats : array [epoch_t] of array [0..1] of 0..LINES;
 
   -- resets still allowed, and the wait after rst_fab_n
   resets_left : 0..MAX_RESETS;
