@@ -272,18 +272,24 @@ seed 7 also pass on that build.
        after reset, and they are taken as the answer to a new read of the
        same line.
      - high
-     - Open in the design. The role rule cannot see requests that a
-       controller took before ``rst_fab_n``. Until the RTL holds back
-       migrations after ``rst_fab_n`` for a drain time, the interface (Where
-       requests meet) requires ``rst_mc_n`` with every ``rst_fab_n`` taken
-       while a migration copies.
-     - ``test=fab_stale``, outside the regression because it fails
+     - Specified, not yet in the RTL. The memory side counts the copy
+       requests that the controllers have taken and not completed, and
+       ``rst_fab_n`` does not clear that count. After the handshake the
+       migration controller starts nothing until the count reads 0, a copy
+       read completes only after its ``cprd`` beats, and ``rst_fab_n``
+       leaves the epoch bit as it is (specification, Resets). The
+       interface no longer asks for ``rst_mc_n`` with ``rst_fab_n``. The RTL
+       change is an ECO on the routed database, still to be written.
+     - Murphi migration fabreset, fabnowait, fabbeats and fabepoch.
+       ``test=fab_stale``, outside the regression because it fails
      - fails (listed miss): on the RTL of ``a8621b1`` it stops on
        ``completed pointer 1 ahead of the completions returned (0)``
        (completions of controller 0 held across ``rst_fab_n``, then a
        migration into pc 4). The ``cprd`` part was
        worked on paper only, because the bench's controller model drops
-       read beats at ``rst_fab_n``.
+       read beats at ``rst_fab_n``. ``make -C model`` on ``cb8667a``
+       (rumur 2025.02.02): fabreset passes with 3,515,877 states in 63 s,
+       and fabnowait, fabbeats and fabepoch give their counterexamples.
    * - T2
      - The copy write request of line 3 is offered on ``egr2``, or already
        taken by controller 2, while its ``cpwr`` burst waits behind an
@@ -297,13 +303,15 @@ seed 7 also pass on that build.
        engine's pool belong to lines still being read, which have no request
        yet, so the pool adds no case.
      - medium
-     - Open. With ``rst_mc_n`` asserted together with ``rst_fab_n``, as the
-       interface now requires while a migration copies, the controllers drop
-       the write. What the NoC and a controller do with such a write after
-       ``rst_fab_n`` alone (for example complete it by ``id`` without
-       writing) is still to be stated.
-     - open: no test (``test=resets`` resets the fabric in mid-migration
-       only under the controller model's assumption)
+     - The interface (Copy write, Egress) now states it. The controller
+       must complete such a write with a copy completion, without waiting
+       for the missing beats, and may leave any data or none at its
+       location. After ``rst_fab_n`` the block starts no migration, which
+       could take the frame again, before that completion.
+     - Murphi migration fabreset (copy writes kept across ``rst_fab_n``
+       complete without their data). No bench test of the cut burst yet
+       (``test=resets`` resets the fabric in mid-migration only under the
+       controller model's assumption)
      - worked on paper against the RTL of ``5d8595c``. ``test=resets``
        passes in the Verilator run of T6 under that assumption.
    * - T3

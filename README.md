@@ -138,9 +138,12 @@ Open, in `signoff/pending` with its figure, cause and attempts:
   met. It changes the netlist, so signing it off takes two clean runs
   (views, then their rebuild).
 
-Found by the design review and open: `rst_fab_n` alone during a copy
-(review T1 and T2). The interface requires `rst_mc_n` with it meanwhile, and
-the bench's `fab_stale` test, outside the regression, fails on it.
+Found by the design review and open in the RTL: `rst_fab_n` alone during a
+copy (review T1 and T2). The specification now gives the fix, a memory-side
+count of copy requests that migrations wait on after `rst_fab_n`, and the
+migration model checks it. It will be an ECO on the routed database
+([eco/rst_fab/DESIGN.md](eco/rst_fab/DESIGN.md)), and until then the bench's
+`fab_stale` test, outside the regression, fails.
 
 ## Use
 
