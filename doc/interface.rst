@@ -66,6 +66,10 @@ Clocks, resets and test
      - west
      - Chain outputs. Tied low in the RTL and connected when the chains are stitched.
 
+Both resets must be asserted after power-on. The memory side's handshake
+flops, egress registers and count of copy requests are cleared only by
+``rst_mc_n``, and the fabric side's state only by ``rst_fab_n``.
+
 Ingress (north, 425 ps of ``clk_fab``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -216,17 +220,24 @@ follow in the order of their requests, one whole burst after another.
 
 ``rst_fab_n`` cuts the data of the copy writes whose requests the block has
 issued. ``cpwr_valid`` is 0 while ``rst_fab_n`` is low, and no beat is sent
-afterwards for such a write, so it may have had any number of its beats
-taken, from none to seven. Its request can still be offered on its egress
-port, since an offered request stays offered until taken, or can already be
-in the controller. The NoC drops the beats of it that it holds, as its side
-of the port is reset with the fabric. The controller must complete such a
-write with a copy completion as any other, without waiting for the beats
-that will not come, and may leave any data or none in its 256 B. How the NoC
-tells the controller which writes lost their data (for example by ``id``) is
-outside these ports. The frame it names is no longer mapped after the reset,
-and the block starts a new migration, which could take that frame again,
-only after this completion.
+afterwards for such a write. Any number of its beats may have been taken
+before, from none to all eight. Its request may be dropped with the staging
+queue or the egress FIFO, it may be offered on its egress port, where it
+stays until taken, or it may already be in the controller. A request that is
+in the egress FIFO when ``rst_fab_n`` falls can still move into the egress
+register in the few ``clk_mc`` cycles before the memory side sees the reset,
+so the NoC cannot tell from the beats which of these holds. The NoC drops
+every ``cpwr`` beat that it holds when ``rst_fab_n`` falls, as its side of
+the port is reset with the fabric, and a beat taken before ``rst_fab_n``
+falls must never be joined with a request that the block issues after it.
+This matters because the block issues the same tags again after the reset,
+when every tracker entry and buffer line is free. A controller that has or
+takes the request of such a write must complete it with a copy completion as
+any other, without waiting for beats that will not come, and may leave any
+data or none in its 256 B. How the NoC tells the controller which writes
+lost their data (for example by ``id``) is outside these ports. The frame it
+names is no longer mapped after the reset, and the block starts a new
+migration, which could take that frame again, only after this completion.
 
 Egress (south, 625 ps of ``clk_mc``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -328,7 +339,11 @@ taken before or after a ``rst_fab_n`` and a copy write whose data
 ``rst_fab_n`` cut (see Copy write). It returns a copy read's completion only
 after every beat of the read has been taken on ``cprd`` or dropped by the
 NoC. After ``rst_fab_n`` the block starts no migration until these
-completions have arrived, and it puts no time limit on them.
+completions have arrived, and it puts no time limit on them. The wait ends,
+and ``STATUS[4]`` falls, at most 3 ``clk_mc`` cycles and then 4 ``clk_fab``
+cycles after the ``clk_mc`` cycle in which the last of these completions is
+presented on ``egrK_cpl``, and never before the reset handshake ends. A
+``MIG_CMD`` held during the wait starts once the wait has ended.
 
 AHB-Lite control port (west, 520 ps of ``clk_fab``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

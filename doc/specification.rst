@@ -511,17 +511,21 @@ would carry the current epoch again and could be taken as the answer to a
 re-issued read of the same line.
 
 The epoch bit has no reset. It changes at the start of every memory-side
-handshake that the fabric side sees, also while the fabric side is in reset
-itself, and ``rst_fab_n`` leaves it as it is. Its value after power-on does
-not matter, since no copy read is outstanding then. If ``rst_fab_n`` cleared
-it, the bit would lose its relation to the reads issued before the reset: a
-read that a controller held across ``rst_fab_n`` and that a ``rst_mc_n``
-then cut could return beats that carry the epoch of the reads issued after
-both (model configuration fabepoch). A ``rst_fab_n`` that falls during a
-memory-side handshake can make the fabric side see that handshake twice, so
-that the bit changes back. That is harmless, because the NoC drops the beats
-that it holds when ``rst_fab_n`` falls, and the controllers hold no copy read
-then, since ``rst_mc_n`` has reset them.
+handshake that the fabric side sees, also while the fabric side's own
+handshake still holds its internal reset, and ``rst_fab_n`` leaves it as it
+is. While the fabric side's reset synchronizer is asserted the bit cannot
+change, because the fabric side then sees no memory-side request, so a
+memory-side handshake that starts while ``rst_fab_n`` is low changes it once
+the synchronizer has released. Its value after power-on does not matter,
+since no copy read is outstanding then. If ``rst_fab_n`` cleared it, the bit
+would lose its relation to the reads issued before the reset: a read that a
+controller held across ``rst_fab_n`` and that a ``rst_mc_n`` then cut could
+return beats that carry the epoch of the reads issued after both (model
+configuration fabepoch). A ``rst_fab_n`` that falls during a memory-side
+handshake can make the fabric side see that handshake twice, so that the bit
+changes back. That is harmless, because the NoC drops the beats that it
+holds when ``rst_fab_n`` falls, and the controllers hold no copy read then,
+since ``rst_mc_n`` has reset them.
 
 Migration controller and sampler
 --------------------------------
@@ -633,19 +637,24 @@ the port is reset with the fabric. While ``rst_mc_n`` is low, every
 reset synchronizer, which asserts without waiting for a clock edge.
 
 A reset must be low for at least 4 cycles of its own clock, ``clk_fab`` for
-``rst_fab_n`` and ``clk_mc`` for ``rst_mc_n``. A shorter pulse is not
-guaranteed to be seen. The synchronizer asserts at once and releases on the
-second edge after the input rises, and the first edge that finds it asserted
-sets the domain's handshake request. From then on the handshake holds the
-internal reset by itself, for at most 16 further cycles of the slower clock,
-and the sweep adds 256 ``clk_fab`` cycles after ``rst_fab_n``. The longest
-need of the input itself is the AHB front end's, whose outputs follow from
-the AHB inputs alone from the third cycle that ``rst_fab_n`` is low. Four
-cycles cover that with one to spare, and we take the same figure for
-``rst_mc_n``. The wait after ``rst_fab_n`` (below) adds nothing to it. Its
-flop is set by the internal reset, ``rst_fab_n`` does not touch the memory
-side's copy count, and the flag's synchronizer, cleared only while the
-reset synchronizer is asserted, has sampled the flag for more than two
+``rst_fab_n`` and ``clk_mc`` for ``rst_mc_n``. The synchronizer asserts at
+once and releases on the second edge after the input rises, so every edge
+until then finds it asserted, and the first of them sets the domain's
+handshake request. From then on the handshake holds the internal reset by
+itself, for at most 16 further cycles of the slower clock, and the sweep
+adds 256 ``clk_fab`` cycles after ``rst_fab_n``. Nothing else in the block
+needs the input itself to stay low. The AHB front end depends on
+``blocked``, which the internal reset and the sweep hold for far longer than
+the three cycles that the front end needs, and every other register with a
+reset takes it from the synchronizer or from the internal reset. The block
+therefore needs of a pulse only that it clears the two flops of the
+synchronizer, which takes far less than a cycle. The figure of 4 cycles is a
+margin over that for both resets, not a need of the block, and it is the
+length at which ``test=reset_min`` applies them. A shorter pulse is outside
+what is verified. The wait after ``rst_fab_n`` (below) adds nothing to it.
+Its flop is set by the internal reset, ``rst_fab_n`` does not touch the
+memory side's copy count, and the flag's synchronizer, cleared only while
+the reset synchronizer is asserted, has sampled the flag for more than two
 cycles before the handshake can end.
 
 ``rst_fab_n`` during a copy. The controllers are not reset by ``rst_fab_n``
@@ -692,15 +701,17 @@ The wait covers each case of T1 and T2:
   (interface, Copy write). The wait ends only after that completion, and a
   later migration into the same frame writes every block of it again.
 
-The wait lasts at least as long as the handshake, since its flop is held
-set by the internal reset. Beyond that it ends three ``clk_mc`` and three
-``clk_fab`` cycles (one ``clk_fab`` cycle more when a synchronizer resolves
-late) after the completion of the last copy request that a controller had
-taken before the reset. The block puts no bound on that. A controller that
-finishes its copy requests within the table sweep hides the wait from
-software, which cannot write a register before the sweep ends. A controller
-that never completes a copy request holds back every migration until
-``rst_mc_n``.
+The wait lasts at least as long as the handshake, since its flop is held set
+by the internal reset. Beyond that it ends within the bound that the
+interface gives (Egress) after the completion of the last copy request that
+a controller had taken before the reset. The completion register, the count
+and the flag take the three ``clk_mc`` cycles. The flag's two synchronizer
+flops and the wait flop take three of the four ``clk_fab`` cycles, and the
+fourth covers a synchronizer that resolves late. The block puts no bound on
+when that completion comes. A controller that finishes its copy requests
+within the table sweep hides the wait from software, which cannot write a
+register before the sweep ends. A controller that never completes a copy
+request holds back every migration until ``rst_mc_n``.
 
 We weighed two designs. Both need no new port and no new clock, and both
 need the epoch bit kept through ``rst_fab_n``, which removes the reset gates
