@@ -1,0 +1,112 @@
+{
+  "top": "mastic_ilv",
+  "files": [
+    "build/eco/rst_fab/rtl/ilv_clk_gate.sv",
+    "build/eco/rst_fab/rtl/ilv_clk_mux.sv",
+    "build/eco/rst_fab/rtl/ilv_copy.sv",
+    "build/eco/rst_fab/rtl/ilv_cpl_sync.sv",
+    "build/eco/rst_fab/rtl/ilv_egress_fifo.sv",
+    "build/eco/rst_fab/rtl/ilv_egress_xbar.sv",
+    "build/eco/rst_fab/rtl/ilv_hash.sv",
+    "build/eco/rst_fab/rtl/ilv_ingress.sv",
+    "build/eco/rst_fab/rtl/ilv_local_reg.sv",
+    "build/eco/rst_fab/rtl/ilv_migctl.sv",
+    "build/eco/rst_fab/rtl/ilv_occupancy.sv",
+    "build/eco/rst_fab/rtl/ilv_regfile_64x64.sv",
+    "build/eco/rst_fab/rtl/ilv_regs.sv",
+    "build/eco/rst_fab/rtl/ilv_remap.sv",
+    "build/eco/rst_fab/rtl/ilv_rst_sync.sv",
+    "build/eco/rst_fab/rtl/ilv_sampler.sv",
+    "build/eco/rst_fab/rtl/ilv_sram_256x128.sv",
+    "build/eco/rst_fab/rtl/ilv_sram_256x64.sv",
+    "build/eco/rst_fab/rtl/ilv_sram_64x256.sv",
+    "build/eco/rst_fab/rtl/ilv_sync.sv",
+    "build/eco/rst_fab/rtl/ilv_tracker.sv",
+    "build/eco/rst_fab/rtl/mastic_ilv.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_fab",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "clk_mc",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_fab_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_mc_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "mastic_ilv_tb",
+    "files": [
+      "build/eco/rst_fab/tb/ilv_ref_model.sv",
+      "build/eco/rst_fab/tb/ilv_tb_if.sv",
+      "build/eco/rst_fab/tb/ilv_bench.sv",
+      "build/eco/rst_fab/tb/ilv_ctrl_model.sv",
+      "build/eco/rst_fab/tb/ilv_lane_driver.sv",
+      "build/eco/rst_fab/tb/mastic_ilv_tb.sv"
+    ],
+    "inc": [
+      "build/eco/rst_fab/tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=resets,fab_stale +seed=2",
+      "+test=reset_min,fab_cut +seed=3",
+      "+test=reset_cross,reset_phase,fab_beats,fab_epoch +seed=4 +power_on_min +verilator+rand+reset+2",
+      "+test=copy_rate +seed=5",
+      "+test=stream_admit +seed=6",
+      "+test=copy_reset +seed=7",
+      "+test=ahb,flip_read,copy_shuffle,side_full +seed=8",
+      "+test=order +seed=9",
+      "+test=hash +seed=10",
+      "+test=sampler +seed=11",
+      "+test=stress +seed=12"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/eco/rst_fab/tb/ilv_ref_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_64x256",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_requests_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
