@@ -369,10 +369,26 @@ index c7faa93..8b02665 100644
  
    // Work left in the model
 diff --git a/tb/ilv_ref_model.sv b/tb/ilv_ref_model.sv
-index 504449a..c24faf2 100644
+index 504449a..5cc200f 100644
 --- a/tb/ilv_ref_model.sv
 +++ b/tb/ilv_ref_model.sv
-@@ -311,6 +311,24 @@ package ilv_ref_pkg;
+@@ -163,6 +163,7 @@ package ilv_ref_pkg;
+     int              chunks_done;
+     int              writes_taken;
+     longint unsigned accepted_cycle;
++    longint unsigned first_read_cycle;
+ 
+     function new(int ident, logic [18:0] reg_id);
+       id = ident;
+@@ -178,6 +179,7 @@ package ilv_ref_pkg;
+       wr_mask = 0;
+       chunks_done = 0;
+       writes_taken = 0;
++      first_read_cycle = 0;
+       new_known = 0;
+       new_pc_known = 0;
+       for (int c = 0; c < 512; c++) begin
+@@ -311,6 +313,24 @@ package ilv_ref_pkg;
      bit              inject_full;
      int              injected_full;
  
@@ -397,7 +413,7 @@ index 504449a..c24faf2 100644
      // Where and when each lane request was taken, for the directed tests
      longint unsigned took_acc [2][2048];
      longint unsigned took_cycle [2][2048];
-@@ -335,6 +353,16 @@ package ilv_ref_pkg;
+@@ -335,6 +355,16 @@ package ilv_ref_pkg;
        mem_clear = 0;
        inject_full = 0;
        injected_full = 0;
@@ -414,7 +430,7 @@ index 504449a..c24faf2 100644
        ahb_next_tag = 1;
        dummy_wait_max = 3;
        egr_ready_pct = 100;
-@@ -365,7 +393,9 @@ package ilv_ref_pkg;
+@@ -365,7 +395,9 @@ package ilv_ref_pkg;
        for (int k = 0; k < 4; k++) begin
          egr_hold[k] = 0;
          cpl_hold_k[k] = 0;
@@ -424,7 +440,7 @@ index 504449a..c24faf2 100644
        end
        for (int l = 0; l < 2; l++) begin
          gen_mode[l] = 0;
-@@ -434,7 +464,6 @@ package ilv_ref_pkg;
+@@ -434,7 +466,6 @@ package ilv_ref_pkg;
        free_list.delete();
        alias_place.delete();
        logical.delete();
@@ -432,7 +448,7 @@ index 504449a..c24faf2 100644
        mc_settled = 0;
      endfunction
  
-@@ -734,6 +763,32 @@ package ilv_ref_pkg;
+@@ -734,6 +765,32 @@ package ilv_ref_pkg;
            end
      endfunction
  
@@ -465,7 +481,7 @@ index 504449a..c24faf2 100644
      function void on_fab_reset();
        fab_gen++;
        fab_fall_mc = mc_cycle;
-@@ -1126,8 +1181,14 @@ package ilv_ref_pkg;
+@@ -1126,8 +1183,14 @@ package ilv_ref_pkg;
          if (!epoch_known) begin
            epoch_known = 1;
            epoch = id[9];
@@ -482,11 +498,20 @@ index 504449a..c24faf2 100644
          m = mig_of_source(gpc, r[40], loc);
          if (m == null)
            fail($sformatf("copy read %h at controller %0d belongs to no migration in progress", r, k));
+@@ -1165,6 +1228,8 @@ package ilv_ref_pkg;
+           m.rd_next = chunk + 1;
+           m.rd_next_valid = 1;
+           m.rd_seen[chunk] = 1;
++          if (m.first_read_cycle == 0)
++            m.first_read_cycle = fab_cycle;
+           if (m.old_last[chunk] != 0 && fab_cycle - m.old_last[chunk] <= 40) begin
+             front_hits++;
+             if (fab_cycle - m.old_last[chunk] < front_gap)
 diff --git a/tb/ilv_tests.svh b/tb/ilv_tests.svh
-index 6aeafec..6804d69 100644
+index 6aeafec..ce45202 100644
 --- a/tb/ilv_tests.svh
 +++ b/tb/ilv_tests.svh
-@@ -2799,18 +2799,97 @@
+@@ -2799,49 +2799,610 @@
      endtask
  
      // ---------------------------------------------------------------------
@@ -527,7 +552,7 @@ index 6aeafec..6804d69 100644
 +      model.take_frame(m);
 +    endtask
 +
-+    // Cycle of the first copy read of chunk 0, polled every cycle
++    // Cycle in which a controller took the migration's first copy read
 +    task wait_chunk0(input ilv_mig m, input int limit, input string what, output longint unsigned at);
 +      int n;
 +      n = 0;
@@ -537,7 +562,7 @@ index 6aeafec..6804d69 100644
 +        if (n > limit)
 +          fail($sformatf("%s: chunk 0 of region %h never started", what, m.region));
 +      end
-+      at = model.fab_cycle;
++      at = m.first_read_cycle;
 +    endtask
 +
 +    // Copy until d reaches the given chunk, checking d against the completions at every read
@@ -578,24 +603,32 @@ index 6aeafec..6804d69 100644
 +    // ---------------------------------------------------------------------
 +    // fab_stale: completions of copy requests held across rst_fab_n alone
 +    // ---------------------------------------------------------------------
-+    // Controller 0 holds the completions of pc 4's copy reads through rst_fab_n. A migration into
-+    // pc 4 commanded after it waits until they have returned, and its completed pointer never
-+    // counts them as its own copy writes.
++    // Two migrations, pc 4 into pc 20 and pc 9 into pc 28, give copy requests to all four
++    // controllers, and every completion is held through rst_fab_n. A migration into pc 4
++    // commanded after it waits until they have returned, four in a clk_mc cycle, and its
++    // completed pointer never counts them as its own copy writes.
 +    task test_fab_stale();
 +      ilv_mig          m;
++      ilv_mig          m1;
 +      ilv_mig          m2;
 +      ilv_mig          m3;
 +      logic [31:0]     v;
 +      logic [31:0]     st;
 +      longint unsigned release_cycle;
 +      longint unsigned start_cycle;
++      int              held_pcs [3];
++      held_pcs = '{9, 20, 28};
 +
 +      lanes_idle();
        reg_write(REG_CTRL, 32'h4);
        reg_write(REG_PACE, 32'h0030_00FF);
        model.cprd_delay = 40;
-@@ -2819,29 +2898,500 @@
+-      model.cpl_hold_k[0] = 1;
++      model.cpl_hold = 1;
+       push_frame(5'd20, 15'h0901);
++      push_frame(5'd28, 15'h0904);
        migrate(pool_region(4, 0), 5'd20, 1, 1, m);
++      migrate(pool_region(9, 0), 5'd28, 1, 1, m1);
        cycles(800);
        read_occ(4, v);
 -      $display("fab_stale: before rst_fab_n: OCC of pc 4 = %h (copy outstanding %0d)", v, v[15:8]);
@@ -607,6 +640,11 @@ index 6aeafec..6804d69 100644
 +      note($sformatf("fab_stale: before rst_fab_n, OCC of pc 4 %h (%0d copy requests outstanding)", v, v[15:8]));
 +      if (v[15:8] == 0)
 +        fail("fab_stale: controller 0 holds no copy request of pc 4");
++      foreach (held_pcs[i]) begin
++        read_occ(held_pcs[i], v);
++        if (v[15:8] == 0)
++          fail($sformatf("fab_stale: no copy request of pc %0d held", held_pcs[i]));
++      end
 +
 +      fab_reset_min("fab_stale rst_fab_n");
 +      note($sformatf("fab_stale: %0d copy requests from before rst_fab_n held", model.pre_outstanding()));
@@ -622,10 +660,6 @@ index 6aeafec..6804d69 100644
 -      $display("fab_stale: migration into pc 4 accepted at cycle %0d", model.fab_cycle);
 -      n = 0;
 -      while (!m2.rd_seen[0]) begin
--        cycles(1);
--        n++;
--        if (n > 5000)
--          fail("fab_stale: chunk 0 never started");
 +      push_frame(5'd28, 15'h0903);
 +      command_migration(pool_region(12, 0), 5'd4, m2);
 +      cycles(24);
@@ -634,7 +668,7 @@ index 6aeafec..6804d69 100644
 +        flag("fab_stale", $sformatf("STATUS %h: the command during the wait was refused, not held", st));
 +      if (st[13:8] != 0)
 +        flag("fab_stale", $sformatf("STATUS %h: the command was taken during the wait", st));
-+      command_migration(pool_region(9, 0), 5'd28, m3);
++      command_migration(pool_region(1, 0), 5'd28, m3);
 +      cycles(4);
 +      read_status("fab_stale second command", st);
 +      if (!st[3])
@@ -647,21 +681,16 @@ index 6aeafec..6804d69 100644
 +        cycles(30);
 +        read_status("fab_stale during the wait", st);
 +        if (m2.rd_seen[0])
-+          flag("fab_stale", "chunk 0 of the migration into pc 4 started while controller 0 held the completions");
-       end
--      $display("fab_stale: chunk 0 of the migration into pc 4 started at cycle %0d; completions of controller 0 released", model.fab_cycle);
++          flag("fab_stale", "chunk 0 of the migration into pc 4 started while the controllers held the completions");
++      end
 +      release_cycle = model.fab_cycle;
-       model.cpl_hold_k[0] = 0;
--      for (int i = 0; i < 40; i++) begin
--        cycles(10);
--        read_ptr(m2, s, d);
--        $display("fab_stale: cycle %0d: s %0d d %0d, chunks with all 16 copy-write completions %0d", model.fab_cycle, s, d, m2.lowest_open());
++      model.cpl_hold = 0;
 +      wait_migration_taken(m2, 0, 2000, "fab_stale");
 +      wait_chunk0(m2, 2000, "fab_stale", start_cycle);
-+      note($sformatf("fab_stale: completions released at cycle %0d, the last returned at %0d, chunk 0 started at %0d",
++      note($sformatf("fab_stale: completions released at cycle %0d, the last returned at %0d, the first copy read taken at %0d",
 +                     release_cycle, model.pre_last_cpl_fab, start_cycle));
 +      if (start_cycle <= model.pre_last_cpl_fab)
-+        flag("fab_stale", $sformatf("chunk 0 started at cycle %0d, before the last held completion at %0d",
++        flag("fab_stale", $sformatf("the first copy read of the migration into pc 4 was taken at cycle %0d, before the last held completion at %0d",
 +                                    start_cycle, model.pre_last_cpl_fab));
 +
 +      // d follows the copy-write completions of the migration alone
@@ -843,10 +872,19 @@ index 6aeafec..6804d69 100644
 +      migrate(pool_region(4, 0), 5'd20, 1, 1, m);
 +      ended = model.fab_cycle + 2000;
 +      while (!m.rd_seen[0] || !model.epoch_known) begin
-+        cycles(1);
+         cycles(1);
+-        n++;
+-        if (n > 5000)
+-          fail("fab_stale: chunk 0 never started");
 +        if (model.fab_cycle > ended)
 +          fail($sformatf("%s: no copy read of pc 4", what));
-+      end
+       end
+-      $display("fab_stale: chunk 0 of the migration into pc 4 started at cycle %0d; completions of controller 0 released", model.fab_cycle);
+-      model.cpl_hold_k[0] = 0;
+-      for (int i = 0; i < 40; i++) begin
+-        cycles(10);
+-        read_ptr(m2, s, d);
+-        $display("fab_stale: cycle %0d: s %0d d %0d, chunks with all 16 copy-write completions %0d", model.fab_cycle, s, d, m2.lowest_open());
 +      if (model.epoch != mc_cut) begin
 +        pulse_reset(0, 1, $urandom_range(7), 0.0, 4.0, 0.0);
 +        wait_ready(400, what);
@@ -856,7 +894,7 @@ index 6aeafec..6804d69 100644
 +          if (model.fab_cycle > ended)
 +            fail($sformatf("%s: no copy read of pc 4 after rst_mc_n", what));
 +        end
-       end
++      end
 +      cycles(300);
 +      read_occ(4, v);
 +      note($sformatf("%s: copy reads of epoch %0d, %0d held by controller 0", what, model.epoch, v[15:8]));
@@ -925,7 +963,7 @@ index 6aeafec..6804d69 100644
 +        end
 +        cycles(40);
 +        model.cprd_hold = 0;
-+      end
+       end
 +      copy_chunks(m2, 2, 8000, what);
 +      copy_pause();
 +      read_back_chunks(m2, 2);
