@@ -508,10 +508,10 @@ index 504449a..5cc200f 100644
              front_hits++;
              if (fab_cycle - m.old_last[chunk] < front_gap)
 diff --git a/tb/ilv_tests.svh b/tb/ilv_tests.svh
-index 6aeafec..ce45202 100644
+index 6aeafec..7b9b004 100644
 --- a/tb/ilv_tests.svh
 +++ b/tb/ilv_tests.svh
-@@ -2799,49 +2799,610 @@
+@@ -2799,49 +2799,683 @@
      endtask
  
      // ---------------------------------------------------------------------
@@ -660,6 +660,10 @@ index 6aeafec..ce45202 100644
 -      $display("fab_stale: migration into pc 4 accepted at cycle %0d", model.fab_cycle);
 -      n = 0;
 -      while (!m2.rd_seen[0]) begin
+-        cycles(1);
+-        n++;
+-        if (n > 5000)
+-          fail("fab_stale: chunk 0 never started");
 +      push_frame(5'd28, 15'h0903);
 +      command_migration(pool_region(12, 0), 5'd4, m2);
 +      cycles(24);
@@ -699,6 +703,84 @@ index 6aeafec..ce45202 100644
 +      read_back_chunks(m2, 3);
 +      drain_all(8000);
 +      model.cprd_delay = 40;
++    endtask
++
++    // ---------------------------------------------------------------------
++    // fab_cand: a sampler candidate during the wait after rst_fab_n alone
++    // ---------------------------------------------------------------------
++    // Controller 0 holds the copy-read completions of a migration out of pc 4 through rst_fab_n.
++    // During the wait a region becomes a candidate on its twelfth sample, in a window far longer
++    // than the test, so the candidate stays held. No migration starts while STATUS[4] is 1, and
++    // the candidate starts once the held completions have returned.
++    task test_fab_cand();
++      ilv_mig          m;
++      ilv_mig          c;
++      logic [31:0]     st;
++      logic [18:0]     r;
++      logic [4:0]      target;
++      longint unsigned start_cycle;
++
++      if (model.active_migrations() > 0) begin
++        fab_reset_min("fab_cand start");
++        wait_copy_idle(4000, "fab_cand start");
++      end
++      lanes_idle();
++      reg_write(REG_CTRL, 32'h4);
++      reg_write(REG_PACE, 32'h0030_00FF);
++      model.cprd_delay = 40;
++      model.cpl_hold_k[0] = 1;
++      push_frame(5'd20, 15'h0D01);
++      migrate(pool_region(4, 0), 5'd20, 1, 1, m);
++      cycles(800);
++      fab_reset_min("fab_cand rst_fab_n");
++      note($sformatf("fab_cand: %0d copy requests from before rst_fab_n held", model.pre_outstanding()));
++      if (model.pre_outstanding() == 0)
++        fail("fab_cand: no copy request held across rst_fab_n");
++
++      // Every request is sampled, and the only free frame is behind another controller than the
++      // region's hashed pc
++      r = {11'h5A5, 8'hFC};
++      target = (model.hashed_place({r, 21'b0}).pc[4:3] == 2'd3) ? 5'd12 : 5'd28;
++      reg_write(REG_SAMPLE, 32'hFFFF_0000);
++      reg_write(REG_HOT, 32'd12);
++      reg_write(REG_ADMIT, 32'h1800);
++      reg_write(REG_PACE, 32'h0030_00FF);
++      push_frame(target, 15'h0D02);
++      reg_write(REG_CTRL, 32'h7);
++      c = model.add_migration(r, target, 1);
++      for (int i = 0; i < 12; i++) begin
++        send(0, {r, 9'(i), 4'(i), 8'b0}, 4'd1, 3'd0, 1'b0, 1'b1);
++        wait_sent(200);
++        cycles(8);
+       end
+-      $display("fab_stale: chunk 0 of the migration into pc 4 started at cycle %0d; completions of controller 0 released", model.fab_cycle);
++      for (int i = 0; i < 10; i++) begin
++        cycles(50);
++        read_status("fab_cand during the wait", st);
++        if (!st[4])
++          fail($sformatf("fab_cand: STATUS %h, the wait ended with the completions held", st));
++        if (st[13:8] != 0)
++          flag("fab_cand", $sformatf("STATUS %h: a candidate was taken during the wait", st));
++      end
++
+       model.cpl_hold_k[0] = 0;
+-      for (int i = 0; i < 40; i++) begin
+-        cycles(10);
+-        read_ptr(m2, s, d);
+-        $display("fab_stale: cycle %0d: s %0d d %0d, chunks with all 16 copy-write completions %0d", model.fab_cycle, s, d, m2.lowest_open());
++      wait_migration_taken(c, 0, 3000, "fab_cand");
++      reg_write(REG_CTRL, 32'h4);
++      wait_chunk0(c, 2000, "fab_cand", start_cycle);
++      note($sformatf("fab_cand: region %h became a migration to pc %0d, the last held completion returned at cycle %0d, the first copy read taken at %0d",
++                     r, c.new_pc, model.pre_last_cpl_fab, start_cycle));
++      if (start_cycle <= model.pre_last_cpl_fab)
++        flag("fab_cand", $sformatf("the first copy read of the candidate was taken at cycle %0d, before the last held completion at %0d",
++                                   start_cycle, model.pre_last_cpl_fab));
++      copy_chunks(c, 2, 6000, "fab_cand");
++      copy_pause();
++      read_back_chunks(c, 2);
++      drain_all(8000);
++      reg_write(REG_HOT, 32'h40);
 +    endtask
 +
 +    // ---------------------------------------------------------------------
@@ -830,7 +912,7 @@ index 6aeafec..ce45202 100644
 +
 +        // End the migration, with nothing held
 +        fab_reset_min("fab_cut end");
-+      end
+       end
 +      $display("FIGURE fab_wait_end_cycles_max %0d", wait_max);
 +      model.chase_mig = -1;
 +      model.cprd_delay = 40;
@@ -872,19 +954,10 @@ index 6aeafec..ce45202 100644
 +      migrate(pool_region(4, 0), 5'd20, 1, 1, m);
 +      ended = model.fab_cycle + 2000;
 +      while (!m.rd_seen[0] || !model.epoch_known) begin
-         cycles(1);
--        n++;
--        if (n > 5000)
--          fail("fab_stale: chunk 0 never started");
++        cycles(1);
 +        if (model.fab_cycle > ended)
 +          fail($sformatf("%s: no copy read of pc 4", what));
-       end
--      $display("fab_stale: chunk 0 of the migration into pc 4 started at cycle %0d; completions of controller 0 released", model.fab_cycle);
--      model.cpl_hold_k[0] = 0;
--      for (int i = 0; i < 40; i++) begin
--        cycles(10);
--        read_ptr(m2, s, d);
--        $display("fab_stale: cycle %0d: s %0d d %0d, chunks with all 16 copy-write completions %0d", model.fab_cycle, s, d, m2.lowest_open());
++      end
 +      if (model.epoch != mc_cut) begin
 +        pulse_reset(0, 1, $urandom_range(7), 0.0, 4.0, 0.0);
 +        wait_ready(400, what);
@@ -963,7 +1036,7 @@ index 6aeafec..ce45202 100644
 +        end
 +        cycles(40);
 +        model.cprd_hold = 0;
-       end
++      end
 +      copy_chunks(m2, 2, 8000, what);
 +      copy_pause();
 +      read_back_chunks(m2, 2);
@@ -1153,14 +1226,15 @@ index 6aeafec..ce45202 100644
 +      model.cprd_delay = 40;
      endtask
 diff --git a/tb/mastic_ilv_tb.sv b/tb/mastic_ilv_tb.sv
-index 7215e79..b8251b7 100644
+index 7215e79..a9db051 100644
 --- a/tb/mastic_ilv_tb.sv
 +++ b/tb/mastic_ilv_tb.sv
-@@ -556,6 +556,11 @@ module mastic_ilv_tb;
+@@ -556,6 +556,12 @@ module mastic_ilv_tb;
        "flip_read":    return 40000;
        "copy_shuffle": return 120000;
        "side_full":    return 60000;
 +      "fab_stale":    return 20000;
++      "fab_cand":     return 20000;
 +      "fab_cut":      return 150000;
 +      "fab_beats":    return 30000;
 +      "fab_epoch":    return 60000;
@@ -1168,10 +1242,11 @@ index 7215e79..b8251b7 100644
        default:        return 100000;
      endcase
    endfunction
-@@ -595,6 +600,10 @@ module mastic_ilv_tb;
+@@ -595,6 +601,11 @@ module mastic_ilv_tb;
          "copy_shuffle": bench.test_copy_shuffle();
          "side_full":    bench.test_side_full();
          "fab_stale":    bench.test_fab_stale();
++        "fab_cand":     bench.test_fab_cand();
 +        "fab_cut":      bench.test_fab_cut();
 +        "fab_beats":    bench.test_fab_beats();
 +        "fab_epoch":    bench.test_fab_epoch();
