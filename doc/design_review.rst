@@ -6,12 +6,14 @@ R13 and the second the cases S1 to S6. Two later changes of the architecture,
 the hold pool of the copy engine and the routing of reads to the old place of
 a started chunk with a side buffer for waiting writes, were worked through the
 cases T1 to T11. The change for ``rst_fab_n`` alone during a copy
-(specification, Resets), which is specified and planned as an ECO but not yet
-written, was worked through T12 to T23 against the specification and interface
-of ``7cf364e``, the ECO's design note (``rst_fab_n`` alone during a copy) and
-the RTL of ``7cf364e``. Those cases were worked on paper only, and no bench or
-model run was made for them. Each row below gives the failing case, the answer
-in the design and the test or run that checks it.
+(specification, Resets), specified as an ECO, was worked through T12 to T23
+on paper against the specification and interface of ``7cf364e``, the ECO's
+design note (``rst_fab_n`` alone during a copy) and the RTL of ``7cf364e``.
+The ECO is now written as a patch of the RTL and one of the bench, and the
+status of T1, T2 and T12 to T23 gives their bench runs on the patched RTL
+(``make eco_bench THREADS=2``, which applies both patches to copies of
+``rtl/`` and ``tb/``). Each row below gives the failing case, the answer in
+the design and the test or run that checks it.
 
 Bench tests are runs of the top-level bench, named by their ``test=NAME``
 argument. Model configurations are those of the Model checking section of the
@@ -284,20 +286,26 @@ seed 7 also pass on that build.
        read completes only after its ``cprd`` beats, and ``rst_fab_n``
        leaves the epoch bit as it is (specification, Resets). The
        interface no longer asks for ``rst_mc_n`` with ``rst_fab_n``. The RTL
-       change is an ECO on the routed database, still to be written.
+       change is written as the ECO's RTL patch, which still has to be
+       applied to the routed database.
      - Murphi migration fabreset, fabnowait, fabbeats and fabepoch.
-       ``test=fab_stale``, outside the regression because it fails
-     - fails (listed miss): on the RTL of ``a8621b1`` it stops on
-       ``completed pointer 1 ahead of the completions returned (0)``
-       (completions of controller 0 held across ``rst_fab_n``, then a
-       migration into pc 4). The ``cprd`` part was
-       worked on paper only, because the bench's controller model drops
-       read beats at ``rst_fab_n``. ``make -C model`` on ``cb8667a``
-       (rumur 2025.02.02): fabreset passes with 3,515,877 states in 63 s,
-       and fabnowait, fabbeats and fabepoch give their counterexamples.
-       The planned ECO was worked on paper against this case (T12). As
-       written, the test would also fail on the patched RTL, so it must be
-       rewritten with the patch.
+       ``test=fab_stale``, ``test=fab_beats``, ``test=fab_epoch`` and
+       ``test=fab_cand`` in the ECO's regression
+     - passes with the ECO: ``make eco_bench THREADS=2`` on ``0aea467``
+       passes all 12 runs. ``fab_stale`` holds 187 copy requests of four
+       controllers across the reset, and the held command's first copy
+       read comes after the last held completion. In ``fab_beats`` and
+       ``fab_epoch`` controller 0 holds 16 copy reads across the reset and
+       returns their beats, which are dropped, also where ``rst_mc_n``
+       follows in the handshake or the wait. On ``rtl/`` as
+       released with the bench patch each of the four fails alone
+       (``fab_stale``: ``STATUS[4]`` 0 with 189 held and the command taken
+       during the wait; ``fab_beats``: a copy read taken while 16 are
+       held; ``fab_epoch``: a read of epoch 1 where 0 is expected), and the
+       released ``rtl/`` keeps the fault until the ECO is in the routed
+       database. ``make -C model`` on ``cb8667a`` (rumur 2025.02.02):
+       fabreset passes with 3,515,877 states in 63 s, and fabnowait,
+       fabbeats and fabepoch give their counterexamples.
    * - T2
      - The copy write request of line 3 is offered on ``egr2``, or already
        taken by controller 2, while its ``cpwr`` burst waits behind an
@@ -317,13 +325,14 @@ seed 7 also pass on that build.
        location. After ``rst_fab_n`` the block starts no migration, which
        could take the frame again, before that completion.
      - Murphi migration fabreset (copy writes kept across ``rst_fab_n``
-       complete without their data). No bench test of the cut burst yet
-       (``test=resets`` resets the fabric in mid-migration only under the
-       controller model's assumption)
-     - worked on paper against the RTL of ``5d8595c``. ``test=resets``
-       passes in the Verilator run of T6 under that assumption. Worked
-       again on paper against the planned ECO (T13), which adds the request
-       dropped with the staging queue or the FIFO.
+       complete without their data). ``test=fab_cut`` (T13)
+     - passes with the ECO: ``test=fab_cut`` cuts the burst after 0 to 8
+       beats with the request in each of the four places of T13, and the
+       next migration into the frame starts only after the cut write's
+       completion and reads back the two chunks it copied (``make eco_bench
+       THREADS=2`` on ``0aea467``, the run with seed 3). On ``rtl/`` as
+       released with the bench patch it fails on a copy read taken while
+       the cut write is still offered on ``egr2``.
    * - T3
      - The Murphi models of reads at the old place of a started chunk and of
        the side buffer, as of ``d347900``.
@@ -490,8 +499,14 @@ seed 7 also pass on that build.
      - ``test=fab_stale``, rewritten as the ECO's design note plans
        (command held and ``STATUS[4]`` at 1 before the release) and joining
        the regression
-     - worked on paper against the plan. open: test to be written with
-       the patch
+     - passes: ``make eco_bench THREADS=2`` on ``0aea467``, run
+       ``test=resets,fab_stale,fab_cand`` with seed 2. With 187 copy
+       requests held after the sweep, the command is held and a second one
+       refused while ``STATUS[4]`` is 1. The completions are released at
+       cycle 38,759, the last returns at 38,824 and the held command's
+       first copy read is taken at 38,873, and ``d`` follows the new
+       migration's own copy writes for three chunks. Seeds 21 to 28 pass as
+       well (on ``61c9ffc``).
    * - T13
      - ``rst_fab_n`` alone falls in each cycle of the ``cpwr`` burst of
        line 3 into pc 20 (before beat 0, at beats 0 to 7, after beat 7
@@ -514,13 +529,16 @@ seed 7 also pass on that build.
        block issues after it. The plan covers the other cases. An offered
        copy request keeps the flag at 1, then its take register does, then
        the count, until the controller completes the write without data.
-     - A directed cpwr-cut test: ``rst_fab_n`` alone at each beat of a
+     - ``test=fab_cut``: ``rst_fab_n`` alone at each beat of a
        burst and after beat 7, with the request held in the staging queue,
        the FIFO and the egress register (``egr_hold``) and in the
        controller model. It checks that the wait ends only after the write
        completes and that no earlier beat is joined with a later request.
-     - worked on paper against the RTL of ``7cf364e`` and the plan.
-       Interface changed. open: test to be written with the patch
+     - passes: ``test=fab_cut``, all 36 cases (``make eco_bench
+       THREADS=2`` on ``0aea467``, run ``test=reset_min,fab_cut`` with
+       seed 3). The wait ends at most 10 ``clk_fab`` cycles, as polled,
+       after the cut write's completion. Seeds 21 to 28 pass as well (on
+       ``61c9ffc``). Interface changed.
    * - T14
      - ``rst_mc_n`` falls while the request of line 3's copy write is in
        the egress FIFO and beat 0 of its burst has been offered. The burst
@@ -543,7 +561,8 @@ seed 7 also pass on that build.
        such bursts by its own record of memory resets and line fills. A
        directed test is to follow the rule.
      - worked on paper against the RTL of ``7cf364e``. open: no test until
-       the rule is stated
+       the rule is stated. Outside the ECO, whose regression still passes
+       ``test=copy_reset`` (``make eco_bench THREADS=2`` on ``0aea467``)
    * - T15
      - A copy read of pc 4 from epoch E is held by controller 0 when the
        resets fall together or overlap. ``rst_fab_n`` falls, then
@@ -563,12 +582,21 @@ seed 7 also pass on that build.
        changes also while the fabric side is in reset. It cannot while the
        reset synchronizer is asserted, since ``mc_busy`` is then 0, and it
        changes once the synchronizer releases. The sentence is corrected.
-     - A reset-overlap test: a read held across ``rst_fab_n``, then
+     - ``test=fab_epoch``: a read held across ``rst_fab_n``, then
        ``rst_mc_n`` at each ``clk_fab`` phase of the handshake and of the
        wait, with the controller model returning the held read's beats.
-       ``test=reset_phase`` and ``test=reset_min`` for the handshake
-     - worked on paper against the RTL of ``7cf364e`` and the plan.
-       Specification changed. open: test to be written with the patch
+       ``test=reset_cross``, ``test=reset_phase`` and ``test=reset_min``
+       for the handshake
+     - partly run, passes: ``test=fab_epoch`` holds 16 reads across
+       ``rst_fab_n``, returns the beats of those that the controller serves
+       before the memory reset, and applies ``rst_mc_n`` 0 to 14
+       ``clk_fab`` cycles after ``rst_fab_n`` rises, in even steps, and
+       once in the wait. ``test=reset_cross`` applies both resets together
+       and overlapping in either order at their minimum length during a
+       copy. Both pass in the run with seed 4 of ``make eco_bench
+       THREADS=2`` on ``0aea467``. Specification changed. open: the odd
+       cycles of the handshake, and a ``rst_fab_n`` that cuts a memory-side
+       handshake with a read held, as directed cases
    * - T16
      - Each reset at exactly 4 cycles of its own clock, at each eighth of a
        ``clk_fab`` period, alone and together, with copy requests held by
@@ -592,8 +620,12 @@ seed 7 also pass on that build.
      - ``test=reset_min`` (4.0 cycles of each reset at eight phases, alone
        and together). It holds every completion across the pulse, so with
        the patch it also runs the wait.
-     - worked on paper against the RTL of ``7cf364e`` and the plan.
-       Specification changed. open: to be run with the patch
+     - passes: ``test=reset_min`` (run with seed 3) and
+       ``test=reset_cross``, whose every reset is at its minimum length
+       (run with seed 4), in ``make eco_bench THREADS=2`` on ``0aea467``.
+       The run with seed 4 also starts from a random state with both
+       resets low for exactly 4 cycles from time 0 (``+power_on_min``).
+       Specification changed.
    * - T17
      - An AHB transfer and a NoC request or ``cprd`` beat in the first cycle
        after ``rst_fab_n`` rises, after the internal reset ends and after
@@ -617,8 +649,12 @@ seed 7 also pass on that build.
      - ``test=reset_min`` and ``test=ahb`` (a transfer in every cycle around
        a reset). ``test=fab_stale`` for a ``MIG_CMD`` in the first cycle
        after the sweep
-     - worked on paper against the RTL of ``7cf364e`` and the plan. open:
-       the ``MIG_CMD`` case to be written with the patch
+     - partly run, passes: ``test=reset_cross`` puts an AHB write and a
+       lane request in the first ``clk_fab`` cycle after the last reset
+       input rises, for each kind of reset at 24 points of a request's
+       crossing (``make eco_bench THREADS=2`` on ``0aea467``, seed 4).
+       open: no test writes a ``MIG_CMD`` in the first cycle after the
+       sweep. ``fab_stale`` writes its command a few transfers later
    * - T18
      - A controller holds more than 255 requests of one pseudo-channel, for
        example the copy reads of a migration out of pc 4 whose completions
@@ -640,8 +676,10 @@ seed 7 also pass on that build.
        ECO's count inherits it.
      - no test. The controller model takes at most 48 requests
        (``ctrl_cap``) for each controller
-     - worked on paper against the RTL of ``7cf364e``. open: interface to
-       be changed with the patch
+     - open: interface not changed, and no test. A hand mutant that keeps
+       8 bits of the count passes all 12 runs of the ECO's regression on
+       ``61c9ffc`` for the same reason (the ECO's design note, Mutants of
+       the ECO's logic)
    * - T19
      - A copy completion with no counted take: one for a request taken in
        the same cycle, one for a request taken before a ``rst_mc_n``, or a
@@ -664,8 +702,14 @@ seed 7 also pass on that build.
      - ``test=fab_stale`` with copy takes and completions on all four
        controllers in one ``clk_mc`` cycle and ``rst_mc_n`` during the
        wait, which also lets the mutants check reach the count's adder
-     - worked on paper against the plan. open: test to be written with the
-       patch
+     - partly run, passes: ``fab_stale`` takes and completes copy
+       requests on all four controllers, up to four completions in a
+       ``clk_mc`` cycle, and ``fab_epoch`` applies ``rst_mc_n`` during the
+       wait (``make eco_bench THREADS=2`` on ``0aea467``). Hand mutants of
+       the count's adder (the change without its sign, the completions of
+       one controller left out) fail the regression of ``61c9ffc``. The
+       mutants check of ``0aea467`` draws no mutant in the count. open: the
+       specification does not state the wrap
    * - T20
      - The last copy completion comes at each ``clk_fab`` phase against the
        end of the handshake, and the flag's synchronizer and the Gray
@@ -686,8 +730,14 @@ seed 7 also pass on that build.
      - ``test=fab_stale`` with the release at each of eight ``clk_fab``
        phases. The crossing check of ``signoff`` with the plan's
        ``[[crossing]]`` entry
-     - worked on paper against the RTL of ``7cf364e`` and the plan. open:
-       test to be written with the patch
+     - partly run, passes: the 36 releases of ``fab_cut`` and those of
+       ``fab_stale`` and ``fab_cand`` fall at varied phases. Every
+       ``STATUS`` read checks the bench's bound of 12 ``clk_fab`` cycles,
+       and in ``fab_cut`` the wait ended at most 10 cycles after the last
+       completion (``make eco_bench THREADS=2`` on ``0aea467``). The ``[[crossing]]`` entry is in the ECO's signoff
+       configuration since ``64f9948``. open: the release at each of eight
+       phases as a directed case, and the crossings check, which needs the
+       ECO's netlist
    * - T21
      - Power-on with ``rst_fab_n`` alone, and power-on in a four-state
        simulation with both resets.
@@ -706,8 +756,11 @@ seed 7 also pass on that build.
        simulator and are not affected.
      - ``scripts/reset_4state.sh`` and the gatesim check of ``signoff`` on
        the patched RTL and netlists
-     - worked on paper against the plan. Interface changed. open: to be run
-       with the patch
+     - partly run, passes: the power-on run (``+power_on_min`` with a
+       random start state) in ``make eco_bench THREADS=2`` on
+       ``0aea467``, and ``scripts/reset_4state.sh --via-yosys`` on
+       ``3e00df1`` with the RTL patch of ``662624d``. Interface changed.
+       open: gatesim, which needs the ECO's netlists
    * - T22
      - A test of ``STATUS[4]`` needs the time by which the wait ends after
        the last completion. The interface gave none, and the specification
@@ -720,8 +773,13 @@ seed 7 also pass on that build.
        specification derives it without restating it.
      - ``test=fab_stale``, rewritten, checks ``STATUS[4]`` and the start of
        the held command against the bound
-     - Interface and specification changed. open: test to be written with
-       the patch
+     - passes: ``fab_stale``, ``fab_cut`` and ``fab_cand`` check
+       ``STATUS[4]`` at every read against the bound, which at these clocks
+       the bench takes as 12 ``clk_fab`` cycles (4 ``clk_mc`` cycles
+       rounded up, 4 ``clk_fab`` cycles, one for ``STATUS`` and one for the
+       bench's order at an edge). The longest wait measured is 10 cycles
+       (``fab_cut``, ``make eco_bench THREADS=2`` on ``0aea467``).
+       Interface and specification changed.
    * - T23
      - With the patch, the bench's poller flags ``STATUS[4]`` as an
        unlisted bit (its mask is ``0x00FF_3F0E``), and the reference model
@@ -735,7 +793,12 @@ seed 7 also pass on that build.
        handshake may leave it unknown.
      - ``test=reset_min`` and ``test=resets`` for the poller. The
        reset-overlap test of T15 for the epoch
-     - open: bench changes to be written with the patch
+     - passes: the poller's mask has bit 4 and checks it against the wait,
+       and the reference model keeps the epoch through ``rst_fab_n`` alone.
+       ``test=reset_cross`` and ``test=fab_epoch`` pass with the ECO (``make
+       eco_bench THREADS=2`` on ``0aea467``) and fail on ``rtl/`` as
+       released with the bench patch on the epoch, as do ``test=resets``
+       and ``test=reset_min``
 
 Sign-off findings
 -----------------

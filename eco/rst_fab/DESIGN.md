@@ -9,8 +9,10 @@ rst_fab_n leaves it as it is. The specification (Resets, and Completions,
 occupancy and the reset handshake) says why, and this note lists what the
 patch changes, register by register. The change is written as
 `eco/rst_fab/rtl.patch` (commit `662624d`), a patch to `rtl/` that `patch -p1`
-applies to a copy, so that the frozen `rtl/` stays as it is. The cell counts
-under Cells are measured on a synthesis of the patched RTL.
+applies to a copy, so that the frozen `rtl/` stays as it is. The bench
+changes are `eco/rst_fab/tb.patch`, applied to a copy of `tb/` in the same
+way. The cell counts under Cells are measured on a synthesis of the patched
+RTL.
 
 ## ilv_cpl_sync
 
@@ -154,41 +156,123 @@ ECO restitches both chains.
 
 ## Checks of the patched RTL
 
-Each check ran on a copy of the repository at `3e00df1` with `rtl.patch` of
-`662624d` applied (`patch -p1 --dry-run` and `git apply --check` apply it
-cleanly).
+The first six checks ran on a copy of the repository at `3e00df1` with
+`rtl.patch` of `662624d` applied (`patch -p1 --dry-run` and `git apply
+--check` apply it cleanly). The others ran on this branch, where `make
+eco_sources` applies both patches to copies of `rtl/` and `tb/` under
+`build/eco/rst_fab/`. `rtl.patch` has not changed since `662624d`, and the
+bench runs of both patches found no fault in it.
 
-| Check | Command | Result |
+| Check | Command | Commit | Result |
+| --- | --- | --- | --- |
+| Lint | `verilator --lint-only -Wall --top-module mastic_ilv rtl/*.sv models/*.sv` with a stub for the kit's clock gate | `3e00df1` with `662624d` | the same two warnings as the unpatched RTL (`scan_in` and bits of `form_request` unused), none new |
+| Elaboration | `yosys`: `read_slang rtl/*.sv models/*.sv --top mastic_ilv; hierarchy -check; proc; check` | `3e00df1` with `662624d` | 0 problems |
+| Synthesis | `make synth` as under Cells | `3e00df1` with `662624d` | passes, `check -assert -mapped` included |
+| Four-state reset | `scripts/reset_4state.sh --via-yosys`, the project's form | `3e00df1` with `662624d` | RESET4STATE PASS |
+| Release bench | `signoff run signoff/mastic_ilv.toml --only design,bench -j 1` | `3e00df1` with `662624d` | design 14 of 14, bench 17 of 17, all 12 runs BENCH PASS |
+| Release's `fab_stale`, before the rewrite | the bench binary of that run, `+test=fab_stale +seed=1` | `3e00df1` with `662624d` | BENCH FAIL, as design review T12 expected: `no tracker entry shows region 5078c`, because the `migrate` task expected the entry 24 cycles after `MIG_CMD` while the command waited for the held completions |
+| ECO regression | `make eco_bench THREADS=2` | `61c9ffc` | lock, design 14 of 14, bench 17 of 17: all 12 runs BENCH PASS, 44 s of runs on a loaded machine |
+| ECO regression with `fab_cand` | `make eco_bench THREADS=2` | `0aea467` | lock, design 14 of 14, bench 17 of 17: all 12 runs BENCH PASS, 33 s of runs |
+| ECO bench on the released RTL | the bench check's Verilator command on `rtl/` as released and `tb/` with `tb.patch`, each new test alone with its run's seed | `61c9ffc`, `0aea467` for `fab_cand` | every new test fails, as below |
+| Release bench on the patched RTL | the bench check's Verilator command on the patched `rtl/` and `tb/` as released, the 12 runs of `design.json` | `61c9ffc` | 12 of 12 BENCH PASS, and every `bench_*` figure equals the release's in `runs/signoff.csv` |
+| More seeds | the binary of the ECO regression: `fab_stale`, `fab_cut`, `resets,fab_stale`, `reset_min` and `reset_cross,fab_beats,fab_epoch` with `+power_on_min`, seeds 21 to 28 | `61c9ffc` | 40 of 40 BENCH PASS |
+| Hand mutants | 14 faults in the ECO's logic, in a copy of the patched RTL that a plusarg selects from, each run through the 12 runs until one fails | `61c9ffc`, `0aea467` for `fab_cand` | 13 caught, 1 survives (below) |
+| Mutants | `signoff run signoff/mastic_ilv_rst_fab.toml --only mutants -j 2 --out build/signoff/eco_mutants` | `0aea467` | 28 of 30 caught (93.3 %), 20 of 20 in control logic (100 %); survivors 10 and 23, the release's two, which the design review's Surviving mutants section proves to change no output |
+| Coverage | `signoff run signoff/mastic_ilv_rst_fab.toml --only coverage -j 2 --out build/signoff/eco_coverage` | `0aea467` | lines 1,809 of 1,817 (99.56 %), branches 588 of 595 (98.82 %); the uncovered points are the release's, none in the ECO's logic |
+
+The new tests on the released RTL, each alone with the bench patch, stop on
+these first failures. On the same build the runs `resets`, `reset_min` and
+`reset_cross` also fail on the epoch, which the released RTL clears at
+`rst_fab_n`.
+
+| Test | First failure on the released RTL |
+| --- | --- |
+| `fab_stale` | `STATUS[4]` 0 after the sweep with 189 copy requests from before `rst_fab_n` held, and the command taken during the wait |
+| `fab_cut` | a copy read taken while a copy write from before `rst_fab_n` is still offered on `egr2` |
+| `fab_beats` | a copy read taken while controller 0 holds 16 copy reads from before `rst_fab_n` |
+| `fab_epoch` | a copy read of epoch 1 where the reference model expects 0 |
+| `reset_cross` | a copy read of epoch 0 where the reference model expects 1 |
+| `fab_cand` | the candidate's first copy read taken while controller 0 holds 48 copy requests from before `rst_fab_n` |
+
+Against the release's configuration, run the same way on `64f9948`, whose
+`rtl/` and `tb/` are release 1.1's:
+
+| Check | `signoff/mastic_ilv.toml`, release | `signoff/mastic_ilv_rst_fab.toml`, ECO (`0aea467`) |
 | --- | --- | --- |
-| Lint | `verilator --lint-only -Wall --top-module mastic_ilv rtl/*.sv models/*.sv` with a stub for the kit's clock gate | the same two warnings as the unpatched RTL (`scan_in` and bits of `form_request` unused), none new |
-| Elaboration | `yosys`: `read_slang rtl/*.sv models/*.sv --top mastic_ilv; hierarchy -check; proc; check` | 0 problems |
-| Synthesis | `make synth` as under Cells | passes, `check -assert -mapped` included |
-| Four-state reset | `scripts/reset_4state.sh --via-yosys`, the project's form | RESET4STATE PASS |
-| design and bench | `signoff run signoff/mastic_ilv.toml --only design,bench -j 1` | design 14 of 14, bench 17 of 17, all 12 runs BENCH PASS |
-| fab_stale | the bench binary of that run, `+test=fab_stale +seed=1` | BENCH FAIL, as design review T12 expects: `no tracker entry shows region 5078c`, because the `migrate` task expects the entry 24 cycles after `MIG_CMD` while the command waits for the held completions |
+| mutants, all modules | 28 of 30 (93.3 %), survivors 10 and 23 | 28 of 30 (93.3 %), survivors 10 and 23 |
+| mutants, control logic | 20 of 20 (100 %) | 20 of 20 (100 %) |
+| coverage, lines | 1,790 of 1,798 (99.55 %) | 1,809 of 1,817 (99.56 %) |
+| coverage, branches | 587 of 594 (98.82 %) | 588 of 595 (98.82 %) |
 
-`scripts/reset_4state.sh` without `--via-yosys` (the RTL read by Icarus
-directly) does not compile on the unpatched RTL either, and the patch adds
-one more line that Icarus cannot index (`copy_done`). The STATUS poller of
-the bench flags bit 4 as an unlisted bit (design review T23), but none of its
-reads in the 12 runs found the bit at 1. Not run: gatesim, equiv,
-rtl, structure and crossings, which need the ECO's netlists, and mutants and
-coverage, which wait for the bench changes below.
+The release's figures equal those of backend-17's record. The ECO adds 19
+lines and one branch, all covered.
 
-## Also in the patch
+## Mutants of the ECO's logic
 
-These parts are not in `rtl.patch` and are still to be written.
+The mutants check draws from each expression's text, and on `0aea467` its
+draw over the patched RTL is the release's, with the same verdicts, so no
+mutant of it lands in the ECO's logic. The faults below were therefore put
+into the patched RTL by hand, in a scratch copy outside the repository.
 
-- signoff: a `[[crossing]]` for `u_cpl_sync.copy_busy` into
-  `u_cpl_sync.u_sync_busy.stage` (synchroniser). The constraints need
+| Fault | First failure |
+| --- | --- |
+| `copy_busy` without the term of the take registers | `fab_cut`: `STATUS[4]` 0 with the cut write held by controller 2 |
+| `copy_busy` without the term of the offered requests | `fab_cut`: `STATUS[4]` 0 with the cut write offered on `egr2` |
+| `copy_busy` without the term of the count | `fab_stale`: `STATUS[4]` 0 with 139 copy requests held |
+| `copy_done` gated by `mc_stop` | `resets`: the wait still shown 117 cycles after the last held completion |
+| takes counted without `egr_ready` | `fab_stale`: the wait still shown 15 cycles after the last held completion |
+| completions of controller 3 not counted | `resets`: the wait still shown 117 cycles after the last held completion |
+| the change added without its sign | `resets`: the wait still shown 117 cycles after the last held completion |
+| the count kept to 8 bits | survives all 12 runs |
+| `copy_wait` set by `fab_rst_raw` instead of `fab_rst` | `fab_stale`: `STATUS[4]` 0 after the sweep |
+| `u_sync_busy` cleared by `fab_rst` instead of `fab_rst_raw` | `fab_stale`: `STATUS[4]` 0 after the sweep |
+| `STATUS[4]` tied to 0 | `fab_stale`: `STATUS[4]` 0 after the sweep |
+| `cmd_start` without `!copy_wait` | `fab_stale`: the command taken during the wait |
+| `cand_start` without `!copy_wait` | `fab_cand`; it survived all 12 runs of `61c9ffc`, which had no candidate during a wait |
+| the epoch reset by `rst` again, as released | `resets`: a copy read of epoch 0 where 1 is expected |
+
+The 8-bit count survives because its upper bits matter only with more than
+255 copy requests held, and the controller model takes at most 48 requests
+a controller, 192 in all. No test reaches that, which is the gap that
+design review T18 lists.
+
+## Throughput
+
+The workload run prints both goal figures to two decimals, and the limits
+of the specification bound them as goals: `bench_requests_per_cycle` at
+least 2.0 and `bench_copy_beats_per_cycle` at least 1.0. The goals check
+itself needs the layout's area and was not run. The release's figures are
+backend-17's, as its record and `runs/signoff.csv` give them.
+
+| Figure | Release | Patched RTL, release bench (`61c9ffc`) | Patched RTL, ECO bench (`0aea467`) |
+| --- | --- | --- | --- |
+| `bench_requests_per_cycle` | 2.00 | 2.00 | 2.00 |
+| `bench_copy_beats_per_cycle` | 1.00 | 1.00 | 1.00 |
+| `bench_cycles` (workload run) | 235,620 | 235,620 | 235,598 |
+| `bench_copy_writes_16_destinations_pace4` (order run) | 191 | 191 | 134 |
+| `bench_t6_close_starts` (order run) | 1 | 1 | 0 |
+
+With the release bench the patched RTL repeats the release's workload cycle
+for cycle. The ECO bench reads `STATUS` before each migration, as software
+waits for `STATUS[4]`, and the few cycles that this adds move the random
+traffic that follows. That alone changes the order run's two figures, which
+the bench reports and bounds only loosely (32 to 288 copy writes). A
+record of the ECO must therefore expect them to move against
+`runs/signoff.csv`.
+
+## Open
+
+- The crossings check of the new flag: its `[[crossing]]` entry is in the
+  ECO's signoff configuration (commit `64f9948`), with the release's
+  entries, but the check needs the ECO's netlist. The constraints need
   nothing new, since the clock-wide `set_max_delay` and `set_false_path
   -hold` between clk_mc and clk_fab cover the path.
-- Bench: `fab_stale` releases controller 0's completions only after it has
-  seen the command held and `STATUS[4]` at 1, then checks that chunk 0
-  starts after the release and that `d` never passes the completions
-  returned, and it joins the regression. A second run cuts a `cpwr` burst
-  with `rst_fab_n` alone and checks that the wait ends once the controller
-  model completes the write. The controller model returns no `cprd` beats
-  for reads held across `rst_fab_n`, so the `cprd` part of T1 (model
-  configurations fabbeats and fabepoch) needs the model to deliver them
-  before it can be tested.
+- gatesim, equiv, rtl and structure, which need the ECO's netlists. The
+  ECO's configuration does not yet repeat the release's `[[allow]]`,
+  `[files]` and `[[mode]]` entries that those checks read.
+- The count's width above 255 held copy requests (design review T18), and
+  the wrap below 0, which the specification does not state (T19).
+- Directed cases that the plan named and the bench does not run: a
+  `MIG_CMD` in the first cycle after the sweep (T17), the last completion
+  at each of eight `clk_fab` phases (T20), and `rst_mc_n` at odd cycles of
+  the fabric's handshake with a read held (T15).
