@@ -140,7 +140,17 @@ Open, in `signoff/pending` with its figure, cause and attempts:
 
 Found by the design review and open: `rst_fab_n` alone during a copy
 (review T1 and T2). The interface requires `rst_mc_n` with it meanwhile, and
-the bench's `fab_stale` test, outside the regression, fails on it.
+the bench's `fab_stale` test, outside the regression, fails on it. The fix
+is being prepared as a functional ECO for release 1.2, in
+[eco/rst_fab](eco/rst_fab/DESIGN.md): a memory-side count of copy requests
+that the controllers hold, which migrations wait on after `rst_fab_n`, with
+the RTL and bench changes as patches to copies of `rtl/` and `tb/`
+(`make eco_sources`, `make eco_bench`) and the documents' changes as
+`docs.patch`. On the patched RTL the ECO's configuration passes design and
+bench (12 runs, with `fab_stale` and five new reset tests), both throughput
+figures stay at 2.00 and 1.00, and mutants and coverage match the release's;
+the migration model (`make model`) shows T1 without the wait and passes with
+it. The layout ECO has not been run.
 
 ## Use
 
@@ -223,8 +233,12 @@ rebuilt equal.
 | Layout with fill, netlist | `6_final.gds`, `6_final.v` | no |
 
 The abstract obstructs M1 to M6 over the whole block. On M7 it keeps every
-reserved track free for the top: each M7 track that the block uses is
-obstructed only over the spans of its shapes, and the supply straps are pins.
+reserved track free for the top: every other M7 track is obstructed over the
+die's height, whether the block's wires use it or not, and the supply straps
+are pins. It therefore follows only the outline, the track grid, the
+reservation and the supply pins, and not the router's choices (since
+`5dadb84`; before, each used track was obstructed over the spans of its
+shapes).
 Nothing is drawn on M8 or M9. `scripts/check_abstract.tcl` reads the LEF
 against the M7 track grid and the routed database and fails on an M7
 rectangle on a reserved track, on any shape above M7 in the LEF or the
