@@ -19,16 +19,16 @@ mastic_ilv,bench_r3_stream_requests_per_cycle_no_migration,0.38
 mastic_ilv,bench_requests_per_cycle,2
 mastic_ilv,bench_t4_chunks_holding_slots_max,3
 mastic_ilv,bench_t6_close_starts,1
-mastic_ilv,cell_area_um2,14424.8
+mastic_ilv,cell_area_um2,14452.6
 mastic_ilv,core_area_um2,33372.1
 mastic_ilv,die_area_um2,34981.5
 mastic_ilv,excepted_endpoints,648
 mastic_ilv,exceptions,19
-mastic_ilv,hold_slack_ns,0.004707
+mastic_ilv,hold_slack_ns,0.006461
 mastic_ilv,max_delays_ns,6.193
 mastic_ilv,period_ns,0.943
-mastic_ilv,power_mw,79.073
-mastic_ilv,setup_slack_ns,0.00025
+mastic_ilv,power_mw,79.1475
+mastic_ilv,setup_slack_ns,0.001018
 mastic_ilv,synth_cells,93428
 mastic_ilv,timed_endpoints,66906
-mastic_ilv,wire_length_um,736271
+mastic_ilv,wire_length_um,735799
