@@ -6,8 +6,8 @@ One row for each run that decided something. Timing is at the SS corner in
 standard-cell area with scan and taps. Each run has a record in the folder of
 its name. ``signoff.csv`` is generated: ``make signoff RECORD=1`` has
 ``signoff run --record`` write it, and the committed file comes from
-backend-16, which backend-17 wrote again with the same content (release
-1.0's, at ``860315a``, from backend-13).
+backend-19 (before it, from backend-16, which backend-17 wrote again with the
+same content; release 1.0's, at ``860315a``, from backend-13).
 
 .. list-table::
    :header-rows: 1
@@ -282,3 +282,12 @@ backend-16, which backend-17 wrote again with the same content (release
      - 0
      - router 0; signoff routing 0, drc passes
      - 14,404 (routed)
+   * - backend-19
+     - ``067e6eb``
+     - signoff (``SIGNOFF FAIL``: rebuilt only, against backend-16's views; its views committed in ``d17af3f``)
+     - +1.0 (signoff)
+     - 0
+     - +6.5 (FF, signoff)
+     - 0
+     - router 0; signoff routing 0, drc passes
+     - 14,453 (routed)

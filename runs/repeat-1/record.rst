@@ -99,8 +99,10 @@ across hosts, so none was changed. The abstract no longer depends on the
 router at all: since ``5dadb84`` it obstructs every M7 track that the block
 may use over the die's height, and leaves every reserved track free, so that
 it follows only the outline, the track grid, the reservation and the supply
-pins. The timing models still follow the routed layout, and a rebuild on a
-host whose routing differs will not match them within signoff's 1%.
+pins. Written from backend-17's, backend-18's and backend-19's final
+databases, three differently routed layouts, it is the same file. The
+timing models still follow the routed layout, and a rebuild on a host whose
+routing differs will not match them within signoff's 1%.
 
 Not done
 --------
