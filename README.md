@@ -9,33 +9,64 @@ keep flowing, and a conflict tracker keeps each request on the right side of
 the copy. The block is one flat level, `mastic_ilv`, in the ASAP7 kit, with
 nine SRAM macros, `clk_fab` at 1.06 GHz and `clk_mc` at 800 MHz.
 
-![Final layout of run backend-17 (commit ba648a2), cells coloured by unit](runs/backend-17/final.png)
+![Final layout of run backend-19 (commit 067e6eb), cells coloured by unit](runs/backend-19/final.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports and registers in [doc/interface.rst](doc/interface.rst), and the design
 review in [doc/design_review.rst](doc/design_review.rst). What the chip needs
 to place the block is in [doc/integration.rst](doc/integration.rst), hold on
 the final layout in [doc/hold_report.rst](doc/hold_report.rst) (both from
-backend-17), and the release note of 1.0 in
+backend-17, the last signed-off run, and not yet regenerated for this
+flow), and the release note of 1.0 in
 [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Status
 
-**The flow at this commit is signed off: backend-17 gave `SIGNOFF PASS`.**
-`make signoff RECORD=1 RUN=backend-17` from a fresh clone of `ba648a2` with
-an empty build folder, the thread count pinned at 14, no stage copied and no
-pull gave `SIGNOFF PASS mastic_ilv: 29 passed; not applicable: frozen,
-antenna, levels, faults, record` (run record
-[runs/backend-17](runs/backend-17/record.rst)). It rebuilt the committed
-views equal (7 of 7) and repeated backend-16 (`b30e669`, the same flow
-inputs) to the digit. The commits after `ba648a2` add its record, the
-generated tables of `doc/hold_report.rst` and `doc/integration.rst` from it,
-this README, the text of the pending row and the record of trial tree-2;
-they change no flow input. Of
-the project's own scripts, all pass but `clock_tree`, which is open in
-`signoff/pending` (below). No `signoff run --release` has been made on this
-flow, so it is not a release; release 1.0 (`860315a`) stays the last
-release.
+**The flow at this commit is not yet signed off.** Its last full run,
+backend-19 (`067e6eb`, [runs/backend-19](runs/backend-19/record.rst)), gave
+`SIGNOFF FAIL mastic_ilv (not signed off): 28 passed; failed: rebuilt`:
+every check but `rebuilt` passed, and `rebuilt` failed by design, since the
+netlist had changed and the committed views were still backend-16's.
+Backend-19's views and `runs/signoff.csv` are committed (`d17af3f`), and
+every own script passed on it, `clock_tree` among them, so
+`signoff/pending` is empty. That run copied the stages up to the trees from
+backend-18. The clean confirming run (`make signoff RECORD=1` from a fresh
+clone, empty build folder) and `signoff run --release` on its build, which
+would make release 1.1, have not been made. The last signed-off flow is
+`ba648a2` (backend-17, `SIGNOFF PASS`,
+[runs/backend-17](runs/backend-17/record.rst)), and release 1.0 (`860315a`)
+stays the last release.
+
+What changed since backend-17, in the flow only:
+- The scan clock's branches above the clock muxes (`5dadb84`, trial
+  [runs/tree-2](runs/tree-2/record.rst)): the port buffer drives the clk_fab
+  mux's gate directly, and the clk_mc mux's buffer stands beside the port.
+  The shift-mode insertion from `scan_clk` fell from 370.1 to 344.5 ps at SS,
+  inside the 350 ps limit, which closes the last open own target.
+- The abstract obstructs every usable M7 track over the die instead of the
+  spans of today's wires (`5dadb84`), so that it no longer depends on the
+  router: written from three differently routed layouts it is one file.
+- The macros' clock pins carry 12 ps more hold uncertainty through the
+  global-route hold repairs (`067e6eb`), after backend-18
+  ([runs/backend-18](runs/backend-18/record.rst)) missed hold by 1.9 ps at
+  FF on an SRAM data input that the flavour-swap ECO cannot slow further.
+  This added 471 hold cells (2,144 in all, 1.51% of the cell area).
+- `scripts/hold_tt.tcl` sets the clock gates' case analysis before reading
+  the SDC (`8472972`), which had made its input budgets count from a
+  register 3.5 ps early in `shift`, and CI runs the function steps beside
+  synthesis and placement.
+
+A clean `make signoff` of `2455b37` on another host of this machine's kind,
+with AVX-512, repeated backend-16 up to global route and differed from
+detailed routing on, so its views did not rebuild equal. On this host (AMD
+EPYC, AVX2 and FMA, no AVX-512) global route and detailed routing give the
+same result with the math library's other code, without address
+randomization and on fewer, loaded cores
+([runs/repeat-1](runs/repeat-1/record.rst)), and the tools' only
+processor-dependent code takes the same path on both hosts, so the cause was
+not found and no flow setting was changed for it. The committed views were
+built on this host. A rebuild on a host whose routing differs gives the
+same abstract but timing models that differ beyond signoff's 1%.
 
 What changed since release 1.0 in the flow (not in the RTL): ABC's fanout
 buffers are removed before placement (`d630185`), port nets keep their
@@ -49,8 +80,10 @@ placement is 53.1%, inside the 52% +/- 2 target that release 1.0 missed, and
 the layout has 95,436 cells against 101,483 and 736,271 um of wire against
 881,153.
 
-The margins are thin: +0.2 ps of setup (func, SS, the lane-to-tracker class)
-and +4.7 ps of hold (shift, FF) at worst.
+Backend-17's margins were +0.2 ps of setup (func, SS, the lane-to-tracker
+class) and +4.7 ps of hold (shift, FF); backend-19's are +1.0 ps of setup
+(func, SS, an SRAM write-data input), +1.1 ps at the AHB read data output and
++6.5 ps of hold (FF).
 
 **Release 1.0** is commit `860315a`: `make signoff` from a fresh clone and
 `signoff run signoff/mastic_ilv.toml --release` on the same build both gave
@@ -75,68 +108,62 @@ check), the pool's flag order (the coverage run), the tracker select's
 width (the rtl check), and the error front end's reset cut (gate-level
 simulation of backend-11, review G1).
 
-Figures come from run backend-17 (`make signoff` in a clone of commit
-`ba648a2`) unless the row says otherwise. Timing is signoff's, on the
-extracted final layout.
+Figures come from run backend-19 (`make signoff` in a clone of commit
+`067e6eb`, not a clean run) unless the row says otherwise. Timing is
+signoff's, on the extracted final layout.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Cells | about 50,000 (limit 100,000) | 93,428 at synthesis (15,734 flops), 95,436 placed at the end | backend-17, `ba648a2` |
+| Cells | about 50,000 (limit 100,000) | 93,428 at synthesis (15,734 flops), 95,717 placed at the end | backend-19, `067e6eb` |
 | Tracker entries | 16 to 48 | 16 | chosen for the cell count, trial-place-1 |
-| Standard-cell area | | 14,424.8 um2 routed | backend-17, `ba648a2` |
-| Utilization (floorplan definition) | 52% +/- 2 | 53.1% at entry to placement | backend-17, `ba648a2` |
-| Core and die | aspect at most 1.3, die at most 34,982 um2 | core 207.036 x 161.190 um (1.284), die 211.356 x 165.510 um (34,981.5 um2) | backend-17, `ba648a2` |
-| Macro area | | 7,559.7 um2 (nine macros) | backend-17, `ba648a2` |
-| Setup, every mode and corner | met | met: +0.2 ps worst (func, SS), outputs +15.5 ps | backend-17, `ba648a2` |
-| Hold, every mode and corner | met | met: +4.7 ps worst (shift, FF), func +5.3 ps at FF | backend-17, `ba648a2` |
-| Hold at TT, both modes | met | +11.1 ps func, +8.3 ps shift (`scripts/hold_tt.tcl`); +11.1 ps shift, as signoff reads it, with the script of `8472972` on the same database (see the hold report) | backend-17, `ba648a2` |
-| Insertion delay | 350 ps at every corner | 309.0 ps (SS, clk_fab); clk_mc 287.0 ps; shift 370.1 ps from scan_clk at SS (open; TT 296.1, FF 258.9) | backend-17, `ba648a2` |
-| Skew within a domain | 80 ps | 64.1 ps at SS (clk_fab), 57.2 at TT, 57.9 at FF; clk_mc 37.0 ps; shift 64.1 ps | backend-17, `ba648a2` |
-| Mean insertion difference | 30 ps | 5.7 ps (SS), 13.0 ps (FF) | backend-17, `ba648a2` |
-| Clock-pin slew | 60 ps (signoff) | 47.6 ps at TT | backend-17, `ba648a2` |
-| Port skew | 5% of the period (signoff) | 26.9 ps at worst; clk_fab 26.5 ps against 47.2 (FF) | backend-17, `ba648a2` |
-| Hold-cell share | under 8% | 1.21% (1,704 cells) | backend-17, `ba648a2` |
-| SLVT share | at most 25% | 5.21% | backend-17, `ba648a2` |
-| M7 reservation | no shape on a reserved track | 0 of 8,761 M7 boxes | backend-17, `ba648a2` |
-| Detailed routing, DRC, LVS | no marker | router 0; signoff routing, drc and lvs pass | backend-17, `ba648a2` |
-| Slew, capacitance | Liberty limits | no pin over, every mode and corner | backend-17, `ba648a2` |
-| Gate-level simulation | pass | 24 of 24: synthesized and final netlists, all 12 tests, all four start states | backend-17, `ba648a2` |
-| Power | | 79.1 mW in the workload | backend-17, `ba648a2` |
-| IR drop | within 1.5% per rail | VDD 0.78%, VSS 1.24% | backend-17, `ba648a2` |
-| Final netlist against the RTL | proved | rtl passes; 21 of 49,257 points rest on random cycles | backend-17, `ba648a2` |
-| Scan shift, four-state reset | pass | every chain shifts, 0 wrong bits; reset simulation passes | backend-17, `ba648a2` |
+| Standard-cell area | | 14,452.6 um2 routed | backend-19, `067e6eb` |
+| Utilization (floorplan definition) | 52% +/- 2 | 53.1% at entry to placement | backend-19, `067e6eb` |
+| Core and die | aspect at most 1.3, die at most 34,982 um2 | core 207.036 x 161.190 um (1.284), die 211.356 x 165.510 um (34,981.5 um2) | backend-19, `067e6eb` |
+| Macro area | | 7,559.7 um2 (nine macros) | backend-19, `067e6eb` |
+| Setup, every mode and corner | met | met: +1.0 ps worst (func, SS), outputs +1.1 ps | backend-19, `067e6eb` |
+| Hold, every mode and corner | met | met: +6.5 ps worst (func and shift, FF) | backend-19, `067e6eb` |
+| Hold at TT, both modes | met | +13.4 ps func, +13.3 ps shift (`scripts/hold_tt.tcl`) | backend-19, `067e6eb` |
+| Insertion delay | 350 ps at every corner | 305.1 ps (SS, clk_fab); clk_mc 287.4 ps; shift 344.5 ps from scan_clk at SS (TT 275.4, FF 241.0) | backend-19, `067e6eb` |
+| Skew within a domain | 80 ps | 65.9 ps at SS (clk_fab), 59.1 at TT, 58.0 at FF; clk_mc 36.1 ps; shift 65.9 ps | backend-19, `067e6eb` |
+| Mean insertion difference | 30 ps | 4.5 ps (SS), 11.2 ps (FF) | backend-19, `067e6eb` |
+| Clock-pin slew | 60 ps (signoff) | 47.9 ps at TT | backend-19, `067e6eb` |
+| Port skew | 5% of the period (signoff) | 27.6 ps at worst; clk_fab 27.6 ps against 47.2 (SS) | backend-19, `067e6eb` |
+| Hold-cell share | under 8% | 1.51% (2,144 cells) | backend-19, `067e6eb` |
+| SLVT share | at most 25% | 5.44% | backend-19, `067e6eb` |
+| M7 reservation | no shape on a reserved track | 0 of 8,806 M7 boxes | backend-19, `067e6eb` |
+| Detailed routing, DRC, LVS | no marker | router 0; signoff routing, drc and lvs pass | backend-19, `067e6eb` |
+| Slew, capacitance | Liberty limits | no pin over, every mode and corner | backend-19, `067e6eb` |
+| Gate-level simulation | pass | 24 of 24: synthesized and final netlists, all 12 tests, all four start states | backend-19, `067e6eb` |
+| Power | | 79.1 mW in the workload | backend-19, `067e6eb` |
+| IR drop | within 1.5% per rail | VDD 0.78%, VSS 1.19% | backend-19, `067e6eb` |
+| Final netlist against the RTL | proved | rtl passes; 20 of 49,257 points rest on random cycles | backend-19, `067e6eb` |
+| Scan shift, four-state reset | pass | every chain shifts, 0 wrong bits; reset simulation passes | backend-19, `067e6eb` |
 | Start-state check | pass | passes (`make start_state`, in CI) | CI at `256ec04` |
-| Requests per cycle (workload) | 2.00 | 2.00 | backend-17 (bench on the RTL) |
-| Copy beats per cycle (workload) | 1.00 | 1.00 | backend-17 (bench on the RTL) |
-| Coverage | 90% of lines and branches | 99.55% of lines, 98.82% of branches | backend-17 (signoff) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 93.3%, 100% in control | backend-17 (signoff) |
+| Requests per cycle (workload) | 2.00 | 2.00 | backend-19 (bench on the RTL) |
+| Copy beats per cycle (workload) | 1.00 | 1.00 | backend-19 (bench on the RTL) |
+| Coverage | 90% of lines and branches | 99.55% of lines, 98.82% of branches | backend-19 (signoff) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 93.3%, 100% in control | backend-19 (signoff) |
 
-Closed at `ba648a2` (backend-17): every `signoff run` check (`SIGNOFF
-PASS`), among them setup and hold in every mode and corner, gate-level
-simulation, both throughput goals, the electrical limits, clock-pin slew and
-port skew, IR drop, the rtl check and equivalence, power, routing, DRC and
-LVS, coverage, the mutant bars and `rebuilt` (the committed views equal the
-ones just built). Of the own scripts, hold at TT, the hold-cell and SLVT
-shares, the M7 reservation, the abstract check, the floorplan targets
-(utilization among them), the scan shift and the four-state reset pass, and
-the clock trees meet every skew and the functional insertion delay.
+Closed at `067e6eb` (backend-19), except for the clean repeat: every
+`signoff run` check but `rebuilt`, among them setup and hold in every mode
+and corner, gate-level simulation, both throughput goals, the electrical
+limits, clock-pin slew and port skew, IR drop, the rtl check and
+equivalence, power, routing, DRC and LVS, coverage and the mutant bars. Of
+the own scripts, hold at TT, the clock trees (every skew and insertion
+delay, the shift insertion among them), the hold-cell and SLVT shares, the
+M7 reservation, the abstract check, the floorplan targets (utilization among
+them), the scan shift and the four-state reset pass. `signoff/pending` is
+empty.
 
-Open, in `signoff/pending` with its figure, cause and attempts:
+Open:
 
-- Insertion delay in shift from the `scan_clk` port at SS: 370.1 ps against
-  350 (backend-16 and backend-17; release 1.0 383.9 ps). `scan_clk` enters at
-  the west edge and reaches the output of the clk_fab mux about 61 ps after
-  `clk_fab` does at SS (118.3 ps against 57.1 ps on the extracted layout of
-  backend-16, which backend-17 repeated): a port buffer, 103 um of wire that also carries the branch on to
-  the clk_mc mux, a second buffer at the mux and the mux's AND gate, where
-  `clk_fab` enters the mux's last gate straight from its port. Four attempts
-  are in the row. A fifth, trial tree-2 ([runs/tree-2](runs/tree-2/record.rst),
-  not on main), drives the clk_fab mux's gate straight from the port buffer
-  and puts the clk_mc mux's buffer beside the port: on its global routes the
-  insertion is 363.1 ps against backend-16's 398.5, and on its routed and
-  extracted database, before the ECO, 343.5 ps with every `clock_tree` limit
-  met. It changes the netlist, so signing it off takes two clean runs
-  (views, then their rebuild).
+- The clean confirming run of this flow and its release run. `rebuilt`
+  passes only once a run rebuilds the views committed in `d17af3f` equal,
+  which a clean run of the same flow inputs on this host should do (backend-17
+  repeated backend-16 to the digit, and runs/repeat-1 found global and
+  detailed routing repeatable here).
+- Rebuilding on another host: see runs/repeat-1. The cause of the routing
+  difference seen there was not found.
 
 Found by the design review and open: `rst_fab_n` alone during a copy
 (review T1 and T2). The interface requires `rst_mc_n` with it meanwhile, and
@@ -220,9 +247,10 @@ timing models equal to the ones just built (Liberty figures within 1% or
 0.5 ps). After a final run, `make update_views` copies the built abstract and
 models into `views/`. Each view is rebuilt when the content of its inputs
 changes, as the flow's stages are. The committed abstract and models are
-those of backend-16's final database (`b30e669`), which backend-17 rebuilt
-equal (7 of 7). Release 1.0's are those of backend-12, which backend-13
-rebuilt equal.
+those of backend-19's final database (`067e6eb`), built on this machine; no
+run has rebuilt them yet. Before them, backend-16's (`b30e669`), which
+backend-17 rebuilt equal (7 of 7). Release 1.0's are those of backend-12,
+which backend-13 rebuilt equal.
 
 | View | Built in `build/flow/` | Committed |
 |---|---|---|
