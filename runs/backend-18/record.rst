@@ -7,7 +7,7 @@ with an empty build folder and the Makefile's 14 threads (19:59 to 23:40).
 main (the port buffer drives the clk_fab mux's gate, the clk_mc mux's
 buffer stands beside the port buffer, pads go only on the clk_mc branch) and
 obstructs every usable M7 track in the abstract. Detailed-routing
-experiments at 14 threads (runs/repeat-1) and helper simulations ran beside
+experiments at 14 threads (runs/repeat-1) and bench simulations ran beside
 it, so its times are longer than backend-17's.
 
 Up to global route the run repeated tree-2 to the digit (tree stage: shift
