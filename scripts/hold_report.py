@@ -279,7 +279,8 @@ def share_block(run, commit, share, budget, cells, resized):
     if len(cells) != share["cells"]:
         raise ReportError(f"hold_share counts {share['cells']} hold cells, hold_classes {len(cells)}")
     area = sum(cell["area"] for cell in cells)
-    if abs(area - share["area"]) > 0.1:
+    # hold_share prints its sum to 0.1 um2 and hold_classes each cell to 0.0001 um2
+    if abs(area - share["area"]) > 0.05 + 0.00005 * len(cells):
         raise ReportError(f"hold_share reads {share['area']} um2 of hold cells, hold_classes {area:.1f}")
     resized_area = sum(cell["area"] for cell in resized)
     rows = [
