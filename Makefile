@@ -11,6 +11,7 @@ THREADS := 14
 all: place
 
 include flow/flow.mk
+include flow/eco.mk
 
 # Specification's limits against the project's copy
 lock:

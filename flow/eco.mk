@@ -1,0 +1,77 @@
+# Mastic-ILV functional ECO rst_fab on a routed final database
+# Each step writes a database whose inputs are checksummed by content, as the flow's
+# stages are, so that a rerun starts again at the first step whose inputs changed.
+
+ECO_DIR ?= $(BUILD)/eco_rst_fab
+ECO_START ?= $(FLOW_DIR)/6_final.odb
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+ECO_NETLIST_DIR = $(ECO_DIR)/netlist
+
+.PHONY: eco_synth eco_netlist eco_rst_fab eco_views
+
+# One OpenROAD step of the ECO.
+# $(1): script, $(2): its folder as FLOW_DIR, $(3): further environment, $(4): log name suffix
+define eco_stage
+	@mkdir -p $(2)/logs
+	set -o pipefail; $(3) FLOW_DIR=$(2) THREADS=$(THREADS) $(OPENROAD) -threads $(THREADS) -no_splash -exit \
+	  $(FLOW_SCRIPTS)/$(1) 2>&1 | tee $(2)/logs/$(basename $(1))$(4).log
+endef
+
+# patched RTL, synthesized by the flow's own synthesis rule into a folder of its own
+# The file list is read when the recipe runs, since eco_sources lays the copy anew.
+eco_synth: eco_sources
+	$(MAKE) --no-print-directory $(ECO_SYNTH_DIR)/1_synth.v FLOW_DIR=$(ECO_SYNTH_DIR) \
+	  RTL_FILES="$$(ls $(ECO_RST_FAB)/rtl/*.sv | sort | tr '\n' ' ')"
+
+# the flow's netlist steps ahead of placement: synthesis buffers out, scan flops in
+eco_netlist: $(ECO_NETLIST_DIR)/2_3_scan.v
+
+$(ECO_NETLIST_DIR)/1_synth.v: $(ECO_SYNTH_DIR)/1_synth.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_NETLIST_DIR)/2_2_power.sha256: $(ECO_NETLIST_DIR)/1_synth.v FORCE
+	$(call checksum,$< $(SETTINGS) $(FLOW_SCRIPTS)/eco_netlist.tcl,)
+
+$(ECO_NETLIST_DIR)/2_2_power.odb: $(ECO_NETLIST_DIR)/2_2_power.sha256
+	$(call eco_stage,eco_netlist.tcl,$(ECO_NETLIST_DIR))
+
+$(ECO_NETLIST_DIR)/2_3_scan.sha256: $(ECO_NETLIST_DIR)/2_2_power.odb FORCE
+	$(call checksum,$< $(SETTINGS) $(FLOW_SCRIPTS)/scan.tcl,)
+
+$(ECO_NETLIST_DIR)/2_3_scan.odb: $(ECO_NETLIST_DIR)/2_3_scan.sha256
+	$(call eco_stage,scan.tcl,$(ECO_NETLIST_DIR))
+
+$(ECO_NETLIST_DIR)/2_3_scan.v: $(ECO_NETLIST_DIR)/2_3_scan.odb $(FLOW_SCRIPTS)/eco_write_netlist.tcl
+	STAGE=2_3_scan FLOW_DIR=$(ECO_NETLIST_DIR) THREADS=$(THREADS) $(OPENROAD) -threads $(THREADS) -no_splash -exit \
+	  $(FLOW_SCRIPTS)/eco_write_netlist.tcl
+
+# ECO steps on the start database
+# ECO_START is release 1.1's final database, with signoff's parasitics of it in
+# ECO_SPEF_DIR and its scan chains in ECO_CHAINS.
+ECO_SPEF_DIR ?= $(BUILD)/signoff/mastic_ilv/parasitics
+ECO_CHAINS ?= $(dir $(ECO_START))4_2_stitch.chains.txt
+ECO_LIBERTY = $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_LVT_SS_nldm_*.lib*))
+ECO_ENV = ECO_START=$(ECO_START) ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_CHAINS=$(ECO_CHAINS) ECO_PATCH=$(ECO_DIR)/eco_1_cone.patch
+
+eco_rst_fab: $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.v $(ECO_DIR)/eco_figures.txt
+
+# registers whose next state changed, and their cones
+$(ECO_DIR)/eco_1_cone.sha256: $(ECO_START) $(ECO_NETLIST_DIR)/2_3_scan.v FORCE
+	$(call checksum,$(ECO_START) $(ECO_NETLIST_DIR)/2_3_scan.v $(FLOW_SCRIPTS)/eco_cones.py $(FLOW_SCRIPTS)/eco_write_netlist.tcl,)
+
+$(ECO_DIR)/eco_1_cone.patch: $(ECO_DIR)/eco_1_cone.sha256
+	@mkdir -p $(ECO_DIR)/logs
+	STAGE=start DATABASE=$(ECO_START) FLOW_DIR=$(ECO_DIR) THREADS=$(THREADS) $(OPENROAD) -threads $(THREADS) -no_splash -exit \
+	  $(FLOW_SCRIPTS)/eco_write_netlist.tcl > $(ECO_DIR)/logs/eco_1_start_netlist.log 2>&1
+	set -o pipefail; python3 $(FLOW_SCRIPTS)/eco_cones.py --start $(ECO_DIR)/start.v --patched $(ECO_NETLIST_DIR)/2_3_scan.v \
+	  --liberty $(ECO_LIBERTY) --patch $@.new --report $(ECO_DIR)/eco_1_cone.txt 2>&1 | tee $(ECO_DIR)/logs/eco_1_cone.log
+	mv $@.new $@
+
+# cones in, dead gates out, new cells legalized around locked start cells, clocks,
+# chains and delay cells, and the changed nets' global routes
+$(ECO_DIR)/eco_2_edit.sha256: $(ECO_DIR)/eco_1_cone.patch FORCE
+	$(call checksum,$< $(ECO_START) $(ECO_CHAINS) $(wildcard $(ECO_SPEF_DIR)/*.spef) constraints/func.sdc $(SETTINGS) $(FLOW_SCRIPTS)/hold.tcl $(FLOW_SCRIPTS)/eco_edit.tcl,)
+
+$(ECO_DIR)/eco_2_edit.odb: $(ECO_DIR)/eco_2_edit.sha256
+	$(call eco_stage,eco_edit.tcl,$(ECO_DIR),$(ECO_ENV))

@@ -1,0 +1,74 @@
+# rst_fab_n alone during a copy: layout ECO
+
+The RTL change (the design note of this ECO) goes into a routed final database
+as a functional ECO: the patched RTL is synthesized again, the registers whose
+next state changed or that are new are found register by register, and their
+fan-in cones are copied from the new netlist into the database. Start cells stay
+where they are. Release 1.1's final database is the real start; it is not built
+yet, so everything below was developed and run on a copy of backend-18's final
+database (`build/r18_start/6_final.odb`, copied from the r18 build's
+`flow/6_final.odb`, with signoff's parasitics of that build and its scan chain
+list), which has the same RTL and nearly the same layout.
+
+## Steps
+
+`make eco_rst_fab` runs them; each writes its database or file under
+`build/eco_rst_fab/` with a checksum of its inputs by content, as the flow's
+stages do.
+
+| Step | Script | What it does |
+| --- | --- | --- |
+| eco_sources | Makefile | patched copy of `rtl/` and `tb/` |
+| eco_synth | flow's synthesis rule | the patched RTL through the project's ORFS synthesis, same configuration and don't-use list, into `synth/` |
+| eco_netlist | `eco_netlist.tcl`, `scan.tcl` | synthesis buffers removed as the floorplan removes them, flops swapped for scan flops by the flow's own scan script |
+| eco_1_cone | `eco_cones.py` | changed and new registers, and the patch |
+| eco_2_edit | `eco_edit.tcl` | cones in, dead gates out, placement around locked start cells, clock leaves, scan chains, delay cells on new paths, incremental global route |
+| eco_3_route | `eco_route.tcl` | detailed route |
+| extraction, flavour swaps, fill | the flow's `extract.tcl`, `eco_repair.tcl`, `final.tcl` | |
+
+## Finding the change
+
+Both netlists are simulated with random words from their cut points: registers
+(by name, without the synthesis suffix), input ports with `scan_en` and
+`test_mode` at 0, and macro outputs. A quarter of the words are uniform, a
+quarter biased towards 0, a quarter towards 1, and a quarter uniform again, 4,096
+bits in all. A register's next state is its data input under its clock gate's
+enable. Registers whose next state differs, new registers, and output ports or
+macro inputs whose signature differs are the patch's endpoints.
+
+Each endpoint's cone is copied from the patched netlist backwards until a net
+whose signature, or its complement, equals that of a net in the start database
+with the same support (the same cut points); that net is reused, through an
+inverter for a complement. Signatures with fewer than 64 ones or zeros are never
+matched, since a wide comparator reads the same in every random word. The
+signatures are a filter, not a proof: signoff's equiv check proves the result
+against the patched synthesis.
+
+On the r18 copy (`make build/eco_rst_fab/eco_1_cone.patch`, commit of this
+note, 4 threads):
+
+| Item | Count |
+| --- | --- |
+| registers, patched and start | 15,756 and 15,734 |
+| new registers | 22 (18 on clk_mc, 4 on clk_fab) |
+| registers with a changed data input | 29 (20 bits of `u_migctl/work_count`, `u_copy` epoch, `busy_seen`, `arrive_current`, five other `u_migctl` registers, `u_sampler/cand_valid`) |
+| registers with a changed clock enable | 50, behind two clock gates of `u_migctl`, whose enables are rewired |
+| other endpoints | `ahb_hrdata[4]` |
+| cone | 22 registers and 257 gates (9 of them inverters for reused complements), 279 new nets |
+| start nets reused | 110, and 9 more through an inverter |
+| start cells left without a load | 57 |
+
+## Goals
+
+Set from the cone above before the first edit ran:
+
+- cells_added at most 301: the cone's 279 cells (22 registers and 257 gates), and
+  at most one delay cell for each new register (22). The flow needed 1,668 delay
+  cells for 15,730 flops, about one for nine.
+- cells_removed at most 57: the start cells that the rewired inputs leave without
+  a load, counted on the start netlist with the patch's new loads.
+- cells_moved 0: every start cell is locked while the new cells are legalized.
+- nets_rerouted at most 538: the 279 new nets, the 139 start nets that the
+  patch gives a new load, the 32 nets that lose a rewired input, and for each of
+  the 22 new registers its clock leaf, its scan enable net, the scan net that it
+  splits, and one net for a delay cell (4 x 22 = 88).
