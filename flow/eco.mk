@@ -26,9 +26,11 @@ eco_synth: eco_sources
 # the flow's netlist steps ahead of placement: synthesis buffers out, scan flops in
 eco_netlist: $(ECO_NETLIST_DIR)/2_3_scan.v
 
-$(ECO_NETLIST_DIR)/1_synth.v: $(ECO_SYNTH_DIR)/1_synth.v
+# The copy is touched only when the synthesis changed, so that a rerun of eco_synth
+# that changes nothing leaves the later steps alone.
+$(ECO_NETLIST_DIR)/1_synth.v: eco_synth
 	@mkdir -p $(@D)
-	cp $< $@
+	cmp -s $(ECO_SYNTH_DIR)/1_synth.v $@ || cp $(ECO_SYNTH_DIR)/1_synth.v $@
 
 $(ECO_NETLIST_DIR)/2_2_power.sha256: $(ECO_NETLIST_DIR)/1_synth.v FORCE
 	$(call checksum,$< $(SETTINGS) $(FLOW_SCRIPTS)/eco_netlist.tcl,)
@@ -75,3 +77,67 @@ $(ECO_DIR)/eco_2_edit.sha256: $(ECO_DIR)/eco_1_cone.patch FORCE
 
 $(ECO_DIR)/eco_2_edit.odb: $(ECO_DIR)/eco_2_edit.sha256
 	$(call eco_stage,eco_edit.tcl,$(ECO_DIR),$(ECO_ENV))
+
+# detailed route
+$(ECO_DIR)/eco_3_route.sha256: $(ECO_DIR)/eco_2_edit.odb FORCE
+	$(call checksum,$< $(SETTINGS) $(FLOW_SCRIPTS)/eco_route.tcl,)
+
+$(ECO_DIR)/eco_3_route.odb: $(ECO_DIR)/eco_3_route.sha256
+	$(call eco_stage,eco_route.tcl,$(ECO_DIR))
+
+# extraction, flavour swaps where the change reaches, fill
+# flow/scripts/extract.tcl and final.tcl read the flow's stage names, which link to the ECO's steps here.
+$(ECO_DIR)/5_route_spef.sha256: $(ECO_DIR)/eco_3_route.odb FORCE
+	$(call checksum,$< $(SETTINGS) $(FLOW_SCRIPTS)/extract.tcl,)
+
+$(ECO_DIR)/5_route.spef: $(ECO_DIR)/5_route_spef.sha256
+	ln -sfn eco_3_route.odb $(ECO_DIR)/5_route.odb
+	$(call eco_stage,extract.tcl,$(ECO_DIR))
+
+$(ECO_DIR)/eco_4_repair_func.sha256: $(ECO_DIR)/eco_3_route.odb $(ECO_DIR)/5_route.spef FORCE
+	$(call checksum,$< $(ECO_DIR)/5_route.spef $(ECO_DIR)/eco_2_edit.nets.txt constraints/func.sdc $(SETTINGS) $(FLOW_SCRIPTS)/eco_repair.tcl,)
+
+$(ECO_DIR)/eco_4_repair_func.odb: $(ECO_DIR)/eco_4_repair_func.sha256
+	$(call eco_stage,eco_repair.tcl,$(ECO_DIR),MODE=func,_func)
+
+$(ECO_DIR)/eco_5_repair_shift.sha256: $(ECO_DIR)/eco_4_repair_func.odb $(ECO_DIR)/5_route.spef FORCE
+	$(call checksum,$< $(ECO_DIR)/5_route.spef constraints/shift.sdc $(SETTINGS) $(FLOW_SCRIPTS)/eco_repair.tcl,)
+
+$(ECO_DIR)/eco_5_repair_shift.odb: $(ECO_DIR)/eco_5_repair_shift.sha256
+	$(call eco_stage,eco_repair.tcl,$(ECO_DIR),MODE=shift,_shift)
+
+$(ECO_DIR)/6_final.sha256: $(ECO_DIR)/eco_5_repair_shift.odb FORCE
+	$(call checksum,$< $(SETTINGS) $(FLOW_SCRIPTS)/final.tcl,)
+
+$(ECO_DIR)/6_final.odb: $(ECO_DIR)/6_final.sha256
+	ln -sfn eco_5_repair_shift.odb $(ECO_DIR)/5_3_eco.odb
+	$(call eco_stage,final.tcl,$(ECO_DIR))
+
+$(ECO_DIR)/6_final.v: $(ECO_DIR)/6_final.odb
+
+# cells added, removed, resized and moved, nets rerouted and router markers, against the start
+$(ECO_DIR)/eco_figures.txt: $(ECO_DIR)/6_final.odb $(FLOW_SCRIPTS)/eco_figures.tcl
+	$(call eco_stage,eco_figures.tcl,$(ECO_DIR),ECO_START=$(ECO_START))
+
+# the ECO's hand-off views, in a folder of their own, written as the flow writes its views
+ECO_VIEWS_DIR = $(ECO_DIR)/views
+ECO_VIEW_LIBS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS_DIR)/mastic_ilv_$(mode)_$(corner).lib))
+eco_views: $(ECO_VIEWS_DIR)/mastic_ilv.lef
+
+$(ECO_VIEWS_DIR)/views.sha256: $(ECO_DIR)/6_final.odb FORCE
+	$(call checksum,$< constraints/func.sdc constraints/shift.sdc $(SETTINGS) $(wildcard $(FLOW_SCRIPTS)/views_*.tcl) scripts/check_abstract.tcl,)
+
+# The abstract is written last and checked at once, so that it stands for the whole set.
+$(ECO_VIEWS_DIR)/mastic_ilv.lef: $(ECO_VIEWS_DIR)/views.sha256
+	$(call eco_stage,views_spef.tcl,$(ECO_DIR),THREADS=$(VIEW_THREADS))
+	$(foreach mode,$(VIEW_MODES),$(call eco_stage,views_sdc.tcl,$(ECO_DIR),MODE=$(mode),_$(mode))
+	)
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call eco_stage,views_lib.tcl,$(ECO_DIR),MODE=$(mode) CORNER=$(corner),_$(mode)_$(corner))
+	))
+	$(call eco_stage,views_lef.tcl,$(ECO_DIR))
+	FLOW_DIR=$(ECO_DIR) THREADS=$(VIEW_THREADS) ABSTRACT=$@ $(OPENROAD) -threads $(VIEW_THREADS) -no_splash -exit scripts/check_abstract.tcl
+
+# the committed copies, after an ECO run
+eco_update_views: $(ECO_VIEWS_DIR)/mastic_ilv.lef
+	mkdir -p views/eco_rst_fab
+	cp $(ECO_VIEW_LIBS) $< views/eco_rst_fab/

@@ -47,11 +47,8 @@ model = ["models/fakeregfile_64x64.sv"]
 start = "$eco_start"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  # the cone of the patched synthesis: its gates and delay cells, and the 22 new registers, which also join clock leaves and scan chains
-  "eco_rst_fab_*", "hold_eco_*",
+  # the 22 new registers, each on the nearest ungated clock leaf of its tree
   "u_cpl_sync/copy_take*", "u_cpl_sync/copy_held*", "u_cpl_sync/copy_busy*", "u_cpl_sync/u_sync_busy/*", "u_cpl_sync/copy_wait*", "u_regs/status_view[4]*",
-  # fill, laid anew around the new cells
-  "FILLER_*",
   # gates of the old cones that the rewired register inputs leave without a load (swept)
   "u_copy/_18616_", "u_copy/_18617_", "u_copy/_18619_", "u_copy/_24876_", "u_copy/_24877_", "u_copy/_26519_",
   "u_migctl/_11806_", "u_migctl/_11812_", "u_migctl/_11815_", "u_migctl/_11817_", "u_migctl/_21196_", "u_migctl/_21197_",

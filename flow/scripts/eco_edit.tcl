@@ -35,9 +35,13 @@ set touched [dict create]
 set sweep_seeds {}
 set new_registers [dict create]
 set reconnected 0
+# The database keeps the brackets of instance and net names escaped, the patch as Verilog has them.
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
 set patch [open $::env(ECO_PATCH)]
 while {[gets $patch line] >= 0} {
-  set fields [split $line]
+  set fields [lmap field [split $line] { db_name $field }]
   switch [lindex $fields 0] {
     inst {
       lassign $fields - name master
@@ -82,7 +86,8 @@ while {[gets $patch line] >= 0} {
     }
     port {
       # An output port is driven through its port buffer, whose input takes the new cone.
-      lassign $fields - name net_name
+      lassign $fields - - net_name
+      set name [lindex [split $line] 1]
       set driver [[[$block findBTerm $name] getNet] getFirstOutput]
       if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
         error "eco_edit: port $name has no port buffer"
@@ -207,13 +212,26 @@ foreach inst [$block getInsts] {
 detailed_placement
 dict for {inst status} $statuses { $inst setPlacementStatus $status }
 
-# new registers on the nearest leaf of their tree, and on the nearest flop's scan enable
+# new registers on the nearest ungated leaf of their tree, and on the nearest flop's scan enable
+# A leaf behind a clock gate would give the new register the gate's enable.
+proc gated {net} {
+  for {set step 0} {$step < 64} {incr step} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} { return 1 }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return 0 }
+    set net [$input getNet]
+  }
+  return 0
+}
 set leaves [dict create]
 set scan_flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $new_registers $inst]} continue
   set leaf [[$inst findITerm CLK] getNet]
-  if {![dict exists $leaves $leaf]} { dict set leaves $leaf [clock_root $leaf] }
+  if {![dict exists $leaves $leaf]} { dict set leaves $leaf [expr {[gated $leaf] ? "gated" : [clock_root $leaf]}] }
   lappend scan_flops $inst
 }
 proc distance {a b} {
@@ -319,14 +337,14 @@ foreach iterm $endpoints {
     set box [[$iterm getInst] getBBox]
     insert_buffer -buffer_cell [get_name $hold_master] -net [[$iterm getNet] getName] -load_pins $pin \
       -buffer_name $name -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-    set inst [$block findInst $name]
+    set inst [[[$iterm getNet] getFirstOutput] getInst]
     lappend added $inst
     dict set is_added $inst 1
     lappend hold_cells $inst
     foreach other [$inst getITerms] {
       if {[$other getNet] ne "NULL"} { dict set touched [$other getNet] 1 }
     }
-    puts [format "eco_edit: %s ahead of %s, hold slack %.1f ps" $name [$iterm getName] $slack]
+    puts [format "eco_edit: %s ahead of %s, hold slack %.1f ps" [$inst getName] [$iterm getName] $slack]
   }
 }
 if {[llength $hold_cells]} {
