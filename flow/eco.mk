@@ -54,20 +54,24 @@ $(ECO_NETLIST_DIR)/2_3_scan.v: $(ECO_NETLIST_DIR)/2_3_scan.odb $(FLOW_SCRIPTS)/e
 ECO_SPEF_DIR ?= $(BUILD)/signoff/mastic_ilv/parasitics
 ECO_CHAINS ?= $(dir $(ECO_START))4_2_stitch.chains.txt
 ECO_LIBERTY = $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_LVT_SS_nldm_*.lib*))
+# The equivalence check leaves the copy engine's bank-group parity registers undecided
+# when their XOR trees come from two mappings (3 of 8 at patience 12 and 48 on the
+# backend-18 copy), so their cones are copied whole from the patched synthesis.
+ECO_STRUCTURAL = u_copy/slot_bg*
 ECO_ENV = ECO_START=$(ECO_START) ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_CHAINS=$(ECO_CHAINS) ECO_PATCH=$(ECO_DIR)/eco_1_cone.patch
 
 eco_rst_fab: $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.v $(ECO_DIR)/eco_figures.txt
 
 # registers whose next state changed, and their cones
 $(ECO_DIR)/eco_1_cone.sha256: $(ECO_START) $(ECO_NETLIST_DIR)/2_3_scan.v FORCE
-	$(call checksum,$(ECO_START) $(ECO_NETLIST_DIR)/2_3_scan.v $(FLOW_SCRIPTS)/eco_cones.py $(FLOW_SCRIPTS)/eco_write_netlist.tcl,)
+	$(call checksum,$(ECO_START) $(ECO_NETLIST_DIR)/2_3_scan.v $(FLOW_SCRIPTS)/eco_cones.py $(FLOW_SCRIPTS)/eco_write_netlist.tcl,$(ECO_STRUCTURAL))
 
 $(ECO_DIR)/eco_1_cone.patch: $(ECO_DIR)/eco_1_cone.sha256
 	@mkdir -p $(ECO_DIR)/logs
 	STAGE=start DATABASE=$(ECO_START) FLOW_DIR=$(ECO_DIR) THREADS=$(THREADS) $(OPENROAD) -threads $(THREADS) -no_splash -exit \
 	  $(FLOW_SCRIPTS)/eco_write_netlist.tcl > $(ECO_DIR)/logs/eco_1_start_netlist.log 2>&1
 	set -o pipefail; python3 $(FLOW_SCRIPTS)/eco_cones.py --start $(ECO_DIR)/start.v --patched $(ECO_NETLIST_DIR)/2_3_scan.v \
-	  --liberty $(ECO_LIBERTY) --patch $@.new --report $(ECO_DIR)/eco_1_cone.txt 2>&1 | tee $(ECO_DIR)/logs/eco_1_cone.log
+	  --liberty $(ECO_LIBERTY) --structural '$(ECO_STRUCTURAL)' --patch $@.new --report $(ECO_DIR)/eco_1_cone.txt 2>&1 | tee $(ECO_DIR)/logs/eco_1_cone.log
 	mv $@.new $@
 
 # cones in, dead gates out, new cells legalized around locked start cells, clocks,

@@ -10,6 +10,7 @@ start netlist with the same signature and the same support.
 """
 
 import argparse
+import fnmatch
 import gzip
 import hashlib
 import re
@@ -328,6 +329,8 @@ def main():
     parser.add_argument("--patch", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--prefix", default="eco_rst_fab")
+    parser.add_argument("--structural", nargs="*", default=[],
+                        help="registers (name patterns) whose cones are copied whole, down to nets of at most two cut points")
     args = parser.parse_args()
 
     raw = read_liberty(args.liberty)
@@ -357,6 +360,9 @@ def main():
             changed_enable.append((name, gate_s, gate_p))
         else:
             changed_data.append(name)
+    structural = [name for name in sorted(set(patched.registers) & set(start.registers))
+                  if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.structural)
+                  and name not in changed_data and name not in [c[0] for c in changed_enable]]
     say(f"registers: {len(patched.registers)} patched, {len(start.registers)} start, {len(new_registers)} new, "
         f"{len(lost_registers)} gone, {len(changed_data)} with a changed data input, {len(changed_enable)} with a changed clock enable")
     for name in new_registers:
@@ -367,6 +373,8 @@ def main():
         say(f"  data {name}")
     for name, gate_s, gate_p in changed_enable:
         say(f"  enable {name} (start gate {gate_s}, patched gate {gate_p})")
+    for name in structural:
+        say(f"  structure {name}")
 
     # clock gates: matched by the registers that they gate
     gate_members_p = defaultdict(set)
@@ -440,6 +448,7 @@ def main():
     created_insts = []
     created_nets = []
     built = {}
+    built_all = built
     counter = {"inst": 0, "net": 0}
 
     def new_net():
@@ -473,8 +482,13 @@ def main():
     inverter = "INVx1_ASAP7_75t_L"
     matches = {"same": 0, "inverted": 0}
 
-    def build(net):
-        """A net of the start netlist that carries the patched net's function."""
+    built_structural = dict(built_all)
+
+    def build(net, limit=None):
+        """A net of the start netlist that carries the patched net's function.
+
+        With a limit, only nets of at most that many cut points are reused."""
+        built = built_structural if limit else built_all
         net = patched.net(net)
         if net in built:
             return built[net]
@@ -499,7 +513,8 @@ def main():
                 for candidate, inverted in ((value, False), (~value & MASK, True)):
                     if candidate in by_signature:
                         existing = by_signature[candidate][1]
-                        if start.support(existing) == patched.support(top):
+                        if start.support(existing) == patched.support(top) and \
+                                (limit is None or len(patched.support(top)) <= limit):
                             found = (existing, inverted)
                             break
                 if found:
@@ -558,6 +573,10 @@ def main():
         flop_p = patched.registers[name]
         flop_s = start.registers[name]
         lines.append(f"reconnect {flop_s} D {build(patched.netlist.insts[flop_p][1]['D'])}")
+    for name in structural:
+        flop_p = patched.registers[name]
+        flop_s = start.registers[name]
+        lines.append(f"reconnect {flop_s} D {build(patched.netlist.insts[flop_p][1]['D'], limit=2)}")
     for name, gate_s, gate_p in changed_enable:
         target = gate_map.get(gate_p) if gate_p else None
         if gate_p is None or target is None or target != gate_s:
