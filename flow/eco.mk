@@ -60,7 +60,7 @@ ECO_LIBERTY = $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(PLATFORM_DIR)/lib
 ECO_STRUCTURAL = u_copy/slot_bg*
 ECO_ENV = ECO_START=$(ECO_START) ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_CHAINS=$(ECO_CHAINS) ECO_PATCH=$(ECO_DIR)/eco_1_cone.patch
 
-eco_rst_fab: $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.v $(ECO_DIR)/eco_figures.txt
+eco_rst_fab: $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.gds $(ECO_DIR)/eco_figures.txt
 
 # registers whose next state changed, and their cones
 $(ECO_DIR)/eco_1_cone.sha256: $(ECO_START) $(ECO_NETLIST_DIR)/2_3_scan.v FORCE
@@ -131,17 +131,47 @@ eco_views: $(ECO_VIEWS_DIR)/mastic_ilv.lef
 $(ECO_VIEWS_DIR)/views.sha256: $(ECO_DIR)/6_final.odb FORCE
 	$(call checksum,$< constraints/func.sdc constraints/shift.sdc $(SETTINGS) $(wildcard $(FLOW_SCRIPTS)/views_*.tcl) scripts/check_abstract.tcl,)
 
+# One view's session at the views' fixed thread count.
+# $(1): script, $(2): further environment, $(3): log name suffix
+define eco_view_stage
+	@mkdir -p $(ECO_DIR)/logs
+	set -o pipefail; $(2) FLOW_DIR=$(ECO_DIR) THREADS=$(VIEW_THREADS) $(OPENROAD) -threads $(VIEW_THREADS) -no_splash -exit \
+	  $(FLOW_SCRIPTS)/$(1) 2>&1 | tee $(ECO_DIR)/logs/$(basename $(1))$(3).log
+endef
+
 # The abstract is written last and checked at once, so that it stands for the whole set.
 $(ECO_VIEWS_DIR)/mastic_ilv.lef: $(ECO_VIEWS_DIR)/views.sha256
-	$(call eco_stage,views_spef.tcl,$(ECO_DIR),THREADS=$(VIEW_THREADS))
-	$(foreach mode,$(VIEW_MODES),$(call eco_stage,views_sdc.tcl,$(ECO_DIR),MODE=$(mode),_$(mode))
-	)
-	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call eco_stage,views_lib.tcl,$(ECO_DIR),MODE=$(mode) CORNER=$(corner),_$(mode)_$(corner))
-	))
-	$(call eco_stage,views_lef.tcl,$(ECO_DIR))
+	mkdir -p $(ECO_VIEWS_DIR)
+	$(call eco_view_stage,views_spef.tcl)
+	$(call eco_view_stage,views_sdc.tcl,MODE=func,_func)
+	$(call eco_view_stage,views_sdc.tcl,MODE=shift,_shift)
+	$(call eco_view_stage,views_lib.tcl,MODE=func CORNER=SS,_func_SS)
+	$(call eco_view_stage,views_lib.tcl,MODE=func CORNER=TT,_func_TT)
+	$(call eco_view_stage,views_lib.tcl,MODE=func CORNER=FF,_func_FF)
+	$(call eco_view_stage,views_lib.tcl,MODE=shift CORNER=SS,_shift_SS)
+	$(call eco_view_stage,views_lib.tcl,MODE=shift CORNER=TT,_shift_TT)
+	$(call eco_view_stage,views_lib.tcl,MODE=shift CORNER=FF,_shift_FF)
+	$(call eco_view_stage,views_lef.tcl)
 	FLOW_DIR=$(ECO_DIR) THREADS=$(VIEW_THREADS) ABSTRACT=$@ $(OPENROAD) -threads $(VIEW_THREADS) -no_splash -exit scripts/check_abstract.tcl
 
 # the committed copies, after an ECO run
 eco_update_views: $(ECO_VIEWS_DIR)/mastic_ilv.lef
 	mkdir -p views/eco_rst_fab
 	cp $(ECO_VIEW_LIBS) $< views/eco_rst_fab/
+
+# stream-out of the ECO's final layout, as the flow streams its own
+$(ECO_DIR)/6_final.def: $(ECO_DIR)/6_final.odb
+
+$(ECO_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt flow/eco.mk
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@.new \
+	  --lef-files $(STREAM_LEFS) --reference-dir $(abspath $(ECO_DIR))
+	sed 's|<lefdef>|<lefdef>\n   <joined-paths>true</joined-paths>|' $@.new > $@
+	grep -q '<joined-paths>true</joined-paths>' $@
+	rm $@.new
+
+$(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.def $(ECO_DIR)/klayout.lyt
+	set -o pipefail; GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=mastic_ilv \
+	  -rd in_def=$(ECO_DIR)/6_final.def -rd in_files="$(STREAM_GDS)" -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(ECO_DIR)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO_DIR)/logs/stream.log

@@ -169,6 +169,7 @@ as OPEN, as `scripts/signoff.sh` does. Other targets:
 | `make model` | the two Murphi models (needs the Debian package `rumur`) |
 | `make early` | `signoff run --early` on the placed database |
 | `make views` | the hand-off views from the final database (see below) |
+| `make eco_synth`, `make eco_rst_fab`, `make eco_views` | the rst_fab ECO: the patched RTL through the project's synthesis, then its functional ECO on the final database (`ECO_START`, by default `build/flow/6_final.odb`, with signoff's parasitics of it) into `build/eco_rst_fab/`, and the ECO's views into `build/eco_rst_fab/views/` (`make eco_update_views` copies them to `views/eco_rst_fab/`); see the ECO's layout note |
 | `make check_abstract`, `make check_abstract_selftest` | the abstract check, and its failure on three bad abstracts |
 
 The project's own scripts, each failing on a miss and when it cannot run:

@@ -58,6 +58,32 @@ note, 4 threads):
 | start nets reused | 110, and 9 more through an inverter |
 | start cells left without a load | 57 |
 
+## Registers copied for the equivalence check
+
+Signoff's equiv check compares the final netlist with the patched synthesis
+register by register. On the first edited database of the r18 copy it proved
+every register but the copy engine's bank-group parity registers
+`u_copy/slot_bg[0..7]`, whose next state it left undecided: 8 at patience 4,
+3 at patience 12 and the same 3 at patience 48. Each is the parity of 28 address
+bits under a 28-bit mask, and ABC mapped the XOR trees of the start's synthesis
+and of the patched one differently, since the patch changed `ilv_copy`. Their
+function is unchanged (same signature and support in both netlists), so the
+cone finder would leave them alone.
+
+`ECO_STRUCTURAL` (flow Makefile of the ECO) names them, and their cones are
+copied whole from the patched synthesis, reusing only start nets of at most two
+cut points (the masked address bits). With that, equiv and frozen passed on the
+edited database (`signoff run` with a scratch copy of the ECO's configuration
+whose `files.odb` is `eco_2_edit.odb`, `--only equiv,frozen -j 2`, patience 4).
+The copy costs 282 cells (216 XNOR2 and 66 inverters for start nets of the
+other polarity) and sweeps the start's 216 XNOR2 of the same trees.
+
+| Item | Cone without the parity registers | With them |
+| --- | --- | --- |
+| gates | 257 | 539 |
+| start nets reused | 110, 9 through an inverter | 268, 75 through an inverter |
+| start cells swept | 57 | 273 |
+
 ## Goals
 
 Set from the cone above before the first edit ran:
@@ -72,3 +98,9 @@ Set from the cone above before the first edit ran:
   patch gives a new load, the 32 nets that lose a rewired input, and for each of
   the 22 new registers its clock leaf, its scan enable net, the scan net that it
   splits, and one net for a delay cell (4 x 22 = 88).
+
+The goals were set before the parity registers were added to the patch and are
+left as they were: with them the patch adds 561 cells and sweeps 273, over the
+bounds of 301 and 57, and the goals check fails on those two figures. The cone
+with the parity registers would give 22 + 539 + 22 = 583 added, 273 removed and
+561 + 268 + 40 + 88 = 957 nets rerouted.
