@@ -80,14 +80,24 @@ $(ECO_DIR)/eco_2_edit.sha256: $(ECO_DIR)/eco_1_cone.patch FORCE
 	$(call checksum,$< $(ECO_START) $(ECO_CHAINS) $(wildcard $(ECO_SPEF_DIR)/*.spef) constraints/func.sdc $(SETTINGS) $(FLOW_SCRIPTS)/hold.tcl $(FLOW_SCRIPTS)/eco_edit.tcl,)
 
 $(ECO_DIR)/eco_2_edit.odb: $(ECO_DIR)/eco_2_edit.sha256
+	rm -f $(ECO_DIR)/eco_3_route.unreached.txt
 	$(call eco_stage,eco_edit.tcl,$(ECO_DIR),$(ECO_ENV))
 
 # detailed route
 $(ECO_DIR)/eco_3_route.sha256: $(ECO_DIR)/eco_2_edit.odb FORCE
 	$(call checksum,$< $(SETTINGS) $(FLOW_SCRIPTS)/eco_route.tcl,)
 
+# A stop on DRT-1231 names the pin; its net is routed anew in the next of up to three runs.
 $(ECO_DIR)/eco_3_route.odb: $(ECO_DIR)/eco_3_route.sha256
-	$(call eco_stage,eco_route.tcl,$(ECO_DIR))
+	@mkdir -p $(ECO_DIR)/logs
+	touch $(ECO_DIR)/eco_3_route.unreached.txt
+	for attempt in 1 2 3; do \
+	  set -o pipefail; FLOW_DIR=$(ECO_DIR) THREADS=$(THREADS) $(OPENROAD) -threads $(THREADS) -no_splash -exit \
+	    $(FLOW_SCRIPTS)/eco_route.tcl 2>&1 | tee $(ECO_DIR)/logs/eco_route_$$attempt.log && exit 0; \
+	  pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_DIR)/logs/eco_route_$$attempt.log); \
+	  [ -n "$$pins" ] || exit 1; \
+	  echo "$$pins" >> $(ECO_DIR)/eco_3_route.unreached.txt; \
+	done; exit 1
 
 # extraction, flavour swaps where the change reaches, fill
 # flow/scripts/extract.tcl and final.tcl read the flow's stage names, which link to the ECO's steps here.

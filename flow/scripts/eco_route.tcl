@@ -9,28 +9,24 @@ read_libraries SS
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set block [ord::get_db_block]
 
-# pins without an access point
-# On the routed start database the router stopped half way with DRT-1231 on a pin
-# that the edit had not touched (u_migctl/list_frame[743]/SE of the backend-18 copy,
-# whose neighbours are all start cells). Pin access runs first here, and each net
-# with such a pin loses its wire, as for a changed net; the router then takes the
-# access points from the database.
-pin_access
-set unreached 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE"} continue
-  foreach iterm [$inst getITerms] {
+# pins that stopped the router
+# The router stops with DRT-1231 on a pin without an access point, which can be a pin
+# that the edit did not touch (u_migctl/list_frame[743]/SE on the backend-18 copy,
+# among start cells only, in two runs). Its net loses its wire and is routed anew,
+# which the recipe does after each such stop.
+set unreached_file $flow_dir/eco_3_route.unreached.txt
+if {[file exists $unreached_file]} {
+  set file [open $unreached_file]
+  while {[gets $file name] >= 0} {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco_route: no pin $name" }
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [llength [$iterm getPrefAccessPoints]]} continue
-    puts "eco_route: [$iterm getName] has no access point"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr unreached
-    }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    puts "eco_route: [$net getName] routed anew for $name"
   }
+  close $file
 }
-puts "eco_route: $unreached nets without wires for pins that the router cannot reach"
 
-detailed_route -no_pin_access -droute_end_iter $route_iterations -output_drc $flow_dir/eco_3_route.drc.rpt -verbose 1
+detailed_route -droute_end_iter $route_iterations -output_drc $flow_dir/eco_3_route.drc.rpt -verbose 1
 
 write_db [stage_db eco_3_route]
