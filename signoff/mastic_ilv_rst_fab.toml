@@ -127,6 +127,32 @@ built = "build/eco_rst_fab/views/mastic_ilv.lef"
 committed = "views/eco_rst_fab/mastic_ilv_*.lib"
 built = "build/eco_rst_fab/views/mastic_ilv_*.lib"
 
+# Ports that the design ignores or ties, as the interface defines them
+[[allow]]
+what = "unread_input"
+names = ["req0_desc[0]", "req0_desc[1]", "req0_desc[2]", "req0_desc[3]", "req0_desc[4]", "req1_desc[0]", "req1_desc[1]", "req1_desc[2]", "req1_desc[3]", "req1_desc[4]"]
+reason = "address bits below the 32 B beat, which the interface ignores"
+
+[[allow]]
+what = "unread_input"
+names = ["req0_desc[55]", "req1_desc[55]"]
+reason = "cmd bit 3, reserved for the copy engine and forced to 0"
+
+[[allow]]
+what = "unread_input"
+names = ["cprd_id[4]", "cprd_id[5]", "cprd_id[6]", "cprd_id[7]", "cprd_id[8]"]
+reason = "the entry field of a copy tag, which copy reads carry as 0 and the read-data path does not check"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "AHB-Lite SEQ and NONSEQ transfers are decoded alike; only htrans[1] selects a transfer"
+
+[[allow]]
+what = "constant_output"
+names = ["cpwr_id[9]"]
+reason = "the epoch bit of a copy tag is 0 in every copy write"
+
 # Scan, held off as in the release's configuration, so that the mutants check
 # sets aside a mutant that shows only when a clock gate's test pin rises
 [[inserted]]
