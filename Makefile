@@ -13,6 +13,7 @@ JOBS ?= $(THREADS)
 all: place
 
 include flow/flow.mk
+include flow/eco.mk
 
 # Specification's limits against the project's copy
 lock:
