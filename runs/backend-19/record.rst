@@ -133,4 +133,9 @@ This run does not sign off the flow: it failed ``rebuilt`` by design, and it
 copied the stages up to the trees. The clean confirming run from a fresh
 clone with an empty build folder, and ``signoff run --release`` on its build,
 have not been made. The hold report and the integration tables were not
-regenerated from this run.
+regenerated from this run: ``make signoff``'s hold-report step stopped on
+its own consistency check (``hold_share reads 218.8 um2 of hold cells,
+hold_classes 218.9``), which did not allow for the two logs' rounding over
+2,144 cells. ``8eb083d`` widens the check by that rounding; on this run's
+logs the report is then written, and a hold-cell area 1.8 um2 off still
+stops it.
