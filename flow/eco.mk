@@ -60,7 +60,7 @@ ECO_LIBERTY = $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(PLATFORM_DIR)/lib
 ECO_STRUCTURAL = u_copy/slot_bg*
 ECO_ENV = ECO_START=$(ECO_START) ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_CHAINS=$(ECO_CHAINS) ECO_PATCH=$(ECO_DIR)/eco_1_cone.patch
 
-eco_rst_fab: $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.gds $(ECO_DIR)/eco_figures.txt
+eco_rst_fab: $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.v $(ECO_DIR)/eco_figures.txt $(ECO_DIR)/6_final.gds
 
 # registers whose next state changed, and their cones
 $(ECO_DIR)/eco_1_cone.sha256: $(ECO_START) $(ECO_NETLIST_DIR)/2_3_scan.v FORCE

@@ -104,3 +104,49 @@ left as they were: with them the patch adds 561 cells and sweeps 273, over the
 bounds of 301 and 57, and the goals check fails on those two figures. The cone
 with the parity registers would give 22 + 539 + 22 = 583 added, 273 removed and
 561 + 268 + 40 + 88 = 957 nets rerouted.
+
+## Run on the backend-18 copy
+
+Commands, from the ECO's branch at the commits named, with 4 threads under
+`nice -n 10` beside two 14-thread routing runs:
+
+    make eco_rst_fab THREADS=4 ECO_START=build/r18_start/6_final.odb \
+      ECO_SPEF_DIR=build/r18_start/parasitics ECO_CHAINS=build/r18_start/4_2_stitch.chains.txt
+
+- Synthesis: the patched netlist at 4 threads equals, apart from the `src`
+  attributes' paths, the one made at 2 threads for the design note (ORFS passes
+  the thread count only to OpenROAD, not to Yosys). 92,772 cells, as there.
+- Scan netlist: 10,765 synthesis buffers removed, 15,752 flops swapped, 188
+  clock gates moved to `scan_en`, as the flow's own scripts do.
+- Edit (`b9b7691`): 561 cells and 561 nets of the cone, 40 inputs rewired (29
+  register data inputs, 8 parity registers, 2 clock gate enables, the port
+  buffer of `ahb_hrdata[4]`), 273 cells swept, as the cone finder counted. The
+  22 new registers went on ungated leaves within 2.7 to 40 um of their driver,
+  18 on chain 15 (now 678 flops) and one each on chains 3, 6, 9 and 12, which
+  held 1,004 and now hold 1,005, the longest allowed. 10 delay cells went ahead
+  of six rewired or new register inputs whose hold, on the start's parasitics
+  with none on the new nets, was under the flow's 10 ps margin (worst -9.6 ps
+  at `u_cpl_sync/copy_take[3]`). 972 nets lost their wires for the router.
+- Checks on the edited database, before routing (a scratch copy of the ECO's
+  configuration whose `files.odb` is `eco_2_edit.odb`): equiv and frozen pass;
+  crossings pass, with the new synchronizer; structure failed only on the
+  release's unread inputs and constant output, now listed.
+- Route: the first run stopped 17 minutes into the router's first pass with
+  DRT-1231 on `u_migctl/list_frame[743]/SE`, a flop among start cells whose net
+  the edit had not touched. Running pin access first changed nothing (same
+  stop, same pin); with that net's wire destroyed the route went past it.
+- Figures of signoff's frozen check on the edited database (`b9b7691`, the
+  scratch configuration above, `--only equiv,frozen -j 2`): cells_added 571,
+  cells_removed 273, cells_resized 0, cells_moved 0, nets_rerouted 684, against
+  the goals of 301, 57, 0 and 538. Only cells_moved meets its goal; the other
+  three are over because of the parity registers' cones (see Goals).
+- The second route (`b282b2d`) passed the stop and ended its first pass with
+  3,211 markers, against 44,935 in backend-18's full route of the same layout.
+  Each of its later passes takes about 25 minutes at 4 threads, and the
+  release's route needed ten passes to reach 0, so the route, extraction,
+  flavour swaps, fill, the final figures, the views and the frozen and equiv
+  checks of the final database had not run when this note was written.
+  Timing after the ECO is therefore not known yet. At the start, on signoff's
+  parasitics of backend-18 in the edit step's session: setup +0.5 ps at SS and
+  +182.4 ps at FF, hold +15.1 ps at SS and -1.9 ps at FF (backend-18's known
+  SRAM input, which the ECO does not touch), in func.
