@@ -13,9 +13,18 @@ set source_sdc constraints/$mode.sdc
 
 read_db [stage_db 6_final]
 read_libraries SS
+# The SDC measures the mean clock arrival as it is read, so the parasitics and the
+# clock gates' case analysis come first. OpenSTA passes no rising edge through a clock
+# gate whose SE is held at 1, as shift holds scan_en, so the gates' SE pins are held at
+# 0 instead, which leaves their clocks passing on ENA (as scripts/hold_tt.tcl does);
+# without it the mean arrival in shift counted the ungated registers only.
+read_spef $flow_dir/views/${design}_SS.spef
+if {$mode eq "shift"} {
+  suppress_message STA 1521
+  set_case_analysis 0 [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == SE"]
+}
 set ::clock_tree_built 1
 read_sdc $source_sdc
-read_spef $flow_dir/views/${design}_SS.spef
 
 # mean arrival of each clock that a budget counts from
 set input [open $source_sdc]
