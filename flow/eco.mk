@@ -7,7 +7,7 @@ ECO_START ?= $(FLOW_DIR)/6_final.odb
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
 ECO_NETLIST_DIR = $(ECO_DIR)/netlist
 
-.PHONY: eco_synth eco_netlist eco_rst_fab eco_views
+.PHONY: eco_synth eco_netlist eco_rst_fab eco_views eco_update_views eco_signoff
 
 # One OpenROAD step of the ECO.
 # $(1): script, $(2): its folder as FLOW_DIR, $(3): further environment, $(4): log name suffix
@@ -185,3 +185,12 @@ $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.def $(ECO_DIR)/klayout.lyt
 	  -rd in_def=$(ECO_DIR)/6_final.def -rd in_files="$(STREAM_GDS)" -rd seal_file= \
 	  -rd out_file=$@ -rd tech_file=$(ECO_DIR)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO_DIR)/logs/stream.log
+
+# sign-off of the ECO: every check of its own configuration, then the project's own
+# scripts on the ECO's final database, views and patched RTL, as make signoff does for
+# the flow. Open own scripts are listed in signoff/pending as rst_fab_NAME.
+ECO_SIGNOFF_DIR = $(BUILD)/signoff/mastic_ilv_rst_fab
+eco_signoff: eco_rst_fab eco_views eco_sources
+	FLOW_DIR=$(ECO_DIR) THREADS=$(THREADS) CONFIG=signoff/mastic_ilv_rst_fab.toml OUT=$(ECO_SIGNOFF_DIR) \
+	  OWN_PREFIX=rst_fab_ RTL_DIR=$(ECO_RST_FAB)/rtl TB_DIR=$(ECO_RST_FAB)/tb \
+	  RESET4_OUT=$(ECO_DIR)/reset_4state ECO=1 scripts/signoff.sh
