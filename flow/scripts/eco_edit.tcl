@@ -39,6 +39,26 @@ set reconnected 0
 proc db_name {name} {
   return [string map {[ \\[ ] \\]} $name]
 }
+# The start database keeps the design's hierarchy as module instances, and the timing
+# engine finds a cell, a SPEF line's pin among them, by walking that hierarchy. A new
+# cell whose name runs through a module instance that the start lacks
+# (u_cpl_sync/u_sync_busy, a new synchronizer) was found by name but not by path, and
+# the parasitics of its pins were dropped (STA-1650 on the backend-19 copy). Such a
+# module instance is made, empty, as the start's own are for its cells.
+proc ensure_hierarchy {block name} {
+  set module [$block getTopModule]
+  set path ""
+  foreach part [lrange [split $name /] 0 end-1] {
+    set path [expr {$path eq "" ? $part : "$path/$part"}]
+    set modinst [$module findModInst $part]
+    if {$modinst eq "NULL"} {
+      set modinst [odb::dbModInst_create $module [odb::dbModule_create $block "eco_rst_fab\$$path"] $part]
+      if {$modinst eq "NULL"} { error "eco_edit: cannot make module instance $path" }
+      puts "eco_edit: module instance $path made for $name"
+    }
+    set module [$modinst getMaster]
+  }
+}
 set patch [open $::env(ECO_PATCH)]
 while {[gets $patch line] >= 0} {
   set fields [lmap field [split $line] { db_name $field }]
@@ -47,6 +67,7 @@ while {[gets $patch line] >= 0} {
       lassign $fields - name master
       set inst [odb::dbInst_create $block [$db findMaster $master] $name]
       if {$inst eq "NULL"} { error "eco_edit: cannot create $name ($master)" }
+      ensure_hierarchy $block $name
       lappend added $inst
       dict set is_added $inst 1
     }
@@ -54,6 +75,7 @@ while {[gets $patch line] >= 0} {
       lassign $fields - name master port
       set inst [odb::dbInst_create $block [$db findMaster $master] $name]
       if {$inst eq "NULL"} { error "eco_edit: cannot create $name ($master)" }
+      ensure_hierarchy $block $name
       lappend added $inst
       dict set is_added $inst 1
       dict set new_registers $inst [dict get {clk_fab fab_clk clk_mc mc_clk} $port]
