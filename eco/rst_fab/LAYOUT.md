@@ -150,3 +150,48 @@ Commands, from the ECO's branch at the commits named, with 4 threads under
   parasitics of backend-18 in the edit step's session: setup +0.5 ps at SS and
   +182.4 ps at FF, hold +15.1 ps at SS and -1.9 ps at FF (backend-18's known
   SRAM input, which the ECO does not touch), in func.
+
+## Run on the backend-19 copy
+
+Commands, from the ECO's branch at the merge of the layout scripts (`7e38912`),
+with 8 threads under `nice -n 19` beside a 14-thread run of the flow:
+
+    make eco_rst_fab THREADS=8 ECO_START=build/r19_start/6_final.odb \
+      ECO_SPEF_DIR=build/r19_start/parasitics ECO_CHAINS=build/r19_start/4_2_stitch.chains.txt
+
+`build/r19_start` holds backend-19's final database, signoff's parasitics of
+it and its chain list. Every step ran to the end, the stream-out and the
+figures included.
+
+- Cone and edit: the same patch as on the backend-18 copy (22 registers, 539
+  gates, 268 start nets reused, 75 through an inverter, 273 cells swept), 571
+  cells added, 10 delay cells on new paths, 971 nets to route.
+- Route: the first run stopped in its third pass with DRT-1231 on
+  `u_tracker/write_count[36]/SI`, a start flop that the edit had not touched;
+  the second, with that net routed anew, ended at 0 markers after five passes
+  (3,208, 496, 393, 37, 0), about 30 minutes.
+- Extraction: the SPEF lines of the two flops of the new synchronizer
+  `u_cpl_sync/u_sync_busy` were dropped when the repair step read them
+  (STA-1650, 68 a corner), since the start has no module instance of that
+  name and OpenSTA finds a SPEF pin by walking the module instances.
+  `8858bc8` makes an empty module instance for such a level; the same SPEF
+  then reads with none dropped.
+- Timing after the route, with only flavour swaps in the repair step: func SS
+  setup -255.5 ps before the swaps and -115.4 ps after (total -115.4 ps), at
+  `ahb_hrdata[4]`, func FF hold -3.2 ps on 2 endpoints, shift setup met, shift
+  FF hold -3.2 ps. The `ahb_hrdata[4]` path runs from the new register
+  `u_regs/status_view[4]` (QN 210 ps of slew on 16.4 fF) through four new
+  gates placed at x = 51.6, 18.9, 41.0 and 19.7 um to the port buffer at
+  x = 3.7 um: the first places, means of each cell's neighbours, follow the
+  read multiplexer's select nets, which span the die. The ECO needs placement
+  that follows the path from register to port, and sizing or a buffer where
+  the change reaches, before its repair can meet setup.
+- Figures (`eco_figures.txt`): 571 cells added, 273 removed, 270 resized,
+  0 moved, 1,890 nets rerouted, 1,161 fill cells changed, 0 router markers.
+  The router rerouted 1,890 nets against the 684 that the edit had unrouted or
+  changed: it moved neighbours of the new wires to clear its markers. That
+  figure is over both the goal of 538 and the 957 that the cone with the
+  parity registers would give.
+
+Not run on this copy: the ECO's views, `make eco_signoff` (its checks and
+the own scripts on the ECO's database), and any change to the goals.
