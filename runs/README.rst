@@ -291,3 +291,12 @@ same content; release 1.0's, at ``860315a``, from backend-13).
      - 0
      - router 0; signoff routing 0, drc passes
      - 14,453 (routed)
+   * - backend-20
+     - ``0a609d0``
+     - signoff, clean (``SIGNOFF FAIL``: rebuilt only; its layout parts from backend-19's in global route, see its record)
+     - +0.3 (signoff)
+     - 0
+     - +5.6 (FF, signoff)
+     - 0
+     - router 0; signoff routing 0, drc passes
+     - 14,453 (routed)

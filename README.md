@@ -9,43 +9,56 @@ keep flowing, and a conflict tracker keeps each request on the right side of
 the copy. The block is one flat level, `mastic_ilv`, in the ASAP7 kit, with
 nine SRAM macros, `clk_fab` at 1.06 GHz and `clk_mc` at 800 MHz.
 
-![Final layout of run backend-19 (commit 067e6eb), cells coloured by unit](runs/backend-19/final.png)
+![Final layout of run backend-20 (commit 0a609d0), cells coloured by unit](runs/backend-20/final.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports and registers in [doc/interface.rst](doc/interface.rst), and the design
 review in [doc/design_review.rst](doc/design_review.rst). What the chip needs
-to place the block is in [doc/integration.rst](doc/integration.rst), hold on
-the final layout in [doc/hold_report.rst](doc/hold_report.rst) (both from
-backend-17, the last signed-off run, and not yet regenerated for this
-flow), and the release note of 1.0 in
+to place the block is in [doc/integration.rst](doc/integration.rst) (its
+tables from backend-17, the last signed-off run), hold on the final layout in
+[doc/hold_report.rst](doc/hold_report.rst) (from backend-20, the last clean
+run), and the release note of 1.0 in
 [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Status
 
-**The flow at this commit is not yet signed off.** Its last full run,
-backend-19 (`067e6eb`, [runs/backend-19](runs/backend-19/record.rst)), gave
-`SIGNOFF FAIL mastic_ilv (not signed off): 28 passed; failed: rebuilt`:
-every check but `rebuilt` passed, and `rebuilt` failed by design, since the
-netlist had changed and the committed views were still backend-16's.
-Backend-19's views and `runs/signoff.csv` are committed (`d17af3f`), and
-every own script passed on it, `clock_tree` among them, so
-`signoff/pending` is empty. That run copied the stages up to the trees from
-backend-18. The clean confirming run (`make signoff RECORD=1` from a fresh
-clone, empty build folder) and `signoff run --release` on its build, which
-would make release 1.1, have not been made. The last signed-off flow is
-`ba648a2` (backend-17, `SIGNOFF PASS`,
-[runs/backend-17](runs/backend-17/record.rst)), and release 1.0 (`860315a`)
-stays the last release.
+**The flow at this commit is not signed off, and release 1.1 has not been
+made.** Release 1.0 (`860315a`) stays the last release.
+
+The clean run meant to confirm the flow, backend-20 (`0a609d0`, a fresh
+clone with an empty build folder, [runs/backend-20](runs/backend-20/record.rst)),
+gave `SIGNOFF FAIL mastic_ilv (not signed off): 28 passed; failed: rebuilt`.
+Every other check and every own script passed, but its layout did not repeat
+backend-19's, whose views are committed, so the six timing models differed
+in 1,533 to 1,748 entries (the abstract was the same file). The two runs'
+stages are byte-equal up to the clock trees; they part in global route,
+where a route run after the session's first one (the incremental route after
+the electrical repair) gave one of two results on 32 nets in four trial runs
+from one database, with or without address randomization. Routing every net
+again in full after each repair also gave two results, and 50 ps less setup,
+so that change was dropped. A flow whose runs repeat is the open item of
+release 1.1: until then neither this host nor another can rebuild committed
+views, and `rebuilt` cannot pass on a second run.
+
+Changes since backend-19, for the top only: the `shift` timing models are
+written with the clock gates' test enables held at 0 (`0a609d0`). Before,
+the timing engine passed no clock through a gate whose enable is held at 1,
+as `scan_en` holds them in `shift`, so the models of backend-19 and of
+release 1.0 had no arc on 9 of the 16 scan inputs and 8 of the 16 scan
+outputs and counted the `scan_clk` latency over the ungated registers only.
+The committed `shift` models are rebuilt from backend-19's layout with the
+new scripts; the abstract and the `func` models are unchanged.
 
 What changed since backend-17, in the flow only:
 - The scan clock's branches above the clock muxes (`5dadb84`, trial
   [runs/tree-2](runs/tree-2/record.rst)): the port buffer drives the clk_fab
   mux's gate directly, and the clk_mc mux's buffer stands beside the port.
-  The shift-mode insertion from `scan_clk` fell from 370.1 to 344.5 ps at SS,
-  inside the 350 ps limit, which closes the last open own target.
+  The shift-mode insertion from `scan_clk` fell from 370.1 to 344.5 ps at SS
+  in backend-19 and 346.8 ps in backend-20, inside the 350 ps limit, which
+  closes the last open own target; the margin of 3.2 ps is thin.
 - The abstract obstructs every usable M7 track over the die instead of the
   spans of today's wires (`5dadb84`), so that it no longer depends on the
-  router: written from three differently routed layouts it is one file.
+  router: written from four differently routed layouts it is one file.
 - The macros' clock pins carry 12 ps more hold uncertainty through the
   global-route hold repairs (`067e6eb`), after backend-18
   ([runs/backend-18](runs/backend-18/record.rst)) missed hold by 1.9 ps at
@@ -58,15 +71,10 @@ What changed since backend-17, in the flow only:
 
 A clean `make signoff` of `2455b37` on another host of this machine's kind,
 with AVX-512, repeated backend-16 up to global route and differed from
-detailed routing on, so its views did not rebuild equal. On this host (AMD
-EPYC, AVX2 and FMA, no AVX-512) global route and detailed routing give the
-same result with the math library's other code, without address
-randomization and on fewer, loaded cores
-([runs/repeat-1](runs/repeat-1/record.rst)), and the tools' only
-processor-dependent code takes the same path on both hosts, so the cause was
-not found and no flow setting was changed for it. The committed views were
-built on this host. A rebuild on a host whose routing differs gives the
-same abstract but timing models that differ beyond signoff's 1%.
+detailed routing on ([runs/repeat-1](runs/repeat-1/record.rst)). With
+backend-20 the same happens on one host, and the first stage that differs is
+global route; the views committed were built on this host (AMD EPYC, AVX2
+and FMA, no AVX-512).
 
 What changed since release 1.0 in the flow (not in the RTL): ABC's fanout
 buffers are removed before placement (`d630185`), port nets keep their
@@ -81,9 +89,10 @@ the layout has 95,436 cells against 101,483 and 736,271 um of wire against
 881,153.
 
 Backend-17's margins were +0.2 ps of setup (func, SS, the lane-to-tracker
-class) and +4.7 ps of hold (shift, FF); backend-19's are +1.0 ps of setup
+class) and +4.7 ps of hold (shift, FF); backend-19's were +1.0 ps of setup
 (func, SS, an SRAM write-data input), +1.1 ps at the AHB read data output and
-+6.5 ps of hold (FF).
++6.5 ps of hold (FF); backend-20's are +0.3 ps of setup, +0.8 ps at
+`ahb_hrdata[2]` and +5.6 ps of hold (FF).
 
 **Release 1.0** is commit `860315a`: `make signoff` from a fresh clone and
 `signoff run signoff/mastic_ilv.toml --release` on the same build both gave
@@ -108,43 +117,43 @@ check), the pool's flag order (the coverage run), the tracker select's
 width (the rtl check), and the error front end's reset cut (gate-level
 simulation of backend-11, review G1).
 
-Figures come from run backend-19 (`make signoff` in a clone of commit
-`067e6eb`, not a clean run) unless the row says otherwise. Timing is
-signoff's, on the extracted final layout.
+Figures come from run backend-20 (`make signoff` in a fresh clone of
+commit `0a609d0`, clean, `SIGNOFF FAIL` on `rebuilt` alone) unless the row
+says otherwise. Timing is signoff's, on the extracted final layout.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Cells | about 50,000 (limit 100,000) | 93,428 at synthesis (15,734 flops), 95,717 placed at the end | backend-19, `067e6eb` |
+| Cells | about 50,000 (limit 100,000) | 93,428 at synthesis (15,734 flops), 95,717 placed at the end | backend-20, `0a609d0` |
 | Tracker entries | 16 to 48 | 16 | chosen for the cell count, trial-place-1 |
-| Standard-cell area | | 14,452.6 um2 routed | backend-19, `067e6eb` |
-| Utilization (floorplan definition) | 52% +/- 2 | 53.1% at entry to placement | backend-19, `067e6eb` |
-| Core and die | aspect at most 1.3, die at most 34,982 um2 | core 207.036 x 161.190 um (1.284), die 211.356 x 165.510 um (34,981.5 um2) | backend-19, `067e6eb` |
-| Macro area | | 7,559.7 um2 (nine macros) | backend-19, `067e6eb` |
-| Setup, every mode and corner | met | met: +1.0 ps worst (func, SS), outputs +1.1 ps | backend-19, `067e6eb` |
-| Hold, every mode and corner | met | met: +6.5 ps worst (func and shift, FF) | backend-19, `067e6eb` |
-| Hold at TT, both modes | met | +13.4 ps func, +13.3 ps shift (`scripts/hold_tt.tcl`) | backend-19, `067e6eb` |
-| Insertion delay | 350 ps at every corner | 305.1 ps (SS, clk_fab); clk_mc 287.4 ps; shift 344.5 ps from scan_clk at SS (TT 275.4, FF 241.0) | backend-19, `067e6eb` |
-| Skew within a domain | 80 ps | 65.9 ps at SS (clk_fab), 59.1 at TT, 58.0 at FF; clk_mc 36.1 ps; shift 65.9 ps | backend-19, `067e6eb` |
-| Mean insertion difference | 30 ps | 4.5 ps (SS), 11.2 ps (FF) | backend-19, `067e6eb` |
-| Clock-pin slew | 60 ps (signoff) | 47.9 ps at TT | backend-19, `067e6eb` |
-| Port skew | 5% of the period (signoff) | 27.6 ps at worst; clk_fab 27.6 ps against 47.2 (SS) | backend-19, `067e6eb` |
-| Hold-cell share | under 8% | 1.51% (2,144 cells) | backend-19, `067e6eb` |
-| SLVT share | at most 25% | 5.44% | backend-19, `067e6eb` |
-| M7 reservation | no shape on a reserved track | 0 of 8,806 M7 boxes | backend-19, `067e6eb` |
-| Detailed routing, DRC, LVS | no marker | router 0; signoff routing, drc and lvs pass | backend-19, `067e6eb` |
-| Slew, capacitance | Liberty limits | no pin over, every mode and corner | backend-19, `067e6eb` |
-| Gate-level simulation | pass | 24 of 24: synthesized and final netlists, all 12 tests, all four start states | backend-19, `067e6eb` |
-| Power | | 79.1 mW in the workload | backend-19, `067e6eb` |
-| IR drop | within 1.5% per rail | VDD 0.78%, VSS 1.19% | backend-19, `067e6eb` |
-| Final netlist against the RTL | proved | rtl passes; 20 of 49,257 points rest on random cycles | backend-19, `067e6eb` |
-| Scan shift, four-state reset | pass | every chain shifts, 0 wrong bits; reset simulation passes | backend-19, `067e6eb` |
+| Standard-cell area | | 14,452.6 um2 routed | backend-20, `0a609d0` |
+| Utilization (floorplan definition) | 52% +/- 2 | 53.1% at entry to placement | backend-20, `0a609d0` |
+| Core and die | aspect at most 1.3, die at most 34,982 um2 | core 207.036 x 161.190 um (1.284), die 211.356 x 165.510 um (34,981.5 um2) | backend-20, `0a609d0` |
+| Macro area | | 7,559.7 um2 (nine macros) | backend-20, `0a609d0` |
+| Setup, every mode and corner | met | met: +0.3 ps worst (func, SS), outputs +0.8 ps (`ahb_hrdata[2]`) | backend-20, `0a609d0` |
+| Hold, every mode and corner | met | met: +5.6 ps worst (func and shift, FF) | backend-20, `0a609d0` |
+| Hold at TT, both modes | met | +16.1 ps func, +11.3 ps shift (`scripts/hold_tt.tcl`) | backend-20, `0a609d0` |
+| Insertion delay | 350 ps at every corner | 306.9 ps (SS, clk_fab); clk_mc 289.0 ps; shift 346.8 ps from scan_clk at SS (TT 277.7, FF 243.6) | backend-20, `0a609d0` |
+| Skew within a domain | 80 ps | 67.7 ps at SS (clk_fab), 60.8 at TT, 60.1 at FF; clk_mc 39.4 ps at worst; shift 67.6 ps | backend-20, `0a609d0` |
+| Mean insertion difference | 30 ps | 4.0 ps (SS), 7.4 ps (TT), 11.1 ps (FF) | backend-20, `0a609d0` |
+| Clock-pin slew | 60 ps (signoff) | 46.5 ps at TT | backend-20, `0a609d0` |
+| Port skew | 5% of the period (signoff) | 28.2 ps at worst; clk_fab 28.2 ps against 47.2 (SS) | backend-20, `0a609d0` |
+| Hold-cell share | under 8% | 1.51% (2,144 cells) | backend-20, `0a609d0` |
+| SLVT share | at most 25% | 5.45% | backend-20, `0a609d0` |
+| M7 reservation | no shape on a reserved track | 0 of 8,872 M7 boxes | backend-20, `0a609d0` |
+| Detailed routing, DRC, LVS | no marker | router 0; signoff routing, drc and lvs pass | backend-20, `0a609d0` |
+| Slew, capacitance | Liberty limits | no pin over, every mode and corner | backend-20, `0a609d0` |
+| Gate-level simulation | pass | 24 of 24: synthesized and final netlists, all 12 tests, all four start states | backend-20, `0a609d0` |
+| Power | | 79.2 mW in the workload | backend-20, `0a609d0` |
+| IR drop | within 1.5% per rail | VDD 0.78% (5.48 mV), VSS 1.19% (8.29 mV) | backend-20, `0a609d0` |
+| Final netlist against the RTL | proved | rtl passes; 20 of 49,257 points rest on random cycles | backend-20, `0a609d0` |
+| Scan shift, four-state reset | pass | every chain shifts, 0 wrong bits; reset simulation passes | backend-20, `0a609d0` |
 | Start-state check | pass | passes (`make start_state`, in CI) | CI at `256ec04` |
-| Requests per cycle (workload) | 2.00 | 2.00 | backend-19 (bench on the RTL) |
-| Copy beats per cycle (workload) | 1.00 | 1.00 | backend-19 (bench on the RTL) |
-| Coverage | 90% of lines and branches | 99.55% of lines, 98.82% of branches | backend-19 (signoff) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 93.3%, 100% in control | backend-19 (signoff) |
+| Requests per cycle (workload) | 2.00 | 2.00 | backend-20 (bench on the RTL) |
+| Copy beats per cycle (workload) | 1.00 | 1.00 | backend-20 (bench on the RTL) |
+| Coverage | 90% of lines and branches | 99.56% of lines, 98.82% of branches | backend-20 (signoff) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 93.3%, 100% in control | backend-20 (signoff) |
 
-Closed at `067e6eb` (backend-19), except for the clean repeat: every
+Closed at `0a609d0` (backend-20), except for a run that repeats: every
 `signoff run` check but `rebuilt`, among them setup and hold in every mode
 and corner, gate-level simulation, both throughput goals, the electrical
 limits, clock-pin slew and port skew, IR drop, the rtl check and
@@ -157,13 +166,14 @@ empty.
 
 Open:
 
-- The clean confirming run of this flow and its release run. `rebuilt`
-  passes only once a run rebuilds the views committed in `d17af3f` equal,
-  which a clean run of the same flow inputs on this host should do (backend-17
-  repeated backend-16 to the digit, and runs/repeat-1 found global and
-  detailed routing repeatable here).
-- Rebuilding on another host: see runs/repeat-1. The cause of the routing
-  difference seen there was not found.
+- Runs that repeat. Two clean runs of one commit give different layouts, so
+  `rebuilt` fails on any run but the one whose views are committed; the
+  cause lies in the global router's later routes in a session and is not
+  removed yet. Release 1.1 (`make signoff` from a fresh clone and `signoff
+  run --release`, both `SIGNOFF PASS`) waits for it.
+- The shift insertion margin (3.2 ps in backend-20) is inside the 5 ps at
+  which the next cause on the path, the wire from the `scan_clk` port buffer
+  to the clk_fab mux and the mux's AND stage, is to be taken.
 
 Found by the design review and open: `rst_fab_n` alone during a copy
 (review T1 and T2). The interface requires `rst_mc_n` with it meanwhile, and
@@ -177,7 +187,10 @@ the RTL and bench changes as patches to copies of `rtl/` and `tb/`
 bench (12 runs, with `fab_stale` and five new reset tests), both throughput
 figures stay at 2.00 and 1.00, and mutants and coverage match the release's;
 the migration model (`make model`) shows T1 without the wait and passes with
-it. The layout ECO has not been run.
+it. The layout ECO ran to the end on a copy of backend-19's final database
+([the ECO's layout note](eco/rst_fab/LAYOUT.md)): routed with 0 markers, but
+with setup 115 ps short at `ahb_hrdata[4]` after flavour swaps alone, 3.2 ps
+of hold short at FF, and more cells and rerouted nets than its goals allow.
 
 ## Use
 
@@ -221,6 +234,7 @@ Other targets:
 | `make early` | `signoff run --early` on the placed database |
 | `make views` | the hand-off views from the final database (see below) |
 | `make eco_synth`, `make eco_rst_fab`, `make eco_views` | the rst_fab ECO: the patched RTL through the project's synthesis, then its functional ECO on the final database (`ECO_START`, by default `build/flow/6_final.odb`, with signoff's parasitics of it) into `build/eco_rst_fab/`, and the ECO's views into `build/eco_rst_fab/views/` (`make eco_update_views` copies them to `views/eco_rst_fab/`); see the ECO's layout note |
+| `make eco_signoff` | the ECO configuration's `signoff run` and every own script on the ECO's final database, views and patched RTL (`scripts/signoff.sh` with `CONFIG`, `OUT` and `OWN_PREFIX=rst_fab_`; the floorplan check is not run on an ECO, and says so) |
 | `make check_abstract`, `make check_abstract_selftest` | the abstract check, and its failure on three bad abstracts |
 | `make hold_tt_selftest` | hold at TT on the final database in `FLOW_DIR`, which must miss in `shift` with the functional inputs 20 ps early |
 
@@ -248,10 +262,11 @@ timing models equal to the ones just built (Liberty figures within 1% or
 0.5 ps). After a final run, `make update_views` copies the built abstract and
 models into `views/`. Each view is rebuilt when the content of its inputs
 changes, as the flow's stages are. The committed abstract and models are
-those of backend-19's final database (`067e6eb`), built on this machine; no
-run has rebuilt them yet. Before them, backend-16's (`b30e669`), which
-backend-17 rebuilt equal (7 of 7). Release 1.0's are those of backend-12,
-which backend-13 rebuilt equal.
+those of backend-19's final database (`067e6eb`), built on this machine, the
+`shift` models with the scripts of `0a609d0`. backend-20 rebuilt the abstract
+equal and the timing models not, since its layout differs (see Status).
+Before them, backend-16's (`b30e669`), which backend-17 rebuilt equal (7 of
+7). Release 1.0's are those of backend-12, which backend-13 rebuilt equal.
 
 | View | Built in `build/flow/` | Committed |
 |---|---|---|
@@ -289,7 +304,12 @@ analysis, exceptions and derates are the block's.
 
 Each timing model is written by `write_timing_model` in an OpenROAD session
 of its own, with only its corner's libraries and SPEF loaded, from the
-constraints for the top, with clocks propagated. With several corners
+constraints for the top, with clocks propagated. In `shift` the clock gates'
+test enables are held at 0 while the models and the constraints for the top
+are written, since the timing engine passes no clock through a gate whose
+enable is held at 1; the script stops if a scan port has no arc.
+`scripts/compare_views.py OLD NEW` lists how the committed models moved
+between two commits, by model, clock and arc type. With several corners
 loaded, the fast model would take the slow clock-to-output, and a driving
 cell on a clock port would be counted into every arc. The kit has one set of extraction
 rules, so the three SPEF files come from one extraction and are equal.
