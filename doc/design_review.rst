@@ -488,6 +488,54 @@ are listed here with their fix and test.
        fails on the RTL of ``33c9693``), and gatesim of backend-12 and
        backend-13 from all four start states
 
+Hand-off findings
+-----------------
+
+Faults in what the block hands to the chip, found after the reviews by
+reading the views and the runs, with their fix and test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 24 6 26 26 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - H1
+     - The ``shift`` timing models of backend-19 have no arc on 9 of the 16
+       scan inputs and 8 of the 16 scan outputs (release 1.0's on 10 and
+       10), whose chain ends sit behind a clock gate, and count the ``scan_clk``
+       latency over the ungated registers only. ``shift`` holds ``scan_en``,
+       and so every gate's SE, at 1, and OpenSTA passes no clock edge through
+       such a gate, so those registers had no clock while the models were
+       written. A top reading them leaves those scan ports untimed in
+       ``shift``.
+     - medium
+     - ``0a609d0``: the gates' SE pins are held at 0 while the ``shift``
+       views are written (the clock then passes on ENA), as
+       ``scripts/hold_tt.tcl`` does.
+     - ``views_lib.tcl`` stops when a scan port has no arc in a ``shift``
+       model; with the case analysis left out it stopped on 17 ports of
+       backend-19's layout
+     - fixed: every scan port has an arc in backend-20's ``shift`` models;
+       release 1.0's models stay without them (release notes)
+   * - H2
+     - Two clean runs of one commit on one host give different layouts
+       (backend-19 and backend-20), so the timing models do not rebuild
+       within ``rebuilt``'s tolerance and no committed view can be
+       confirmed. The stages are equal up to the trees; the global router's
+       routes after the first one in a session (incremental after a repair,
+       or a second full route) gave one of two results in four runs from one
+       database.
+     - high
+     - Not found yet: address randomization off does not remove it; a full
+       route after each repair does not either.
+     - runs/backend-20 (the trial runs of the global-route stage)
+     - open: release 1.1 waits for it
+
 Surviving mutants
 -----------------
 

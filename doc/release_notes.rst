@@ -125,3 +125,17 @@ entry to placement in the trial-util record), and stops the clock tree's
 branch pass from hanging buffers on a clock mux's or clock gate's net. No
 sign-off run of that flow has reached the end yet (run record backend-14).
 Release 1.0 does not contain these changes.
+
+Found in release 1.0 after its release
+--------------------------------------
+
+- The ``shift`` timing models of 1.0 (``views/mastic_ilv_shift_*.lib`` at
+  ``860315a``) have no arc on 10 of the 16 scan inputs (``scan_in[1]`` to
+  ``[5]``, ``[7]`` to ``[9]``, ``[11]`` and ``[12]``) and 10 of the 16 scan
+  outputs (``scan_out[0]`` to ``[4]``, ``[6]`` to ``[8]``, ``[10]`` and
+  ``[11]``), read from the SS model, and their ``scan_clk`` latency counts
+  only the registers outside the clock gates (design review H1). A top that
+  times ``shift`` with them leaves those ports untimed; it must time them
+  with its own margin until a release with corrected models. The
+  development line writes the ``shift`` models with every scan port timed
+  since ``0a609d0``.

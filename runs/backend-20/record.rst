@@ -68,9 +68,9 @@ Shift models
 
 OpenSTA passes no rising edge through a clock gate whose SE is held at 1,
 which ``shift`` does through ``scan_en``, so the registers behind the gates
-had no clock while the ``shift`` models were written: backend-19's models,
-and release 1.0's, had no arc on 9 of the 16 scan inputs and 8 of the 16 scan
-outputs, whose chain ends are gated, and the ``scan_clk`` latency in them
+had no clock while the ``shift`` models were written: backend-19's models
+had no arc on 9 of the 16 scan inputs and 8 of the 16 scan outputs, whose
+chain ends are gated (release 1.0's on 10 and 10), and the ``scan_clk`` latency in them
 counted the ungated registers only (maximum 309.1 against 321.8 ps at SS on
 backend-19's layout). ``0a609d0`` holds the gates' SE pins at 0 while the
 views are written, as ``scripts/hold_tt.tcl`` does, and ``views_lib.tcl``

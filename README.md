@@ -43,9 +43,10 @@ views, and `rebuilt` cannot pass on a second run.
 Changes since backend-19, for the top only: the `shift` timing models are
 written with the clock gates' test enables held at 0 (`0a609d0`). Before,
 the timing engine passed no clock through a gate whose enable is held at 1,
-as `scan_en` holds them in `shift`, so the models of backend-19 and of
-release 1.0 had no arc on 9 of the 16 scan inputs and 8 of the 16 scan
-outputs and counted the `scan_clk` latency over the ungated registers only.
+as `scan_en` holds them in `shift`, so backend-19's models had no arc on 9
+of the 16 scan inputs and 8 of the 16 scan outputs (release 1.0's on 10 and
+10, listed in the release notes) and counted the `scan_clk` latency over the
+ungated registers only.
 The committed `shift` models are rebuilt from backend-19's layout with the
 new scripts; the abstract and the `func` models are unchanged.
 
