@@ -531,9 +531,11 @@ reading the views and the runs, with their fix and test.
        or a second full route) gave one of two results in four runs from one
        database.
      - high
-     - Not found yet: address randomization off does not remove it; a full
-       route after each repair does not either.
-     - runs/backend-20 (the trial runs of the global-route stage)
+     - Not found yet: address randomization off does not remove it, nor a
+       full route after each repair, nor the router on one thread. The first
+       route of a session repeated in all eight trial runs; a flow that
+       routes each time in a session of its own is to be tried.
+     - runs/backend-20 (twelve trial runs of the global-route stage)
      - open: release 1.1 waits for it
 
 Surviving mutants

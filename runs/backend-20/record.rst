@@ -168,6 +168,20 @@ with the incremental route. A second full route in one session therefore
 does not repeat either, and it costs 50 ps of setup; the change was dropped
 and the runs stopped there.
 
+The global router on one thread
+-------------------------------
+
+Four more runs of the first part, with the thread count set to 1 around each
+``global_route`` (the rest at 3): the first route's guides are the same file
+in all four, and the same as with 3 threads; after the incremental route three
+runs agree with each other (and with one of the two results above), and the
+fourth differs from them on 3 nets, with the same slack total. The router's
+threads are therefore not the cause either. In eight runs the first route of a
+session repeated every time, and a later route in the same session did not.
+A flow in which every global route is the first of its own OpenROAD session
+(the repairs written to the database between them) is the next thing to try;
+it was not tried in this session.
+
 What it shows
 -------------
 

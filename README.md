@@ -34,9 +34,10 @@ in 1,533 to 1,748 entries (the abstract was the same file). The two runs'
 stages are byte-equal up to the clock trees; they part in global route,
 where a route run after the session's first one (the incremental route after
 the electrical repair) gave one of two results on 32 nets in four trial runs
-from one database, with or without address randomization. Routing every net
-again in full after each repair also gave two results, and 50 ps less setup,
-so that change was dropped. A flow whose runs repeat is the open item of
+from one database, with or without address randomization and with the
+router on one thread. Routing every net again in full after each repair also
+gave two results, and 50 ps less setup, so that change was dropped. The
+first route of a session repeated in all eight trial runs that looked at it. A flow whose runs repeat is the open item of
 release 1.1: until then neither this host nor another can rebuild committed
 views, and `rebuilt` cannot pass on a second run.
 
@@ -170,7 +171,8 @@ Open:
 - Runs that repeat. Two clean runs of one commit give different layouts, so
   `rebuilt` fails on any run but the one whose views are committed; the
   cause lies in the global router's later routes in a session and is not
-  removed yet. Release 1.1 (`make signoff` from a fresh clone and `signoff
+  removed yet. Routing each time in an OpenROAD session of its own is the
+  next change to try. Release 1.1 (`make signoff` from a fresh clone and `signoff
   run --release`, both `SIGNOFF PASS`) waits for it.
 - The shift insertion margin (3.2 ps in backend-20) is inside the 5 ps at
   which the next cause on the path, the wire from the `scan_clk` port buffer
