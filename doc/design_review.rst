@@ -533,8 +533,10 @@ reading the views and the runs, with their fix and test.
      - high
      - Not found yet: address randomization off does not remove it, nor a
        full route after each repair, nor the router on one thread. The first
-       route of a session repeated in all eight trial runs; a flow that
-       routes each time in a session of its own is to be tried.
+       route of a session repeated in all twelve trial runs, four of them
+       from a repaired database (setup 33 ps worse there than after the
+       incremental route); a flow that routes each time in a session of its
+       own is to be run in full.
      - runs/backend-20 (twelve trial runs of the global-route stage)
      - open: release 1.1 waits for it
 

@@ -178,9 +178,15 @@ runs agree with each other (and with one of the two results above), and the
 fourth differs from them on 3 nets, with the same slack total. The router's
 threads are therefore not the cause either. In eight runs the first route of a
 session repeated every time, and a later route in the same session did not.
-A flow in which every global route is the first of its own OpenROAD session
-(the repairs written to the database between them) is the next thing to try;
-it was not tried in this session.
+A first trial of a route in a session of its own: the stage's first part up
+to the electrical repair once at 14 threads, written to a database, then four
+sessions (3 threads each) that read it, legalize and route every net. The
+four gave the same guides and the same slack, SS setup -156.8 ps (total
+-98,626.1 ps), against -123.6 ps after the incremental route. So a route that
+is the first of its session repeated here too, at a cost in setup at this
+point of the stage that the later setup repair may or may not take back; the
+whole stage in that form, its figures at the end of global route and two runs
+of it at the pinned 14 threads have not been run.
 
 What it shows
 -------------

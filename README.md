@@ -37,7 +37,9 @@ the electrical repair) gave one of two results on 32 nets in four trial runs
 from one database, with or without address randomization and with the
 router on one thread. Routing every net again in full after each repair also
 gave two results, and 50 ps less setup, so that change was dropped. The
-first route of a session repeated in all eight trial runs that looked at it. A flow whose runs repeat is the open item of
+first route of a session repeated in all twelve trial runs that looked at it,
+four of them from a repaired database, where it read 33 ps less setup than the
+incremental route. A flow whose runs repeat is the open item of
 release 1.1: until then neither this host nor another can rebuild committed
 views, and `rebuilt` cannot pass on a second run.
 
