@@ -8,12 +8,11 @@ THREADS := 14
 # signoff's jobs in the function steps, which CI sets beside the flow
 JOBS ?= $(THREADS)
 
-.PHONY: all ci threads lock bench mutants mutant_proofs coverage reset4state start_state eco_sources eco_bench early model clean
+.PHONY: all ci threads lock bench mutants mutant_proofs coverage reset4state start_state early model clean
 
 all: place
 
 include flow/flow.mk
-include flow/eco.mk
 
 # Specification's limits against the project's copy
 lock:
@@ -25,33 +24,6 @@ bench:
 
 mutants:
 	signoff run $(CONFIG) --only mutants -j $(JOBS) --out $(BUILD)/signoff/mutants
-
-# ECO rst_fab: release 1.1's rtl/ and tb/ stay as they are, and the ECO's
-# patches go on a copy. ECO_RTL_PATCH= leaves the RTL as released, so that the
-# ECO's bench runs against the fault it tests for.
-ECO_RST_FAB := $(BUILD)/eco/rst_fab
-ECO_RTL_PATCH ?= eco/rst_fab/rtl.patch
-ECO_TB_PATCH := eco/rst_fab/tb.patch
-
-eco_sources:
-	rm -rf $(ECO_RST_FAB)
-	mkdir -p $(ECO_RST_FAB)
-	cp -r rtl tb $(ECO_RST_FAB)/
-	@if [ -n "$(ECO_RTL_PATCH)" ] && [ -f "$(ECO_RTL_PATCH)" ]; then \
-	  echo "eco_sources: $(ECO_RTL_PATCH)"; \
-	  patch -d $(ECO_RST_FAB) -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch -i $(CURDIR)/$(ECO_RTL_PATCH) \
-	    || { echo "eco_sources: FAIL, $(ECO_RTL_PATCH) does not apply to rtl/"; exit 1; }; \
-	else \
-	  echo "eco_sources: no RTL patch, rtl/ as released"; \
-	fi
-	@echo "eco_sources: $(ECO_TB_PATCH)"
-	@patch -d $(ECO_RST_FAB) -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch -i $(CURDIR)/$(ECO_TB_PATCH) \
-	  || { echo "eco_sources: FAIL, $(ECO_TB_PATCH) does not apply to tb/"; exit 1; }
-	@if find $(ECO_RST_FAB) -name '*.rej' -o -name '*.orig' | grep -q .; then \
-	  echo "eco_sources: FAIL, rejected hunks under $(ECO_RST_FAB)"; exit 1; fi
-
-eco_bench: eco_sources
-	signoff run signoff/mastic_ilv_rst_fab.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/eco_rst_fab_bench
 
 # Equivalence proofs of the mutants that the bench leaves alive
 MUTANT_PROOFS ?= formal/mutants/proofs.toml

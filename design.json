@@ -72,9 +72,9 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=resets +seed=2",
-      "+test=reset_min +seed=3",
-      "+test=reset_phase +seed=4",
+      "+test=resets,fab_stale,fab_cand +seed=2",
+      "+test=reset_min,fab_cut +seed=3",
+      "+test=reset_cross,reset_phase,fab_beats,fab_epoch +seed=4 +power_on_min +verilator+rand+reset+2",
       "+test=copy_rate +seed=5",
       "+test=stream_admit +seed=6",
       "+test=copy_reset +seed=7",

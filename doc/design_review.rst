@@ -5,14 +5,21 @@ The plan of Mastic-ILV went through two design reviews. The first found R1 to
 R13 and the second the cases S1 to S6. Two later changes of the architecture,
 the hold pool of the copy engine and the routing of reads to the old place of
 a started chunk with a side buffer for waiting writes, were worked through the
-cases T1 to T11. Each row below gives the failing case, the answer in the
-design and the test or run that checks it.
+cases T1 to T11. The change for ``rst_fab_n`` alone during a copy
+(specification, Resets), specified as an ECO, was worked through T12 to T23
+on paper against the specification and interface of ``7cf364e``, the ECO's
+design note (``rst_fab_n`` alone during a copy) and the RTL of ``7cf364e``.
+The ECO is now written as a patch of the RTL and one of the bench, and the
+status of T1, T2 and T12 to T23 gives their bench runs on the patched RTL
+(``make eco_bench THREADS=2``, which applies both patches to copies of
+``rtl/`` and ``tb/``). Each row below gives the failing case, the answer in
+the design and the test or run that checks it.
 
 Bench tests are runs of the top-level bench, named by their ``test=NAME``
 argument. Model configurations are those of the Model checking section of the
 specification. The status is that of the bench runs on the RTL of commit ``6ab867e``
 with the bench of the following commits, and of the runs named in the row.
-The T rows were worked against the RTL of ``5d8595c``, the lane and tracker
+The rows T1 to T11 were worked against the RTL of ``5d8595c``, the lane and tracker
 changes of ``d101247`` and the models of ``d347900``, whose Model checking
 section names the configurations of T3. Their bench runs used
 Verilator 5.046 outside ``signoff``, with seed 1 (seed 2 for ``copy_reset``
@@ -272,18 +279,33 @@ seed 7 also pass on that build.
        after reset, and they are taken as the answer to a new read of the
        same line.
      - high
-     - Open in the design. The role rule cannot see requests that a
-       controller took before ``rst_fab_n``. Until the RTL holds back
-       migrations after ``rst_fab_n`` for a drain time, the interface (Where
-       requests meet) requires ``rst_mc_n`` with every ``rst_fab_n`` taken
-       while a migration copies.
-     - ``test=fab_stale``, outside the regression because it fails
-     - fails (listed miss): on the RTL of ``a8621b1`` it stops on
-       ``completed pointer 1 ahead of the completions returned (0)``
-       (completions of controller 0 held across ``rst_fab_n``, then a
-       migration into pc 4). The ``cprd`` part was
-       worked on paper only, because the bench's controller model drops
-       read beats at ``rst_fab_n``.
+     - Specified, not yet in the RTL. The memory side counts the copy
+       requests that the controllers have taken and not completed, and
+       ``rst_fab_n`` does not clear that count. After the handshake the
+       migration controller starts nothing until the count reads 0, a copy
+       read completes only after its ``cprd`` beats, and ``rst_fab_n``
+       leaves the epoch bit as it is (specification, Resets). The
+       interface no longer asks for ``rst_mc_n`` with ``rst_fab_n``. The RTL
+       change is written as the ECO's RTL patch, which still has to be
+       applied to the routed database.
+     - Murphi migration fabreset, fabnowait, fabbeats and fabepoch.
+       ``test=fab_stale``, ``test=fab_beats``, ``test=fab_epoch`` and
+       ``test=fab_cand`` in the ECO's regression
+     - passes with the ECO: ``make eco_bench THREADS=2`` on ``0aea467``
+       passes all 12 runs. ``fab_stale`` holds 187 copy requests of four
+       controllers across the reset, and the held command's first copy
+       read comes after the last held completion. In ``fab_beats`` and
+       ``fab_epoch`` controller 0 holds 16 copy reads across the reset and
+       returns their beats, which are dropped, also where ``rst_mc_n``
+       follows in the handshake or the wait. On ``rtl/`` as
+       released with the bench patch each of the four fails alone
+       (``fab_stale``: ``STATUS[4]`` 0 with 189 held and the command taken
+       during the wait; ``fab_beats``: a copy read taken while 16 are
+       held; ``fab_epoch``: a read of epoch 1 where 0 is expected), and the
+       released ``rtl/`` keeps the fault until the ECO is in the routed
+       database. ``make -C model`` on ``cb8667a`` (rumur 2025.02.02):
+       fabreset passes with 3,515,877 states in 63 s, and fabnowait,
+       fabbeats and fabepoch give their counterexamples.
    * - T2
      - The copy write request of line 3 is offered on ``egr2``, or already
        taken by controller 2, while its ``cpwr`` burst waits behind an
@@ -297,15 +319,20 @@ seed 7 also pass on that build.
        engine's pool belong to lines still being read, which have no request
        yet, so the pool adds no case.
      - medium
-     - Open. With ``rst_mc_n`` asserted together with ``rst_fab_n``, as the
-       interface now requires while a migration copies, the controllers drop
-       the write. What the NoC and a controller do with such a write after
-       ``rst_fab_n`` alone (for example complete it by ``id`` without
-       writing) is still to be stated.
-     - open: no test (``test=resets`` resets the fabric in mid-migration
-       only under the controller model's assumption)
-     - worked on paper against the RTL of ``5d8595c``. ``test=resets``
-       passes in the Verilator run of T6 under that assumption.
+     - The interface (Copy write, Egress) now states it. The controller
+       must complete such a write with a copy completion, without waiting
+       for the missing beats, and may leave any data or none at its
+       location. After ``rst_fab_n`` the block starts no migration, which
+       could take the frame again, before that completion.
+     - Murphi migration fabreset (copy writes kept across ``rst_fab_n``
+       complete without their data). ``test=fab_cut`` (T13)
+     - passes with the ECO: ``test=fab_cut`` cuts the burst after 0 to 8
+       beats with the request in each of the four places of T13, and the
+       next migration into the frame starts only after the cut write's
+       completion and reads back the two chunks it copied (``make eco_bench
+       THREADS=2`` on ``0aea467``, the run with seed 3). On ``rtl/`` as
+       released with the bench patch it fails on a copy read taken while
+       the cut write is still offered on ``egr2``.
    * - T3
      - The Murphi models of reads at the old place of a started chunk and of
        the side buffer, as of ``d347900``.
@@ -447,6 +474,331 @@ seed 7 also pass on that build.
        reference model checks chunk order, fill order, burst order and
        beats)
      - all pass in the Verilator run of T6
+   * - T12
+     - Controller 0 holds every completion of the copy reads of a
+       migration out of pc 4 into pc 20, and ``rst_fab_n`` alone is low for
+       4 cycles (``test=fab_stale``). After the sweep a ``MIG_CMD``
+       commands a migration from pc 12 into pc 4, and the completions are
+       then released.
+     - none
+     - No fault shown in the plan. The memory-side count holds the reads
+       that controller 0 has taken, and a copy read still offered on
+       ``egr0`` keeps the flag at 1 by itself. ``rst_fab_n`` touches
+       neither, so after the sweep ``STATUS[4]`` is 1, the command waits in
+       ``cmd_pending`` and ``STATUS[13:8]`` stays 0. After the release,
+       controller 0 returns one completion a ``clk_mc`` cycle. Each lowers
+       the count, and its Gray count is absorbed by the outstanding copy
+       count of pc 4, which stays 0. The offered read is taken and counted
+       before its completion. The command starts after the last one, and pc
+       4 passes the role rule with an exact count, so the completions of
+       chunk 0 at pc 4 are the new migration's own. A ``cprd`` beat of a
+       held read finds no line reading and is dropped, whatever its epoch.
+       As written, the test also fails with the wait, because the bench's
+       ``migrate`` task expects a tracker entry 24 cycles after ``MIG_CMD``
+       and the completions are released only once chunk 0 has started.
+     - ``test=fab_stale``, rewritten as the ECO's design note plans
+       (command held and ``STATUS[4]`` at 1 before the release) and joining
+       the regression
+     - passes: ``make eco_bench THREADS=2`` on ``0aea467``, run
+       ``test=resets,fab_stale,fab_cand`` with seed 2. With 187 copy
+       requests held after the sweep, the command is held and a second one
+       refused while ``STATUS[4]`` is 1. The completions are released at
+       cycle 38,759, the last returns at 38,824 and the held command's
+       first copy read is taken at 38,873, and ``d`` follows the new
+       migration's own copy writes for three chunks. Seeds 21 to 28 pass as
+       well (on ``61c9ffc``).
+   * - T13
+     - ``rst_fab_n`` alone falls in each cycle of the ``cpwr`` burst of
+       line 3 into pc 20 (before beat 0, at beats 0 to 7, after beat 7
+       before the completion), with the write's request in the staging
+       queue, in the egress FIFO, offered on ``egr2`` or taken by
+       controller 2. ``cpwr_valid`` falls at once, so the beat offered in
+       that cycle is not taken. A request in the staging queue is dropped
+       with it, and one in the FIFO is dropped by the handshake or still
+       moves into the egress register before the memory side sees the
+       reset. When it is dropped, up to all eight beats are with the NoC
+       for a request that no controller will get. The interface listed only
+       the offered and taken cases, with at most seven beats. The next
+       migration takes tracker entry 0 and free lines again, so its tags
+       repeat, and a join that kept the beats of a dropped request would
+       write them into the new frame.
+     - medium
+     - The interface (Copy write) now lists the dropped request, allows
+       none to all eight beats, and states that a beat taken before
+       ``rst_fab_n`` falls must never be joined with a request that the
+       block issues after it. The plan covers the other cases. An offered
+       copy request keeps the flag at 1, then its take register does, then
+       the count, until the controller completes the write without data.
+     - ``test=fab_cut``: ``rst_fab_n`` alone at each beat of a
+       burst and after beat 7, with the request held in the staging queue,
+       the FIFO and the egress register (``egr_hold``) and in the
+       controller model. It checks that the wait ends only after the write
+       completes and that no earlier beat is joined with a later request.
+     - passes: ``test=fab_cut``, all 36 cases (``make eco_bench
+       THREADS=2`` on ``0aea467``, run ``test=reset_min,fab_cut`` with
+       seed 3). The wait ends at most 10 ``clk_fab`` cycles, as polled,
+       after the cut write's completion. Seeds 21 to 28 pass as well (on
+       ``61c9ffc``). Interface changed.
+   * - T14
+     - ``rst_mc_n`` falls while the request of line 3's copy write is in
+       the egress FIFO and beat 0 of its burst has been offered. The burst
+       is finished on ``cpwr`` and the handshake drops the request. The
+       chunk restarts from ``d``, and a later write of the same entry and
+       line carries the same tag. The specification (Copy engine) says that
+       the NoC discards data whose request was dropped, but the interface
+       does not, and the ports give the NoC no way to tell such a burst from
+       a live one. A burst whose beat 0 was offered just before the fabric
+       side sees the memory reset can even be taken after ``rst_mc_n`` has
+       risen. A join that pairs it with the later request writes another
+       block's data into the new frame. This is the behaviour of the present
+       design, outside the ECO.
+     - medium
+     - Open. The interface must say which ``cpwr`` bursts the NoC discards
+       after ``rst_mc_n``. A rule that the NoC can apply at the ports needs
+       a design change, for example the epoch bit in the copy write tag
+       (bit 9, 0 today) with the drain rule that ``cprd`` already has.
+     - ``test=copy_reset`` passes because the controller model discards
+       such bursts by its own record of memory resets and line fills. A
+       directed test is to follow the rule.
+     - worked on paper against the RTL of ``7cf364e``. open: no test until
+       the rule is stated. Outside the ECO, whose regression still passes
+       ``test=copy_reset`` (``make eco_bench THREADS=2`` on ``0aea467``)
+   * - T15
+     - A copy read of pc 4 from epoch E is held by controller 0 when the
+       resets fall together or overlap. ``rst_fab_n`` falls, then
+       ``rst_mc_n``, and they rise in either order. Or ``rst_mc_n`` falls
+       first and ``rst_fab_n`` cuts its handshake. Or ``rst_mc_n`` falls
+       during the fabric reset's handshake or during the wait.
+     - low
+     - No fault shown in the plan. The memory reset clears the count at its
+       second ``clk_mc`` edge and the controller drops the read. The fabric
+       side sees the memory handshake at least once, because the memory
+       side's request waits for its acknowledge, so E is not current when
+       ``cprd_ready`` rises. It sees it twice only when ``rst_fab_n`` cuts
+       the handshake before the memory side has seen the acknowledge, and
+       then no copy read is held and the NoC has dropped its beats. A
+       ``rst_mc_n`` in the handshake or the wait lets the wait end with the
+       internal reset. The specification (Copy engine) said that the bit
+       changes also while the fabric side is in reset. It cannot while the
+       reset synchronizer is asserted, since ``mc_busy`` is then 0, and it
+       changes once the synchronizer releases. The sentence is corrected.
+     - ``test=fab_epoch``: a read held across ``rst_fab_n``, then
+       ``rst_mc_n`` at each ``clk_fab`` phase of the handshake and of the
+       wait, with the controller model returning the held read's beats.
+       ``test=reset_cross``, ``test=reset_phase`` and ``test=reset_min``
+       for the handshake
+     - partly run, passes: ``test=fab_epoch`` holds 16 reads across
+       ``rst_fab_n``, returns the beats of those that the controller serves
+       before the memory reset, and applies ``rst_mc_n`` 0 to 14
+       ``clk_fab`` cycles after ``rst_fab_n`` rises, in even steps, and
+       once in the wait. ``test=reset_cross`` applies both resets together
+       and overlapping in either order at their minimum length during a
+       copy. Both pass in the run with seed 4 of ``make eco_bench
+       THREADS=2`` on ``0aea467``. Specification changed. open: the odd
+       cycles of the handshake, and a ``rst_fab_n`` that cuts a memory-side
+       handshake with a read held, as directed cases
+   * - T16
+     - Each reset at exactly 4 cycles of its own clock, at each eighth of a
+       ``clk_fab`` period, alone and together, with copy requests held by
+       the controllers. The specification derived the figure from the AHB
+       front end, which depends on ``blocked`` and so on the internal reset
+       and the sweep, not on ``rst_fab_n`` itself.
+     - low
+     - No fault shown at that length. Falling between two edges,
+       ``rst_fab_n`` is seen low by four edges and the synchronizer stays
+       asserted for two more. The first edge sets the handshake request,
+       which then holds the internal reset, and the ports go from the
+       synchronizer's gating to the registered stop flags without a gap.
+       The flag's synchronizer is cleared for six edges, reads the flag
+       from the second edge after release, and the internal reset lasts
+       until the memory side's acknowledge has crossed back and fallen. At
+       4 ``clk_mc`` cycles of ``rst_mc_n``, the count, the take registers
+       and the completion register are held by the internal reset to the
+       end of its handshake. Nothing needs more than the synchronizer's
+       asynchronous clear, so the specification (Resets) now calls the 4
+       cycles a margin.
+     - ``test=reset_min`` (4.0 cycles of each reset at eight phases, alone
+       and together). It holds every completion across the pulse, so with
+       the patch it also runs the wait.
+     - passes: ``test=reset_min`` (run with seed 3) and
+       ``test=reset_cross``, whose every reset is at its minimum length
+       (run with seed 4), in ``make eco_bench THREADS=2`` on ``0aea467``.
+       The run with seed 4 also starts from a random state with both
+       resets low for exactly 4 cycles from time 0 (``+power_on_min``).
+       Specification changed.
+   * - T17
+     - An AHB transfer and a NoC request or ``cprd`` beat in the first cycle
+       after ``rst_fab_n`` rises, after the internal reset ends and after
+       the sweep. An egress take and a completion in the first ``clk_mc``
+       cycle after ``rst_mc_n`` rises and after its handshake.
+     - none
+     - No fault shown. The synchronizer holds ``reqN_ready``,
+       ``cprd_ready`` and ``cpwr_valid`` at 0 for two edges after the rise.
+       The lanes' registered stop then holds ``reqN_ready`` at 0 to the end
+       of the sweep, the copy engine's registered ``cprd_ready`` holds 0 to
+       one cycle past the internal reset, and the empty engine offers no
+       ``cpwr`` beat. In that cycle the engine registers ``cprd_valid``
+       without the port taking the beat, and drops it since no line reads.
+       AHB transfers get ERROR while ``blocked``. From the first cycle after
+       the sweep they are taken, and a ``MIG_CMD`` is held while
+       ``STATUS[4]`` is 1. After ``rst_mc_n`` rises, ``egrK_valid`` is gated
+       for two edges, and the egress registers, the completion register,
+       the take registers, the count and the flag stay cleared to the end of
+       the handshake. No port takes a transfer while the logic behind it is
+       in reset.
+     - ``test=reset_min`` and ``test=ahb`` (a transfer in every cycle around
+       a reset). ``test=fab_stale`` for a ``MIG_CMD`` in the first cycle
+       after the sweep
+     - partly run, passes: ``test=reset_cross`` puts an AHB write and a
+       lane request in the first ``clk_fab`` cycle after the last reset
+       input rises, for each kind of reset at 24 points of a request's
+       crossing (``make eco_bench THREADS=2`` on ``0aea467``, seed 4).
+       open: no test writes a ``MIG_CMD`` in the first cycle after the
+       sweep. ``fab_stale`` writes its command a few transfers later
+   * - T18
+     - A controller holds more than 255 requests of one pseudo-channel, for
+       example the copy reads of a migration out of pc 4 whose completions
+       it holds back, as in ``test=fab_stale``. A line is freed when its
+       burst is written, not when its read completes, so the block does not
+       bound these reads. The outstanding copy count of pc 4 stops at 255,
+       so 255 completions bring it to 0 with reads still held. If the
+       migration retires meanwhile, a migration into pc 4 passes the role
+       rule without any reset and counts the rest as its copy writes, as in
+       T1. The new count's 13 bits rest on the same limit, and the
+       interface states none.
+     - medium
+     - Open. The interface (Egress) must state the limit that the counts
+       rest on, fewer than 256 requests of one pseudo-channel written into
+       its FIFO and not completed. A controller meets it by holding fewer
+       than 190 of them (256 less the 64 FIFO entries and the two registers
+       behind them). With it, at most 8,160 copy requests are outstanding
+       and the 13 bits hold. The limit is the present design's, and the
+       ECO's count inherits it.
+     - no test. The controller model takes at most 48 requests
+       (``ctrl_cap``) for each controller
+     - open: interface not changed, and no test. A hand mutant that keeps
+       8 bits of the count passes all 12 runs of the ECO's regression on
+       ``61c9ffc`` for the same reason (the ECO's design note, Mutants of
+       the ECO's logic)
+   * - T19
+     - A copy completion with no counted take: one for a request taken in
+       the same cycle, one for a request taken before a ``rst_mc_n``, or a
+       take counted at the first ``clk_mc`` edge after ``rst_mc_n`` falls,
+       when the plan reads the egress register's valid flop and the port's
+       ``egrK_valid`` is already 0.
+     - low
+     - No fault shown within the interface's rules. A take is registered on
+       its edge and counted on the next, and the completion of the same
+       request is registered no earlier than that and counted a cycle
+       later. Completions from before ``rst_mc_n`` never arrive, and the
+       memory reset clears the count, the take registers and the completion
+       register from its second edge, which also removes the take that the
+       valid flop gave at the first. The specification does not say what the count does below 0. A
+       completion that breaks the rules takes it from 0 to 8,191 and holds
+       every later wait until ``rst_mc_n``. The specification (Completions,
+       occupancy and the reset handshake) must state the wrap, or a stop at
+       0 as the outstanding counts have. We prefer the wrap, which fails
+       towards waiting and shows in ``STATUS[4]``.
+     - ``test=fab_stale`` with copy takes and completions on all four
+       controllers in one ``clk_mc`` cycle and ``rst_mc_n`` during the
+       wait, which also lets the mutants check reach the count's adder
+     - partly run, passes: ``fab_stale`` takes and completes copy
+       requests on all four controllers, up to four completions in a
+       ``clk_mc`` cycle, and ``fab_epoch`` applies ``rst_mc_n`` during the
+       wait (``make eco_bench THREADS=2`` on ``0aea467``). Hand mutants of
+       the count's adder (the change without its sign, the completions of
+       one controller left out) fail the regression of ``61c9ffc``. The
+       mutants check of ``0aea467`` draws no mutant in the count. open: the
+       specification does not state the wrap
+   * - T20
+     - The last copy completion comes at each ``clk_fab`` phase against the
+       end of the handshake, and the flag's synchronizer and the Gray
+       count's resolve a cycle apart. The wait must not end on a flag
+       sampled before the memory side was quiet, nor before the last
+       completion has reached the fabric side's counts.
+     - none
+     - No fault shown. The wait flop first reads the flag in the cycle after
+       the internal reset falls. That value was sampled two edges after the
+       fabric side's synchronizer sampled the memory side's acknowledge low,
+       so after the memory side had stopped and cleared its FIFOs. No copy
+       request can then reach an egress register, and the flag has no gap
+       from an offered request through its take register to the count, so
+       a stale sample can only read 1. The Gray count changes on the
+       ``clk_mc`` edge before the flag falls, so it reaches the counts at
+       most a cycle after the wait ends, and at least ten cycles pass
+       before the migration controller takes a tracker entry.
+     - ``test=fab_stale`` with the release at each of eight ``clk_fab``
+       phases. The crossing check of ``signoff`` with the plan's
+       ``[[crossing]]`` entry
+     - partly run, passes: the 36 releases of ``fab_cut`` and those of
+       ``fab_stale`` and ``fab_cand`` fall at varied phases. Every
+       ``STATUS`` read checks the bench's bound of 12 ``clk_fab`` cycles,
+       and in ``fab_cut`` the wait ended at most 10 cycles after the last
+       completion (``make eco_bench THREADS=2`` on ``0aea467``). The ``[[crossing]]`` entry is in the ECO's signoff
+       configuration since ``64f9948``. open: the release at each of eight
+       phases as a directed case, and the crossings check, which needs the
+       ECO's netlist
+   * - T21
+     - Power-on with ``rst_fab_n`` alone, and power-on in a four-state
+       simulation with both resets.
+     - low
+     - The count, its take registers and flag are cleared only by
+       ``rst_mc_n``, as the handshake flops and egress registers are. After
+       power-on with ``rst_fab_n`` alone the count can hold any value, and
+       the wait can last until the first ``rst_mc_n``. The interface
+       (Clocks, resets and test) now says that both resets must be asserted
+       after power-on. The epoch bit is X after power-on in a four-state
+       simulator and stays X. ``scripts/reset_4state.sh`` sends no copy
+       read and a ``cprd_id`` of 0, so its compare is 0 and the check still
+       passes, as the plan says. A four-state run with copy traffic would
+       carry the X into the tags and line states. The gate simulations of
+       ``signoff`` run from random and all-ones starts in a two-state
+       simulator and are not affected.
+     - ``scripts/reset_4state.sh`` and the gatesim check of ``signoff`` on
+       the patched RTL and netlists
+     - partly run, passes: the power-on run (``+power_on_min`` with a
+       random start state) in ``make eco_bench THREADS=2`` on
+       ``0aea467``, and ``scripts/reset_4state.sh --via-yosys`` on
+       ``3e00df1`` with the RTL patch of ``662624d``. Interface changed.
+       open: gatesim, which needs the ECO's netlists
+   * - T22
+     - A test of ``STATUS[4]`` needs the time by which the wait ends after
+       the last completion. The interface gave none, and the specification
+       (Resets) gave it as three cycles of each clock and one more
+       ``clk_fab`` cycle for a late synchronizer.
+     - low
+     - The interface (Egress) now gives the bound once, 3 ``clk_mc`` cycles
+       and then 4 ``clk_fab`` cycles after the cycle in which the last
+       completion is presented, and never before the handshake ends. The
+       specification derives it without restating it.
+     - ``test=fab_stale``, rewritten, checks ``STATUS[4]`` and the start of
+       the held command against the bound
+     - passes: ``fab_stale``, ``fab_cut`` and ``fab_cand`` check
+       ``STATUS[4]`` at every read against the bound, which at these clocks
+       the bench takes as 12 ``clk_fab`` cycles (4 ``clk_mc`` cycles
+       rounded up, 4 ``clk_fab`` cycles, one for ``STATUS`` and one for the
+       bench's order at an edge). The longest wait measured is 10 cycles
+       (``fab_cut``, ``make eco_bench THREADS=2`` on ``0aea467``).
+       Interface and specification changed.
+   * - T23
+     - With the patch, the bench's poller flags ``STATUS[4]`` as an
+       unlisted bit (its mask is ``0x00FF_3F0E``), and the reference model
+       forgets the epoch at ``rst_fab_n`` and learns it again from the next
+       copy read, so no bench test sees an epoch that ``rst_fab_n`` still
+       clears. Only model configuration fabepoch shows that fault today.
+     - low
+     - The plan's bench list must add bit 4 to the poller's mask, and keep
+       the reference model's epoch through ``rst_fab_n`` alone, changed once
+       for each memory reset. Only a ``rst_fab_n`` that cuts a memory-side
+       handshake may leave it unknown.
+     - ``test=reset_min`` and ``test=resets`` for the poller. The
+       reset-overlap test of T15 for the epoch
+     - passes: the poller's mask has bit 4 and checks it against the wait,
+       and the reference model keeps the epoch through ``rst_fab_n`` alone.
+       ``test=reset_cross`` and ``test=fab_epoch`` pass with the ECO (``make
+       eco_bench THREADS=2`` on ``0aea467``) and fail on ``rtl/`` as
+       released with the bench patch on the epoch, as do ``test=resets``
+       and ``test=reset_min``
 
 Sign-off findings
 -----------------

@@ -66,6 +66,10 @@ Clocks, resets and test
      - west
      - Chain outputs. Tied low in the RTL and connected when the chains are stitched.
 
+Both resets must be asserted after power-on. The memory side's handshake
+flops, egress registers and count of copy requests are cleared only by
+``rst_mc_n``, and the fabric side's state only by ``rst_fab_n``.
+
 Ingress (north, 425 ps of ``clk_fab``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -163,6 +167,16 @@ A beat is taken and dropped when ``cprd_id[11:10]`` is not ``2'b10`` (a copy
 read), when its epoch is not the current one, or when it names a buffer line
 with no read outstanding. ``cprd_id[8:4]`` is not checked.
 
+The NoC's side of both copy ports is reset with the fabric, and it drops
+every ``cprd`` beat that it holds when ``rst_fab_n`` falls. After
+``rst_fab_n`` the block issues no copy read until the controllers have
+completed every copy request that they took before it, and a copy read
+completes only after its beats (see Egress). A beat of a read from before
+the reset therefore finds no read outstanding on its line and is dropped,
+whatever its epoch. The epoch bit of the copy tags changes at every
+``rst_mc_n`` and keeps its value through ``rst_fab_n``, so a ``rst_mc_n``
+during that wait makes the beats of the reads it cuts stale as any other.
+
 Copy write (north, 377 ps of ``clk_fab``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -182,7 +196,7 @@ follow in the order of their requests, one whole burst after another.
    * - ``cpwr_valid``
      - out
      - 1
-     - A beat is offered. Once raised it stays 1 until the beat is taken.
+     - A beat is offered. Once raised it stays 1 until the beat is taken or ``rst_fab_n`` falls.
    * - ``cpwr_ready``
      - in
      - 1
@@ -203,6 +217,27 @@ follow in the order of their requests, one whole burst after another.
      - out
      - 256
      - Beat data.
+
+``rst_fab_n`` cuts the data of the copy writes whose requests the block has
+issued. ``cpwr_valid`` is 0 while ``rst_fab_n`` is low, and no beat is sent
+afterwards for such a write. Any number of its beats may have been taken
+before, from none to all eight. Its request may be dropped with the staging
+queue or the egress FIFO, it may be offered on its egress port, where it
+stays until taken, or it may already be in the controller. A request that is
+in the egress FIFO when ``rst_fab_n`` falls can still move into the egress
+register in the few ``clk_mc`` cycles before the memory side sees the reset,
+so the NoC cannot tell from the beats which of these holds. The NoC drops
+every ``cpwr`` beat that it holds when ``rst_fab_n`` falls, as its side of
+the port is reset with the fabric, and a beat taken before ``rst_fab_n``
+falls must never be joined with a request that the block issues after it.
+This matters because the block issues the same tags again after the reset,
+when every tracker entry and buffer line is free. A controller that has or
+takes the request of such a write must complete it with a copy completion as
+any other, without waiting for beats that will not come, and may leave any
+data or none in its 256 B. How the NoC tells the controller which writes
+lost their data (for example by ``id``) is outside these ports. The frame it
+names is no longer mapped after the reset, and the block starts a new
+migration, which could take that frame again, only after this completion.
 
 Egress (south, 625 ps of ``clk_mc``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -297,6 +332,18 @@ DRAM. ``copy`` is 1 for a request whose ``cmd`` had bit 3 set. The controller
 completes the requests of one pseudo-channel in the order it took them, and
 takes no request and returns no completion while ``rst_mc_n`` holds it in
 reset. Completions of requests taken before a ``rst_mc_n`` never arrive.
+
+The controllers are not reset by ``rst_fab_n``. Unless ``rst_mc_n`` resets
+it, a controller must complete every copy request that it takes, also one
+taken before or after a ``rst_fab_n`` and a copy write whose data
+``rst_fab_n`` cut (see Copy write). It returns a copy read's completion only
+after every beat of the read has been taken on ``cprd`` or dropped by the
+NoC. After ``rst_fab_n`` the block starts no migration until these
+completions have arrived, and it puts no time limit on them. The wait ends,
+and ``STATUS[4]`` falls, at most 3 ``clk_mc`` cycles and then 4 ``clk_fab``
+cycles after the ``clk_mc`` cycle in which the last of these completions is
+presented on ``egrK_cpl``, and never before the reset handshake ends. A
+``MIG_CMD`` held during the wait starts once the wait has ended.
 
 AHB-Lite control port (west, 520 ps of ``clk_fab``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -402,7 +449,7 @@ to ``LOST``, and the status fields it changes are those of ``STATUS``,
      - ``STATUS``
      - RO
      - --
-     - [1] reset handshake running. [2] memory side in reset. [3] command refused since the last read of ``STATUS`` (cleared by the read). [13:8] tracker entries in use. [23:16] free-frame entries. The port answers ERROR while the fabric side is in reset or sweeping, so [1] and [2] are seen only during a ``rst_mc_n`` alone.
+     - [1] reset handshake running. [2] memory side in reset. [3] command refused since the last read of ``STATUS`` (cleared by the read). [4] waiting after ``rst_fab_n`` for the copy requests that the controllers took before it, so no migration starts. [13:8] tracker entries in use. [23:16] free-frame entries. The port answers ERROR while the fabric side is in reset or sweeping, so [1] and [2] are seen only during a ``rst_mc_n`` alone.
    * - 0x010 to 0x028
      - ``HASH0`` to ``HASH6``
      - RW
@@ -569,11 +616,16 @@ Where requests meet
        so that read data of lost reads is dropped. A copy write burst already
        started on ``cpwr`` is finished.
    * - ``rst_fab_n`` while a migration copies
-     - ``rst_fab_n`` must then be asserted together with ``rst_mc_n``. Alone,
-       it clears the outstanding copy counts while a controller may still hold
-       copy requests: their completions can be counted for the next migration
-       into that pseudo-channel, and a copy write whose ``cpwr`` burst the
-       reset cut is left without data (design review T1 and T2, open).
+     - The migrations end with the address map. The controllers complete the
+       requests that they took, and a copy write whose ``cpwr`` burst the
+       reset cut completes without its data (Copy write). No migration
+       starts until every copy request taken before the reset has completed,
+       and ``STATUS[4]`` is 1 meanwhile. A ``MIG_CMD`` written then is held
+       and starts afterwards, a second one is refused, and no candidate is
+       taken. The completions of those requests reach no migration, and the
+       ``cprd`` beats of those reads are dropped. No ``rst_mc_n`` is needed.
+       The wait is not yet in the RTL, which is frozen with the routed
+       database, and comes with its ECO (design review T1 and T2).
    * - ``rst_fab_n`` against the memory side
      - The egress FIFOs are emptied, the memory side drops completions and
        offers no new request until the handshake ends. A request already

@@ -231,6 +231,21 @@ The controllers are not reset by ``rst_fab_n``, so they can complete requests
 taken before it after the counts have restarted, and those completions are
 absorbed at 0.
 
+The memory side keeps one count of its own, of the copy requests that the
+four controllers have taken and not yet completed. The takes of each
+``clk_mc`` cycle (``egrK_valid`` and ``egrK_ready`` with ``cmd[3]`` set) are
+registered once, as the completions are, and the count adds them and
+subtracts the copy completions of the same cycle, whether or not a handshake
+drops those completions for the Gray counts. A flag registered on ``clk_mc``
+is 1 while the count is not 0, while a take waits in its register, or while
+an egress register offers a copy request, and it crosses into ``clk_fab``
+through two flops. Only the memory side's reset clears the count, because
+the controllers keep through ``rst_fab_n`` what they have taken. The count
+has 13 bits, which makes it exact whenever the occupancy counts are: with
+fewer than 256 requests outstanding in each of the 32 pseudo-channels, at
+most 8,160 copy requests are outstanding. The fabric side looks at the flag
+only in the wait after ``rst_fab_n`` (see Resets).
+
 A total of the outstanding counts of all pseudo-channels is kept for
 ``LOST``. It follows the counts two cycles late, so it is their exact sum
 even when a count stops. The total is taken in the second cycle in which the
@@ -495,6 +510,23 @@ copy read before the next ``rst_mc_n`` ends. A beat that outlived two resets
 would carry the current epoch again and could be taken as the answer to a
 re-issued read of the same line.
 
+The epoch bit has no reset. It changes at the start of every memory-side
+handshake that the fabric side sees, also while the fabric side's own
+handshake still holds its internal reset, and ``rst_fab_n`` leaves it as it
+is. While the fabric side's reset synchronizer is asserted the bit cannot
+change, because the fabric side then sees no memory-side request, so a
+memory-side handshake that starts while ``rst_fab_n`` is low changes it once
+the synchronizer has released. Its value after power-on does not matter,
+since no copy read is outstanding then. If ``rst_fab_n`` cleared it, the bit
+would lose its relation to the reads issued before the reset: a read that a
+controller held across ``rst_fab_n`` and that a ``rst_mc_n`` then cut could
+return beats that carry the epoch of the reads issued after both (model
+configuration fabepoch). A ``rst_fab_n`` that falls during a memory-side
+handshake can make the fabric side see that handshake twice, so that the bit
+changes back. That is harmless, because the NoC drops the beats that it
+holds when ``rst_fab_n`` falls, and the controllers hold no copy read then,
+since ``rst_mc_n`` has reset them.
+
 Migration controller and sampler
 --------------------------------
 
@@ -579,11 +611,14 @@ its output. Both clocks must run while either reset is asserted.
      - Effect
    * - ``rst_fab_n`` alone
      - The fabric side resets: registers, hash masks, tracker, free-frame
-       list, copy engine, sampler. The table and the sampler macro are swept.
-       The address map is lost, so the stack's contents are lost to software,
-       as after power-on. The handshake empties the egress FIFOs, and the
-       memory side drops completions and offers no new request until it ends.
-       A request already offered on an egress port stays offered until taken.
+       list, copy engine (all but its epoch bit), sampler. The table and the
+       sampler macro are swept. The address map is lost, so the stack's
+       contents are lost to software, as after power-on. The handshake
+       empties the egress FIFOs, and the memory side drops completions and
+       offers no new request until it ends. A request already offered on an
+       egress port stays offered until taken. No migration starts until the
+       controllers have completed every copy request that they took before
+       the reset.
    * - ``rst_mc_n`` alone
      - The memory side resets. The handshake empties the FIFOs and clears the
        completion and outstanding counts on both sides. The requests lost with
@@ -602,10 +637,121 @@ the port is reset with the fabric. While ``rst_mc_n`` is low, every
 reset synchronizer, which asserts without waiting for a clock edge.
 
 A reset must be low for at least 4 cycles of its own clock, ``clk_fab`` for
-``rst_fab_n`` and ``clk_mc`` for ``rst_mc_n``. A shorter pulse is not guaranteed to be seen. The
-handshake then holds the domain's internal reset for at most 16 further
-cycles of the slower clock, and the sweep adds 256 ``clk_fab`` cycles after
-``rst_fab_n``.
+``rst_fab_n`` and ``clk_mc`` for ``rst_mc_n``. The synchronizer asserts at
+once and releases on the second edge after the input rises, so every edge
+until then finds it asserted, and the first of them sets the domain's
+handshake request. From then on the handshake holds the internal reset by
+itself, for at most 16 further cycles of the slower clock, and the sweep
+adds 256 ``clk_fab`` cycles after ``rst_fab_n``. Nothing else in the block
+needs the input itself to stay low. The AHB front end depends on
+``blocked``, which the internal reset and the sweep hold for far longer than
+the three cycles that the front end needs, and every other register with a
+reset takes it from the synchronizer or from the internal reset. The block
+therefore needs of a pulse only that it clears the two flops of the
+synchronizer, which takes far less than a cycle. The figure of 4 cycles is a
+margin over that for both resets, not a need of the block, and it is the
+length at which ``test=reset_min`` applies them. A shorter pulse is outside
+what is verified. The wait after ``rst_fab_n`` (below) adds nothing to it.
+Its flop is set by the internal reset, ``rst_fab_n`` does not touch the
+memory side's copy count, and the flag's synchronizer, cleared only while
+the reset synchronizer is asserted, has sampled the flag for more than two
+cycles before the handshake can end.
+
+``rst_fab_n`` during a copy. The controllers are not reset by ``rst_fab_n``
+and keep the copy requests that they have taken, among them a copy write
+request that was only offered on its egress port. Their completions name a
+pseudo-channel and not a migration, and the fabric side's outstanding copy
+counts start again at 0. Without more, a new migration into such a
+pseudo-channel passes the role rule and counts these completions as its own
+copy writes, so that ``d`` passes a chunk before its writes have completed
+and a read of that chunk goes to a frame that does not hold the data yet. A
+copy read held across the reset would also return ``cprd`` beats that a new
+read of the same line could take (design review T1). We therefore let the
+fabric side wait after ``rst_fab_n`` for the memory side's copy count (see
+Completions, occupancy and the reset handshake). A wait flop is set by the
+fabric side's internal reset and cleared in the first cycle after it in
+which the synchronized flag reads 0. While it is set, the migration
+controller takes no command and no candidate, and ``STATUS[4]`` reads 1. A
+``MIG_CMD`` is held meanwhile, as while the controller is busy, and a second
+one is refused. A candidate is not taken and is dropped at the window's end.
+
+The wait covers each case of T1 and T2:
+
+- Completions. The last completion changes its Gray count on the same
+  ``clk_mc`` edge as the copy count, and it reaches the fabric side's
+  counts two ``clk_fab`` cycles after its synchronizer, where it is absorbed
+  at 0. The flag leaves a ``clk_mc`` cycle later, and the wait flop clears
+  one ``clk_fab`` cycle after the flag's synchronizer. The migration
+  controller then needs ten more cycles before it takes a tracker entry, so
+  no entry can count a completion of a request from before the reset, even
+  when the two synchronizers resolve a cycle apart.
+- Copy read data. A controller returns a copy read's completion only after
+  every beat of it has been taken on ``cprd`` or dropped by the NoC, and the
+  NoC drops, with its side of the copy ports, the beats that it holds when
+  ``rst_fab_n`` falls (interface, Egress and Copy read response). When the
+  wait ends, every beat of a read from before the reset has therefore
+  arrived and has been dropped, because no line had a read outstanding. This
+  holds whatever the epoch bit holds.
+- ``rst_mc_n`` during the wait clears the count, and the reads it cuts never
+  complete. Their beats carry the epoch from before ``rst_fab_n``, which
+  ``rst_fab_n`` left as it was and the memory-side handshake then changed,
+  so they are dropped as after any ``rst_mc_n``.
+- A copy write whose ``cpwr`` burst ``rst_fab_n`` cut must still be
+  completed by its controller, with any data or none at its location
+  (interface, Copy write). The wait ends only after that completion, and a
+  later migration into the same frame writes every block of it again.
+
+The wait lasts at least as long as the handshake, since its flop is held set
+by the internal reset. Beyond that it ends within the bound that the
+interface gives (Egress) after the completion of the last copy request that
+a controller had taken before the reset. The completion register, the count
+and the flag take the three ``clk_mc`` cycles. The flag's two synchronizer
+flops and the wait flop take three of the four ``clk_fab`` cycles, and the
+fourth covers a synchronizer that resolves late. The block puts no bound on
+when that completion comes. A controller that finishes its copy requests
+within the table sweep hides the wait from software, which cannot write a
+register before the sweep ends. A controller that never completes a copy
+request holds back every migration until ``rst_mc_n``.
+
+We weighed two designs. Both need no new port and no new clock, and both
+need the epoch bit kept through ``rst_fab_n``, which removes the reset gates
+of two flops. The estimates count cells from the RTL changes
+(``eco/rst_fab/DESIGN.md`` gives them register by register).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Logic
+     - Cells
+     - Rests on
+   * - Count and wait
+     - Four take registers, a 13-bit count and its flag on ``clk_mc``, a
+       two-flop synchronizer, the wait flop, ``STATUS[4]``
+     - 22 flops, about 75 gates
+     - Every copy request taken is completed, a copy read after its data.
+   * - Drain time
+     - A 16-bit timer from the end of the handshake, the wait flop,
+       ``STATUS[4]``
+     - 18 flops, about 40 gates
+     - Every copy request taken before ``rst_fab_n`` is completed, with its
+       ``cprd`` data, within a drain time that the interface states.
+
+We chose the count and wait. The drain time would save about four flops and
+35 gates, under 0.05 % of the 95,436 cells of backend-17. For that, the
+interface would have to state a completion latency that the controllers do
+not give today. It depends on their queues, their refresh and
+``egrK_ready``, and a controller that waits for cut ``cpwr`` data has none
+at all. A single completion later than the drain time brings T1 back without
+any sign. The count asks of the controllers only an order, which the
+bench's controller model already keeps, and a slow controller only delays
+the next migration. A fix that needed a port or a clock would not be an
+ECO, and neither design needs one.
+
+The count, the wait, ``STATUS[4]`` and the kept epoch bit are specified here
+and are not yet in the RTL, which is frozen with the routed database. They
+will come as an ECO on that database. Until then ``test=fab_stale`` fails
+(design review T1).
 
 AHB
 ---
@@ -680,7 +826,13 @@ counterexample is kept in every run.
 ``model/migration.m`` follows the messages of a migration: routing by ``s``
 and ``d``, an ordered queue for each pseudo-channel behind two controllers,
 copy reads, ``cprd`` beats with the epoch bit, copy writes, completions,
-``rst_mc_n`` and retirement. It checks the following:
+``rst_mc_n``, retirement and ``rst_fab_n``. At ``rst_fab_n`` the fabric
+side, the staging queues and the address map are cleared, each
+pseudo-channel either keeps its queued requests (the controller had taken
+them) or loses them (they were still in the FIFO), and the NoC drops the
+``cprd`` beats on their way. The kept requests are served later, copy writes
+among them without their data, and their completions and beats come back
+as usual. It checks the following:
 
 - Every user request is routed to the place that holds the current data of
   its block, and every write is served there. A read returns the last write
@@ -693,10 +845,13 @@ copy reads, ``cprd`` beats with the epoch bit, copy writes, completions,
 - No unexpected message arrives. A current-epoch beat with no read
   outstanding, a copy write for a block that is not waiting for one, a copy
   completion with no copy request outstanding and a completion counted for a
-  copy write not yet served are all errors.
+  copy write not yet served are all errors. After ``rst_fab_n`` the fabric
+  side's count may take a completion at 0 only during the wait, and a beat of
+  a read from before the reset is an error if it carries the current epoch
+  while any copy read is outstanding.
 - The new place holds current data for every block of a chunk when ``d``
   passes it, and every block is at its routed place once everything is quiet.
-- The model stops only in its quiet final state. Without ``rst_mc_n`` every
+- The model stops only in its quiet final state. Without the resets every
   step moves something forward and the resets are bounded, so rumur's
   deadlock detection reports any other stop.
 
@@ -726,22 +881,39 @@ requests in the other order. Neither model has more than two chunks of one migra
 flight, so the four chunk slots of the copy engine are not checked. A second
 copy line, a second ``rst_mc_n`` or a fourth request took the main
 configuration past five minutes (with four requests it passed 111 million
-states).
+states). The ``rst_fab_n`` configurations have the size of roles with a
+single lane request. With the second lane request of roles, a configuration
+with one ``rst_fab_n`` ran past five minutes.
 
-Both models leave out re-migration, ``rst_fab_n``, pacing, the table's
-read-modify-write, ``LOST``, the occupancy window and ``TABLE_DATA``
-refusals. The migration model takes the reset handshake as one step and does
-not model ``cpwr`` as a channel of its own. It lets requests of different
+Both models leave out re-migration, pacing, the table's read-modify-write,
+``LOST``, the occupancy window and ``TABLE_DATA`` refusals. The migration
+model takes each reset handshake as one step, so it cannot show a
+``rst_fab_n`` that cuts a memory-side handshake, after which the fabric side
+can see that handshake twice (see the copy engine). It does not model
+``cpwr`` as a channel of its own, and a copy write cut by ``rst_fab_n``
+loses all of its data rather than some beats. The memory side's copy count
+is not a variable of the model but the copy requests in the queues behind
+the controllers, so its width and its flag are not checked. The wait ends
+only once the completions on their way have been counted by the fabric side,
+which in the RTL follows from the timing of the flag's crossing and is
+argued in Resets, not modelled. A beat of a read from before ``rst_fab_n``
+names no buffer line, and the model counts it as taken whenever any line
+could take it. The data and the lane order of requests from before
+``rst_fab_n`` are not checked, nor are ``STATUS[4]`` and the command held
+during the wait. The migration model lets requests of different
 pseudo-channels behind one controller leave in any order, which allows more
 behaviours, not fewer. The pipeline model has no data, no copy writes, no
 second skid-buffer entry, no resets and no second region, and a staging
 queue's head leaves whenever the environment chooses.
 
-The results below are from one ``make model`` run with rumur 2025.02.02
-(13 minutes in all). Passing configurations ran on 2 threads. Failing ones
-ran on 1 thread, so their traces and state counts repeat exactly. Times vary
-by about 10 % between runs. Migration main takes 246 s of its five minutes,
-because reads of a started chunk at the old place tripled its states.
+The results below are from one ``make -C model`` run on commit ``cb8667a``
+with rumur 2025.02.02 (16 minutes in all). Passing configurations ran on 2
+threads. Failing ones ran on 1 thread, so their traces and state counts
+repeat exactly. The machine was shared with place-and-route runs, which
+lengthened the times, and times vary by about 10 % between runs anyway.
+Migration main took 296 s of its five minutes, because reads of a started
+chunk at the old place tripled its states, so on a loaded machine it can run
+out of time.
 
 .. list-table::
    :header-rows: 1
@@ -755,22 +927,22 @@ because reads of a started chunk at the old place tripled its states.
      - none
      - no error
      - 24,369,322
-     - 246 s
+     - 296 s
    * - migration roles
      - two regions of one chunk, three pseudo-channels, role rule
      - no error
      - 2,576,032
-     - 24 s
+     - 32 s
    * - migration weak
      - new place as soon as the chunk's copy writes are queued
      - stale read, as expected
      - 296,992
-     - 4 s
+     - 6 s
    * - migration oldwrite
      - writes of a started chunk to the old place as well
      - chunk committed without the write, as expected
      - 1,414,808
-     - 23 s
+     - 28 s
    * - migration norole
      - as roles, with the role rule off
      - copy completion miscounted, as expected
@@ -780,27 +952,47 @@ because reads of a started chunk at the old place tripled its states.
      - as roles, without the test for outstanding copy requests
      - copy completion miscounted, as expected
      - 306,192
-     - 5 s
+     - 6 s
    * - migration nodrain
      - one request, two ``rst_mc_n``, no drain of ``cprd``
      - stale copy committed, as expected
      - 51,968
-     - under 1 s
+     - 1 s
    * - migration anyorder
      - one request, two lines, no reset, copy reads in any chunk order
      - deadlock, as expected
      - 19,855
      - under 1 s
+   * - migration fabreset
+     - as roles with one lane request, two ``rst_fab_n``
+     - no error
+     - 3,515,877
+     - 63 s
+   * - migration fabnowait
+     - as fabreset with one ``rst_fab_n``, no wait after it
+     - copy completion miscounted, as expected
+     - 2,980
+     - under 1 s
+   * - migration fabbeats
+     - as fabnowait with the wait, but read data may follow its completion
+     - old ``cprd`` beat taken, as expected
+     - 7,087
+     - under 1 s
+   * - migration fabepoch
+     - as fabnowait with the wait, from epoch 1, epoch cleared by ``rst_fab_n``
+     - old ``cprd`` beat taken, as expected
+     - 6,699
+     - under 1 s
    * - pipeline main
      - none
      - no error
      - 643,237
-     - 156 s
+     - 164 s
    * - pipeline reads
      - lane 0 a write and a read, lane 1 two reads
      - no error
      - 757,139
-     - 192 s
+     - 207 s
    * - pipeline sameedge
      - copy read written in the cycle in which ``s`` moves
      - write behind the copy read, as expected
@@ -815,7 +1007,7 @@ because reads of a started chunk at the old place tripled its states.
      - 1-bit table generation in place of the stale bit
      - request routed by the hashed place, as expected
      - 647,343
-     - 61 s
+     - 58 s
 
 Each failing configuration keeps the counterexample to one rule or
 assumption of this specification:
@@ -859,6 +1051,20 @@ assumption of this specification:
   ``rst_mc_n`` ends (nodrain). Otherwise a beat that outlived two resets is
   taken as the answer to a re-issued read, and data from before a user write
   is committed to the new place.
+- After ``rst_fab_n`` no migration starts before the memory side's copy
+  count is 0 (fabnowait). Otherwise the copy-read completion of a read that
+  a controller held across the reset is counted as a copy write of the next
+  migration into that pseudo-channel, which is design review T1. In the
+  trace the reset keeps a copy read of region 0 at pc 0, region 1 then
+  starts into pc 0, and the held read's completion arrives.
+- A copy read completes only after its ``cprd`` beats (fabbeats). When the
+  count may reach 0 with a beat still on its way, the wait ends early, a new
+  migration issues a read, and the beat of the held read can be taken for
+  it.
+- ``rst_fab_n`` leaves the epoch bit as it is (fabepoch). If it cleared the
+  bit, a read issued in epoch 1 and held across ``rst_fab_n`` and then cut
+  by a ``rst_mc_n`` during the wait returns a beat of epoch 1, which the
+  handshake has just made current again.
 
 Bench gaps
 ----------

@@ -85,19 +85,16 @@ module ilv_copy (
   end
 
   // epoch
+  // No reset, because a controller can hold copy reads of this epoch across
+  // rst_fab_n. Only the start of a memory-side handshake changes it, and
+  // mc_busy stays 0 while the fabric side's reset synchronizer is asserted.
   logic busy_seen;
   logic epoch;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      busy_seen <= 1'b0;
-      epoch <= 1'b0;
-    end
-    else begin
-      busy_seen <= mc_busy;
-      if (mc_busy && !busy_seen) begin
-        epoch <= !epoch;
-      end
+    busy_seen <= mc_busy;
+    if (mc_busy && !busy_seen) begin
+      epoch <= !epoch;
     end
   end
 
@@ -693,7 +690,7 @@ module ilv_copy (
   logic epoch_next;
   logic arrive_current;
 
-  assign epoch_next = rst ? 1'b0 : (mc_busy && !busy_seen) ? !epoch : epoch;
+  assign epoch_next = (mc_busy && !busy_seen) ? !epoch : epoch;
 
   always_ff @(posedge clk) begin
     arrive_current <= cprd_tag == {2'b10, epoch_next};

@@ -2,10 +2,13 @@
 //
 // The memory side keeps a 4-bit Gray count of ordinary and of copy completions
 // for each pseudo-channel, and the fabric side turns the change of each
-// synchronized count into new completions per cycle. The reset handshake has a
-// request and an acknowledge flop on each side. A side in reset freezes its
-// pointers and counts until it sees the other side's acknowledge, then clears
-// them, and its internal reset ends only once that acknowledge has fallen.
+// synchronized count into new completions per cycle. It also counts the copy
+// requests that the controllers have taken and not completed, and after a
+// fabric reset copy_wait holds until that count reads 0. The reset handshake
+// has a request and an acknowledge flop on each side. A side in reset freezes
+// its pointers and counts until it sees the other side's acknowledge, then
+// clears them, and its internal reset ends only once that acknowledge has
+// fallen.
 
 module ilv_cpl_sync (
   input  logic                 clk_fab,
@@ -20,13 +23,17 @@ module ilv_cpl_sync (
   output logic                 mc_in_reset,
   output logic [31:0][1:0]     cpl_normal,
   output logic [31:0][1:0]     cpl_copy,
+  output logic                 copy_wait,
 
   input  logic                 clk_mc,
   input  logic                 mc_rst_raw,
   output logic                 mc_rst,
   output logic                 mc_stop,
   output logic                 mc_clear,
-  input  logic [3:0][4:0]      egr_cpl
+  input  logic [3:0][4:0]      egr_cpl,
+  input  logic [3:0]           egr_valid,
+  input  logic [3:0]           egr_ready,
+  input  logic [3:0]           egr_copy
 );
 
   // Handshake flops
@@ -137,6 +144,55 @@ module ilv_cpl_sync (
     end
   end
 
+  // Copy requests held by the controllers
+  // The controllers keep what they took through rst_fab_n, so only the memory
+  // side's reset clears this count, and it takes every copy completion, also
+  // those that the handshake drops for the Gray counts. Takes are registered
+  // because egrK_ready arrives late in the cycle. The count wraps below 0.
+  logic [3:0]  copy_take;
+  logic [3:0]  copy_done;
+  logic [3:0]  copy_change;
+  logic [12:0] copy_held;
+  logic        copy_busy;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      copy_done[k] = cpl_q[k][4] & cpl_q[k][3];
+    end
+  end
+
+  assign copy_change = count_ones(copy_take) - count_ones(copy_done);
+
+  always_ff @(posedge clk_mc) begin
+    if (mc_rst) begin
+      copy_take <= '0;
+      copy_held <= '0;
+      copy_busy <= 1'b0;
+    end else begin
+      copy_take <= egr_valid & egr_ready & egr_copy;
+      copy_held <= copy_held + {{9{copy_change[3]}}, copy_change};
+      copy_busy <= (copy_held != 13'd0) | (|copy_take) | (|(egr_valid & egr_copy));
+    end
+  end
+
+  // Wait after a fabric reset
+  logic copy_busy_sync;
+
+  ilv_sync #(.WIDTH(1)) u_sync_busy (
+    .clk   (clk_fab),
+    .clear (fab_rst_raw),
+    .in    (copy_busy),
+    .out   (copy_busy_sync)
+  );
+
+  always_ff @(posedge clk_fab) begin
+    if (fab_rst) begin
+      copy_wait <= 1'b1;
+    end else if (!copy_busy_sync) begin
+      copy_wait <= 1'b0;
+    end
+  end
+
   // Gray counts per pseudo-channel
   logic [31:0][3:0] normal_gray;
   logic [31:0][3:0] copy_gray;
@@ -219,6 +275,15 @@ module ilv_cpl_sync (
       bin[i] = bin[i + 1] ^ gray[i];
     end
     return bin;
+  endfunction
+
+  function automatic logic [3:0] count_ones(input logic [3:0] bits);
+    logic [3:0] total;
+    total = '0;
+    for (int i = 0; i < 4; i++) begin
+      total = total + 4'(bits[i]);
+    end
+    return total;
   endfunction
 
   function automatic logic [3:0] gray_inc(input logic [3:0] gray);

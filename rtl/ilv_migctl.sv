@@ -16,6 +16,9 @@ module ilv_migctl (
   input  logic [3:0]          sample_shift,
   input  logic [19:0]         admit,
 
+  // wait after a fabric reset
+  input  logic                copy_wait,
+
   // sampler candidate
   input  logic                cand_valid,
   input  logic [18:0]         cand_region,
@@ -95,8 +98,8 @@ module ilv_migctl (
   logic        cand_start;
   logic        cmd_overrun;
 
-  assign cmd_start = state == IDLE && cmd_pending;
-  assign cand_start = state == IDLE && !cmd_pending && auto_mig && cand_valid;
+  assign cmd_start = state == IDLE && cmd_pending && !copy_wait;
+  assign cand_start = state == IDLE && !cmd_pending && auto_mig && cand_valid && !copy_wait;
   assign cand_take = cand_start;
   assign cmd_overrun = cmd_valid && cmd_pending && !cmd_start;
 

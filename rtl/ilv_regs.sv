@@ -52,6 +52,7 @@ module ilv_regs #(
 
   input  logic                fab_busy,
   input  logic                mc_in_reset,
+  input  logic                copy_wait,
   input  logic [5:0]          used_count,
   input  logic [7:0]          frame_count,
   input  logic                cmd_refused,
@@ -511,7 +512,7 @@ module ilv_regs #(
 
   // A STATUS read clears the refusal flag at the end of its data phase, and
   // a STATUS read right behind it must already see the flag cleared.
-  assign status = {8'h00, frame_count, 2'b00, used_count, 4'h0, (refused_flag & ~read_sel[0][READ_STATUS]) | cmd_refused | frame_refused, mc_in_reset, fab_busy, 1'b0};
+  assign status = {8'h00, frame_count, 2'b00, used_count, 3'b000, copy_wait, (refused_flag & ~read_sel[0][READ_STATUS]) | cmd_refused | frame_refused, mc_in_reset, fab_busy, 1'b0};
 
   always_ff @(posedge clk) begin
     status_view <= status;

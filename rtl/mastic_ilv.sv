@@ -111,9 +111,13 @@ module mastic_ilv #(
   logic               mc_in_reset;
   logic [31:0][1:0]   cpl_normal;
   logic [31:0][1:0]   cpl_copy;
+  logic               copy_wait;
   logic               mc_rst;
   logic               mc_stop;
   logic               mc_clear;
+  logic [3:0]         egr_valid;
+  logic [3:0]         egr_ready;
+  logic [3:0][63:0]   egr_req;
 
   ilv_cpl_sync u_cpl_sync (
     .clk_fab     (fab_clk),
@@ -128,12 +132,16 @@ module mastic_ilv #(
     .mc_in_reset (mc_in_reset),
     .cpl_normal  (cpl_normal),
     .cpl_copy    (cpl_copy),
+    .copy_wait   (copy_wait),
     .clk_mc      (mc_clk),
     .mc_rst_raw  (mc_rst_raw),
     .mc_rst      (mc_rst),
     .mc_stop     (mc_stop),
     .mc_clear    (mc_clear),
-    .egr_cpl     ({egr3_cpl, egr2_cpl, egr1_cpl, egr0_cpl})
+    .egr_cpl     ({egr3_cpl, egr2_cpl, egr1_cpl, egr0_cpl}),
+    .egr_valid   (egr_valid),
+    .egr_ready   (egr_ready),
+    .egr_copy    ({egr_req[3][59], egr_req[2][59], egr_req[1][59], egr_req[0][59]})
   );
 
   // Registers
@@ -218,6 +226,7 @@ module mastic_ilv #(
     .occ_pick         (occ_pick),
     .fab_busy         (fab_stop),
     .mc_in_reset      (mc_in_reset),
+    .copy_wait        (copy_wait),
     .used_count       (used_count),
     .frame_count      (frame_count),
     .cmd_refused      (cmd_refused),
@@ -560,6 +569,7 @@ module mastic_ilv #(
     .pc_mask          (hash_mask[4:0]),
     .sample_shift     (sample_shift),
     .admit            (admit),
+    .copy_wait        (copy_wait),
     .cand_valid       (cand_valid),
     .cand_region      (cand_region),
     .cand_count       (cand_count),
@@ -613,9 +623,6 @@ module mastic_ilv #(
   logic [3:0]          fifo_push;
   logic [3:0][2:0]     fifo_push_pc;
   logic [3:0]          fifo_push_copy;
-  logic [3:0]          egr_valid;
-  logic [3:0]          egr_ready;
-  logic [3:0][63:0]    egr_req;
 
   ilv_egress_xbar u_xbar (
     .clk        (fab_clk),

@@ -78,6 +78,12 @@ from = ["u_cpl_sync.mc_req", "u_cpl_sync.mc_ack"]
 to = ["u_cpl_sync.mc_flags_meta"]
 reason = "reset handshake flags from clk_mc into clk_fab"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cpl_sync.copy_busy"]
+to = ["u_cpl_sync.u_sync_busy.stage"]
+reason = "flag of the copy requests that the controllers hold, from clk_mc into clk_fab; one bit, read only by the wait flop after a fabric reset"
+
 # Ports that the design ignores or ties, as the interface defines them
 [[allow]]
 what = "unread_input"

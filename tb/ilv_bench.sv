@@ -260,11 +260,53 @@ package ilv_bench_pkg;
       return 0;
     endfunction
 
+    // STATUS[4] against the copy requests from before the last rst_fab_n, at the address phase's
+    // cycle. After the last completion the wait ends within the clk_mc cycle that presents it,
+    // 3 more clk_mc cycles and 4 clk_fab cycles. One clk_fab cycle more is for STATUS, which is
+    // copied at the address phase, and one for the order of the bench's processes at an edge.
+    // When rst_mc_n clears the count instead, the bench allows 16 cycles.
+    function int wait_end_cycles();
+      if (model.pre_zero_cpl)
+        return int'($ceil(4.0 * vif.mc_period / vif.fab_period)) + 4 + 2;
+      return 16;
+    endfunction
+
+    function void check_wait_bit(logic [31:0] st, longint unsigned cycle, string what);
+      if (model.pre_outstanding() > 0 && !st[4])
+        flag("status_wait", $sformatf("%s: STATUS %h shows no wait with %0d copy requests from before rst_fab_n held and %0d offered",
+                                      what, st, model.pre_copy, model.pre_offered));
+      if (model.pre_outstanding() == 0 && cycle >= model.pre_zero_fab + longint'(wait_end_cycles()) && st[4])
+        flag("status_wait", $sformatf("%s: STATUS %h still shows the wait %0d cycles after the last copy request from before rst_fab_n completed",
+                                      what, st, cycle - model.pre_zero_fab));
+    endfunction
+
+    task read_status(input string what, output logic [31:0] st);
+      reg_read(REG_STATUS, st);
+      check_wait_bit(st, model.fab_cycle - 1, what);
+    endtask
+
+    // Software waits for STATUS[4] before it commands a migration after rst_fab_n
+    task wait_copy_idle(input int limit, input string what);
+      logic [31:0] st;
+      int          n;
+      n = 0;
+      read_status(what, st);
+      while (st[4]) begin
+        cycles(20);
+        n += 20;
+        if (n > limit)
+          fail($sformatf("%s: STATUS[4] still 1 after %0d cycles, with %0d copy requests from before rst_fab_n held",
+                         what, limit, model.pre_outstanding()));
+        read_status(what, st);
+      end
+    endtask
+
     task migrate(input logic [18:0] region, input logic [4:0] target, input bit use_target,
                  input bit expect_ok, output ilv_mig m);
       logic [31:0] st;
       int entries;
       int lowest;
+      wait_copy_idle(20000, "before a migration");
       entries = model.active_migrations();
       m = model.add_migration(region, target, use_target);
       reg_write(REG_MIG_REGION, {13'b0, region});
@@ -459,8 +501,9 @@ package ilv_bench_pkg;
         if (!r.err && !status && r.rdata != 32'h4D49_4C56)
           fail($sformatf("ID reads %h around a reset", r.rdata));
         if (!r.err && status) begin
-          if ((r.rdata & ~32'h00FF_3F0E) != 0)
+          if ((r.rdata & ~32'h00FF_3F1E) != 0)
             flag("status", $sformatf("STATUS %h has unlisted bits set", r.rdata));
+          check_wait_bit(r.rdata, r.cycle - 1, "poller");
           if (in_reset && !vif.rst_mc_n && r.rdata[2:1] != 2'b11)
             flag("status", $sformatf("STATUS %h during rst_mc_n: handshake and memory-reset bits not both set", r.rdata));
           if (vif.rst_mc_n && vif.mc_rel_fab > 60 && r.rdata[2:1] != 2'b00)
@@ -526,10 +569,29 @@ package ilv_bench_pkg;
 
     // Bring the block out of reset
     task start_up();
-      cycles(3);
-      vif.checks_on = 1;
-      cycles(7);
-      pulse_reset(1, 1, $urandom_range(7), 4.0 + $urandom_range(4), 4.0 + $urandom_range(3), 0.0);
+      if ($test$plusargs("power_on_min")) begin
+        // Both resets low from time 0 for exactly their minimum length, from whatever state
+        // the flops start in
+        fork
+          begin
+            #(4.0 * vif.fab_period - $realtime);
+            vif.rst_fab_n = 1;
+          end
+          begin
+            #(4.0 * vif.mc_period - $realtime);
+            vif.rst_mc_n = 1;
+          end
+          begin
+            cycles(3);
+            vif.checks_on = 1;
+          end
+        join
+      end else begin
+        cycles(3);
+        vif.checks_on = 1;
+        cycles(7);
+        pulse_reset(1, 1, $urandom_range(7), 4.0 + $urandom_range(4), 4.0 + $urandom_range(3), 0.0);
+      end
       wait_ready(400, "start-up");
       done_known = 0;
     endtask

@@ -33,6 +33,8 @@ module ilv_ctrl_model (
     bit               has_data;
     bit               stale;
     bit               counted;
+    bit               pre;
+    bit               cut;
   } job_t;
 
   typedef struct {
@@ -42,6 +44,7 @@ module ilv_ctrl_model (
     logic [31:0]     token;
     int              handle;
     bit              stale;
+    bit              aged;
   } beat_t;
 
   job_t            svc [32][$];
@@ -66,6 +69,7 @@ module ilv_ctrl_model (
   logic [3:0]      ready_q;
   logic [19:0]     cpl_q;
   logic [3:0]      held_valid;
+  bit              pre_offer [4];
   logic [255:0]    held_req;
   int              mc_low_edges;
   longint unsigned last_take_mc [4];
@@ -120,6 +124,7 @@ module ilv_ctrl_model (
       jobs[k] = 0;
       rr[k] = 0;
       last_take_mc[k] = 0;
+      pre_offer[k] = 0;
     end
     for (int l = 0; l < 16; l++) begin
       line_got[l] = 0;
@@ -160,8 +165,14 @@ module ilv_ctrl_model (
       svc[p].delete();
       cplq[p].delete();
     end
-    for (int k = 0; k < 4; k++)
+    for (int k = 0; k < 4; k++) begin
       jobs[k] = 0;
+      model.leftover_v[k] = 0;
+    end
+    model.pre_copy = 0;
+    model.pre_offered = 0;
+    model.pre_zero_fab = model.fab_cycle;
+    model.pre_zero_cpl = 0;
     return n;
   endfunction
 
@@ -187,12 +198,16 @@ module ilv_ctrl_model (
     // so beats already stale at this reset are dropped here.
     if (model.stale_cprd) begin
       for (int i = rd_beats.size() - 1; i >= 0; i--)
-        if (rd_beats[i].stale)
+        if (rd_beats[i].aged)
           rd_beats.delete(i);
-      foreach (rd_beats[i])
+      foreach (rd_beats[i]) begin
         rd_beats[i].stale = 1;
-      if (cur_on)
+        rd_beats[i].aged = 1;
+      end
+      if (cur_on) begin
         cur_beat.stale = 1;
+        cur_beat.aged = 1;
+      end
     end else begin
       rd_beats.delete();
       if (cur_on)
@@ -205,11 +220,17 @@ module ilv_ctrl_model (
       fab_reset();
   end
 
-  // The controllers are not reset by rst_fab_n: what they hold still completes, with no data effect
+  // The controllers are not reset by rst_fab_n and complete what they hold. A copy read served
+  // after the reset returns its beats, which the block must drop, and completes after them. A
+  // copy write whose data the reset cut completes without it, and its 256 B are overwritten.
   function automatic void fab_reset();
+    model.fab_reset_seen(!rst_mc_n);
     for (int p = 0; p < 32; p++) begin
-      foreach (svc[p][i])
+      foreach (svc[p][i]) begin
+        if (!svc[p][i].has_data)
+          svc[p][i].cut = 1;
         make_stale(svc[p][i]);
+      end
       foreach (cplq[p][i])
         make_stale(cplq[p][i]);
     end
@@ -231,6 +252,10 @@ module ilv_ctrl_model (
   endfunction
 
   function automatic void make_stale(inout job_t j);
+    if (!j.pre && (j.t.kind == TAKE_COPY_READ || j.t.kind == TAKE_COPY_WRITE)) begin
+      j.pre = 1;
+      model.pre_copy++;
+    end
     j.stale = 1;
     j.counted = 0;
     j.t.check = 0;
@@ -280,8 +305,11 @@ module ilv_ctrl_model (
           j.has_data = (t.kind != TAKE_COPY_WRITE);
           j.stale = 0;
           j.counted = (t.kind == TAKE_COPY_READ || t.kind == TAKE_COPY_WRITE);
+          j.pre = 0;
+          j.cut = 0;
           if (t.stale || !rst_fab_n) begin
-            j.t.kind = r[59] ? TAKE_COPY_READ : TAKE_OTHER;
+            j.t.kind = (r[59:56] == 4'd9) ? TAKE_COPY_WRITE : r[59] ? TAKE_COPY_READ : TAKE_OTHER;
+            j.cut = (j.t.kind == TAKE_COPY_WRITE);
             make_stale(j);
           end
           if (j.counted)
@@ -294,7 +322,7 @@ module ilv_ctrl_model (
 
       // serve 32 B per cycle and pseudo-channel
       for (int p = 8 * k; p < 8 * k + 8; p++) begin
-        if (svc[p].size() == 0 || !rst_mc_n)
+        if (svc[p].size() == 0 || !rst_mc_n || model.svc_hold_k[k])
           continue;
         if (!svc[p][0].has_data) begin
           logic [11:0] id;
@@ -328,6 +356,8 @@ module ilv_ctrl_model (
           model.completions++;
           if (cplq[p][0].counted)
             model.copy_out[p]--;
+          if (cplq[p][0].pre)
+            model.pre_copy_done();
           void'(cplq[p].pop_front());
           jobs[k]--;
           rr[k] = (p % 8) + 1;
@@ -335,8 +365,26 @@ module ilv_ctrl_model (
         end
       end
 
+      model.egr_copy_offer[k] = rst_mc_n && egr_valid[k] && r[59];
+      pre_offer[k] = rst_mc_n && egr_valid[k] && r[59] && !(egr_ready[k] && egr_valid[k]) &&
+                     ((model.fab_quiet && model.mc_cycle <= model.fab_fall_mc + 7) || (model.leftover_v[k] && r == model.leftover[k]));
+
       ready_q[k] <= rst_mc_n && !model.egr_hold[k] && jobs[k] < model.ctrl_cap &&
                     ($urandom_range(99) < model.egr_ready_pct);
+    end
+  end
+
+  always @(posedge clk_mc) begin
+    int n;
+    n = 0;
+    for (int k = 0; k < 4; k++)
+      n += int'(pre_offer[k]);
+    if (model != null && model.pre_offered != n) begin
+      model.pre_offered = n;
+      if (model.pre_outstanding() == 0) begin
+        model.pre_zero_fab = model.fab_cycle;
+        model.pre_zero_cpl = 0;
+      end
     end
   end
 
@@ -346,6 +394,11 @@ module ilv_ctrl_model (
     logic [255:0] src;
     j = svc[p].pop_front();
     if (j.stale) begin
+      if (j.pre && j.t.kind == TAKE_COPY_READ)
+        held_read_beats(j);
+      if (j.cut)
+        for (int b = 0; b < 8; b++)
+          mem_put(j.t.gpc, j.t.loc + 35'(b), ~fill_token(j.t.loc + 35'(b)));
       j.due_mc = model.mc_cycle + 1;
       cplq[p].push_back(j);
       return;
@@ -390,6 +443,7 @@ module ilv_ctrl_model (
           x.token = src[32*order[b] +: 32];
           x.handle = j.handle;
           x.stale = 0;
+          x.aged = 0;
           rd_beats.push_back(x);
         end
       end
@@ -408,6 +462,26 @@ module ilv_ctrl_model (
     cplq[p].push_back(j);
   endfunction
 
+  // A copy read taken before rst_fab_n and served after it returns its data as any other, and
+  // completes only once the block has taken every beat, which it must drop.
+  function automatic void held_read_beats(inout job_t j);
+    j.handle = next_handle;
+    next_handle++;
+    rd_left[j.handle] = 8;
+    for (int b = 0; b < 8; b++) begin
+      beat_t x;
+      x.due = model.fab_cycle + longint'(model.held_cprd_delay) + longint'(b);
+      x.id = j.t.id;
+      x.beat = 3'(b);
+      x.token = mem_get(j.t.gpc, j.t.loc + 35'(b));
+      x.handle = j.handle;
+      x.stale = 1;
+      x.aged = 0;
+      rd_beats.push_back(x);
+    end
+    model.held_beats += 8;
+  endfunction
+
   // Copy read data back to the block
   always @(posedge clk_fab) begin
     if (!rst_fab_n) begin
@@ -417,6 +491,11 @@ module ilv_ctrl_model (
       if (cur_on && cprd_ready) begin
         cur_on = 0;
         model.cprd_beats++;
+        if (cur_beat.stale && cur_beat.handle > 0 && rd_left.exists(cur_beat.handle)) begin
+          rd_left[cur_beat.handle]--;
+          if (rd_left[cur_beat.handle] == 0)
+            rd_left.delete(cur_beat.handle);
+        end
         if (!cur_beat.stale && cur_beat.handle > 0) begin
           int l;
           l = int'(cur_beat.id[3:0]);
@@ -479,6 +558,7 @@ module ilv_ctrl_model (
     x.token = ~b.token;
     x.handle = 0;
     x.stale = 1;
+    x.aged = 1;
     x.due = 0;
     rd_beats.push_front(x);
   endfunction
@@ -495,6 +575,7 @@ module ilv_ctrl_model (
       x.token = y.token;
       x.handle = 0;
       x.stale = 1;
+      x.aged = 1;
       rd_beats.push_front(x);
     end
     if (model != null) begin
@@ -503,6 +584,8 @@ module ilv_ctrl_model (
       model.ctrl_busy = busy();
       model.burst_on = burst_on;
       model.burst_line = int'(burst_id[3:0]);
+      model.cpwr_offer = cpwr_valid && rst_fab_n;
+      model.cpwr_offer_beat = int'(cpwr_beat);
       if (model.mem_clear) begin
         mem.delete();
         model.mem_clear = 0;
@@ -539,6 +622,7 @@ module ilv_ctrl_model (
         x.token = ~line_tok[l][7];
         x.handle = 0;
         x.stale = 1;
+        x.aged = 1;
         rd_beats.push_front(x);
         injected[l] = 1;
         model.injected_full++;
@@ -601,7 +685,9 @@ module ilv_ctrl_model (
     cpwr_prev_pc = cpwr_pc;
     cpwr_prev_beat = cpwr_beat;
     cpwr_prev_data = cpwr_data;
-    cpwr_ready <= ($urandom_range(99) < model.cpwr_ready_pct);
+    if (rst_fab_n && cpwr_valid && cpwr_ready && model.cpwr_budget > 0)
+      model.cpwr_budget--;
+    cpwr_ready <= ($urandom_range(99) < model.cpwr_ready_pct) && model.cpwr_budget != 0;
   end
 
   // Work left in the model

@@ -163,6 +163,7 @@ package ilv_ref_pkg;
     int              chunks_done;
     int              writes_taken;
     longint unsigned accepted_cycle;
+    longint unsigned first_read_cycle;
 
     function new(int ident, logic [18:0] reg_id);
       id = ident;
@@ -178,6 +179,7 @@ package ilv_ref_pkg;
       wr_mask = 0;
       chunks_done = 0;
       writes_taken = 0;
+      first_read_cycle = 0;
       new_known = 0;
       new_pc_known = 0;
       for (int c = 0; c < 512; c++) begin
@@ -311,6 +313,24 @@ package ilv_ref_pkg;
     bit              inject_full;
     int              injected_full;
 
+    // Copy requests that the controllers took before the last rst_fab_n, or that an egress
+    // register still offers from then. No migration may start until they have completed.
+    int              pre_copy;
+    int              pre_offered;
+    longint unsigned pre_zero_fab;
+    bit              pre_zero_cpl;
+    longint unsigned pre_last_cpl_fab;
+    longint unsigned fab_fall_fab;
+
+    // controller model settings and port views for the rst_fab_n tests
+    bit              svc_hold_k [4];
+    int              cpwr_budget;
+    int              held_cprd_delay;
+    longint unsigned held_beats;
+    bit              cpwr_offer;
+    int              cpwr_offer_beat;
+    bit              egr_copy_offer [4];
+
     // Where and when each lane request was taken, for the directed tests
     longint unsigned took_acc [2][2048];
     longint unsigned took_cycle [2][2048];
@@ -335,6 +355,16 @@ package ilv_ref_pkg;
       mem_clear = 0;
       inject_full = 0;
       injected_full = 0;
+      pre_copy = 0;
+      pre_offered = 0;
+      pre_zero_fab = 0;
+      pre_zero_cpl = 0;
+      pre_last_cpl_fab = 0;
+      fab_fall_fab = 0;
+      cpwr_budget = -1;
+      held_cprd_delay = 8;
+      held_beats = 0;
+      epoch_known = 0;
       ahb_next_tag = 1;
       dummy_wait_max = 3;
       egr_ready_pct = 100;
@@ -365,7 +395,9 @@ package ilv_ref_pkg;
       for (int k = 0; k < 4; k++) begin
         egr_hold[k] = 0;
         cpl_hold_k[k] = 0;
+        svc_hold_k[k] = 0;
         leftover_v[k] = 0;
+        egr_copy_offer[k] = 0;
       end
       for (int l = 0; l < 2; l++) begin
         gen_mode[l] = 0;
@@ -434,7 +466,6 @@ package ilv_ref_pkg;
       free_list.delete();
       alias_place.delete();
       logical.delete();
-      epoch_known = 0;
       mc_settled = 0;
     endfunction
 
@@ -732,6 +763,32 @@ package ilv_ref_pkg;
             pend_v[l][s] = 0;
             vanished++;
           end
+    endfunction
+
+    // The epoch bit keeps its value through rst_fab_n and changes once at every rst_mc_n. A
+    // rst_fab_n that cuts a memory-side handshake can make the fabric side see it twice, so the
+    // bit is unknown after one that falls before the handshake is known to have ended.
+    function void fab_reset_seen(bit mc_low);
+      if (mc_low || !mc_settled)
+        epoch_known = 0;
+      fab_fall_fab = fab_cycle;
+      if (pre_outstanding() == 0) begin
+        pre_zero_fab = fab_cycle;
+        pre_zero_cpl = 0;
+      end
+    endfunction
+
+    function int pre_outstanding();
+      return pre_copy + pre_offered;
+    endfunction
+
+    function void pre_copy_done();
+      pre_copy--;
+      pre_last_cpl_fab = fab_cycle;
+      if (pre_outstanding() == 0) begin
+        pre_zero_fab = fab_cycle;
+        pre_zero_cpl = 1;
+      end
     endfunction
 
     function void on_fab_reset();
@@ -1126,8 +1183,14 @@ package ilv_ref_pkg;
         if (!epoch_known) begin
           epoch_known = 1;
           epoch = id[9];
-        end else if (id[9] != epoch)
-          fail($sformatf("copy read %h carries epoch %0d, expected %0d", r, id[9], epoch));
+        end else if (id[9] != epoch) begin
+          flag("epoch", $sformatf("copy read %h carries epoch %0d, expected %0d (%0d clk_fab cycles after the last rst_fab_n)",
+                                  r, id[9], epoch, fab_cycle - fab_fall_fab));
+          epoch = id[9];
+        end
+        if (pre_outstanding() > 0)
+          flag("fab_wait", $sformatf("copy read %h taken while the controllers hold %0d copy requests and egress offers %0d from before the last rst_fab_n",
+                                     r, pre_copy, pre_offered));
         m = mig_of_source(gpc, r[40], loc);
         if (m == null)
           fail($sformatf("copy read %h at controller %0d belongs to no migration in progress", r, k));
@@ -1165,6 +1228,8 @@ package ilv_ref_pkg;
           m.rd_next = chunk + 1;
           m.rd_next_valid = 1;
           m.rd_seen[chunk] = 1;
+          if (m.first_read_cycle == 0)
+            m.first_read_cycle = fab_cycle;
           if (m.old_last[chunk] != 0 && fab_cycle - m.old_last[chunk] <= 40) begin
             front_hits++;
             if (fab_cycle - m.old_last[chunk] < front_gap)

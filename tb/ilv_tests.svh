@@ -2799,49 +2799,683 @@
     endtask
 
     // ---------------------------------------------------------------------
-    // fab_stale: copy reads held by a controller across rst_fab_n alone
+    // Migrations after rst_fab_n alone (design review T1 and T2)
     // ---------------------------------------------------------------------
-    // Not in the regression: it fails on the current RTL (design review T1).
-    // The held completions of the old source are counted as the next
-    // migration's copy writes, so its completed pointer runs ahead.
-    task test_fab_stale();
-      ilv_mig      m;
-      ilv_mig      m2;
-      int          s;
-      int          d;
+    // Command a migration that may be held. The bench learns its entry once STATUS shows it taken.
+    task command_migration(input logic [18:0] region, input logic [4:0] target, output ilv_mig m);
+      m = model.add_migration(region, target, 1);
+      reg_write(REG_MIG_REGION, {13'b0, region});
+      model.fab_quiet = 0;
+      reg_write(REG_MIG_CMD, {1'b1, 26'b0, target});
+    endtask
+
+    task wait_migration_taken(input ilv_mig m, input int entries, input int limit, input string what);
+      logic [31:0] st;
       int          n;
-      logic [31:0] v;
+      n = 0;
+      read_status(what, st);
+      while (int'(st[13:8]) <= entries) begin
+        cycles(10);
+        n += 10;
+        if (n > limit)
+          fail($sformatf("%s: migration of region %h not taken %0d cycles after the wait", what, m.region, limit));
+        read_status(what, st);
+      end
+      m.state = 1;
+      find_entry(m);
+      model.take_frame(m);
+    endtask
+
+    // Cycle in which a controller took the migration's first copy read
+    task wait_chunk0(input ilv_mig m, input int limit, input string what, output longint unsigned at);
+      int n;
+      n = 0;
+      while (!m.rd_seen[0]) begin
+        cycles(1);
+        n++;
+        if (n > limit)
+          fail($sformatf("%s: chunk 0 of region %h never started", what, m.region));
+      end
+      at = m.first_read_cycle;
+    endtask
+
+    // Copy until d reaches the given chunk, checking d against the completions at every read
+    task copy_chunks(input ilv_mig m, input int chunks, input int limit, input string what);
+      int s;
+      int d;
+      int n;
+      n = 0;
+      d = 0;
+      while (d < chunks) begin
+        cycles(8);
+        n += 8;
+        if (n > limit)
+          fail($sformatf("%s: region %h completed %0d chunks in %0d cycles, %0d expected", what, m.region, d, limit, chunks));
+        read_ptr(m, s, d);
+      end
+    endtask
+
+    // Read every block of the completed chunks at the new place
+    task read_back_chunks(input ilv_mig m, input int chunks);
+      for (int c = 0; c < chunks; c++)
+        for (int b = 0; b < 16; b++)
+          send(b % 2, {m.region, 9'(c), 4'(b), 8'b0}, 4'd0, 3'd7, 1'b1, 1'b1);
+      wait_sent(chunks * 16 * 16 + 2000);
+    endtask
+
+    // Stop the copy and let every copy request and burst finish
+    task copy_pause();
+      reg_write(REG_CTRL, 32'h0);
+      quiet_copy();
+    endtask
+
+    task fab_reset_min(input string what);
+      pulse_reset(1, 0, $urandom_range(7), 4.0, 0.0, 0.0);
+      wait_ready(600, what);
+    endtask
+
+    // ---------------------------------------------------------------------
+    // fab_stale: completions of copy requests held across rst_fab_n alone
+    // ---------------------------------------------------------------------
+    // Two migrations, pc 4 into pc 20 and pc 9 into pc 28, give copy requests to all four
+    // controllers, and every completion is held through rst_fab_n. A migration into pc 4
+    // commanded after it waits until they have returned, four in a clk_mc cycle, and its
+    // completed pointer never counts them as its own copy writes.
+    task test_fab_stale();
+      ilv_mig          m;
+      ilv_mig          m1;
+      ilv_mig          m2;
+      ilv_mig          m3;
+      logic [31:0]     v;
+      logic [31:0]     st;
+      longint unsigned release_cycle;
+      longint unsigned start_cycle;
+      int              held_pcs [3];
+      held_pcs = '{9, 20, 28};
+
+      lanes_idle();
+      reg_write(REG_CTRL, 32'h4);
+      reg_write(REG_PACE, 32'h0030_00FF);
+      model.cprd_delay = 40;
+      model.cpl_hold = 1;
+      push_frame(5'd20, 15'h0901);
+      push_frame(5'd28, 15'h0904);
+      migrate(pool_region(4, 0), 5'd20, 1, 1, m);
+      migrate(pool_region(9, 0), 5'd28, 1, 1, m1);
+      cycles(800);
+      read_occ(4, v);
+      note($sformatf("fab_stale: before rst_fab_n, OCC of pc 4 %h (%0d copy requests outstanding)", v, v[15:8]));
+      if (v[15:8] == 0)
+        fail("fab_stale: controller 0 holds no copy request of pc 4");
+      foreach (held_pcs[i]) begin
+        read_occ(held_pcs[i], v);
+        if (v[15:8] == 0)
+          fail($sformatf("fab_stale: no copy request of pc %0d held", held_pcs[i]));
+      end
+
+      fab_reset_min("fab_stale rst_fab_n");
+      note($sformatf("fab_stale: %0d copy requests from before rst_fab_n held", model.pre_outstanding()));
+      if (model.pre_outstanding() == 0)
+        fail("fab_stale: no copy request held across rst_fab_n");
+      read_status("fab_stale after the sweep", st);
+
+      // A command during the wait is held and a second one is refused
+      reg_write(REG_CTRL, 32'h4);
+      reg_write(REG_PACE, 32'h0030_00FF);
+      push_frame(5'd4, 15'h0902);
+      push_frame(5'd28, 15'h0903);
+      command_migration(pool_region(12, 0), 5'd4, m2);
+      cycles(24);
+      read_status("fab_stale command held", st);
+      if (st[3])
+        flag("fab_stale", $sformatf("STATUS %h: the command during the wait was refused, not held", st));
+      if (st[13:8] != 0)
+        flag("fab_stale", $sformatf("STATUS %h: the command was taken during the wait", st));
+      command_migration(pool_region(1, 0), 5'd28, m3);
+      cycles(4);
+      read_status("fab_stale second command", st);
+      if (!st[3])
+        flag("fab_stale", $sformatf("STATUS %h: a second command during the wait was not refused", st));
+      else
+        model.drop_migration(m3);
+
+      // The held completions return, and only then does chunk 0 start
+      for (int i = 0; i < 10; i++) begin
+        cycles(30);
+        read_status("fab_stale during the wait", st);
+        if (m2.rd_seen[0])
+          flag("fab_stale", "chunk 0 of the migration into pc 4 started while the controllers held the completions");
+      end
+      release_cycle = model.fab_cycle;
+      model.cpl_hold = 0;
+      wait_migration_taken(m2, 0, 2000, "fab_stale");
+      wait_chunk0(m2, 2000, "fab_stale", start_cycle);
+      note($sformatf("fab_stale: completions released at cycle %0d, the last returned at %0d, the first copy read taken at %0d",
+                     release_cycle, model.pre_last_cpl_fab, start_cycle));
+      if (start_cycle <= model.pre_last_cpl_fab)
+        flag("fab_stale", $sformatf("the first copy read of the migration into pc 4 was taken at cycle %0d, before the last held completion at %0d",
+                                    start_cycle, model.pre_last_cpl_fab));
+
+      // d follows the copy-write completions of the migration alone
+      copy_chunks(m2, 3, 6000, "fab_stale");
+      copy_pause();
+      read_back_chunks(m2, 3);
+      drain_all(8000);
+      model.cprd_delay = 40;
+    endtask
+
+    // ---------------------------------------------------------------------
+    // fab_cand: a sampler candidate during the wait after rst_fab_n alone
+    // ---------------------------------------------------------------------
+    // Controller 0 holds the copy-read completions of a migration out of pc 4 through rst_fab_n.
+    // During the wait a region becomes a candidate on its twelfth sample, in a window far longer
+    // than the test, so the candidate stays held. No migration starts while STATUS[4] is 1, and
+    // the candidate starts once the held completions have returned.
+    task test_fab_cand();
+      ilv_mig          m;
+      ilv_mig          c;
+      logic [31:0]     st;
+      logic [18:0]     r;
+      logic [4:0]      target;
+      longint unsigned start_cycle;
+
+      if (model.active_migrations() > 0) begin
+        fab_reset_min("fab_cand start");
+        wait_copy_idle(4000, "fab_cand start");
+      end
+      lanes_idle();
       reg_write(REG_CTRL, 32'h4);
       reg_write(REG_PACE, 32'h0030_00FF);
       model.cprd_delay = 40;
       model.cpl_hold_k[0] = 1;
-      push_frame(5'd20, 15'h0901);
+      push_frame(5'd20, 15'h0D01);
       migrate(pool_region(4, 0), 5'd20, 1, 1, m);
       cycles(800);
-      read_occ(4, v);
-      $display("fab_stale: before rst_fab_n: OCC of pc 4 = %h (copy outstanding %0d)", v, v[15:8]);
-      pulse_reset(1, 0, 3, 4.0, 0.0, 0.0);
-      wait_ready(600, "fab_stale rst_fab_n");
-      cycles(50);
-      read_occ(4, v);
-      $display("fab_stale: after rst_fab_n: OCC of pc 4 = %h (copy outstanding %0d), controller 0 jobs held", v, v[15:8]);
+      fab_reset_min("fab_cand rst_fab_n");
+      note($sformatf("fab_cand: %0d copy requests from before rst_fab_n held", model.pre_outstanding()));
+      if (model.pre_outstanding() == 0)
+        fail("fab_cand: no copy request held across rst_fab_n");
+
+      // Every request is sampled, and the only free frame is behind another controller than the
+      // region's hashed pc
+      r = {11'h5A5, 8'hFC};
+      target = (model.hashed_place({r, 21'b0}).pc[4:3] == 2'd3) ? 5'd12 : 5'd28;
+      reg_write(REG_SAMPLE, 32'hFFFF_0000);
+      reg_write(REG_HOT, 32'd12);
+      reg_write(REG_ADMIT, 32'h1800);
+      reg_write(REG_PACE, 32'h0030_00FF);
+      push_frame(target, 15'h0D02);
+      reg_write(REG_CTRL, 32'h7);
+      c = model.add_migration(r, target, 1);
+      for (int i = 0; i < 12; i++) begin
+        send(0, {r, 9'(i), 4'(i), 8'b0}, 4'd1, 3'd0, 1'b0, 1'b1);
+        wait_sent(200);
+        cycles(8);
+      end
+      for (int i = 0; i < 10; i++) begin
+        cycles(50);
+        read_status("fab_cand during the wait", st);
+        if (!st[4])
+          fail($sformatf("fab_cand: STATUS %h, the wait ended with the completions held", st));
+        if (st[13:8] != 0)
+          flag("fab_cand", $sformatf("STATUS %h: a candidate was taken during the wait", st));
+      end
+
+      model.cpl_hold_k[0] = 0;
+      wait_migration_taken(c, 0, 3000, "fab_cand");
+      reg_write(REG_CTRL, 32'h4);
+      wait_chunk0(c, 2000, "fab_cand", start_cycle);
+      note($sformatf("fab_cand: region %h became a migration to pc %0d, the last held completion returned at cycle %0d, the first copy read taken at %0d",
+                     r, c.new_pc, model.pre_last_cpl_fab, start_cycle));
+      if (start_cycle <= model.pre_last_cpl_fab)
+        flag("fab_cand", $sformatf("the first copy read of the candidate was taken at cycle %0d, before the last held completion at %0d",
+                                   start_cycle, model.pre_last_cpl_fab));
+      copy_chunks(c, 2, 6000, "fab_cand");
+      copy_pause();
+      read_back_chunks(c, 2);
+      drain_all(8000);
+      reg_write(REG_HOT, 32'h40);
+    endtask
+
+    // ---------------------------------------------------------------------
+    // fab_cut: rst_fab_n alone cuts a cpwr burst
+    // ---------------------------------------------------------------------
+    // rst_fab_n falls while the first copy write of a migration into pc 20 waits on cpwr, after
+    // none to all eight of its beats, and with its request in the staging queue (the FIFO of
+    // controller 2 full of lane writes), in the FIFO (one lane write offered ahead of it), offered
+    // on egr2, or taken by controller 2. The controller completes a cut write that it has or
+    // takes without its data and leaves its own 256 B at its location. The next migration into
+    // the same frame is commanded during the wait, starts only once that completion has
+    // returned, and its chunks 0 and 1 read back the data it copied.
+    task fab_cut_fill(input int count);
+      for (int n = 0; n < count; n++)
+        send(n % 2, unit_addr(pool_region(16 + n % 8, 2), $urandom_range(511), $urandom_range(15), 0, n % 2),
+             4'd1, 3'd1, 1'b1, 1'b1);
+      wait_sent(2000);
+    endtask
+
+    task test_fab_cut();
+      ilv_mig          m;
+      ilv_mig          m2;
+      logic [31:0]     st;
+      logic [31:0]     v;
+      longint unsigned beats0;
+      longint unsigned writes0;
+      longint unsigned ended;
+      int              wait_max;
+      int              lag;
+      int              lost;
+      int              fill;
+      int              cut;
+      int              hold;
+      string           holds [4];
+      holds[0] = "in the staging queue";
+      holds[1] = "in the egress FIFO";
+      holds[2] = "offered on egr2";
+      holds[3] = "taken by controller 2";
+
+      set_pool(1);
+      model.cprd_delay = 30;
+      model.shuffle_cprd = 1;
+      wait_max = 0;
+      for (int i = 0; i < 36; i++) begin
+        cut = i / 4;
+        hold = i % 4;
+
+        // Controller 2 takes nothing but in the last case, and lane writes fill its FIFO as
+        // the case needs
+        lanes_idle();
+        model.cpwr_budget = 0;
+        model.egr_hold[2] = (hold != 3);
+        reg_write(REG_CTRL, 32'h4);
+        reg_write(REG_PACE, 32'h00FF_00FF);
+        if (hold < 2) begin
+          fab_cut_fill(hold == 0 ? 65 : 1);
+          cycles(40);
+          fill = 0;
+          for (int p = 16; p < 24; p++) begin
+            read_occ(p, v);
+            fill += int'(v[7:0]);
+          end
+          if (fill != (hold == 0 ? 65 : 1))
+            fail($sformatf("fab_cut: %0d lane writes in the egress FIFO of controller 2, %0d sent (case %0d)",
+                           fill, hold == 0 ? 65 : 1, i));
+        end
+        push_frame(5'd20, 15'h0B01);
+        writes0 = model.egress_copy_wr[2];
+        migrate(pool_region(4, 0), 5'd20, 1, 1, m);
+
+        // The first copy write waits with beat 0 offered, then the burst is cut
+        ended = model.fab_cycle + 3000;
+        while (!(model.cpwr_offer && model.cpwr_offer_beat == 0 &&
+                 (hold < 2 || (hold == 2 ? model.egr_copy_offer[2] : model.egress_copy_wr[2] > writes0)))) begin
+          cycles(1);
+          if (model.fab_cycle > ended)
+            fail($sformatf("fab_cut: no copy write waits for its burst (case %0d)", i));
+        end
+        beats0 = model.cpwr_beats;
+        model.cpwr_budget = cut;
+        ended = model.fab_cycle + 400;
+        while (model.cpwr_budget != 0 || (cut < 8 && !model.cpwr_offer)) begin
+          cycles(1);
+          if (model.fab_cycle > ended)
+            fail($sformatf("fab_cut: %0d beats of the burst not taken (case %0d)", cut, i));
+        end
+        cycles(2);
+        if (model.cpwr_beats - beats0 != longint'(cut))
+          fail($sformatf("fab_cut: %0d beats taken, %0d allowed", model.cpwr_beats - beats0, cut));
+        note($sformatf("fab_cut: case %0d, rst_fab_n after %0d beats, write request %s", i, cut, holds[hold]));
+        model.cpl_hold_k[2] = (hold == 3);
+        fab_reset_min("fab_cut rst_fab_n");
+        model.cpwr_budget = -1;
+        if (hold >= 2 && model.pre_outstanding() == 0)
+          fail($sformatf("fab_cut: no copy write held across rst_fab_n (case %0d)", i));
+
+        // The next migration into the frame waits for the cut write's completion
+        reg_write(REG_CTRL, 32'h4);
+        reg_write(REG_PACE, 32'h0030_00FF);
+        push_frame(5'd20, 15'h0B01);
+        command_migration(pool_region(12, 0), 5'd20, m2);
+        for (int j = 0; j < 3; j++) begin
+          cycles(30);
+          read_status("fab_cut during the wait", st);
+        end
+        model.egr_hold[2] = 0;
+        model.cpl_hold_k[2] = 0;
+        ended = model.fab_cycle + 600;
+        do begin
+          read_status("fab_cut release", st);
+          if (model.fab_cycle > ended)
+            fail($sformatf("fab_cut: STATUS[4] still 1 600 cycles after the cut write was released (case %0d)", i));
+        end while (st[4]);
+        lag = int'(model.fab_cycle) - 1 - int'(model.pre_zero_fab);
+        if (hold >= 2 && model.pre_outstanding() == 0 && lag > wait_max)
+          wait_max = lag;
+        wait_migration_taken(m2, 0, 2000, "fab_cut");
+
+        // Chase the copy with lane requests, then read back the chunks that hold the cut write
+        model.chase_mig = m2.id;
+        model.gen_mode[0] = 4;
+        model.gen_rate[0] = 60;
+        model.gen_write_pct[0] = 50;
+        copy_chunks(m2, 2, 8000, "fab_cut");
+        drain_lanes(4000, lost);
+        reg_write(REG_CTRL, 32'h0);
+        read_back_chunks(m2, 2);
+        drain_all(8000);
+
+        // End the migration, with nothing held
+        fab_reset_min("fab_cut end");
+      end
+      $display("FIGURE fab_wait_end_cycles_max %0d", wait_max);
+      model.chase_mig = -1;
+      model.cprd_delay = 40;
+    endtask
+
+    // ---------------------------------------------------------------------
+    // fab_beats, fab_epoch: cprd beats of copy reads held across rst_fab_n alone
+    // ---------------------------------------------------------------------
+    // Controller 0 serves none of pc 4's copy reads until after rst_fab_n. In fab_beats their
+    // beats come with the epoch of the new migration's reads while those are outstanding. In
+    // fab_epoch the NoC holds them through a rst_mc_n, which cuts the reads, and delivers them
+    // once the new migration reads again. The rst_mc_n falls 0 to 14 cycles after rst_fab_n
+    // rises, in the fabric side's handshake, or in the wait after the sweep. The reads carry
+    // epoch 0 in fab_beats and 1 in fab_epoch, which is the epoch that the released RTL gives
+    // the new migration in each case.
+    task fab_beats_case(input bit mc_cut, input int mc_delay);
+      ilv_mig          m;
+      ilv_mig          m2;
+      logic [31:0]     v;
+      logic [31:0]     st;
+      longint unsigned ended;
+      longint unsigned beats0;
+      string           what;
+      if (!mc_cut)
+        what = "fab_beats";
+      else if (mc_delay < 0)
+        what = "fab_epoch, rst_mc_n in the wait";
+      else
+        what = $sformatf("fab_epoch, rst_mc_n %0d cycles after rst_fab_n", mc_delay);
+
+      lanes_idle();
       reg_write(REG_CTRL, 32'h4);
       reg_write(REG_PACE, 32'h0030_00FF);
-      push_frame(5'd4, 15'h0902);
-      migrate(pool_region(12, 0), 5'd4, 1, 1, m2);
-      $display("fab_stale: migration into pc 4 accepted at cycle %0d", model.fab_cycle);
-      n = 0;
-      while (!m2.rd_seen[0]) begin
+      model.shuffle_cprd = 0;
+      model.stale_cprd = 1;
+      model.cprd_delay = 30;
+      model.svc_hold_k[0] = 1;
+      push_frame(5'd20, 15'h0C01);
+      migrate(pool_region(4, 0), 5'd20, 1, 1, m);
+      ended = model.fab_cycle + 2000;
+      while (!m.rd_seen[0] || !model.epoch_known) begin
         cycles(1);
-        n++;
-        if (n > 5000)
-          fail("fab_stale: chunk 0 never started");
+        if (model.fab_cycle > ended)
+          fail($sformatf("%s: no copy read of pc 4", what));
       end
-      $display("fab_stale: chunk 0 of the migration into pc 4 started at cycle %0d; completions of controller 0 released", model.fab_cycle);
-      model.cpl_hold_k[0] = 0;
-      for (int i = 0; i < 40; i++) begin
-        cycles(10);
-        read_ptr(m2, s, d);
-        $display("fab_stale: cycle %0d: s %0d d %0d, chunks with all 16 copy-write completions %0d", model.fab_cycle, s, d, m2.lowest_open());
+      if (model.epoch != mc_cut) begin
+        pulse_reset(0, 1, $urandom_range(7), 0.0, 4.0, 0.0);
+        wait_ready(400, what);
+        ended = model.fab_cycle + 2000;
+        while (!m.rd_seen[0]) begin
+          cycles(1);
+          if (model.fab_cycle > ended)
+            fail($sformatf("%s: no copy read of pc 4 after rst_mc_n", what));
+        end
       end
+      cycles(300);
+      read_occ(4, v);
+      note($sformatf("%s: copy reads of epoch %0d, %0d held by controller 0", what, model.epoch, v[15:8]));
+      if (v[15:8] == 0)
+        fail($sformatf("%s: controller 0 holds no copy read", what));
+
+      // rst_fab_n alone. In fab_epoch controller 0 serves the held reads from its fall, and the
+      // NoC keeps their beats.
+      beats0 = model.held_beats;
+      model.cprd_hold = mc_cut;
+      fork
+        pulse_reset(1, 0, $urandom_range(7), 4.0, 0.0, 0.0);
+        begin
+          @(negedge vif.rst_fab_n);
+          if (mc_cut)
+            model.svc_hold_k[0] = 0;
+        end
+      join
+      if (mc_cut && mc_delay >= 0) begin
+        repeat (mc_delay)
+          @(posedge vif.clk_fab);
+        pulse_reset(0, 1, $urandom_range(7), 0.0, 4.0, 0.0);
+      end
+      wait_ready(600, what);
+      reg_write(REG_CTRL, 32'h4);
+      reg_write(REG_PACE, 32'h0030_00FF);
+      push_frame(5'd28, 15'h0C02);
+      if (!mc_cut) begin
+        // The new migration's read data comes late, the held reads' data at once
+        model.cprd_delay = 400;
+        command_migration(pool_region(12, 0), 5'd28, m2);
+        cycles(300);
+        read_status(what, st);
+        model.svc_hold_k[0] = 0;
+        ended = model.fab_cycle + 3000;
+        while (model.pre_outstanding() > 0) begin
+          cycles(1);
+          if (model.fab_cycle > ended)
+            fail($sformatf("%s: the held reads did not complete", what));
+        end
+        model.cprd_delay = 30;
+      end else begin
+        command_migration(pool_region(12, 0), 5'd28, m2);
+        if (mc_delay < 0) begin
+          ended = model.fab_cycle + 2000;
+          while (model.held_beats - beats0 < 8 * longint'(v[15:8])) begin
+            cycles(1);
+            if (model.fab_cycle > ended)
+              fail($sformatf("%s: controller 0 did not serve the held reads", what));
+          end
+          read_status(what, st);
+          pulse_reset(0, 1, $urandom_range(7), 0.0, 4.0, 0.0);
+          wait_ready(400, what);
+        end
+      end
+      note($sformatf("%s: %0d beats of held reads returned", what, model.held_beats - beats0));
+      wait_migration_taken(m2, 0, 3000, what);
+
+      // The beats that the NoC held go ahead of the new migration's own
+      if (mc_cut) begin
+        ended = model.fab_cycle + 2000;
+        while (!m2.rd_seen[0]) begin
+          cycles(1);
+          if (model.fab_cycle > ended)
+            fail($sformatf("%s: chunk 0 of the new migration never started", what));
+        end
+        cycles(40);
+        model.cprd_hold = 0;
+      end
+      copy_chunks(m2, 2, 8000, what);
+      copy_pause();
+      read_back_chunks(m2, 2);
+      drain_all(8000);
+      model.cprd_delay = 40;
+      model.shuffle_cprd = 1;
+      model.stale_cprd = 0;
+
+      // End the migration, with nothing held
+      fab_reset_min(what);
+      wait_copy_idle(2000, what);
+    endtask
+
+    task test_fab_beats();
+      fab_beats_case(0, 0);
+    endtask
+
+    task test_fab_epoch();
+      for (int j = 0; j < 9; j++)
+        fab_beats_case(1, (j < 8) ? 2 * j : -1);
+    endtask
+
+    // ---------------------------------------------------------------------
+    // reset_cross: minimum-length resets in each cycle of a request's crossing, mid-copy
+    // ---------------------------------------------------------------------
+    // Lane 0 sends one write, and a reset follows its acceptance by 0 to 23 cycles, which takes
+    // it through the egress FIFO and the controller to its completion on the fabric side. Every kind of reset is at
+    // its minimum length: rst_fab_n alone, rst_mc_n alone, both together, and overlapping. An
+    // AHB write and a lane 0 request are in the first clk_fab cycle after the last reset input rises.
+    task cross_pulse(input int kind, input int order, input int phase8, input int hot, output int tag,
+                     output longint unsigned first_edge);
+      realtime start;
+      real     offset;
+      real     fab_at;
+      real     mc_at;
+      real     fab_len;
+      real     mc_len;
+      real     last_rise;
+      real     since;
+      int      edges;
+      fab_len = 4.0 * vif.fab_period;
+      mc_len = 4.0 * vif.mc_period;
+      fab_at = 0.0;
+      mc_at = 0.0;
+      if (kind == 3 && order == 0)
+        mc_at = 2.5 * vif.fab_period;
+      if (kind == 3 && order == 1)
+        fab_at = 3.0 * vif.fab_period;
+      @(posedge vif.clk_fab);
+      start = $realtime;
+      offset = (phase8 + 0.5) * vif.fab_period / 8.0;
+      #(offset);
+
+      // rst_mc_n falls clear of a clk_mc edge, where the bench's port check would race it
+      since = $realtime + mc_at - vif.last_mc_rise;
+      while (since >= vif.mc_period / 2.0)
+        since -= vif.mc_period / 2.0;
+      if (since < 0.04 || vif.mc_period / 2.0 - since < 0.04)
+        mc_at += 0.08;
+      last_rise = 0.0;
+      if (kind != 1)
+        last_rise = fab_at + fab_len;
+      if (kind != 0 && mc_at + mc_len > last_rise)
+        last_rise = mc_at + mc_len;
+      edges = int'($floor((offset + last_rise) / vif.fab_period));
+      tag = 0;
+      fork
+        begin
+          if (kind != 1) begin
+            #(fab_at);
+            vif.rst_fab_n = 0;
+            #(fab_len);
+            vif.rst_fab_n = 1;
+          end
+        end
+        begin
+          if (kind != 0) begin
+            #(mc_at);
+            vif.rst_mc_n = 0;
+            #(mc_len);
+            vif.rst_mc_n = 1;
+          end
+        end
+        begin
+          // Queued half a cycle before the last clk_fab edge ahead of the rise, so that the bus
+          // master and the lane driver put both on the ports at that edge
+          #((edges - 0.5) * vif.fab_period - offset);
+          tag = ahb_post(1, 1, REG_HOT, 3'd2, 2'b10, 32'(hot));
+          send(0, unit_addr(pool_region(30, 3), $urandom_range(511), $urandom_range(15), 0, 0), 4'd1, 3'd1, 1'b1, 1'b1);
+        end
+      join
+      if (start + offset + last_rise > $realtime)
+        #(start + offset + last_rise - $realtime);
+      first_edge = model.fab_cycle + 1;
+      if (!vif.req0_valid)
+        flag("reset_cross", "lane 0 request not offered at the first clk_fab edge after the reset");
+    endtask
+
+    task test_reset_cross();
+      ilv_mig          m;
+      ahb_res_t        r;
+      logic [31:0]     v;
+      longint unsigned held0;
+      longint unsigned acc0;
+      longint unsigned ended;
+      longint unsigned first_edge;
+      int              lost;
+      int              tag;
+      int              hot;
+      string           what;
+      string           kinds [4];
+      int              kind_order [4];
+      kind_order = '{1, 0, 2, 3};
+      kinds[0] = "rst_fab_n alone";
+      kinds[1] = "rst_mc_n alone";
+      kinds[2] = "both together";
+      kinds[3] = "overlapping";
+      set_pool(2);
+      // rst_mc_n alone comes ahead of rst_fab_n alone, so that the epoch that rst_fab_n keeps is
+      // not always the one it had after power-on
+      for (int offset = 0; offset < 24; offset++)
+        foreach (kind_order[i]) begin
+          int kind;
+          kind = kind_order[i];
+          what = $sformatf("reset_cross %s %0d", kinds[kind], offset);
+
+          // A migration copying, with traffic on lane 1
+          reg_write(REG_CTRL, 32'h4);
+          reg_write(REG_PACE, {8'h0, 8'h30, 8'h0, 8'($urandom_range(16, 255))});
+          model.egr_ready_pct = 60 + $urandom_range(40);
+          model.cpwr_ready_pct = 70 + $urandom_range(30);
+          model.cprd_delay = 20 + $urandom_range(100);
+          if (model.active_migrations() == 0)
+            start_random_migration(m);
+          model.gen_mode[1] = 1;
+          model.gen_rate[1] = 20 + $urandom_range(50);
+          model.gen_write_pct[1] = 50;
+          cycles(100 + $urandom_range(500));
+
+          // One write on lane 0, and the reset the given number of cycles after it is taken
+          acc0 = model.accepted[0];
+          send(0, unit_addr(pool_region(30, 3), $urandom_range(511), $urandom_range(15), 0, 0), 4'd1, 3'd1, 1'b1, 1'b1);
+          ended = model.fab_cycle + 200;
+          while (model.accepted[0] == acc0) begin
+            cycles(1);
+            if (model.fab_cycle > ended)
+              fail($sformatf("%s: lane 0 write not taken", what));
+          end
+          repeat (offset)
+            @(posedge vif.clk_fab);
+          held0 = model.lost_held;
+          hot = 32'h100 + 32 * kind + offset;
+          note($sformatf("%s: %0d cycles after the write was taken", what, offset));
+          cross_pulse(kind, offset % 2, $urandom_range(7), hot, tag, first_edge);
+
+          // The AHB write got ERROR while the fabric side was in reset, and OKAY after rst_mc_n alone
+          ahb_wait(tag, r);
+          if (r.err != (kind != 1))
+            flag("reset_cross", $sformatf("%s: AHB write in the first cycle after the reset got %s",
+                                          what, r.err ? "ERROR" : "OKAY"));
+          if (r.cycle - (r.err ? 2 : 1) != first_edge)
+            flag("reset_cross", $sformatf("%s: AHB address phase at cycle %0d, the first edge after the reset is %0d",
+                                          what, r.cycle - (r.err ? 2 : 1), first_edge));
+          wait_ready(600, what);
+          model.gen_mode[1] = 0;
+          drain_lanes(6000, lost);
+          if (kind == 1)
+            check_lost(lost + int'(model.lost_held - held0), lost + int'(model.lost_held - held0) + 4 * 80, what);
+          else
+            check_lost(0, 0, what);
+          reg_expect(REG_HOT, 32'hFFFF_FFFF, (kind == 1) ? hot : 32'h40, {what, ", HOT after the write"});
+          reg_write(REG_HOT, 32'h40);
+          if (kind != 1)
+            wait_copy_idle(4000, what);
+          if (offset % 6 == 5) begin
+            for (int p = 0; p < 32; p++) begin
+              if (model.pc_busy(5'(p)))
+                continue;
+              read_occ(p, v);
+              if (v[15:0] != 0)
+                fail($sformatf("%s: OCC of pc %0d reads %h after drain", what, p, v));
+            end
+          end
+        end
+      model.egr_ready_pct = 100;
+      model.cpwr_ready_pct = 100;
+      model.cprd_delay = 40;
     endtask

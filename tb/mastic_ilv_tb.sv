@@ -556,6 +556,12 @@ module mastic_ilv_tb;
       "flip_read":    return 40000;
       "copy_shuffle": return 120000;
       "side_full":    return 60000;
+      "fab_stale":    return 20000;
+      "fab_cand":     return 20000;
+      "fab_cut":      return 150000;
+      "fab_beats":    return 30000;
+      "fab_epoch":    return 60000;
+      "reset_cross":  return 100000;
       default:        return 100000;
     endcase
   endfunction
@@ -595,6 +601,11 @@ module mastic_ilv_tb;
         "copy_shuffle": bench.test_copy_shuffle();
         "side_full":    bench.test_side_full();
         "fab_stale":    bench.test_fab_stale();
+        "fab_cand":     bench.test_fab_cand();
+        "fab_cut":      bench.test_fab_cut();
+        "fab_beats":    bench.test_fab_beats();
+        "fab_epoch":    bench.test_fab_epoch();
+        "reset_cross":  bench.test_reset_cross();
         default:        fail($sformatf("unknown test %s", run_tests[i]));
       endcase
     end
