@@ -1,4 +1,4 @@
-# Mastic-ILV clock tree check: skew and insertion of every clock domain, both modes, every corner
+# Mastic-ILV clock tree check: skew and insertion of every clock domain, both modes, every corner (slew printed, not judged)
 # Run from the repository's root: FLOW_DIR=build/flow THREADS=8 openroad -exit scripts/clock_tree.tcl
 # STAGE picks the database (default 6_final), MAX_SKEW_PS and MAX_INSERTION_PS may tighten the limits.
 

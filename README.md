@@ -248,7 +248,7 @@ The project's own scripts, each failing on a miss and when it cannot run:
 | Script | Checks |
 |---|---|
 | `scripts/hold_tt.tcl` | hold at TT in `func` and `shift` on the extracted layout |
-| `scripts/clock_tree.tcl` | skew, insertion delay and clock-pin slew at SS, TT and FF of clk_fab and clk_mc in `func` and of scan_clk across every flop in `shift` (insertion from its port), and the two trees' mean insertion difference |
+| `scripts/clock_tree.tcl` | skew and insertion delay at SS, TT and FF of clk_fab and clk_mc in `func` and of scan_clk across every flop in `shift` (insertion from its port), and the two trees' mean insertion difference; it prints each domain's worst clock-pin slew without a limit, since the constraints set none on clock paths, and signoff's clock-pin slew bar (60 ps at TT) is the only check of it |
 | `scripts/hold_share.tcl` | hold-cell area as a share of standard-cell area |
 | `scripts/slvt_share.tcl` | share of SLVT cells |
 | `scripts/check_floorplan.tcl` | utilization as the plan defines it, outline, macro and port placement, scan flops |
