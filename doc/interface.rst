@@ -149,7 +149,7 @@ Read data for the copy engine's reads, one 32 B beat per transfer.
    * - ``cprd_ready``
      - out
      - 1
-     - 1 whenever the fabric domain is out of reset. Every copy read is issued against free buffer space, so beats are never refused.
+     - 0 from ``rst_fab_n`` falling until one cycle after the fabric side's reset handshake ends, and 1 otherwise, also during the table sweep and a ``rst_mc_n`` alone. Every copy read is issued against free buffer space, so beats are never refused.
    * - ``cprd_id``
      - in
      - 12
@@ -362,6 +362,9 @@ Register reads and writes complete with no wait state, with these exceptions:
   set read of the migration controller go first. Each one ahead adds up to
   three cycles for a retirement write and up to four for a set read.
 
+A ``TRACK_INFO``, ``TRACK_PTR`` or ``TABLE_DATA`` access right behind a
+write of its select uses the new select.
+
 .. list-table::
    :header-rows: 1
 
@@ -400,7 +403,7 @@ Register reads and writes complete with no wait state, with these exceptions:
    * - ``ahb_hrdata``
      - out
      - 32
-     - Read data. 0 outside a read's last data cycle.
+     - Read data. Free during an ERROR response, and otherwise 0 outside a read's last data cycle.
    * - ``ahb_hreadyout``
      - out
      - 1
@@ -422,7 +425,8 @@ Registers
 ---------
 
 Every register is 32 bits wide. Unlisted addresses read 0 and ignore writes
-(OKAY). Fields not listed read 0. All registers take their reset values on
+(OKAY). Write-only registers read 0. Fields not listed read 0. All
+registers take their reset values on
 ``rst_fab_n``. A ``rst_mc_n`` alone leaves every RW register as it is and adds
 to ``LOST``, and the status fields it changes are those of ``STATUS``,
 ``TRACK_PTR`` and ``OCC``.
@@ -454,7 +458,7 @@ to ``LOST``, and the status fields it changes are those of ``STATUS``,
      - ``HASH0`` to ``HASH6``
      - RW
      - see text
-     - Mask over ``addr[39:8]`` (bit j selects ``addr[8+j]``). Output i of the hash is the parity of ``addr[39:8] & HASHi``. Outputs 0 to 4 give ``pc[4:0]`` and outputs 5 and 6 give ``bg[1:0]``.
+     - Mask over ``addr[39:8]`` (bit j selects ``addr[8+j]``). Output i of the hash is the parity of ``addr[39:8] & HASHi``. Outputs 0 to 4 give ``pc[4:0]`` and outputs 5 and 6 give ``bg[1:0]``. Requests accepted two or more cycles after the data phase of a ``HASH`` write use the new mask, and those accepted in the data phase or the cycle after it may use either.
    * - 0x030
      - ``SAMPLE``
      - RW
@@ -529,7 +533,7 @@ to ``LOST``, and the status fields it changes are those of ``STATUS``,
      - ``LOST``
      - RW1C
      - 0
-     - [15:0] requests lost to ``rst_mc_n``. Each memory reset adds the outstanding requests of all pseudo-channels as the fabric side saw them when the handshake started (see the specification, Completions, occupancy and the reset handshake). Saturates at 0xFFFF. Writing 1s clears.
+     - [15:0] requests lost to ``rst_mc_n``. Each memory reset adds the outstanding requests of all pseudo-channels as the fabric side saw them when the handshake started (see the specification, Completions, occupancy and the reset handshake). A completion sampled on ``egrK_cpl`` at the last ``clk_mc`` edge before ``rst_mc_n`` falls may still be added, and one sampled earlier never is. Saturates at 0xFFFF. Writing 1s clears.
    * - 0x074
      - ``DONE``
      - RO
@@ -601,12 +605,14 @@ Where requests meet
      - Commands and the controller's own choices are taken one at a time. A
        command that arrives while the controller is starting a migration is
        held until it is done, and a further command while one is held is
-       refused. A command for a region already in the tracker, or one that
+       refused. A held command keeps the region and target of its write.
+       A command for a region already in the tracker, or one that
        breaks a rule of the migration controller, is refused.
    * - A pseudo-channel as source and destination
      - A pseudo-channel is never the source of one migration and the
        destination of another in progress, and is the destination of at most
-       one. It changes role only once its outstanding copy requests are 0.
+       one. It joins a new migration only when its outstanding copy
+       requests are 0, or as the source when it is already one.
    * - A completion against a reset
      - Completions that arrive while either side of the reset handshake is
        busy are dropped. Counts restart from 0 on both sides together.
@@ -635,4 +641,5 @@ Where requests meet
      - A read whose address phase meets the data phase of a write to the same
        register returns the value being written, limited to the register's
        fields. A ``LOST`` read returns the count with the written 1s
-       cleared.
+       cleared. For a read-only or write-only register, the read returns the
+       register's own read value.

@@ -252,7 +252,15 @@ even when a count stops. The total is taken in the second cycle in which the
 fabric side sees the memory side's request and is added to ``LOST`` one or
 two cycles later. It includes requests
 that the controller had completed but whose completions had not yet reached
-the fabric side.
+the fabric side. That can happen only to a completion sampled at the last
+``clk_mc`` edge before ``rst_mc_n`` falls (or later). Its Gray count changes
+on the next edge, the earliest at which the reset synchronizer can set the
+memory side's request, and the two cross in separate synchronizers that can
+resolve a ``clk_fab`` cycle apart. A completion sampled one edge earlier
+changes its count a whole ``clk_mc`` cycle ahead of the request, more than
+the 943 ps that the constraints allow a crossing path, so the fabric side
+sees the count no later than the request, which passes one more flop, and
+subtracts it before the total is taken.
 
 ``ilv_cpl_sync`` also holds the reset handshake, which keeps the two sides of
 every FIFO, the completion counts and the outstanding counts consistent when
@@ -291,7 +299,10 @@ Conflict tracker
 
 ``ilv_tracker`` has ``TRACKER_ENTRIES`` entries, 16 to 48, with a module
 default of 32. The block is built with 16, which comes nearest the planned
-cell count (see the sizes below). A new migration takes the lowest free
+cell count (see the sizes below). At most 30 migrations can be in progress,
+since each needs a destination pseudo-channel of its own behind another
+controller than its source and no pseudo-channel is both, so entries above
+29 are never used. A new migration takes the lowest free
 entry, with ``s`` and ``d`` at 0. An entry holds:
 
 .. list-table::
@@ -506,7 +517,8 @@ join, and the NoC discards it, as it does for any write whose controller was
 reset.
 
 The epoch is one bit, so the NoC must deliver or drop every ``cprd`` beat of a
-copy read before the next ``rst_mc_n`` ends. A beat that outlived two resets
+copy read before the ``rst_mc_n`` that follows the one that cut the read
+ends. A beat that outlived two resets
 would carry the current epoch again and could be taken as the answer to a
 re-issued read of the same line.
 
@@ -533,7 +545,9 @@ Migration controller and sampler
 ``ilv_sampler`` counts, for each lane, the accepted requests without
 ``nosample`` while ``CTRL.sample`` is 1. A request is sampled when the low
 ``SAMPLE.shift`` bits of its count are all ones, so one request in
-``2^shift`` is sampled. Each lane holds one pending sample, and a new sample
+``2^shift`` is sampled. A lane's count starts at 0 after ``rst_fab_n``, so
+its ``2^shift``-th counted request is the first sampled. Each lane holds
+one pending sample, and a new sample
 is dropped while its lane's pending one waits. The pending samples are served
 in turn, one every three cycles, as a read, an update and a write of the
 ``fakeram_256x64``.
@@ -570,14 +584,16 @@ candidate or command goes through these steps and ends at the first refusal:
 3. Find the source. It is the table's way if the region is mapped, else the
    hashed pseudo-channel of the region's first address. Refuse if the source
    is the destination of a migration in progress, or if it is not yet a
-   source and has outstanding copy requests.
+   source and has outstanding copy requests. A pseudo-channel is a source
+   only while a migration from it is in progress.
 4. Pick the target frame from the free-frame list. Its pseudo-channel must
    be behind another controller than the source, be neither a source nor a
    destination of a migration in progress, and have no outstanding copy
    requests. Of those frames, the one whose pseudo-channel had the fewest
    requests in the last window is taken. The list is scanned in its order,
    one frame a cycle, and a tie goes to the earlier frame. A commanded target
-   must pass the same tests. Refuse if no frame qualifies.
+   must pass the same tests, and it takes the first frame of its
+   pseudo-channel in list order. Refuse if no frame qualifies.
 5. Admission. Refuse if the candidate's sample count times ``2^shift``, plus
    the target's requests in the last window, exceeds ``ADMIT``. A commanded
    migration counts as a sample count of 0.
@@ -585,8 +601,9 @@ candidate or command goes through these steps and ends at the first refusal:
 
 Steps 3 and 4 keep a pseudo-channel to one role at a time. It is never the
 source of one migration and the destination of another, it is the destination
-of at most one, and it changes role only once its outstanding copy requests
-are 0. Refusals by step 5 count in ``DONE[31:16]``. A refused command sets
+of at most one, and it joins a new migration only when its outstanding copy
+requests are 0, or as the source when it is already one. Refusals by step 5
+count in ``DONE[31:16]``. A refused command sets
 ``STATUS[3]``, and any other refused candidate is dropped. From step 1 until
 the tracker entry is taken, a ``TABLE_DATA`` write to the region's set is
 refused, as it is for a set that a tracker entry holds.
@@ -673,7 +690,8 @@ fabric side's internal reset and cleared in the first cycle after it in
 which the synchronized flag reads 0. While it is set, the migration
 controller takes no command and no candidate, and ``STATUS[4]`` reads 1. A
 ``MIG_CMD`` is held meanwhile, as while the controller is busy, and a second
-one is refused. A candidate is not taken and is dropped at the window's end.
+one is refused. A candidate held during the wait is taken once the wait
+ends, unless its window has ended first.
 
 The wait covers each case of T1 and T2:
 
@@ -776,7 +794,9 @@ is low, the front end's outputs follow from the AHB inputs alone.
 Clocks and test
 ---------------
 
-Each functional clock passes one ``ilv_clk_mux``, where ``test_mode`` selects
+Only the rated frequencies are specified, at any phase between the two
+clocks. Each functional clock passes one ``ilv_clk_mux``, where
+``test_mode`` selects
 ``scan_clk``. In ``shift`` both trees run from ``scan_clk``. Every flop except
 the two reset synchronizers is on a scan chain. Chains never cross domains.
 Chains 0 to 14 hold ``clk_fab`` flops and chain 15 ``clk_mc`` flops,
