@@ -6,14 +6,13 @@ R13 and the second the cases S1 to S6. Two later changes of the architecture,
 the hold pool of the copy engine and the routing of reads to the old place of
 a started chunk with a side buffer for waiting writes, were worked through the
 cases T1 to T11. The change for ``rst_fab_n`` alone during a copy
-(specification, Resets), specified as an ECO, was worked through T12 to T23
-on paper against the specification and interface of ``7cf364e``, the ECO's
-design note (``rst_fab_n`` alone during a copy) and the RTL of ``7cf364e``.
-The ECO is now written as a patch of the RTL and one of the bench, and the
-status of T1, T2 and T12 to T23 gives their bench runs on the patched RTL
-(``make eco_bench THREADS=2``, which applies both patches to copies of
-``rtl/`` and ``tb/``). Each row below gives the failing case, the answer in
-the design and the test or run that checks it.
+(specification, Resets) was worked through T12 to T23 on paper against the
+specification and interface of ``7cf364e``, the change's design note
+(``rst_fab_n`` alone during a copy) and the RTL of ``7cf364e``. The change is
+now in the RTL and the bench, and the status of T1, T2 and T12 to T23 gives
+the runs of ``make bench`` on ``e5c9963``, which passes all 12 runs (17 of 17
+items). Each row below gives the failing case, the answer in the design and
+the test or run that checks it.
 
 Bench tests are runs of the top-level bench, named by their ``test=NAME``
 argument. Model configurations are those of the Model checking section of the
@@ -279,31 +278,28 @@ seed 7 also pass on that build.
        after reset, and they are taken as the answer to a new read of the
        same line.
      - high
-     - Specified, not yet in the RTL. The memory side counts the copy
+     - The memory side counts the copy
        requests that the controllers have taken and not completed, and
        ``rst_fab_n`` does not clear that count. After the handshake the
        migration controller starts nothing until the count reads 0, a copy
        read completes only after its ``cprd`` beats, and ``rst_fab_n``
        leaves the epoch bit as it is (specification, Resets). The
-       interface no longer asks for ``rst_mc_n`` with ``rst_fab_n``. The RTL
-       change is written as the ECO's RTL patch, which still has to be
-       applied to the routed database.
+       interface no longer asks for ``rst_mc_n`` with ``rst_fab_n``.
      - Murphi migration fabreset, fabnowait, fabbeats and fabepoch.
        ``test=fab_stale``, ``test=fab_beats``, ``test=fab_epoch`` and
-       ``test=fab_cand`` in the ECO's regression
-     - passes with the ECO: ``make eco_bench THREADS=2`` on ``0aea467``
-       passes all 12 runs. ``fab_stale`` holds 187 copy requests of four
-       controllers across the reset, and the held command's first copy
-       read comes after the last held completion. In ``fab_beats`` and
+       ``test=fab_cand``
+     - passes: ``make bench`` on ``e5c9963`` (runs with seeds 2 and 4).
+       ``fab_stale`` holds 187 copy requests of four controllers across
+       the reset, and the held command's first copy read comes after the
+       last held completion. In ``fab_beats`` and
        ``fab_epoch`` controller 0 holds 16 copy reads across the reset and
        returns their beats, which are dropped, also where ``rst_mc_n``
-       follows in the handshake or the wait. On ``rtl/`` as
-       released with the bench patch each of the four fails alone
-       (``fab_stale``: ``STATUS[4]`` 0 with 189 held and the command taken
-       during the wait; ``fab_beats``: a copy read taken while 16 are
-       held; ``fab_epoch``: a read of epoch 1 where 0 is expected), and the
-       released ``rtl/`` keeps the fault until the ECO is in the routed
-       database. ``make -C model`` on ``cb8667a`` (rumur 2025.02.02):
+       follows in the handshake or the wait. With the same bench on the RTL
+       before the change (``rtl/`` of ``0aea467``) each of the four fails
+       alone (``fab_stale``: ``STATUS[4]`` 0 with 189 held and the command
+       taken during the wait; ``fab_beats``: a copy read taken while 16 are
+       held; ``fab_epoch``: a read of epoch 1 where 0 is expected).
+       ``make -C model`` on ``cb8667a`` (rumur 2025.02.02):
        fabreset passes with 3,515,877 states in 63 s, and fabnowait,
        fabbeats and fabepoch give their counterexamples.
    * - T2
@@ -326,13 +322,12 @@ seed 7 also pass on that build.
        could take the frame again, before that completion.
      - Murphi migration fabreset (copy writes kept across ``rst_fab_n``
        complete without their data). ``test=fab_cut`` (T13)
-     - passes with the ECO: ``test=fab_cut`` cuts the burst after 0 to 8
-       beats with the request in each of the four places of T13, and the
-       next migration into the frame starts only after the cut write's
-       completion and reads back the two chunks it copied (``make eco_bench
-       THREADS=2`` on ``0aea467``, the run with seed 3). On ``rtl/`` as
-       released with the bench patch it fails on a copy read taken while
-       the cut write is still offered on ``egr2``.
+     - passes: ``test=fab_cut`` cuts the burst after 0 to 8 beats with the
+       request in each of the four places of T13, and the next migration
+       into the frame starts only after the cut write's completion and reads
+       back the two chunks it copied (``make bench`` on ``e5c9963``, the run
+       with seed 3). On the RTL before the change it fails on a copy read
+       taken while the cut write is still offered on ``egr2``.
    * - T3
      - The Murphi models of reads at the old place of a started chunk and of
        the side buffer, as of ``d347900``.
@@ -496,17 +491,15 @@ seed 7 also pass on that build.
        As written, the test also fails with the wait, because the bench's
        ``migrate`` task expects a tracker entry 24 cycles after ``MIG_CMD``
        and the completions are released only once chunk 0 has started.
-     - ``test=fab_stale``, rewritten as the ECO's design note plans
-       (command held and ``STATUS[4]`` at 1 before the release) and joining
-       the regression
-     - passes: ``make eco_bench THREADS=2`` on ``0aea467``, run
+     - ``test=fab_stale``, rewritten (command held and ``STATUS[4]`` at 1
+       before the release)
+     - passes: ``make bench`` on ``e5c9963``, run
        ``test=resets,fab_stale,fab_cand`` with seed 2. With 187 copy
        requests held after the sweep, the command is held and a second one
        refused while ``STATUS[4]`` is 1. The completions are released at
        cycle 38,759, the last returns at 38,824 and the held command's
        first copy read is taken at 38,873, and ``d`` follows the new
-       migration's own copy writes for three chunks. Seeds 21 to 28 pass as
-       well (on ``61c9ffc``).
+       migration's own copy writes for three chunks.
    * - T13
      - ``rst_fab_n`` alone falls in each cycle of the ``cpwr`` burst of
        line 3 into pc 20 (before beat 0, at beats 0 to 7, after beat 7
@@ -534,11 +527,10 @@ seed 7 also pass on that build.
        the FIFO and the egress register (``egr_hold``) and in the
        controller model. It checks that the wait ends only after the write
        completes and that no earlier beat is joined with a later request.
-     - passes: ``test=fab_cut``, all 36 cases (``make eco_bench
-       THREADS=2`` on ``0aea467``, run ``test=reset_min,fab_cut`` with
-       seed 3). The wait ends at most 10 ``clk_fab`` cycles, as polled,
-       after the cut write's completion. Seeds 21 to 28 pass as well (on
-       ``61c9ffc``). Interface changed.
+     - passes: ``test=fab_cut``, all 36 cases (``make bench`` on
+       ``e5c9963``, run ``test=reset_min,fab_cut`` with seed 3). The wait
+       ends at most 10 ``clk_fab`` cycles, as polled, after the cut write's
+       completion. Interface changed.
    * - T14
      - ``rst_mc_n`` falls while the request of line 3's copy write is in
        the egress FIFO and beat 0 of its burst has been offered. The burst
@@ -593,9 +585,9 @@ seed 7 also pass on that build.
        ``clk_fab`` cycles after ``rst_fab_n`` rises, in even steps, and
        once in the wait. ``test=reset_cross`` applies both resets together
        and overlapping in either order at their minimum length during a
-       copy. Both pass in the run with seed 4 of ``make eco_bench
-       THREADS=2`` on ``0aea467``. Specification changed. open: the odd
-       cycles of the handshake, and a ``rst_fab_n`` that cuts a memory-side
+       copy. Both pass in the run with seed 4 of ``make bench`` on
+       ``e5c9963``. Specification changed. open: the odd cycles of the
+       handshake, and a ``rst_fab_n`` that cuts a memory-side
        handshake with a read held, as directed cases
    * - T16
      - Each reset at exactly 4 cycles of its own clock, at each eighth of a
@@ -618,11 +610,11 @@ seed 7 also pass on that build.
        asynchronous clear, so the specification (Resets) now calls the 4
        cycles a margin.
      - ``test=reset_min`` (4.0 cycles of each reset at eight phases, alone
-       and together). It holds every completion across the pulse, so with
-       the patch it also runs the wait.
+       and together). It holds every completion across the pulse, so it
+       also runs the wait.
      - passes: ``test=reset_min`` (run with seed 3) and
        ``test=reset_cross``, whose every reset is at its minimum length
-       (run with seed 4), in ``make eco_bench THREADS=2`` on ``0aea467``.
+       (run with seed 4), in ``make bench`` on ``e5c9963``.
        The run with seed 4 also starts from a random state with both
        resets low for exactly 4 cycles from time 0 (``+power_on_min``).
        Specification changed.
@@ -652,7 +644,7 @@ seed 7 also pass on that build.
      - partly run, passes: ``test=reset_cross`` puts an AHB write and a
        lane request in the first ``clk_fab`` cycle after the last reset
        input rises, for each kind of reset at 24 points of a request's
-       crossing (``make eco_bench THREADS=2`` on ``0aea467``, seed 4).
+       crossing (``make bench`` on ``e5c9963``, seed 4).
        open: no test writes a ``MIG_CMD`` in the first cycle after the
        sweep. ``fab_stale`` writes its command a few transfers later
    * - T18
@@ -705,9 +697,9 @@ seed 7 also pass on that build.
      - partly run, passes: ``fab_stale`` takes and completes copy
        requests on all four controllers, up to four completions in a
        ``clk_mc`` cycle, and ``fab_epoch`` applies ``rst_mc_n`` during the
-       wait (``make eco_bench THREADS=2`` on ``0aea467``). Hand mutants of
+       wait (``make bench`` on ``e5c9963``). Hand mutants of
        the count's adder (the change without its sign, the completions of
-       one controller left out) fail the regression of ``61c9ffc``. The
+       one controller left out) fail the bench runs of ``61c9ffc``. The
        mutants check of ``0aea467`` draws no mutant in the count. open: the
        specification does not state the wrap
    * - T20
@@ -728,16 +720,16 @@ seed 7 also pass on that build.
        most a cycle after the wait ends, and at least ten cycles pass
        before the migration controller takes a tracker entry.
      - ``test=fab_stale`` with the release at each of eight ``clk_fab``
-       phases. The crossing check of ``signoff`` with the plan's
+       phases. The crossing check of ``signoff`` with the copy flag's
        ``[[crossing]]`` entry
      - partly run, passes: the 36 releases of ``fab_cut`` and those of
        ``fab_stale`` and ``fab_cand`` fall at varied phases. Every
        ``STATUS`` read checks the bench's bound of 12 ``clk_fab`` cycles,
        and in ``fab_cut`` the wait ended at most 10 cycles after the last
-       completion (``make eco_bench THREADS=2`` on ``0aea467``). The ``[[crossing]]`` entry is in the ECO's signoff
-       configuration since ``64f9948``. open: the release at each of eight
-       phases as a directed case, and the crossings check, which needs the
-       ECO's netlist
+       completion (``make bench`` on ``e5c9963``). The ``[[crossing]]``
+       entry for ``u_cpl_sync.copy_busy`` is in the signoff configuration.
+       open: the release at each of eight phases as a directed case, and
+       the crossings check, which the sign-off of the next full run makes
    * - T21
      - Power-on with ``rst_fab_n`` alone, and power-on in a four-state
        simulation with both resets.
@@ -755,12 +747,12 @@ seed 7 also pass on that build.
        ``signoff`` run from random and all-ones starts in a two-state
        simulator and are not affected.
      - ``scripts/reset_4state.sh`` and the gatesim check of ``signoff`` on
-       the patched RTL and netlists
+       the RTL and netlists
      - partly run, passes: the power-on run (``+power_on_min`` with a
-       random start state) in ``make eco_bench THREADS=2`` on
-       ``0aea467``, and ``scripts/reset_4state.sh --via-yosys`` on
-       ``3e00df1`` with the RTL patch of ``662624d``. Interface changed.
-       open: gatesim, which needs the ECO's netlists
+       random start state) in ``make bench`` on ``e5c9963``, and ``make
+       reset4state`` (``scripts/reset_4state.sh --via-yosys``) on
+       ``e5c9963``. Interface changed. open: gatesim, which the sign-off of
+       the next full run makes
    * - T22
      - A test of ``STATUS[4]`` needs the time by which the wait ends after
        the last completion. The interface gave none, and the specification
@@ -778,14 +770,14 @@ seed 7 also pass on that build.
        the bench takes as 12 ``clk_fab`` cycles (4 ``clk_mc`` cycles
        rounded up, 4 ``clk_fab`` cycles, one for ``STATUS`` and one for the
        bench's order at an edge). The longest wait measured is 10 cycles
-       (``fab_cut``, ``make eco_bench THREADS=2`` on ``0aea467``).
+       (``fab_cut``, ``make bench`` on ``e5c9963``).
        Interface and specification changed.
    * - T23
-     - With the patch, the bench's poller flags ``STATUS[4]`` as an
+     - With the wait, the bench's poller flags ``STATUS[4]`` as an
        unlisted bit (its mask is ``0x00FF_3F0E``), and the reference model
        forgets the epoch at ``rst_fab_n`` and learns it again from the next
        copy read, so no bench test sees an epoch that ``rst_fab_n`` still
-       clears. Only model configuration fabepoch shows that fault today.
+       clears. Only model configuration fabepoch shows that fault.
      - low
      - The plan's bench list must add bit 4 to the poller's mask, and keep
        the reference model's epoch through ``rst_fab_n`` alone, changed once
@@ -795,9 +787,9 @@ seed 7 also pass on that build.
        reset-overlap test of T15 for the epoch
      - passes: the poller's mask has bit 4 and checks it against the wait,
        and the reference model keeps the epoch through ``rst_fab_n`` alone.
-       ``test=reset_cross`` and ``test=fab_epoch`` pass with the ECO (``make
-       eco_bench THREADS=2`` on ``0aea467``) and fail on ``rtl/`` as
-       released with the bench patch on the epoch, as do ``test=resets``
+       ``test=reset_cross`` and ``test=fab_epoch`` pass (``make bench`` on
+       ``e5c9963``, seed 4) and fail on the RTL before the change (``rtl/`` of
+       ``0aea467``) on the epoch, as do ``test=resets``
        and ``test=reset_min``
 
 Sign-off findings

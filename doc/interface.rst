@@ -630,8 +630,6 @@ Where requests meet
        and starts afterwards, a second one is refused, and no candidate is
        taken. The completions of those requests reach no migration, and the
        ``cprd`` beats of those reads are dropped. No ``rst_mc_n`` is needed.
-       The wait is not yet in the RTL, which is frozen with the routed
-       database, and comes with its ECO (design review T1 and T2).
    * - ``rst_fab_n`` against the memory side
      - The egress FIFOs are emptied, the memory side drops completions and
        offers no new request until the handshake ends. A request already

@@ -734,7 +734,8 @@ request holds back every migration until ``rst_mc_n``.
 We weighed two designs. Both need no new port and no new clock, and both
 need the epoch bit kept through ``rst_fab_n``, which removes the reset gates
 of two flops. The estimates count cells from the RTL changes
-(``eco/rst_fab/DESIGN.md`` gives them register by register).
+(the design note ``rst_fab_n`` alone during a copy, Cells, gives them
+register by register).
 
 .. list-table::
    :header-rows: 1
@@ -763,13 +764,7 @@ not give today. It depends on their queues, their refresh and
 at all. A single completion later than the drain time brings T1 back without
 any sign. The count asks of the controllers only an order, which the
 bench's controller model already keeps, and a slow controller only delays
-the next migration. A fix that needed a port or a clock would not be an
-ECO, and neither design needs one.
-
-The count, the wait, ``STATUS[4]`` and the kept epoch bit are specified here
-and are not yet in the RTL, which is frozen with the routed database. They
-will come as an ECO on that database. Until then ``test=fab_stale`` fails
-(design review T1).
+the next migration.
 
 AHB
 ---
