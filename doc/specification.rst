@@ -209,6 +209,14 @@ of the 64-bit egress request, written on ``clk_fab`` and read on ``clk_mc``.
 The pointers are 7-bit Gray counts, each synchronized through two flops into
 the other domain. The read side prefetches into the registered egress outputs.
 
+The macro's read data is valid only in the ``clk_mc`` cycle after the read,
+because the kit's Liberty gives an unknown output in every cycle without a
+read. A word read while the egress register is full is therefore taken into
+a 64-bit read register at the end of that cycle, and the egress register
+loads from there once the controller takes the request ahead of it. A word
+that can move at once goes from the macro output straight into the egress
+register, so the read register adds no cycle to a request alone.
+
 Completions, occupancy and the reset handshake
 ----------------------------------------------
 

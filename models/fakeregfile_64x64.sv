@@ -21,10 +21,14 @@ module fakeregfile_64x64 (
     end
   end
 
-  // Read, held while disabled
+  // Read
+  // The kit's Liberty gives an unknown output in every cycle without a read,
+  // so the model drives a fixed pattern then instead of holding the word.
   always_ff @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= mem[raddr_in];
+    end else begin
+      rdata_out <= 64'hBAD0BAD0BAD0BAD0;
     end
   end
 

@@ -3,8 +3,8 @@
 // The staging queue head is taken into a write stage (I6) that drives the
 // regfile's write pins, and the write pointer moves on the edge that writes the
 // word. Pointers cross as 7-bit Gray counts through two flops. The read side
-// keeps one word waiting at the regfile output and one in the egress register,
-// so the controller can take a request every clk_mc cycle. A copy request held
+// keeps one word waiting behind the egress register, so the controller can
+// take a request every clk_mc cycle. A copy request held
 // in the write stage is dropped during a memory-side reset, like the copy
 // requests of the staging queue.
 
@@ -118,9 +118,11 @@ module ilv_egress_fifo (
   );
 
   // Read side
-  logic [6:0] write_gray_sync;
-  logic       held_valid;
-  logic       held_move;
+  logic [6:0]  write_gray_sync;
+  logic        held_valid;
+  logic        held_move;
+  logic        read_fresh;
+  logic [63:0] held_data;
 
   ilv_sync #(.WIDTH(7)) u_sync_write (
     .clk   (clk_mc),
@@ -152,6 +154,23 @@ module ilv_egress_fifo (
     end
   end
 
+  // Read word register
+  // The macro's output is valid only in the cycle after the read, so a word
+  // that cannot move into the egress register then is kept here.
+  always_ff @(posedge clk_mc) begin
+    if (mc_clear) begin
+      read_fresh <= 1'b0;
+    end else begin
+      read_fresh <= ren;
+    end
+  end
+
+  always_ff @(posedge clk_mc) begin
+    if (read_fresh) begin
+      held_data <= read_data;
+    end
+  end
+
   // Egress register, kept until taken
   always_ff @(posedge clk_mc) begin
     if (mc_rst) begin
@@ -165,7 +184,7 @@ module ilv_egress_fifo (
 
   always_ff @(posedge clk_mc) begin
     if (held_move) begin
-      egr_req <= read_data;
+      egr_req <= read_fresh ? read_data : held_data;
     end
   end
 
