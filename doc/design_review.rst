@@ -659,27 +659,30 @@ seed 7 also pass on that build.
      - A controller holds more than 255 requests of one pseudo-channel, for
        example the copy reads of a migration out of pc 4 whose completions
        it holds back, as in ``test=fab_stale``. A line is freed when its
-       burst is written, not when its read completes, so the block does not
-       bound these reads. The outstanding copy count of pc 4 stops at 255,
-       so 255 completions bring it to 0 with reads still held. If the
-       migration retires meanwhile, a migration into pc 4 passes the role
-       rule without any reset and counts the rest as its copy writes, as in
-       T1. The new count's 13 bits rest on the same limit, and the
-       interface states none.
+       burst is written, not when its read completes, so the copy engine
+       does not bound these reads. With counts that stop at 255, 255
+       completions bring the copy count of pc 4 to 0 with reads still held,
+       and a migration into pc 4 passes the role rule and counts the rest as
+       its copy writes, as in T1. The memory side's 13-bit copy count wraps
+       at 8,192 held reads.
      - medium
-     - Open. The interface (Egress) must state the limit that the counts
-       rest on, fewer than 256 requests of one pseudo-channel written into
-       its FIFO and not completed. A controller meets it by holding fewer
-       than 190 of them (256 less the 64 FIFO entries and the two registers
-       behind them). With it, at most 8,160 copy requests are outstanding
-       and the 13 bits hold. The limit is the present design's, and the
-       ECO's count inherits it.
-     - no test. The controller model takes at most 48 requests
-       (``ctrl_cap``) for each controller
-     - open: interface not changed, and no test. A hand mutant that keeps
-       8 bits of the count passes all 12 runs of the ECO's regression on
-       ``61c9ffc`` for the same reason (the ECO's design note, Mutants of
-       the ECO's logic)
+     - The egress FIFO's write stage holds a request while its
+       pseudo-channel's outstanding count or outstanding copy count is 252
+       or more (specification, Egress FIFOs). No count passes 254, so both
+       counts and the memory side's copy count (at most 8,128) are exact
+       however many requests a controller holds back, and the interface
+       (Egress) states the limit. A controller that holds back completions
+       until a later request arrives stalls its pseudo-channel, and the
+       interface forbids that. In ``test=workload`` with seed 1 no count
+       passed 114, so the limit held no request there.
+     - A directed test with a controller that holds back the completions of
+       pc 4 beyond the limit, which checks that the copy reads stop at the
+       limit, that ``OCC`` equals the requests the controller holds, that a
+       migration into pc 4 is refused until they have completed, and that
+       after ``rst_fab_n`` ``STATUS[4]`` stays 1 and a command is held until
+       they have completed
+     - open: the directed test is not yet in the bench. The bench's 17 runs
+       pass with the limit, and its controllers never reach it
    * - T19
      - A copy completion with no counted take: one for a request taken in
        the same cycle, one for a request taken before a ``rst_mc_n``, or a

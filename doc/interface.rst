@@ -333,6 +333,14 @@ completes the requests of one pseudo-channel in the order it took them, and
 takes no request and returns no completion while ``rst_mc_n`` holds it in
 reset. Completions of requests taken before a ``rst_mc_n`` never arrive.
 
+A pseudo-channel's requests wait inside the block while its count of
+requests written into the egress FIFO and not completed (``OCC[7:0]``), or
+its count of copy requests among them (``OCC[15:8]``), is 252 or more. The
+requests of the other pseudo-channels of the same controller wait behind
+them. Neither count ever passes 254. A controller may hold any number of
+requests, but it must complete the requests of a pseudo-channel without
+waiting for later ones.
+
 The controllers are not reset by ``rst_fab_n``. Unless ``rst_mc_n`` resets
 it, a controller must complete every copy request that it takes, also one
 taken before or after a ``rst_fab_n`` and a copy write whose data
@@ -524,7 +532,7 @@ to ``LOST``, and the status fields it changes are those of ``STATUS``,
      - ``OCC``
      - RO
      - --
-     - [7:0] outstanding requests, [15:8] outstanding copy requests, [31:16] requests in the last complete window.
+     - [7:0] outstanding requests, [15:8] outstanding copy requests (each at most 254), [31:16] requests in the last complete window.
    * - 0x070
      - ``LOST``
      - RW1C

@@ -105,7 +105,8 @@ described below, and a stall holds every stage behind it.
    * - I5
      - Staging queue of the controller.
    * - I6
-     - Write into the controller's egress FIFO macro.
+     - Write into the controller's egress FIFO macro, or wait while the
+       pseudo-channel is full (see Egress FIFOs).
 
 Accept to FIFO write takes seven ``clk_fab`` cycles without contention. A
 request moves from I3 into an occupied I4 only when its staging queue has at
@@ -217,6 +218,18 @@ loads from there once the controller takes the request ahead of it. A word
 that can move at once goes from the macro output straight into the egress
 register, so the read register adds no cycle to a request alone.
 
+The FIFO's write stage (I6) holds a request while its pseudo-channel is
+full, which is while that pseudo-channel's outstanding count or outstanding
+copy count (see the next section) is 252 or more. Requests of the other
+pseudo-channels of the controller wait behind it, as behind a full FIFO. The
+flag is registered in the write stage, so it misses at most two writes of
+the pseudo-channel, and no count passes 254. The limit keeps the counts
+exact however many requests a controller holds back. For example, a
+controller that returns no copy completion of a migration's source until the
+migration retires stops that migration's copy reads once 252 are
+outstanding, and the copy goes on as the completions return. A controller must therefore complete the
+requests that it has taken without waiting for later ones.
+
 Completions, occupancy and the reset handshake
 ----------------------------------------------
 
@@ -233,8 +246,8 @@ an egress FIFO less their completions (8 bits), the copy requests among them
 (8 bits), and the requests written into the FIFO in the current window (16
 bits). The window count takes every request, ordinary or copy, and stops at
 65,535. At each window end it is kept for the admission rule and ``OCC`` and
-restarts. The outstanding counts stop at 255, so they are exact while fewer
-than 256 requests of a pseudo-channel are outstanding. They also stop at 0.
+restarts. The request limit of the egress FIFOs keeps each outstanding count
+at 254 or less, so they are exact. They stop at 0.
 The controllers are not reset by ``rst_fab_n``, so they can complete requests
 taken before it after the counts have restarted, and those completions are
 absorbed at 0.
@@ -249,9 +262,9 @@ is 1 while the count is not 0, while a take waits in its register, or while
 an egress register offers a copy request, and it crosses into ``clk_fab``
 through two flops. Only the memory side's reset clears the count, because
 the controllers keep through ``rst_fab_n`` what they have taken. The count
-has 13 bits, which makes it exact whenever the occupancy counts are: with
-fewer than 256 requests outstanding in each of the 32 pseudo-channels, at
-most 8,160 copy requests are outstanding. The fabric side looks at the flag
+has 13 bits. The request limit allows at most 254 copy requests of each of
+the 32 pseudo-channels outstanding, 8,128 in all, so the count never wraps.
+The fabric side looks at the flag
 only in the wait after ``rst_fab_n`` (see Resets).
 
 A total of the outstanding counts of all pseudo-channels is kept for
@@ -818,6 +831,9 @@ Sizes and margins
    * - Completion count
      - 4 bits Gray
      - at most two completions a ``clk_fab`` cycle for one controller
+   * - Request limit of a pseudo-channel
+     - 252 outstanding
+     - 8-bit counts that stop at 255, less two writes that the registered flag misses and one spare
    * - Accept to FIFO write
      - 7 cycles
      - stages I0 to I6

@@ -2,11 +2,12 @@
 //
 // The staging queue head is taken into a write stage (I6) that drives the
 // regfile's write pins, and the write pointer moves on the edge that writes the
-// word. Pointers cross as 7-bit Gray counts through two flops. The read side
-// keeps one word waiting behind the egress register, so the controller can
-// take a request every clk_mc cycle. A copy request held
-// in the write stage is dropped during a memory-side reset, like the copy
-// requests of the staging queue.
+// word. A request waits in the write stage while its pseudo-channel is full.
+// Pointers cross as 7-bit Gray counts through two flops. The read side keeps
+// one word waiting behind the egress register, so the controller can take a
+// request every clk_mc cycle. A copy request held in the write stage is
+// dropped during a memory-side reset, like the copy requests of the staging
+// queue.
 
 module ilv_egress_fifo (
   input  logic        clk_fab,
@@ -21,6 +22,7 @@ module ilv_egress_fifo (
   output logic        push,
   output logic [2:0]  push_pc,
   output logic        push_copy,
+  input  logic [7:0]  pc_full,
 
   input  logic        clk_mc,
   input  logic        mc_rst,
@@ -54,10 +56,22 @@ module ilv_egress_fifo (
   logic        ren;
   logic [6:0]  read_bin;
   logic [6:0]  read_gray;
+  logic        stage_full;
 
-  assign wen = write_valid & ~fab_stop;
+  assign wen = write_valid & ~fab_stop & ~stage_full;
   assign fill = write_bin - read_bin_fab + 7'(write_valid);
-  assign wr_ready = ~fab_stop & (fill < 7'd64);
+  assign wr_ready = ~fab_stop & (fill < 7'd64) & ~(write_valid & stage_full);
+
+  // Full flag of the request in the write stage next cycle
+  always_ff @(posedge clk_fab) begin
+    if (fab_rst) begin
+      stage_full <= 1'b0;
+    end else if (wr_valid && wr_ready) begin
+      stage_full <= pc_full[wr_data[37:35]];
+    end else begin
+      stage_full <= write_valid & pc_full[write_data[37:35]];
+    end
+  end
 
   always_ff @(posedge clk_fab) begin
     if (fab_rst) begin

@@ -31,6 +31,9 @@ module ilv_occupancy (
   output logic [7:0]          scan_copy,
   output logic [15:0]         scan_last,
 
+  // pseudo-channels whose requests wait
+  output logic [31:0]         pc_full,
+
   // lost requests
   output logic                lost_valid,
   output logic [15:0]         lost_count
@@ -80,7 +83,9 @@ module ilv_occupancy (
 
   // count update
   // Completions of requests taken before a fabric-side reset can still
-  // arrive after the counts restart, so a count stops at 0 and at 255.
+  // arrive after the counts restart, so a count stops at 0. The stop at 255
+  // is never reached, because the request limit below keeps a count at 254 or
+  // less.
   function automatic logic [7:0] count_step(input logic [7:0] count, input logic up, input logic [2:0] down);
     logic [9:0] sum;
     sum = {2'b00, count} + {9'd0, up} - {7'd0, down};
@@ -130,6 +135,18 @@ module ilv_occupancy (
       else begin
         window_count[p] <= window_next;
       end
+    end
+  end
+
+  // request limit
+  // A pseudo-channel is full while either count is 252 or more, and its FIFO
+  // then holds the next request for it in the write stage. The FIFO registers
+  // the flag, so a write can follow two that the count does not show yet, and
+  // no count passes 254. The copy count is tested as well because after
+  // rst_fab_n older completions can take the outstanding count below it.
+  always_comb begin
+    for (int p = 0; p < 32; p++) begin
+      pc_full[p] = (&outstanding[p][7:2]) | (&copy_outstanding[p][7:2]);
     end
   end
 

@@ -623,6 +623,7 @@ module mastic_ilv #(
   logic [3:0]          fifo_push;
   logic [3:0][2:0]     fifo_push_pc;
   logic [3:0]          fifo_push_copy;
+  logic [31:0]         pc_full;
 
   ilv_egress_xbar u_xbar (
     .clk        (fab_clk),
@@ -661,6 +662,7 @@ module mastic_ilv #(
       .push      (fifo_push[k]),
       .push_pc   (fifo_push_pc[k]),
       .push_copy (fifo_push_copy[k]),
+      .pc_full   (pc_full[8 * k +: 8]),
       .clk_mc    (mc_clk),
       .mc_rst    (mc_rst),
       .mc_stop   (mc_stop),
@@ -698,6 +700,7 @@ module mastic_ilv #(
     .scan_pc        (scan_pc),
     .scan_copy      (scan_copy),
     .scan_last      (scan_last),
+    .pc_full        (pc_full),
     .lost_valid     (lost_valid),
     .lost_count     (lost_count)
   );
