@@ -2,11 +2,12 @@
 //
 // The staging queue head is taken into a write stage (I6) that drives the
 // regfile's write pins, and the write pointer moves on the edge that writes the
-// word. Pointers cross as 7-bit Gray counts through two flops. The read side
-// keeps one word waiting at the regfile output and one in the egress register,
-// so the controller can take a request every clk_mc cycle. A copy request held
-// in the write stage is dropped during a memory-side reset, like the copy
-// requests of the staging queue.
+// word. A request waits in the write stage while its pseudo-channel is full.
+// Pointers cross as 7-bit Gray counts through two flops. The read side keeps
+// one word waiting behind the egress register, so the controller can take a
+// request every clk_mc cycle. A copy request held in the write stage is
+// dropped during a memory-side reset, like the copy requests of the staging
+// queue.
 
 module ilv_egress_fifo (
   input  logic        clk_fab,
@@ -21,6 +22,7 @@ module ilv_egress_fifo (
   output logic        push,
   output logic [2:0]  push_pc,
   output logic        push_copy,
+  input  logic [7:0]  pc_full,
 
   input  logic        clk_mc,
   input  logic        mc_rst,
@@ -54,10 +56,22 @@ module ilv_egress_fifo (
   logic        ren;
   logic [6:0]  read_bin;
   logic [6:0]  read_gray;
+  logic        stage_full;
 
-  assign wen = write_valid & ~fab_stop;
+  assign wen = write_valid & ~fab_stop & ~stage_full;
   assign fill = write_bin - read_bin_fab + 7'(write_valid);
-  assign wr_ready = ~fab_stop & (fill < 7'd64);
+  assign wr_ready = ~fab_stop & (fill < 7'd64) & ~(write_valid & stage_full);
+
+  // Full flag of the request in the write stage next cycle
+  always_ff @(posedge clk_fab) begin
+    if (fab_rst) begin
+      stage_full <= 1'b0;
+    end else if (wr_valid && wr_ready) begin
+      stage_full <= pc_full[wr_data[37:35]];
+    end else begin
+      stage_full <= write_valid & pc_full[write_data[37:35]];
+    end
+  end
 
   always_ff @(posedge clk_fab) begin
     if (fab_rst) begin
@@ -118,9 +132,11 @@ module ilv_egress_fifo (
   );
 
   // Read side
-  logic [6:0] write_gray_sync;
-  logic       held_valid;
-  logic       held_move;
+  logic [6:0]  write_gray_sync;
+  logic        held_valid;
+  logic        held_move;
+  logic        read_fresh;
+  logic [63:0] held_data;
 
   ilv_sync #(.WIDTH(7)) u_sync_write (
     .clk   (clk_mc),
@@ -152,6 +168,23 @@ module ilv_egress_fifo (
     end
   end
 
+  // Read word register
+  // The macro's output is valid only in the cycle after the read, so a word
+  // that cannot move into the egress register then is kept here.
+  always_ff @(posedge clk_mc) begin
+    if (mc_clear) begin
+      read_fresh <= 1'b0;
+    end else begin
+      read_fresh <= ren;
+    end
+  end
+
+  always_ff @(posedge clk_mc) begin
+    if (read_fresh) begin
+      held_data <= read_data;
+    end
+  end
+
   // Egress register, kept until taken
   always_ff @(posedge clk_mc) begin
     if (mc_rst) begin
@@ -165,7 +198,7 @@ module ilv_egress_fifo (
 
   always_ff @(posedge clk_mc) begin
     if (held_move) begin
-      egr_req <= read_data;
+      egr_req <= read_fresh ? read_data : held_data;
     end
   end
 
