@@ -373,8 +373,13 @@ Across migrations the oldest chunk reads first, within a share of the lines:
 each migration that holds a chunk slot may fill at most its share of the 16
 lines (16, 8, 5 or 4 for one to four migrations), so that a paced migration
 cannot hold every line while another waits. Chunk starts go round the tracker
-entries, and the entry that started the last chunk is passed over while
-another is ready. Reads in any chunk order can
+entries in entry order. An entry is ready while it is copying, ``s`` is below
+512 and fewer than seven of its chunks are in flight. The tracker offers a
+start only to the first ready entry above the one that started the last
+chunk, or to the lowest ready entry when none above it is ready, and the
+offer waits until the entry pointer, which walks the entries one a cycle,
+reaches that entry. For example, with entries 0, 2 and 5 ready and entry 2
+the last starter, the next starts go to 5, 0 and 2. Reads in any chunk order can
 deadlock, because a later chunk can take every line while its writes wait for
 an earlier chunk whose reads wait for a line.
 

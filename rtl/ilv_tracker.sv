@@ -521,30 +521,40 @@ module ilv_tracker #(
   assign start_pending_entry = start_entry;
 
   // offer to the copy engine
-  // The entry that started the last chunk is passed over while another entry
-  // can start one. Slots free up in step with the 256-cycle pacing period,
-  // which is a multiple of the pointer's walk, so without this the same
-  // entry would win every free slot and starve a second migration.
-  logic [5:0] last_start;
-  logic [5:0] last_start_next;
-  logic       others_ready;
+  // Starts go round the entries: the turn is the first ready entry above
+  // the last starter, else the lowest ready one, and only the turn is
+  // offered. Letting any ready entry go when the pointer reaches it is
+  // unfair, because slots free up in step with the 256-cycle pacing period,
+  // a multiple of the pointer's walk, so the pointer stands at the same
+  // place whenever a slot frees and keeps handing it to the same entries.
+  logic [5:0]   last_start;
+  logic [5:0]   last_start_next;
+  logic [N-1:0] ready_above;
+  logic [N-1:0] turn_hot;
+  logic [5:0]   turn_next;
+  logic [5:0]   turn;
 
   assign last_start_next = start_valid ? start_entry : last_start;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      ready_above[e] = eligible[e] && 6'(e) > last_start_next;
+    end
+    turn_hot = |ready_above ? lowest_set(ready_above) : lowest_set(eligible);
+    turn_next = 6'd0;
+    for (int e = 0; e < N; e++) begin
+      turn_next = turn_next | ({6{turn_hot[e]}} & 6'(e));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       last_start <= 6'd0;
-      others_ready <= 1'b0;
     end
     else begin
       last_start <= last_start_next;
-      others_ready <= 1'b0;
-      for (int e = 0; e < N; e++) begin
-        if (eligible[e] && last_start_next != 6'(e)) begin
-          others_ready <= 1'b1;
-        end
-      end
     end
+    turn <= turn_next;
   end
 
   // The offer is registered, so the copy engine sees the entry that was
@@ -557,7 +567,7 @@ module ilv_tracker #(
       offer_valid <= 1'b0;
     end
     else begin
-      offer_valid <= pointer_copying && !busy_late && !busy_later && !(start_pending && pointer == start_pending_entry) && !(others_ready && pointer == last_start);
+      offer_valid <= pointer_copying && !busy_late && !busy_later && !(start_pending && pointer == start_pending_entry) && pointer == turn;
     end
     offer_entry <= pointer;
     offer_region <= pointer_region;
