@@ -544,25 +544,35 @@ seed 7 also pass on that build.
        the egress FIFO and beat 0 of its burst has been offered. The burst
        is finished on ``cpwr`` and the handshake drops the request. The
        chunk restarts from ``d``, and a later write of the same entry and
-       line carries the same tag. The specification (Copy engine) says that
-       the NoC discards data whose request was dropped, but the interface
-       does not, and the ports give the NoC no way to tell such a burst from
-       a live one. A burst whose beat 0 was offered just before the fabric
-       side sees the memory reset can even be taken after ``rst_mc_n`` has
-       risen. A join that pairs it with the later request writes another
-       block's data into the new frame. This is the behaviour of the present
-       design, outside the ECO.
+       line names another block. With bit 9 of the copy write tag at 0,
+       that write carried the same tag, and the ports gave the NoC no way
+       to tell the finished burst from a live one. A burst whose beat 0 was
+       offered just before the fabric side sees the memory reset can even
+       be taken after ``rst_mc_n`` has risen. A join that pairs it with the
+       later request writes another block's data into the new frame.
      - medium
-     - Open. The interface must say which ``cpwr`` bursts the NoC discards
-       after ``rst_mc_n``. A rule that the NoC can apply at the ports needs
-       a design change, for example the epoch bit in the copy write tag
-       (bit 9, 0 today) with the drain rule that ``cprd`` already has.
-     - ``test=copy_reset`` passes because the controller model discards
-       such bursts by its own record of memory resets and line fills. A
-       directed test is to follow the rule.
-     - worked on paper against the RTL of ``7cf364e``. open: no test until
-       the rule is stated. Outside the ECO, whose regression still passes
-       ``test=copy_reset`` (``make eco_bench THREADS=2`` on ``0aea467``)
+     - Copy writes carry the epoch bit in tag bit 9, in the egress
+       request's ``id`` and in ``cpwr_id``. The bit is taken when the
+       request leaves the pick stage and kept with the line in the
+       write-out queue and the ring (eight flops), so the finished burst
+       carries the epoch from before the reset and every write formed after
+       the handshake the new one. The interface (Copy write) states the
+       rule at the ports: the NoC joins by the whole ``id``, so the burst
+       joins no request and is dropped, and each burst must be delivered or
+       dropped before the end of the second ``rst_mc_n`` after its request
+       was issued. Interface and specification (Copy engine) changed.
+     - A directed test: ``rst_mc_n`` with the write's request in the
+       egress FIFO and beat 0 offered, ``cpwr_ready`` held low until after
+       the handshake. It checks that the finished burst's ``id`` differs in
+       bit 9 from every copy write request issued after the reset, among
+       them the next write of the same entry and line, and that no burst is
+       joined with a request of another epoch.
+     - fixed in the RTL, directed test not yet written. A scratch bench
+       outside the repository ran the case with seed 1: the finished burst
+       of entry 0, line 0 carried ``id`` ``c00`` before the fix and ``e00``
+       after it, and the next write of that entry and line ``c00``. The
+       bench's tag checks still expect bit 9 at 0 in copy writes, so every
+       bench run fails on them until the bench takes the new tag.
    * - T15
      - A copy read of pc 4 from epoch E is held by controller 0 when the
        resets fall together or overlap. ``rst_fab_n`` falls, then

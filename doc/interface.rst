@@ -182,9 +182,10 @@ Copy write (north, 377 ps of ``clk_fab``)
 
 Write data of the copy engine's writes, eight beats per write, beat 0 first.
 The write request itself leaves through the egress port of the destination
-controller, and the NoC joins data and request by ``id``. A write's request is
-taken into its staging queue before its first beat is offered, and the bursts
-follow in the order of their requests, one whole burst after another.
+controller, and the NoC joins data and request by the whole ``id``, epoch bit
+included. A write's request is taken into its staging queue before its first
+beat is offered, and the bursts follow in the order of their requests, one
+whole burst after another.
 
 .. list-table::
    :header-rows: 1
@@ -217,6 +218,19 @@ follow in the order of their requests, one whole burst after another.
      - out
      - 256
      - Beat data.
+
+A write takes the current epoch into bit 9 of its tag when the block forms
+its request, and its burst carries the same ``id``. The epoch changes at
+every ``rst_mc_n``. That reset drops every copy write request that the block
+has issued, in a staging queue, the egress FIFO, an egress register or a
+controller, but a burst whose beat 0 was offered is still finished, possibly
+after ``rst_mc_n`` has risen. Such a burst carries the epoch from before the
+reset, which no request carries again until another ``rst_mc_n`` has ended,
+so it joins no request and the NoC drops it. The next write of the same
+tracker entry and buffer line differs from it in bit 9. The NoC must deliver
+or drop each burst before the end of the second ``rst_mc_n`` after its
+request was issued, since a burst that outlived two resets would carry the
+current epoch again.
 
 ``rst_fab_n`` cuts the data of the copy writes whose requests the block has
 issued. ``cpwr_valid`` is 0 while ``rst_fab_n`` is low, and no beat is sent
@@ -318,7 +332,7 @@ Copy tags:
      - 1
    * - [9]
      - epoch
-     - 0
+     - epoch
    * - [8:4]
      - 0
      - tracker entry (low five bits of the entry number)
@@ -614,7 +628,7 @@ Where requests meet
      - Copy requests in the staging queues are dropped, every migration's
        started pointer returns to its completed pointer, and the epoch changes,
        so that read data of lost reads is dropped. A copy write burst already
-       started on ``cpwr`` is finished.
+       started on ``cpwr`` is finished, and it joins no request (Copy write).
    * - ``rst_fab_n`` while a migration copies
      - The migrations end with the address map. The controllers complete the
        requests that they took, and a copy write whose ``cpwr`` burst the

@@ -494,7 +494,7 @@ is about four cycles old when the request reaches the queue, so the limit
 holds back issue but is not an exact bound on the fill.
 
 On ``rst_mc_n`` the engine drops every chunk in progress, frees its lines,
-changes the epoch bit that copy reads carry, and drops the copy requests in
+changes the epoch bit that the copy tags carry, and drops the copy requests in
 the staging queues. Each entry's ``s`` returns to ``d``, and its count of
 write completions restarts at 0. This holds in every cycle from the second
 cycle after the fabric side sees the memory side's request to the end of the
@@ -506,14 +506,21 @@ completions counted before the handshake still move ``d``. A completion that
 the controller returned just before ``rst_mc_n`` fell and that has not been
 counted by then is lost with the reset, so its chunk is copied again. A ``cpwr`` burst that has
 started, with its beat 0 offered, is finished so that the NoC sees whole
-writes. The data of a copy write whose request was dropped has no request to
-join, and the NoC discards it, as it does for any write whose controller was
-reset.
+writes. Its request is lost with the memory side, and the chunk is copied
+again from ``d``, so a later write of the same entry and line names another
+block. A copy write takes the epoch into bit 9 of its tag when its request
+leaves the pick stage, and its line in the write-out queue and the ring keep
+it for the burst. The finished burst therefore carries the epoch from
+before the reset, every write formed after the handshake carries the new
+one, and the NoC, which joins by the whole ``id``, finds no request for the
+burst and drops it.
 
 The epoch is one bit, so the NoC must deliver or drop every ``cprd`` beat of a
-copy read before the next ``rst_mc_n`` ends. A beat that outlived two resets
-would carry the current epoch again and could be taken as the answer to a
-re-issued read of the same line.
+copy read, and every ``cpwr`` burst, before the end of the second ``rst_mc_n``
+after the request was issued. A beat or burst that outlived two resets would
+carry the current epoch again. A beat could then be taken as the answer to a
+re-issued read of the same line, and a burst joined with a later write of the
+same entry and line.
 
 The epoch bit has no reset. It changes at the start of every memory-side
 handshake that the fabric side sees, also while the fabric side's own

@@ -493,7 +493,7 @@ module ilv_copy (
       location = {4'd0, slot_dst_frame[form_slot], slot_chunk[form_slot], pick_block, 3'd0};
       pc = slot_dst_pc[form_slot];
       remap = 1'b1;
-      tag = {3'b110, form_entry, pick_line};
+      tag = {2'b11, epoch, form_entry, pick_line};
       command = 4'd9;
     end
     else begin
@@ -780,11 +780,15 @@ module ilv_copy (
   // write-out queue
   // Lines whose write request has been taken wait here in request order,
   // and the head is sent on cpwr. A memory-side reset keeps only a head
-  // whose first beat has been offered.
+  // whose first beat has been offered. Each line keeps the epoch that its
+  // request carried, so a head finished after the reset still matches its
+  // own request and no later one.
   logic [1:0]      stream_count;
   logic [2:0][3:0] stream_line;
   logic [2:0][4:0] stream_pc;
   logic [2:0][4:0] stream_entry;
+  logic [2:0]      stream_epoch;
+  logic            cp_epoch;
   logic [2:0]      send_beat;
   logic            send_take;
   logic            stream_push;
@@ -792,6 +796,7 @@ module ilv_copy (
   logic            head_keep;
   logic [3:0]      ring_valid;
 
+  assign cp_epoch = cp_fields[50];
   assign send_take = cpwr_valid && cpwr_ready;
   assign stream_push = cp_accept && cp_write;
   assign stream_last = send_take && send_beat == 3'd7;
@@ -840,11 +845,13 @@ module ilv_copy (
         stream_line[i] <= fill_shift ? cp_line : stream_line[from];
         stream_pc[i] <= fill_shift ? cp_dst_pc : stream_pc[from];
         stream_entry[i] <= fill_shift ? cp_entry : stream_entry[from];
+        stream_epoch[i] <= fill_shift ? cp_epoch : stream_epoch[from];
       end
       else begin
         stream_line[i] <= fill_stay ? cp_line : stream_line[i];
         stream_pc[i] <= fill_stay ? cp_dst_pc : stream_pc[i];
         stream_entry[i] <= fill_stay ? cp_entry : stream_entry[i];
+        stream_epoch[i] <= fill_stay ? cp_epoch : stream_epoch[i];
       end
     end
   end
@@ -905,7 +912,7 @@ module ilv_copy (
   logic [1:0] fetch_slot;
   logic       fetch_macro;
   logic [3:0] fetch_line;
-  logic [8:0]  fetch_id;
+  logic [9:0] fetch_id;
   logic [4:0] fetch_pc;
 
   always_comb begin
@@ -997,7 +1004,7 @@ module ilv_copy (
       fetch_slot <= fetch_position[1:0];
       fetch_macro <= fetch_position[0];
       fetch_line <= stream_line[{1'b0, fetch_far}];
-      fetch_id <= {stream_entry[{1'b0, fetch_far}], stream_line[{1'b0, fetch_far}]};
+      fetch_id <= {stream_epoch[{1'b0, fetch_far}], stream_entry[{1'b0, fetch_far}], stream_line[{1'b0, fetch_far}]};
       fetch_pc <= stream_pc[{1'b0, fetch_far}];
     end
   end
@@ -1063,7 +1070,7 @@ module ilv_copy (
   // flops through one 4:1 multiplexer. The macro output would leave too little
   // of the cycle for the port's output budget.
   logic [3:0][255:0] ring_data;
-  logic [3:0][8:0]   ring_id;
+  logic [3:0][9:0]   ring_id;
   logic [3:0][4:0]   ring_pc;
   logic [3:0][3:0]   ring_line;
   logic              landing;
@@ -1137,7 +1144,7 @@ module ilv_copy (
     cpwr_data = 256'd0;
     for (int i = 0; i < 4; i++) begin
       cpwr_valid = cpwr_valid | (send_copy[0][i] & ring_valid[i]);
-      cpwr_id = cpwr_id | ({12{send_copy[0][i]}} & {3'b110, ring_id[i]});
+      cpwr_id = cpwr_id | ({12{send_copy[0][i]}} & {2'b11, ring_id[i]});
       cpwr_pc = cpwr_pc | ({5{send_copy[0][i]}} & ring_pc[i]);
       for (int g = 0; g < 8; g++) begin
         cpwr_data[32 * g +: 32] = cpwr_data[32 * g +: 32] | ({32{send_copy[g + 1][i]}} & ring_data[i][32 * g +: 32]);

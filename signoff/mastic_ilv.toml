@@ -105,11 +105,6 @@ what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "AHB-Lite SEQ and NONSEQ transfers are decoded alike; only htrans[1] selects a transfer"
 
-[[allow]]
-what = "constant_output"
-names = ["cpwr_id[9]"]
-reason = "the epoch bit of a copy tag is 0 in every copy write"
-
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
