@@ -489,7 +489,7 @@ to ``LOST``, and the status fields it changes are those of ``STATUS``,
      - ``FRAME_PUSH``
      - WO
      - --
-     - Adds a free frame: [14:0] frame, [20:16] pseudo-channel. Refused (``STATUS[3]``) when the list is full.
+     - Adds a free frame: [14:0] frame, [20:16] pseudo-channel. Refused (``STATUS[3]``) when the frames on the list and the re-migrations in progress (entries with ``TRACK_INFO[31]`` set) together number 64. Each re-migration keeps a place for its old frame.
    * - 0x050
      - ``TABLE_SEL``
      - RW

@@ -593,9 +593,16 @@ refused, as it is for a set that a tracker entry holds.
 
 The free-frame list holds 64 frames. ``FRAME_PUSH`` appends a frame, and
 taking a frame moves the last one into its place, so the list order changes
-as frames are used. A push to a full list is refused. The old frame of a
-retiring re-migration waits while the list is full, and it also waits a cycle
-when a ``FRAME_PUSH`` arrives at the same time.
+as frames are used. The list also keeps a place for the old frame of every
+re-migration in progress, from the cycle in which its new frame is taken
+until the old frame is back on the list. A push is refused when the frames
+on the list and these places already number 64. With three re-migrations in
+progress, for example, the list takes frames up to 61. The old frame of a
+retiring re-migration therefore always finds a place, and it waits only a
+cycle when a ``FRAME_PUSH`` arrives at the same time. Without the places, a
+full list and a full tracker would hold a retiring re-migration for ever,
+because only a new migration takes a frame off the list and none can start
+while every entry is in use.
 
 Resets
 ------

@@ -4,7 +4,8 @@
 // set for its source and way, a scan of the free-frame list for the least
 // loaded allowed target, the admission test, and finally the tracker entry.
 // The list is a compact array of frames, appended by FRAME_PUSH and by
-// retirements, and closed up by moving its last frame into a taken slot.
+// retirements, and closed up by moving its last frame into a taken slot. It
+// keeps a place for the old frame of every re-migration in progress.
 
 module ilv_migctl (
   input  logic                clk,
@@ -127,7 +128,9 @@ module ilv_migctl (
   logic [FRAMES-1:0][4:0]  list_pc;
   logic [FRAMES-1:0][14:0] list_frame;
   logic [6:0]              list_total;
-  logic                    list_full;
+  logic [6:0]              list_claims;
+  logic                    claims_full;
+  logic                    push_taken;
   logic                    list_remove;
   logic [5:0]              remove_index;
   logic                    list_push;
@@ -135,28 +138,24 @@ module ilv_migctl (
   logic [14:0]             push_frame;
   logic [5:0]              last_index;
 
-  assign frame_refused = frame_push && list_full;
-  assign ret_ready = ret_valid && !frame_push && !list_full;
-  assign list_push = (frame_push || ret_valid) && !list_full;
+  assign push_taken = frame_push && !claims_full;
+  assign frame_refused = frame_push && claims_full;
+  assign ret_ready = ret_valid && !frame_push;
+  assign list_push = push_taken || ret_ready;
   assign push_pc = frame_push ? frame_push_pc : ret_pc;
   assign push_frame = frame_push ? frame_push_frame : ret_frame;
   assign last_index = 6'(list_total - 7'd1);
   assign frame_count = {1'b0, list_total};
 
-  // The full flag is a flop of its own, because it gates the retirement
-  // handshake with the tracker.
   always_ff @(posedge clk) begin
     if (rst) begin
       list_total <= 7'd0;
-      list_full <= 1'b0;
     end
     else if (list_push && !list_remove) begin
       list_total <= list_total + 7'd1;
-      list_full <= list_total == 7'(FRAMES - 1);
     end
     else if (list_remove && !list_push) begin
       list_total <= list_total - 7'd1;
-      list_full <= 1'b0;
     end
   end
 
@@ -302,6 +301,31 @@ module ilv_migctl (
 
   assign list_remove = state == TAKE && admit_ok;
   assign remove_index = best_index;
+
+  // places claimed
+  // The frames on the list plus the old frames that re-migrations in
+  // progress will return. A re-migration's take and its return each move one
+  // place between the two, so only a push and a take of a fresh migration
+  // change the sum. Pushes stop at FRAMES claimed, so a returning old frame
+  // always finds a place and the list never overflows.
+  logic fresh_take;
+
+  assign fresh_take = list_remove && !work_remig;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      list_claims <= 7'd0;
+      claims_full <= 1'b0;
+    end
+    else if (push_taken && !fresh_take) begin
+      list_claims <= list_claims + 7'd1;
+      claims_full <= list_claims == 7'(FRAMES - 1);
+    end
+    else if (fresh_take && !push_taken) begin
+      list_claims <= list_claims - 7'd1;
+      claims_full <= 1'b0;
+    end
+  end
 
   // controller sequence
   logic refuse;
