@@ -360,7 +360,9 @@ Register reads and writes complete with no wait state, with these exceptions:
 - A ``TABLE_DATA`` transfer waits for the remap table. When the table is free,
   a write takes four wait states and a read five. A retirement write and a
   set read of the migration controller go first. Each one ahead adds up to
-  three cycles for a retirement write and up to four for a set read.
+  three cycles for a retirement write and up to four for a set read. A
+  refused write takes the wait states of a read and then the two-cycle ERROR
+  response.
 
 .. list-table::
    :header-rows: 1
@@ -499,7 +501,7 @@ to ``LOST``, and the status fields it changes are those of ``STATUS``,
      - ``TABLE_DATA``
      - RW
      - --
-     - The selected way, ``{valid, tag[10:0], pc[4:0], frame[14:0]}``. A read or write inserts wait states. A write updates both table copies. It is refused with an ERROR response while a tracker entry holds a region of the selected set, or while the migration controller is setting up a migration in that set.
+     - The selected way, ``{valid, tag[10:0], pc[4:0], frame[14:0]}``. A read or write inserts wait states. A write updates both table copies. It is refused with an ERROR response if, when the table takes it, a tracker entry holds a region of the selected set or the migration controller is setting up a migration in that set. The set is taken from the ``TABLE_SEL`` value that the write uses, also when a ``TABLE_SEL`` write comes right before it.
    * - 0x058
      - ``TRACK_SEL``
      - RW
@@ -596,7 +598,11 @@ Where requests meet
        old way is still routed by the tracker entry, which is freed only once no
        such request remains in I2, I3 or a side buffer.
    * - AHB ``TABLE_DATA`` write against a migration
-     - Refused with ERROR under the conditions given for ``TABLE_DATA``.
+     - Refused with ERROR under the conditions given for ``TABLE_DATA``,
+       tested when the table takes the write. A migration of the set that the
+       controller starts while the write waits, up to that cycle, refuses it.
+       A migration started later reads the set after the write and sees the
+       written way.
    * - AHB command against the migration controller
      - Commands and the controller's own choices are taken one at a time. A
        command that arrives while the controller is starting a migration is

@@ -71,7 +71,8 @@ lanes look up in every cycle. Every write goes to both copies in the same
 cycle. The macros have no write mask, so updating one way is a read of the
 set from copy 0 followed by a write of the whole set to both copies. Each of
 the two cycles stalls the lookups of both lanes. A set read for the migration
-controller or for a ``TABLE_DATA`` read stalls them for one cycle.
+controller, a ``TABLE_DATA`` read or a refused ``TABLE_DATA`` write stalls
+them for one cycle.
 
 The table serves one of these maintenance accesses at a time. The tracker's
 retirement write goes first, then the migration controller's set read, then
@@ -589,7 +590,12 @@ of at most one, and it changes role only once its outstanding copy requests
 are 0. Refusals by step 5 count in ``DONE[31:16]``. A refused command sets
 ``STATUS[3]``, and any other refused candidate is dropped. From step 1 until
 the tracker entry is taken, a ``TABLE_DATA`` write to the region's set is
-refused, as it is for a set that a tracker entry holds.
+refused, as it is for a set that a tracker entry holds. The write is judged
+in the cycle after the table takes it, behind any retirement write or set
+read served first, and on the set that the write itself uses. A migration
+whose set read went ahead of the write has held the set since step 1, so the
+write is refused and cannot fill the way that the migration found free. A set
+read served after the write sees the written way.
 
 The free-frame list holds 64 frames. ``FRAME_PUSH`` appends a frame, and
 taking a frame moves the last one into its place, so the list order changes
@@ -772,7 +778,12 @@ phase, and a read right behind it returns the written value. The units see a
 register write, and ``MIG_CMD`` and ``FRAME_PUSH`` act, one cycle after the
 data phase, and a refusal reaches ``STATUS[3]`` a cycle later still. The tracker registers, and ``OCC`` right behind
 an ``OCC_SEL`` write, are read a cycle later, and ``TABLE_DATA`` goes through
-the table's maintenance port, so these insert wait states. A small front end outside the reset answers with the ERROR
+the table's maintenance port, so these insert wait states. Whether a
+tracker entry or the migration controller holds the set that ``TABLE_SEL``
+selects is registered in every cycle, and the table reads that flop in the
+cycle after it takes a ``TABLE_DATA`` write. A held set makes the table drop
+the write, which then ends with the ERROR response. No refusal is decided in
+the address phase. A small front end outside the reset answers with the ERROR
 response any transfer taken while the fabric side is in reset, and a transfer
 whose wait states are cut by ``rst_fab_n``, so that no write is lost with an
 OKAY. A cut is taken only in the first cycle of the reset, since the wait

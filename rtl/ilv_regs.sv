@@ -8,8 +8,9 @@
 // right behind a write sees the written register. TABLE_DATA goes through the
 // remap table's maintenance port and the tracker registers take one wait
 // state. A three-flop front end outside the reset answers ERROR to any transfer
-// taken while the fabric side is in reset or sweeping, and to bad sizes,
-// unaligned addresses and refused TABLE_DATA writes.
+// taken while the fabric side is in reset or sweeping, and to bad sizes and
+// unaligned addresses. A TABLE_DATA write is judged when the table serves it,
+// and a refused one ends its wait states with ERROR.
 
 module ilv_regs #(
   parameter int TRACKER_ENTRIES = 16
@@ -68,12 +69,14 @@ module ilv_regs #(
   input  logic                hold_set_valid,
   input  logic [7:0]          hold_set,
 
+  output logic                tbl_held,
   output logic                tbl_valid,
   output logic                tbl_write,
   output logic [7:0]          tbl_set,
   output logic [1:0]          tbl_way,
   output logic [31:0]         tbl_wdata,
   input  logic                tbl_done,
+  input  logic                tbl_refused,
   input  logic [31:0]         tbl_rdata
 );
 
@@ -128,7 +131,6 @@ module ilv_regs #(
   logic       take;
   logic [9:0] word;
   logic       refuse;
-  logic       table_refused;
   logic       xfer_ok;
   logic       read_ok;
 
@@ -138,11 +140,9 @@ module ilv_regs #(
   assign word = ahb_haddr[11:2];
   assign xfer_ok = take & (ahb_hsize == 3'd2) & (ahb_haddr[1:0] == 2'b00) & ~blocked;
   assign read_ok = xfer_ok & ~ahb_hwrite;
-  assign table_refused = ahb_hwrite & (word == ADDR_TABLE_DATA) & (set_probe_hit | (hold_set_valid & (hold_set == table_sel_set)));
   assign refuse = blocked
                 | (ahb_hsize != 3'd2)
-                | (ahb_haddr[1:0] != 2'b00)
-                | table_refused;
+                | (ahb_haddr[1:0] != 2'b00);
 
   // Error front end, never reset
   // A transfer whose wait states are cut by rst_fab_n also ends with ERROR,
@@ -157,11 +157,12 @@ module ilv_regs #(
   logic blocked_before;
   logic waiting;
   logic cut;
+  logic table_error;
 
   assign cut = blocked & ~blocked_before & waiting & ~error_first & ~error_second;
 
   always_ff @(posedge clk) begin
-    error_first <= (take & refuse) | cut;
+    error_first <= (take & refuse) | cut | table_error;
     error_second <= error_first;
     blocked_before <= blocked;
   end
@@ -185,6 +186,11 @@ module ilv_regs #(
 
   assign occ_after_select = write_now & (data_word == ADDR_OCC_SEL);
 
+  // A refusal is dropped while blocked, where the cut answers the wait
+  // instead. The front end then still follows the AHB inputs alone from the
+  // third reset cycle, and a refusal never stretches a cut's ERROR.
+  assign table_error = (phase == PHASE_TABLE) & tbl_done & tbl_refused & ~blocked;
+
   assign table_access = word == ADDR_TABLE_DATA;
   assign slow_read = (word == ADDR_TRACK_INFO) | (word == ADDR_TRACK_PTR) | ((word == ADDR_OCC) & occ_after_select);
   // A write is never taken while a wait state is inserted, so its data
@@ -206,7 +212,7 @@ module ilv_regs #(
         end
         PHASE_TABLE: begin
           if (tbl_done) begin
-            phase <= PHASE_FINISH;
+            phase <= tbl_refused ? PHASE_IDLE : PHASE_FINISH;
             tbl_valid <= 1'b0;
           end
         end
@@ -214,7 +220,7 @@ module ilv_regs #(
           phase <= PHASE_FINISH;
         end
         default: begin
-          if (xfer_ok && table_access && !table_refused) begin
+          if (xfer_ok && table_access) begin
             phase <= PHASE_CAPTURE;
           end else if (read_ok && slow_read) begin
             phase <= PHASE_SLOW;
@@ -239,6 +245,15 @@ module ilv_regs #(
 
   assign tbl_set = table_sel_set;
   assign tbl_way = table_sel[9:8];
+
+  // Set held by a migration
+  // Registered every cycle for the table, which tests it in the cycle after
+  // it takes a TABLE_DATA write and so judges the set that the write uses.
+  // A migration whose set read went ahead of the write holds the set from
+  // before that read until its tracker entry is taken.
+  always_ff @(posedge clk) begin
+    tbl_held <= set_probe_hit | (hold_set_valid & (hold_set == table_sel_set));
+  end
 
   assign waiting = (phase == PHASE_CAPTURE) | (phase == PHASE_TABLE) | (phase == PHASE_SLOW);
 

@@ -3,7 +3,9 @@
 // Lane 0 looks up in copy 0 and lane 1 in copy 1, one set each per cycle. A
 // way update reads the set from copy 0 and writes the merged set into both
 // copies in the next cycle, and the lookups of both lanes stall in both
-// cycles. After reset both copies are swept to zero, one set a cycle.
+// cycles. A register write to a set that a migration holds is read and
+// dropped, without a write. After reset both copies are swept to zero, one
+// set a cycle.
 
 module ilv_remap (
   input  logic                clk,
@@ -33,7 +35,9 @@ module ilv_remap (
   input  logic [7:0]          reg_set,
   input  logic [1:0]          reg_way,
   input  logic [31:0]         reg_wdata,
+  input  logic                reg_held,
   output logic                reg_done,
+  output logic                reg_refused,
   output logic [31:0]         reg_rdata
 );
 
@@ -85,7 +89,7 @@ module ilv_remap (
           end
         end
         READ: begin
-          state <= op_write ? WRITE : CAPTURE;
+          state <= (op_write && !(client == CLIENT_REGS && reg_held)) ? WRITE : CAPTURE;
         end
         default: begin
           state <= IDLE;
@@ -196,6 +200,7 @@ module ilv_remap (
   assign tbl_wr_done = (state == WRITE) & (client == CLIENT_TRACKER);
   assign tbl_rd_done = read_done & (client == CLIENT_MIGCTL);
   assign reg_done = ((state == WRITE) | read_done) & (client == CLIENT_REGS);
+  assign reg_refused = read_done & op_write & (client == CLIENT_REGS);
   assign reg_rdata = tbl_rd_data[32 * op_way +: 32];
 
 endmodule

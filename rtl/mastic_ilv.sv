@@ -180,12 +180,14 @@ module mastic_ilv #(
   logic               set_probe_hit;
   logic               hold_set_valid;
   logic [7:0]         hold_set;
+  logic               reg_tbl_held;
   logic               reg_tbl_valid;
   logic               reg_tbl_write;
   logic [7:0]         reg_tbl_set;
   logic [1:0]         reg_tbl_way;
   logic [31:0]        reg_tbl_wdata;
   logic               reg_tbl_done;
+  logic               reg_tbl_refused;
   logic [31:0]        reg_tbl_rdata;
 
   ilv_regs #(
@@ -241,12 +243,14 @@ module mastic_ilv #(
     .set_probe_hit    (set_probe_hit),
     .hold_set_valid   (hold_set_valid),
     .hold_set         (hold_set),
+    .tbl_held         (reg_tbl_held),
     .tbl_valid        (reg_tbl_valid),
     .tbl_write        (reg_tbl_write),
     .tbl_set          (reg_tbl_set),
     .tbl_way          (reg_tbl_way),
     .tbl_wdata        (reg_tbl_wdata),
     .tbl_done         (reg_tbl_done),
+    .tbl_refused      (reg_tbl_refused),
     .tbl_rdata        (reg_tbl_rdata)
   );
 
@@ -377,7 +381,9 @@ module mastic_ilv #(
     .reg_set      (reg_tbl_set),
     .reg_way      (reg_tbl_way),
     .reg_wdata    (reg_tbl_wdata),
+    .reg_held     (reg_tbl_held),
     .reg_done     (reg_tbl_done),
+    .reg_refused  (reg_tbl_refused),
     .reg_rdata    (reg_tbl_rdata)
   );
 
