@@ -21,11 +21,13 @@ module fakeregfile_64x64 (
     end
   end
 
-  // Read, held while disabled
+  // Read. The kit's Liberty leaves the output unknown in a cycle with ren_in 0, so the
+  // model drives a fixed pattern then, which no block may take as data.
   always_ff @(posedge rclk) begin
-    if (ren_in) begin
+    if (ren_in)
       rdata_out <= mem[raddr_in];
-    end
+    else
+      rdata_out <= 64'hBAD0_BAD0_BAD0_BAD0;
   end
 
 endmodule

@@ -61,6 +61,7 @@ module ilv_ctrl_model (
   typedef struct {
     logic [7:0][31:0] tok;
     logic [4:0]       pc;
+    int unsigned      gen;
   } wdata_t;
 
   wdata_t          wr_data [4096][$];
@@ -83,6 +84,9 @@ module ilv_ctrl_model (
   logic [2:0]      burst_beat;
   bit              burst_orphan;
   int unsigned     burst_gen;
+  int unsigned     burst_epoch_gen;
+  bit              offer_seen;
+  int unsigned     offer_gen;
   logic [7:0][31:0] burst_tok;
   bit              cpwr_prev_wait;
   logic [11:0]     cpwr_prev_id;
@@ -110,6 +114,8 @@ module ilv_ctrl_model (
     burst_on = 0;
     burst_orphan = 0;
     burst_gen = 0;
+    offer_seen = 0;
+    offer_gen = 0;
     burst_id = 0;
     burst_pc = 0;
     burst_beat = 0;
@@ -181,6 +187,15 @@ module ilv_ctrl_model (
       wr_data[i].delete();
   endfunction
 
+  // The NoC keeps cpwr data until a request of the same id joins it, and drops a burst only
+  // once a second rst_mc_n has passed over it, the latest that the drain rule allows.
+  function automatic void age_wr_data();
+    for (int i = 0; i < 4096; i++)
+      for (int n = wr_data[i].size() - 1; n >= 0; n--)
+        if (wr_data[i][n].gen + 1 < model.mc_gen)
+          wr_data[i].delete(n);
+  endfunction
+
   always @(negedge rst_mc_n) begin
     if (model != null)
       mc_reset();
@@ -191,7 +206,7 @@ module ilv_ctrl_model (
     for (int p = 0; p < 32; p++)
       model.copy_out[p] = 0;
     model.on_mc_reset();
-    clear_wr_data();
+    age_wr_data();
     for (int l = 0; l < 16; l++)
       line_got[l] = 0;
     // The NoC delivers or drops every beat of an epoch before the next rst_mc_n ends,
@@ -248,6 +263,7 @@ module ilv_ctrl_model (
     for (int l = 0; l < 16; l++)
       line_got[l] = 0;
     burst_on = 0;
+    offer_seen = 0;
     cpwr_prev_wait = 0;
   endfunction
 
@@ -350,6 +366,9 @@ module ilv_ctrl_model (
             continue;
           if (cplq[p][0].t.kind == TAKE_COPY_READ && rd_left.exists(cplq[p][0].handle))
             continue;
+          if (model.copy_cpl_budget[p] == 0 &&
+              (cplq[p][0].t.kind == TAKE_COPY_READ || cplq[p][0].t.kind == TAKE_COPY_WRITE))
+            continue;
           cpl_q[5*k +: 5] <= {1'b1, cplq[p][0].t.kind == TAKE_COPY_READ || cplq[p][0].t.kind == TAKE_COPY_WRITE, 3'(p)};
           if (cplq[p][0].t.kind == TAKE_COPY_WRITE)
             model.copy_write_completed(cplq[p][0].t.mig, cplq[p][0].t.block);
@@ -358,6 +377,9 @@ module ilv_ctrl_model (
             model.copy_out[p]--;
           if (cplq[p][0].pre)
             model.pre_copy_done();
+          if (model.copy_cpl_budget[p] > 0 &&
+              (cplq[p][0].t.kind == TAKE_COPY_READ || cplq[p][0].t.kind == TAKE_COPY_WRITE))
+            model.copy_cpl_budget[p]--;
           void'(cplq[p].pop_front());
           jobs[k]--;
           rr[k] = (p % 8) + 1;
@@ -631,7 +653,13 @@ module ilv_ctrl_model (
   end
 
   // Copy write data from the block
+  // A burst belongs to the memory-side epoch in which its beat 0 was first offered. One offered
+  // while a rst_mc_n handshake runs was formed before it, so it counts with the epoch that ended.
   always @(posedge clk_fab) begin
+    if (rst_fab_n && cpwr_valid && cpwr_beat == 0 && !burst_on && !offer_seen) begin
+      offer_seen = 1;
+      offer_gen = (model.mc_settled || model.mc_gen == 0) ? model.mc_gen : model.mc_gen - 1;
+    end
     if (rst_fab_n && checks_on) begin
       if (cpwr_prev_wait && (!cpwr_valid || cpwr_id != cpwr_prev_id || cpwr_pc != cpwr_prev_pc ||
                              cpwr_beat != cpwr_prev_beat || cpwr_data != cpwr_prev_data))
@@ -644,18 +672,21 @@ module ilv_ctrl_model (
           bit recent;
           if (cpwr_beat != 0)
             fail($sformatf("cpwr burst of id %h starts at beat %0d", cpwr_id, cpwr_beat));
-          if (cpwr_id[11:9] != 3'b110)
+          if (cpwr_id[11:10] != 2'b11)
             fail($sformatf("cpwr id %h is not a copy write tag", cpwr_id));
           recent = !rst_mc_n || (model.fab_cycle < model.mc_fall_fab + 64 && model.mc_gen > 0);
           burst_orphan = (line_got[l] != 8'hFF);
           if (burst_orphan && !recent)
             fail($sformatf("cpwr burst of line %0d before all its read data arrived", l));
           burst_on = 1;
-          model.cpwr_pair(int'(cpwr_pc[4:3]), cpwr_id, 1);
+          offer_seen = 0;
+          if (offer_gen == model.mc_gen)
+            model.cpwr_pair(int'(cpwr_pc[4:3]), cpwr_id, 1);
           burst_id = cpwr_id;
           burst_pc = cpwr_pc;
           burst_beat = 0;
           burst_gen = model.mc_gen;
+          burst_epoch_gen = offer_gen;
         end else begin
           if (cpwr_beat != burst_beat + 3'd1 || cpwr_id != burst_id || cpwr_pc != burst_pc)
             fail($sformatf("cpwr beat %0d id %h pc %0d breaks the burst of id %h pc %0d at beat %0d",
@@ -670,13 +701,16 @@ module ilv_ctrl_model (
           burst_on = 0;
           if (burst_gen == model.mc_gen)
             model.line_written(l);
-          if (!burst_orphan && burst_gen == model.mc_gen) begin
+          // Data joins a request by the whole id, epoch bit included, whatever reset it crossed
+          begin
             wdata_t w;
             w.tok = burst_tok;
             w.pc = burst_pc;
+            w.gen = burst_epoch_gen;
             wr_data[burst_id].push_back(w);
-            line_got[l] = 0;
           end
+          if (!burst_orphan && burst_gen == model.mc_gen)
+            line_got[l] = 0;
         end
       end
     end

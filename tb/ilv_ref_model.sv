@@ -295,6 +295,7 @@ package ilv_ref_pkg;
     int              cpwr_ready_pct;
     bit              cpl_hold;
     bit              cpl_hold_k [4];
+    int              copy_cpl_budget [32];
     bit              cprd_hold;
     bit              cprd_mangle;
     bit              stale_cprd;
@@ -426,6 +427,7 @@ package ilv_ref_pkg;
       for (int p = 0; p < 32; p++) begin
         copy_wr_by_pc[p] = 0;
         copy_out[p] = 0;
+        copy_cpl_budget[p] = -1;
       end
       cpwr_beats = 0;
       cprd_beats = 0;
@@ -1265,7 +1267,7 @@ package ilv_ref_pkg;
       end
       if (r[59:56] != 4'd9)
         fail($sformatf("copy request %h with command %0d", r, r[59:56]));
-      if (id[11:9] != 3'b110)
+      if (id[11:10] != 2'b11)
         fail($sformatf("copy write %h: tag %h malformed", r, id));
       if (!r[40] || loc[34:31] != 0)
         fail($sformatf("copy write %h is not to a frame location", r));

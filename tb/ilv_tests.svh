@@ -3479,3 +3479,346 @@
       model.cpwr_ready_pct = 100;
       model.cprd_delay = 40;
     endtask
+
+    // ---------------------------------------------------------------------
+    // copy_held, copy_held_fab: the source's controller holds every copy completion of a migration
+    // ---------------------------------------------------------------------
+    // Region 4/0 moves from pc 4 to pc 12 while controller 0 returns no copy completion of pc 4,
+    // so all 8,192 copy reads are outstanding when the migration retires. A block that stops
+    // issuing copy reads while a count is at its limit would wait for good, so the completions
+    // are then released and the case runs with what is held.
+    task clean_start(input string what);
+      lanes_idle();
+      pulse_reset(1, 1, $urandom_range(7), 4.0, 4.0, 0.0);
+      wait_ready(600, what);
+      done_known = 0;
+    endtask
+
+    task held_migration(input string what, output ilv_mig m, output int held);
+      logic [31:0]     v;
+      longint unsigned ended;
+      int              s;
+      int              d;
+      int              last_d;
+      int              still;
+
+      reg_write(REG_CTRL, 32'h4);
+      reg_write(REG_PACE, 32'h0030_00FF);
+      model.ctrl_cap = 9000;
+      model.cprd_delay = 20;
+      model.copy_cpl_budget[4] = 0;
+      push_frame(5'd12, 15'h0E01);
+      migrate(pool_region(4, 0), 5'd12, 1, 1, m);
+      last_d = 0;
+      still = 0;
+      ended = model.fab_cycle + 150000;
+      while (m.state != 3) begin
+        cycles(1000);
+        poll_retire();
+        if (m.state == 3)
+          break;
+        read_ptr(m, s, d);
+        still = (d == last_d) ? still + 1 : 0;
+        last_d = d;
+        if (still >= 4 && model.copy_cpl_budget[4] == 0) begin
+          read_occ(4, v);
+          note($sformatf("%s: copy stopped at completed pointer %0d with OCC of pc 4 %h, completions released", what, d, v));
+          model.copy_cpl_budget[4] = -1;
+        end
+        if (model.fab_cycle > ended)
+          fail($sformatf("%s: region %h not retired after 150000 cycles (completed pointer %0d)", what, m.region, d));
+      end
+      held = model.copy_out[4];
+      reg_write(REG_CTRL, 32'h0);
+    endtask
+
+    // Lane requests to the first chunks of a region while the copy runs
+    task poke_chunks(input logic [18:0] region, input int chunks);
+      send(1, unit_addr(region, $urandom_range(chunks - 1), $urandom_range(15), $urandom_range(1), 1),
+           $urandom_range(1) ? 4'd1 : 4'd0, 3'd1, 1'b1, 1'b1);
+    endtask
+
+    task copy_held_tail(input ilv_mig m2, input string what);
+      longint unsigned ended;
+      int              lost;
+
+      model.chase_mig = m2.id;
+      model.gen_mode[0] = 4;
+      model.gen_rate[0] = 60;
+      model.gen_write_pct[0] = 50;
+      model.copy_cpl_budget[4] = -1;
+      ended = model.fab_cycle + 30000;
+      while (model.copy_out[4] > 0 || m2.chunks_done < 8) begin
+        cycles(40);
+        poke_chunks(m2.region, 8);
+        if (model.fab_cycle > ended)
+          fail($sformatf("%s: %0d copy completions of pc 4 outstanding and %0d chunks copied after 30000 cycles",
+                         what, model.copy_out[4], m2.chunks_done));
+      end
+      copy_chunks(m2, 8, 4000, what);
+      drain_lanes(4000, lost);
+      reg_write(REG_CTRL, 32'h0);
+      read_back_chunks(m2, 8);
+      drain_all(20000);
+      model.chase_mig = -1;
+      model.ctrl_cap = 48;
+      model.cprd_delay = 40;
+    endtask
+
+    task test_copy_held();
+      ilv_mig          m;
+      ilv_mig          m2;
+      logic [31:0]     v;
+      logic [31:0]     st;
+      longint unsigned ended;
+      longint unsigned start_cycle;
+      int              held;
+      int              errors0;
+
+      errors0 = flags_total;
+      clean_start("copy_held");
+      held_migration("copy_held", m, held);
+      read_occ(4, v);
+      note($sformatf("copy_held: region %h retired with %0d copy reads of pc 4 outstanding, OCC of pc 4 %h", m.region, held, v));
+
+      // 255 completions return
+      if (model.copy_cpl_budget[4] == 0) begin
+        model.copy_cpl_budget[4] = 255;
+        ended = model.fab_cycle + 4000;
+        while (model.copy_cpl_budget[4] > 0) begin
+          cycles(1);
+          if (model.fab_cycle > ended)
+            fail("copy_held: controller 0 did not return 255 completions");
+        end
+      end
+      cycles(20);
+      read_occ(4, v);
+      note($sformatf("copy_held: OCC of pc 4 %h with %0d copy reads outstanding", v, model.copy_out[4]));
+
+      // A migration from controller 2 into pc 4. A block may refuse or hold it while the
+      // completions are outstanding, and must then take it once they have returned.
+      reg_write(REG_CTRL, 32'h4);
+      push_frame(5'd4, 15'h0E02);
+      command_migration(pool_region(20, 0), 5'd4, m2);
+      cycles(24);
+      read_status("copy_held command", st);
+      if (st[3]) begin
+        note($sformatf("copy_held: migration into pc 4 refused with %0d copy reads outstanding", model.copy_out[4]));
+        model.drop_migration(m2);
+        model.copy_cpl_budget[4] = -1;
+        ended = model.fab_cycle + 20000;
+        while (model.copy_out[4] > 0) begin
+          cycles(20);
+          if (model.fab_cycle > ended)
+            fail("copy_held: held completions did not return");
+        end
+        cycles(40);
+        migrate(pool_region(20, 0), 5'd4, 1, 1, m2);
+      end else begin
+        ended = model.fab_cycle + 400;
+        while (st[13:8] == 0 && model.fab_cycle < ended) begin
+          cycles(10);
+          read_status("copy_held command", st);
+        end
+        if (st[13:8] == 0) begin
+          note($sformatf("copy_held: migration into pc 4 held with %0d copy reads outstanding", model.copy_out[4]));
+          model.copy_cpl_budget[4] = -1;
+        end
+        wait_migration_taken(m2, 0, 20000, "copy_held");
+      end
+
+      // The rest of the completions return once chunk 0 is in flight, with lane requests to the
+      // first chunks
+      wait_chunk0(m2, 4000, "copy_held", start_cycle);
+      note($sformatf("copy_held: migration into pc 4 took its first copy read at cycle %0d, %0d copy reads of pc 4 outstanding",
+                     start_cycle, model.copy_out[4]));
+      copy_held_tail(m2, "copy_held");
+      if (flags_total == errors0)
+        note("copy_held: passed, no lane request reached the new frame of a chunk before its copy writes completed");
+    endtask
+
+    task test_copy_held_fab();
+      ilv_mig          m;
+      ilv_mig          m2;
+      logic [31:0]     st;
+      longint unsigned start_cycle;
+      int              held;
+      int              errors0;
+
+      errors0 = flags_total;
+      clean_start("copy_held_fab");
+      held_migration("copy_held_fab", m, held);
+      note($sformatf("copy_held_fab: region %h retired with %0d copy reads of pc 4 outstanding", m.region, held));
+
+      pulse_reset(1, 0, $urandom_range(7), 4.0 + $urandom_range(4), 0.0, 0.0);
+      wait_ready(600, "copy_held_fab rst_fab_n");
+      read_status("copy_held_fab after the sweep", st);
+      note($sformatf("copy_held_fab: STATUS %h after the sweep, %0d copy requests from before rst_fab_n outstanding",
+                     st, model.pre_outstanding()));
+
+      // A migration into pc 4 must wait for every held completion
+      reg_write(REG_CTRL, 32'h4);
+      reg_write(REG_PACE, 32'h0030_00FF);
+      push_frame(5'd4, 15'h0E03);
+      command_migration(pool_region(20, 0), 5'd4, m2);
+      cycles(300);
+      read_status("copy_held_fab command", st);
+      if (model.pre_outstanding() > 0 && (!st[4] || st[13:8] != 0))
+        flag("copy_held", $sformatf("copy_held_fab: STATUS %h 300 cycles after a migration into pc 4 was commanded, with %0d copy reads from before rst_fab_n outstanding",
+                                    st, model.pre_outstanding()));
+      model.copy_cpl_budget[4] = -1;
+      wait_migration_taken(m2, 0, 20000, "copy_held_fab");
+      wait_chunk0(m2, 4000, "copy_held_fab", start_cycle);
+      note($sformatf("copy_held_fab: the last held completion returned at cycle %0d, the first copy read into pc 4 taken at %0d",
+                     model.pre_last_cpl_fab, start_cycle));
+      if (start_cycle <= model.pre_last_cpl_fab)
+        flag("copy_held", $sformatf("copy_held_fab: the first copy read of the migration into pc 4 was taken at cycle %0d, before the last held completion at %0d",
+                                    start_cycle, model.pre_last_cpl_fab));
+      copy_held_tail(m2, "copy_held_fab");
+      if (flags_total == errors0)
+        note("copy_held_fab: passed, the migration into pc 4 started after the held completions");
+    endtask
+
+    // ---------------------------------------------------------------------
+    // egress_stall: long stalls of every egress port under lane and copy traffic
+    // ---------------------------------------------------------------------
+    // Each controller in turn takes nothing for 150 to 500 cycles, then all four take a request
+    // in one cycle of four. The controller model fails the run on any offered request that is
+    // not one the block was given, such as the macro's read pattern.
+    task test_egress_stall();
+      ilv_mig          m;
+      longint unsigned lane0;
+      longint unsigned copy0;
+      int              lost;
+      int              errors0;
+
+      errors0 = flags_total;
+      clean_start("egress_stall");
+      set_pool(2);
+      reg_write(REG_CTRL, 32'h4);
+      reg_write(REG_PACE, 32'h0030_00FF);
+      push_frame(5'd12, 15'h0F01);
+      migrate(pool_region(3, 0), 5'd12, 1, 1, m);
+      lane0 = model.egress_lane[0] + model.egress_lane[1] + model.egress_lane[2] + model.egress_lane[3];
+      copy0 = model.egress_copy_rd[0] + model.egress_copy_wr[1];
+      traffic(1, 80, 50);
+      for (int i = 0; i < 12; i++) begin
+        model.egr_hold[i % 4] = 1;
+        cycles(150 + $urandom_range(350));
+        model.egr_hold[i % 4] = 0;
+        cycles(50 + $urandom_range(150));
+      end
+      model.egr_ready_pct = 25;
+      cycles(3000);
+      model.egr_ready_pct = 100;
+      drain_lanes(8000, lost);
+      copy_pause();
+      note($sformatf("egress_stall: %0d lane and %0d copy requests taken through the stalls",
+                     model.egress_lane[0] + model.egress_lane[1] + model.egress_lane[2] + model.egress_lane[3] - lane0,
+                     model.egress_copy_rd[0] + model.egress_copy_wr[1] - copy0));
+      if (flags_total == errors0)
+        note("egress_stall: passed, every offered request was one the block had been given");
+    endtask
+
+    // ---------------------------------------------------------------------
+    // cut_write: rst_mc_n with a copy write's request in the egress FIFO and beat 0 on cpwr
+    // ---------------------------------------------------------------------
+    // The first copy write of a chunk waits in the FIFO of controller 2 behind a lane write, and
+    // the NoC holds cpwr_ready low. rst_mc_n then falls, and the burst is finished while it is
+    // low, right after it rises, or after the handshake. Lane writes change every block of the
+    // chunk before it restarts, so cut data that joined a later copy write of the same tag would
+    // put the old contents into the frame. The NoC model joins data and requests by the whole id.
+    task test_cut_write();
+      ilv_mig          m;
+      longint unsigned ended;
+      longint unsigned beats0;
+      int              lost;
+      int              s;
+      int              d;
+      int              c;
+      int              errors0;
+      string           what;
+      string           kinds [3];
+      kinds[0] = "finished while rst_mc_n is low";
+      kinds[1] = "finished as rst_mc_n rises";
+      kinds[2] = "cpwr_ready low past the handshake";
+
+      errors0 = flags_total;
+      clean_start("cut_write");
+      set_pool(1);
+      model.cprd_delay = 30;
+      reg_write(REG_CTRL, 32'h0);
+      reg_write(REG_PACE, 32'h00FF_00FF);
+      push_frame(5'd20, 15'h0B11);
+      migrate(pool_region(4, 0), 5'd20, 1, 1, m);
+      c = 0;
+      for (int i = 0; i < 3; i++) begin
+        what = $sformatf("cut_write, burst %s", kinds[i]);
+        read_ptr(m, s, d);
+        c = d;
+
+        // The chunk's first copy write waits behind one lane write, beat 0 offered
+        lanes_idle();
+        model.cpwr_budget = 0;
+        model.egr_hold[2] = 1;
+        fab_cut_fill(1);
+        cycles(40);
+        reg_write(REG_CTRL, 32'h4);
+        ended = model.fab_cycle + 3000;
+        while (!(model.cpwr_offer && model.cpwr_offer_beat == 0)) begin
+          cycles(1);
+          if (model.fab_cycle > ended)
+            fail($sformatf("%s: no copy write of chunk %0d waits for its burst", what, c));
+        end
+        reg_write(REG_CTRL, 32'h0);
+        note($sformatf("%s: rst_mc_n with the first copy write of chunk %0d in the FIFO of controller 2", what, c));
+
+        beats0 = model.cpwr_beats;
+        fork
+          pulse_reset(0, 1, $urandom_range(7), 0.0, (i == 0) ? 12.0 : 4.0, 0.0);
+          begin
+            if (i == 0) begin
+              @(negedge vif.rst_mc_n);
+              cycles(1);
+              model.cpwr_budget = -1;
+            end else if (i == 1) begin
+              @(posedge vif.rst_mc_n);
+              model.cpwr_budget = -1;
+            end
+          end
+        join
+        model.egr_hold[2] = 0;
+        wait_ready(400, what);
+        if (i == 2) begin
+          cycles(16);
+          model.cpwr_budget = -1;
+        end
+        ended = model.fab_cycle + 400;
+        while (model.cpwr_beats - beats0 < 8) begin
+          cycles(1);
+          if (model.fab_cycle > ended)
+            fail($sformatf("%s: the started burst was not finished (%0d beats)", what, model.cpwr_beats - beats0));
+        end
+        read_ptr(m, s, d);
+        if (s != c || d != c)
+          fail($sformatf("%s: TRACK_PTR shows started %0d, completed %0d after rst_mc_n, %0d and %0d expected", what, s, d, c, c));
+
+        // New contents for every block of the chunk, then the chunk restarts
+        for (int b = 0; b < 16; b++)
+          send(b % 2, {m.region, 9'(c), 4'(b), 8'b0}, 4'd1, 3'd7, 1'b1, 1'b1);
+        wait_sent(2000);
+        drain_lanes(4000, lost);
+        reg_write(REG_CTRL, 32'h4);
+        copy_chunks(m, c + 2, 12000, what);
+        copy_pause();
+      end
+
+      // The frame holds the region's data in every completed chunk
+      drain_lanes(4000, lost);
+      read_ptr(m, s, d);
+      read_back_chunks(m, d);
+      drain_lanes(4000, lost);
+      model.cprd_delay = 40;
+      if (flags_total == errors0)
+        note($sformatf("cut_write: passed, chunks 0 to %0d of the new frame read back the region's data", d - 1));
+    endtask

@@ -562,6 +562,10 @@ module mastic_ilv_tb;
       "fab_beats":    return 30000;
       "fab_epoch":    return 60000;
       "reset_cross":  return 100000;
+      "copy_held":    return 250000;
+      "copy_held_fab": return 250000;
+      "egress_stall": return 40000;
+      "cut_write":    return 60000;
       default:        return 100000;
     endcase
   endfunction
@@ -606,6 +610,10 @@ module mastic_ilv_tb;
         "fab_beats":    bench.test_fab_beats();
         "fab_epoch":    bench.test_fab_epoch();
         "reset_cross":  bench.test_reset_cross();
+        "copy_held":    bench.test_copy_held();
+        "copy_held_fab": bench.test_copy_held_fab();
+        "egress_stall": bench.test_egress_stall();
+        "cut_write":    bench.test_cut_write();
         default:        fail($sformatf("unknown test %s", run_tests[i]));
       endcase
     end
