@@ -76,13 +76,13 @@
       "+test=reset_min,fab_cut +seed=3",
       "+test=reset_cross,reset_phase,fab_beats,fab_epoch +seed=4 +power_on_min +verilator+rand+reset+2",
       "+test=copy_rate +seed=5",
-      "+test=stream_admit +seed=6",
+      "+test=stream_admit,table_refuse +seed=6",
       "+test=copy_reset +seed=7",
       "+test=ahb,flip_read,copy_shuffle,side_full +seed=8",
       "+test=order +seed=9",
       "+test=hash +seed=10",
-      "+test=sampler +seed=11",
-      "+test=stress +seed=12"
+      "+test=sampler,retire_full +seed=11",
+      "+test=stress,chunk_turns +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -56,6 +56,7 @@ package ilv_ref_pkg;
     logic [1:0]  trans;
     logic [31:0] wdata;
     int          tag;
+    longint unsigned issued;
   } ahb_xfer_t;
 
   typedef struct {
@@ -63,6 +64,7 @@ package ilv_ref_pkg;
     bit              err;
     int              waits;
     longint unsigned cycle;
+    longint unsigned issued;
   } ahb_res_t;
 
   typedef struct {
@@ -264,6 +266,14 @@ package ilv_ref_pkg;
     longint unsigned vanished;
     longint unsigned lat_min;
     longint unsigned lat_max;
+
+    // Accept to egress offer of lane requests sent one at a time
+    bit              alone_probe;
+    real             fab_period_ns;
+    realtime         acc_time [2][2048];
+    bit              offer_seen [2][2048];
+    int              offer_ps_max;
+    int              offer_n [2][4];
     longint unsigned rt_sum;
     longint unsigned rt_n;
     longint unsigned rd_out_sum;
@@ -437,6 +447,8 @@ package ilv_ref_pkg;
       rt_n = 0;
       lat_min = 64'hFFFF_FFFF;
       lat_max = 0;
+      alone_probe = 0;
+      fab_period_ns = 0.943;
       rd_out_sum = 0;
       rd_out_n = 0;
       fab_cycle = 0;
@@ -718,12 +730,44 @@ package ilv_ref_pkg;
       end
       pend[lane][slot] = r;
       pend_v[lane][slot] = 1;
+      acc_time[lane][slot] = $realtime;
+      offer_seen[lane][slot] = 0;
       accepted[lane]++;
       accept_window[lane]++;
       if (fab_cycle - accept_last[lane] > accept_gap[lane])
         accept_gap[lane] = fab_cycle - accept_last[lane];
       accept_last[lane] = fab_cycle;
       fab_quiet = 0;
+    endfunction
+
+    function void alone_clear();
+      offer_ps_max = 0;
+      for (int l = 0; l < 2; l++)
+        for (int k = 0; k < 4; k++)
+          offer_n[l][k] = 0;
+    endfunction
+
+    // A lane request newly offered on egress port k at the clk_mc edge at time t
+    function void egress_offer(int k, logic [63:0] r, realtime t, real mc_period_ns);
+      int lane;
+      int slot;
+      int ps;
+      int bound_ps;
+      if (!alone_probe || r[59])
+        return;
+      lane = int'(r[55]);
+      slot = int'(r[54:44]);
+      if (!pend_v[lane][slot] || offer_seen[lane][slot])
+        return;
+      offer_seen[lane][slot] = 1;
+      ps = $rtoi((t - acc_time[lane][slot]) * 1000.0 + 0.5);
+      bound_ps = $rtoi((7.0 * fab_period_ns + 4.0 * mc_period_ns) * 1000.0 + 0.5);
+      offer_n[lane][k]++;
+      if (ps > offer_ps_max)
+        offer_ps_max = ps;
+      if (ps > bound_ps)
+        flag("latency", $sformatf("lane %0d request %h offered on egress %0d %0d ps after its accept, at most %0d ps (7 clk_fab and 4 clk_mc cycles)",
+                                  lane, r, k, ps, bound_ps));
     endfunction
 
     function int pending_count();

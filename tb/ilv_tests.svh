@@ -1894,19 +1894,28 @@
       logic [31:0] st;
       set_pool(2);
 
-      // latency of a request alone: seven stages, the FIFO crossing and the output register
+      // Latency of a request alone, on each lane to every pc. Seven stages to the FIFO write, then
+      // two synchronizer flops, the read and the egress register on clk_mc.
       model.lat_min = 64'hFFFF_FFFF;
       model.lat_max = 0;
-      for (int i = 0; i < 40; i++) begin
-        send(i % 2, unit_addr(pool_region($urandom_range(31), 0), $urandom_range(511), $urandom_range(15), 0, i % 2),
-             4'($urandom_range(1)), 3'd1, 1'b1, 1'b1);
-        wait_sent(100);
-        cycles(40);
-      end
+      model.alone_clear();
+      model.alone_probe = 1;
+      for (int l = 0; l < 2; l++)
+        for (int p = 0; p < 32; p++) begin
+          send(l, unit_addr(pool_region(p, 0), $urandom_range(511), $urandom_range(15), 0, l),
+               4'($urandom_range(1)), 3'd1, 1'b1, 1'b1);
+          wait_sent(100);
+          cycles(40);
+        end
+      model.alone_probe = 0;
       $display("FIGURE latency_min_cycles %0d", model.lat_min);
       $display("FIGURE latency_max_cycles %0d", model.lat_max);
-      if (model.lat_min < 8 || model.lat_max > 22)
-        flag("latency", $sformatf("accept to egress takes %0d to %0d cycles alone, 8 to 22 expected", model.lat_min, model.lat_max));
+      note($sformatf("accept to egress offer at most %0d ps", model.offer_ps_max));
+      for (int l = 0; l < 2; l++)
+        for (int k = 0; k < 4; k++)
+          if (model.offer_n[l][k] != 8)
+            flag("latency", $sformatf("lane %0d to controller %0d: %0d egress offers timed of 8 requests",
+                                      l, k, model.offer_n[l][k]));
 
       for (int it = 0; it < 4; it++) begin
         lanes_idle();
@@ -2335,6 +2344,18 @@
       model.took_cycle[l][slot] = 0;
       send(l, a, cmd, 3'd1, 1'b1, 1'b1);
     endtask
+
+    function string resp_name(bit err);
+      if (err)
+        return "ERROR";
+      return "OKAY";
+    endfunction
+
+    function string cmd_name(bit taken);
+      if (taken)
+        return "accepted";
+      return "refused";
+    endfunction
 
     function bit took(int l, int slot);
       return model.took_cycle[l][slot] != 0;
@@ -3478,4 +3499,291 @@
       model.egr_ready_pct = 100;
       model.cpwr_ready_pct = 100;
       model.cprd_delay = 40;
+    endtask
+
+    // ---------------------------------------------------------------------
+    // Clean start for a directed test that follows others in its run
+    // ---------------------------------------------------------------------
+    task clean_start(input string what);
+      model.egr_ready_pct = 100;
+      model.cpwr_ready_pct = 100;
+      model.cpl_hold = 0;
+      model.ctrl_cap = 48;
+      for (int k = 0; k < 4; k++) begin
+        model.cpl_hold_k[k] = 0;
+        model.egr_hold[k] = 0;
+      end
+      reg_write(REG_CTRL, 32'h0);
+      lanes_idle();
+      drain_all(20000);
+      pulse_reset(1, 0, $urandom_range(7), 5.0, 0.0, 0.0);
+      wait_ready(400, what);
+      drain_all(8000);
+      wait_copy_idle(20000, what);
+      done_known = 0;
+    endtask
+
+    // ---------------------------------------------------------------------
+    // table_refuse: TABLE_DATA writes against a migration being set up or held in their set
+    // ---------------------------------------------------------------------
+    // Posts a TABLE_SEL of (set, way) and a TABLE_DATA write whose address phase follows gap
+    // cycles later, with IDLE transfers between them. The select's own result comes back in sel.
+    task post_select_write(input int command, input logic [7:0] set, input int way, input int gap,
+                           input logic [31:0] value, output ahb_res_t first, output ahb_res_t sel,
+                           output ahb_res_t wr);
+      int       tags [$];
+      ahb_res_t r;
+      ahb_res_t res [$];
+      if (command >= 0)
+        tags.push_back(ahb_post(1, 1, REG_MIG_CMD, 3'd2, 2'b10, 32'(command)));
+      tags.push_back(ahb_post(1, 1, REG_TABLE_SEL, 3'd2, 2'b10, {22'b0, 2'(way), set}));
+      for (int i = 1; i < gap; i++)
+        tags.push_back(ahb_post(1, 0, REG_ID, 3'd2, 2'b00, 0));
+      tags.push_back(ahb_post(1, 1, REG_TABLE_DATA, 3'd2, 2'b10, value));
+      foreach (tags[i]) begin
+        ahb_wait(tags[i], r);
+        res.push_back(r);
+      end
+      first = res[0];
+      sel = res[(command >= 0) ? 1 : 0];
+      wr = res[res.size() - 1];
+      if (wr.issued != sel.issued + longint'(gap) || (command >= 0 && sel.issued != first.issued + 1))
+        fail($sformatf("table_refuse: address phases at cycles %0d, %0d and %0d, not the offsets the case needs",
+                       first.issued, sel.issued, wr.issued));
+      if (first.err || sel.err)
+        fail("table_refuse: MIG_CMD or TABLE_SEL got ERROR");
+    endtask
+
+    task test_table_refuse();
+      ilv_mig      m;
+      logic [7:0]  set;
+      logic [18:0] region;
+      logic [31:0] value;
+      logic [31:0] ways [4];
+      logic [31:0] v;
+      logic [31:0] st;
+      ahb_res_t    cmd;
+      ahb_res_t    sel;
+      ahb_res_t    wr;
+      int          entries;
+      bit          taken;
+      bit          bad;
+
+      clean_start("table_refuse start");
+
+      // Case A. Set S has ways 0, 1 and 3 valid and way 2 free, and region R of S is not mapped.
+      // MIG_CMD of R at X, TABLE_SEL of way 2 of S at X+1, TABLE_DATA write of another region
+      // into that way at X+gap. The write must get ERROR or the command must be refused, since
+      // an accepted command reserves way 2 and its retirement overwrites what the write left.
+      for (int gap = 2; gap <= 5; gap++) begin
+        set = 8'(8'h40 + gap);
+        region = {11'(11'h3A0 + gap), set};
+        for (int w = 0; w < 4; w++)
+          if (w != 2)
+            table_write(int'(set), w, {1'b1, 11'(11'h100 + 4 * gap + w), 5'(8 + w), 15'(15'h0C00 + 4 * gap + w)}, 0);
+        push_frame(5'(16 + gap), 15'(15'h0D00 + gap));
+        reg_write(REG_MIG_REGION, {13'b0, region});
+        reg_read(REG_STATUS, st);
+        entries = int'(st[13:8]);
+        m = model.add_migration(region, 5'd0, 0);
+        value = {1'b1, 11'(11'h200 + gap), 5'd12, 15'(15'h0E00 + gap)};
+        post_select_write(0, set, 2, gap - 1, value, cmd, sel, wr);
+        cycles(24);
+        reg_read(REG_STATUS, st);
+        taken = !st[3];
+        if (int'(st[13:8]) != entries + int'(taken))
+          fail($sformatf("table_refuse: STATUS %h, %0d entries in use before the command", st, entries));
+        bad = !wr.err && taken;
+        note($sformatf("table_refuse: case A, TABLE_DATA write at X+%0d: %s after %0d wait states, MIG_CMD %s: %s",
+                       gap, resp_name(wr.err), wr.waits, cmd_name(taken), bad ? "FAIL" : "pass"));
+        if (bad)
+          flag("table_refuse", $sformatf("case A at X+%0d: TABLE_DATA write of way 2 of set %h got OKAY and the MIG_CMD of region %h was accepted with way 2 the only free way",
+                                         gap, set, region));
+        if (taken) begin
+          m.state = 1;
+          find_entry(m);
+          model.take_frame(m);
+        end else
+          model.drop_migration(m);
+        if (!wr.err) begin
+          model.tbl[set][2] = value;
+          model.forget_set(set);
+        end
+        table_read(int'(set), 2, v);
+        if (v != model.tbl[set][2])
+          flag("table_refuse", $sformatf("case A at X+%0d: way 2 of set %h reads %h after a TABLE_DATA write with %s, expected %h",
+                                         gap, set, v, resp_name(wr.err), model.tbl[set][2]));
+      end
+
+      // Case B. Region R of set S is migrating (CTRL.copy 0, so it stays). TABLE_SEL of way w of S
+      // at t with another set selected before, TABLE_DATA write at t+gap: ERROR in every case.
+      set = 8'h46;
+      region = {11'h3B6, set};
+      push_frame(5'd22, 15'h0D10);
+      migrate(region, 5'd22, 1, 1, m);
+      for (int w = 0; w < 4; w++)
+        table_read(int'(set), w, ways[w]);
+      for (int gap = 1; gap <= 3; gap++) begin
+        reg_write(REG_TABLE_SEL, 32'h0000_0010);
+        value = {1'b1, 11'(11'h300 + gap), 5'd13, 15'(15'h0E10 + gap)};
+        post_select_write(-1, set, gap, gap, value, cmd, sel, wr);
+        note($sformatf("table_refuse: case B, TABLE_DATA write at t+%0d into way %0d of set %h held by entry %0d: %s after %0d wait states: %s",
+                       gap, gap, set, m.entry, resp_name(wr.err), wr.waits, wr.err ? "pass" : "FAIL"));
+        if (!wr.err) begin
+          flag("table_refuse", $sformatf("case B at t+%0d: TABLE_DATA write into way %0d of set %h got OKAY while tracker entry %0d holds region %h",
+                                         gap, gap, set, m.entry, region));
+          model.tbl[set][gap] = value;
+          model.forget_set(set);
+        end
+        table_read(int'(set), gap, v);
+        if (v != model.tbl[set][gap])
+          flag("table_refuse", $sformatf("case B at t+%0d: way %0d of set %h reads %h, expected %h",
+                                         gap, gap, set, v, model.tbl[set][gap]));
+      end
+    endtask
+
+    // ---------------------------------------------------------------------
+    // chunk_turns: chunk starts go round four migrations copying at once
+    // ---------------------------------------------------------------------
+    // Four migrations out of controller 0 into pcs of three other controllers, every controller
+    // always ready, PACE 0x003000FF. With starts in turn each entry completes about a quarter of
+    // the chunks. An entry may lag its turn by the up to seven chunks it has in flight, which is
+    // about 3 % of the some 230 chunks of the window, so each entry must complete at least 15 %
+    // of the chunks of all four. An order that passes entries over gives some of them about 5 %.
+    task test_chunk_turns();
+      ilv_mig     m [4];
+      logic [4:0] dst [4];
+      int         s [4];
+      int         d [4];
+      int         total;
+      bit         low;
+
+      clean_start("chunk_turns start");
+      reg_write(REG_PACE, 32'h0030_00FF);
+      model.cprd_delay = 40;
+      dst = '{5'd10, 5'd18, 5'd26, 5'd14};
+      for (int i = 0; i < 4; i++) begin
+        push_frame(dst[i], 15'(15'h0F01 + i));
+        migrate(pool_region(i, 0), dst[i], 1, 1, m[i]);
+      end
+      reg_write(REG_CTRL, 32'h4);
+      cycles(30000);
+      total = 0;
+      for (int i = 0; i < 4; i++) begin
+        read_ptr(m[i], s[i], d[i]);
+        total += d[i];
+      end
+      reg_write(REG_CTRL, 32'h0);
+      low = 0;
+      for (int i = 0; i < 4; i++)
+        if (100 * d[i] < 15 * total)
+          low = 1;
+      note($sformatf("chunk_turns: chunks completed by entries %0d, %0d, %0d and %0d: %0d, %0d, %0d and %0d of %0d (started %0d, %0d, %0d, %0d): %s",
+                     m[0].entry, m[1].entry, m[2].entry, m[3].entry, d[0], d[1], d[2], d[3], total,
+                     s[0], s[1], s[2], s[3], (low || total < 100) ? "FAIL" : "pass"));
+      if (total < 100)
+        flag("chunk_turns", $sformatf("only %0d chunks completed by four migrations in 30,000 cycles", total));
+      for (int i = 0; i < 4; i++)
+        if (100 * d[i] < 15 * total)
+          flag("chunk_turns", $sformatf("tracker entry %0d completed %0d of %0d chunks, less than 15 %% with four entries ready",
+                                        m[i].entry, d[i], total));
+    endtask
+
+    // ---------------------------------------------------------------------
+    // retire_full: a re-migration retires with the free-frame list full and every entry taken
+    // ---------------------------------------------------------------------
+    task test_retire_full();
+      ilv_mig      m0;
+      ilv_mig      m;
+      logic [18:0] r0;
+      logic [31:0] st;
+      logic [31:0] v;
+      logic [4:0]  dst;
+      place_t      p;
+      int          s;
+      int          d;
+      int          n;
+
+      clean_start("retire_full start");
+      reg_write(REG_PACE, 32'h0030_00FF);
+      model.cprd_delay = 40;
+
+      // Region R0 mapped to pc 24, then re-migrated to pc 16 in entry 0
+      r0 = {11'h5C3, 8'h21};
+      map_region(r0, 0, 5'd24, 15'h1001);
+      push_frame(5'd16, 15'h1002);
+      migrate(r0, 5'd16, 1, 1, m0);
+      if (!m0.remig || m0.entry != 0)
+        fail($sformatf("retire_full: region %h in entry %0d, re-migration %0d; entry 0 and a re-migration needed",
+                       r0, m0.entry, m0.remig));
+
+      // Copy until the last copy read is out, then hold the copy-write completions of controller 2
+      reg_write(REG_CTRL, 32'h4);
+      n = 0;
+      while (m0.rd_mask[511] != 16'hFFFF) begin
+        cycles(1);
+        n++;
+        if (n > 120000)
+          fail("retire_full: the copy reads of chunk 511 did not all leave within 120,000 cycles");
+      end
+      model.cpl_hold_k[2] = 1;
+      reg_write(REG_CTRL, 32'h0);
+      read_ptr(m0, s, d);
+      if (s != 512 || d >= 512)
+        fail($sformatf("retire_full: started %0d and completed %0d after the last copy read", s, d));
+
+      // Entries 1 to 15 out of controller 0 into controllers 1 and 2
+      for (int i = 0; i < 15; i++) begin
+        dst = (i < 8) ? 5'(8 + i) : 5'(9 + i);
+        push_frame(dst, 15'(15'h1010 + i));
+        migrate(pool_region(i % 8, 1 + i / 8), dst, 1, 1, m);
+      end
+      reg_read(REG_STATUS, st);
+      if (st[13:8] != 6'd16 || st[23:16] != 8'd0)
+        fail($sformatf("retire_full: STATUS %h, 16 entries in use and an empty list expected", st));
+
+      // Fill the list. A push may be refused to keep room for the old frame, which is allowed.
+      for (int i = 0; i < 64 && int'(st[23:16]) < 64; i++) begin
+        reg_write(REG_FRAME_PUSH, {11'b0, 5'(25 + i % 7), 1'b0, 15'(15'h1100 + i)});
+        reg_read(REG_STATUS, st);
+        if (st[3]) begin
+          note($sformatf("retire_full: FRAME_PUSH refused with %0d frames in the list", st[23:16]));
+          break;
+        end
+        p.pc = 5'(25 + i % 7);
+        p.remap = 1;
+        p.frame = 15'(15'h1100 + i);
+        model.free_list.push_back(p);
+      end
+      note($sformatf("retire_full: %0d frames in the list, 16 entries in use, completions released", st[23:16]));
+
+      // Release the completions: entry 0 must retire and DONE move
+      model.cpl_hold_k[2] = 0;
+      n = 0;
+      reg_read(REG_DONE, v);
+      while (v[15:0] == 0 && n < 10000) begin
+        cycles(50);
+        n += 50;
+        reg_read(REG_DONE, v);
+      end
+      if (v[15:0] == 0) begin
+        reg_write(REG_TRACK_SEL, 32'h0);
+        reg_read(REG_TRACK_INFO, v);
+        read_ptr(m0, s, d);
+        reg_read(REG_STATUS, st);
+        note($sformatf("retire_full: DONE still 0 %0d cycles after the release, entry 0 TRACK_INFO %h, completed %0d, STATUS %h: FAIL",
+                       n, v, d, st));
+        flag("retire_full", $sformatf("re-migration of region %h did not retire within %0d cycles with the free-frame list full and every tracker entry taken",
+                                      r0, n));
+        return;
+      end
+      poll_retire();
+      reg_read(REG_STATUS, st);
+      if (st[13:8] != 6'd15)
+        flag("retire_full", $sformatf("STATUS %h after the retirement, 15 entries in use expected", st));
+
+      // The block goes on: entry 0 takes a new command
+      migrate(pool_region(0, 3), 5'd25, 1, 1, m);
+      note($sformatf("retire_full: retired after %0d cycles, DONE %0d, a new migration took entry %0d: pass",
+                     n, v[15:0], m.entry));
     endtask

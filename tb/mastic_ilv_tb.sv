@@ -128,6 +128,7 @@ module mastic_ilv_tb;
     if (!$value$plusargs("period_ns=%f", fab_period))
       fab_period = 0.943;
     mc_period = 1.25;
+    model.fab_period_ns = fab_period;
     tb_if.fab_period = fab_period;
     tb_if.mc_period = mc_period;
     fab_hi_ps = $rtoi(fab_period * 1000.0 + 0.5) / 2;
@@ -347,6 +348,27 @@ module mastic_ilv_tb;
     check_mc_gate();
   end
 
+  // New offers on the egress ports, timed at the clk_mc edge that raised them
+  logic [3:0]   offer_held;
+
+  initial offer_held = 0;
+
+  always @(posedge clk_mc) begin
+    logic [3:0]  taken;
+    logic [3:0]  v;
+    logic [63:0] r [4];
+    realtime     edge_time;
+    edge_time = $realtime;
+    taken = egr_ready & {egr3_valid, egr2_valid, egr1_valid, egr0_valid};
+    #1ps;
+    v = {egr3_valid, egr2_valid, egr1_valid, egr0_valid};
+    r = '{egr0_req, egr1_req, egr2_req, egr3_req};
+    for (int k = 0; k < 4; k++)
+      if (rst_mc_n && v[k] === 1'b1 && (!offer_held[k] || taken[k]))
+        model.egress_offer(k, r[k], edge_time, mc_period);
+    offer_held = v & {4{rst_mc_n}};
+  end
+
   // ---------------------------------------------------------------------
   // AHB master, a second slave and the bus multiplexer
   // ---------------------------------------------------------------------
@@ -386,6 +408,7 @@ module mastic_ilv_tb;
         r.err = dp.to_dut ? ahb_hresp : 1'b0;
         r.waits = dp_waits;
         r.cycle = model.fab_cycle;
+        r.issued = dp.issued;
         model.ahb_res[dp.tag] = r;
         dp_on = 0;
       end
@@ -405,12 +428,14 @@ module mastic_ilv_tb;
           r.err = 0;
           r.waits = 0;
           r.cycle = model.fab_cycle;
+          r.issued = ap.issued;
           model.ahb_res[ap.tag] = r;
         end
       end
       ap_on = 0;
       if (model.ahb_q.size() > 0) begin
         ap = model.ahb_q.pop_front();
+        ap.issued = model.fab_cycle;
         ap_on = 1;
         ahb_hsel <= ap.to_dut;
         dsel <= !ap.to_dut;
@@ -562,6 +587,9 @@ module mastic_ilv_tb;
       "fab_beats":    return 30000;
       "fab_epoch":    return 60000;
       "reset_cross":  return 100000;
+      "table_refuse": return 40000;
+      "chunk_turns":  return 60000;
+      "retire_full":  return 160000;
       default:        return 100000;
     endcase
   endfunction
@@ -606,6 +634,9 @@ module mastic_ilv_tb;
         "fab_beats":    bench.test_fab_beats();
         "fab_epoch":    bench.test_fab_epoch();
         "reset_cross":  bench.test_reset_cross();
+        "table_refuse": bench.test_table_refuse();
+        "chunk_turns":  bench.test_chunk_turns();
+        "retire_full":  bench.test_retire_full();
         default:        fail($sformatf("unknown test %s", run_tests[i]));
       endcase
     end
@@ -647,3 +678,4 @@ module mastic_ilv_tb;
   end
 
 endmodule
+
