@@ -267,11 +267,14 @@ package ilv_ref_pkg;
     longint unsigned lat_min;
     longint unsigned lat_max;
 
-    // Accept to egress offer of lane requests sent one at a time
+    // Accept to egress FIFO write and to egress offer of lane requests sent one at a time
     bit              alone_probe;
     real             fab_period_ns;
     realtime         acc_time [2][2048];
+    bit              write_seen [2][2048];
     bit              offer_seen [2][2048];
+    int              fifo_write_max;
+    int              fifo_write_n [2][4];
     int              offer_ps_max;
     int              offer_n [2][4];
     longint unsigned rt_sum;
@@ -731,6 +734,7 @@ package ilv_ref_pkg;
       pend[lane][slot] = r;
       pend_v[lane][slot] = 1;
       acc_time[lane][slot] = $realtime;
+      write_seen[lane][slot] = 0;
       offer_seen[lane][slot] = 0;
       accepted[lane]++;
       accept_window[lane]++;
@@ -741,10 +745,36 @@ package ilv_ref_pkg;
     endfunction
 
     function void alone_clear();
+      fifo_write_max = 0;
       offer_ps_max = 0;
       for (int l = 0; l < 2; l++)
-        for (int k = 0; k < 4; k++)
+        for (int k = 0; k < 4; k++) begin
+          fifo_write_n[l][k] = 0;
           offer_n[l][k] = 0;
+        end
+    endfunction
+
+    // A word written into an egress FIFO macro, seen at its write port at the edge that writes it
+    function void fifo_write(logic [63:0] w);
+      int lane;
+      int slot;
+      int k;
+      int n;
+      if (!alone_probe || w[59])
+        return;
+      lane = int'(w[55]);
+      slot = int'(w[54:44]);
+      if (!pend_v[lane][slot] || write_seen[lane][slot])
+        return;
+      write_seen[lane][slot] = 1;
+      k = int'(pend[lane][slot].place_acc.pc[4:3]);
+      n = $rtoi(($realtime - acc_time[lane][slot]) / fab_period_ns + 0.5);
+      fifo_write_n[lane][k]++;
+      if (n > fifo_write_max)
+        fifo_write_max = n;
+      if (n > 7)
+        flag("fifo_write_latency", $sformatf("lane %0d request %h to controller %0d written into its egress FIFO %0d cycles after its accept, at most 7 allowed",
+                                             lane, w, k, n));
     endfunction
 
     // A lane request newly offered on egress port k at the clk_mc edge at time t

@@ -1910,12 +1910,14 @@
       model.alone_probe = 0;
       $display("FIGURE latency_min_cycles %0d", model.lat_min);
       $display("FIGURE latency_max_cycles %0d", model.lat_max);
-      note($sformatf("accept to egress offer at most %0d ps", model.offer_ps_max));
+      $display("FIGURE accept_to_fifo_write_cycles %0d", model.fifo_write_max);
+      note($sformatf("accept to FIFO write at most %0d cycles, accept to egress offer at most %0d ps",
+                     model.fifo_write_max, model.offer_ps_max));
       for (int l = 0; l < 2; l++)
         for (int k = 0; k < 4; k++)
-          if (model.offer_n[l][k] != 8)
-            flag("latency", $sformatf("lane %0d to controller %0d: %0d egress offers timed of 8 requests",
-                                      l, k, model.offer_n[l][k]));
+          if (model.fifo_write_n[l][k] != 8 || model.offer_n[l][k] != 8)
+            flag("latency", $sformatf("lane %0d to controller %0d: %0d FIFO writes and %0d egress offers timed of 8 requests",
+                                      l, k, model.fifo_write_n[l][k], model.offer_n[l][k]));
 
       for (int it = 0; it < 4; it++) begin
         lanes_idle();

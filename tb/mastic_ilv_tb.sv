@@ -679,3 +679,24 @@ module mastic_ilv_tb;
 
 endmodule
 
+// Write port of each egress FIFO macro. The accept-to-FIFO-write requirement is stated at the
+// FIFO write, which no port shows, so the bench watches the write enable and data at the macro's
+// pins. A bind to the macro keeps this one internal probe valid on the netlists as well, where the
+// macro and its pin names remain.
+module ilv_fifo_write_probe (
+  input logic        wclk,
+  input logic        wen_in,
+  input logic [63:0] wdata_in
+);
+  import ilv_ref_pkg::*;
+
+  always @(posedge wclk)
+    if (wen_in === 1'b1 && model != null)
+      model.fifo_write(wdata_in);
+endmodule
+
+bind fakeregfile_64x64 ilv_fifo_write_probe u_write_probe (
+  .wclk     (wclk),
+  .wen_in   (wen_in),
+  .wdata_in (wdata_in)
+);
