@@ -1073,10 +1073,12 @@ The top-level bench covers 99.8 % of the RTL's lines and 99.0 % of its
 branches, but some behaviours are not checked, and a few of its checks depend
 on timing:
 
-- The line share of each migration in the copy buffer and the round-robin
-  order of chunk starts between migrations are not checked. With three
-  migrations at once, a bench run outside the regression (copy_shuffle with
-  seed 22) read 0.983 copy beats a cycle, and a migration started beside two
+- The line share of each migration in the copy buffer is not checked. The
+  round-robin order of chunk starts is checked by ``test=chunk_turns``, in
+  which each of four migrations copying at once must complete at least 15 %
+  of the chunks (it fails on the current RTL). With three migrations at
+  once, a bench run outside the regression (copy_shuffle with seed 22) read
+  0.983 copy beats a cycle, and a migration started beside two
   running ones kept four chunks started and none completed for at least 1,000
   cycles. The cause was not found, and copy_shuffle measures exactly two
   migrations.

@@ -267,16 +267,15 @@ package ilv_ref_pkg;
     longint unsigned lat_min;
     longint unsigned lat_max;
 
-    // Accept to egress FIFO write and to egress offer of lane requests sent one at a time
+    // Accept to egress offer and to FIFO write of lane requests sent one at a time
     bit              alone_probe;
     real             fab_period_ns;
     realtime         acc_time [2][2048];
-    bit              write_seen [2][2048];
     bit              offer_seen [2][2048];
-    int              fifo_write_max;
-    int              fifo_write_n [2][4];
     int              offer_ps_max;
     int              offer_n [2][4];
+    int              fifo_write_max;
+    int              fifo_write_n [2][4];
     longint unsigned rt_sum;
     longint unsigned rt_n;
     longint unsigned rd_out_sum;
@@ -734,7 +733,6 @@ package ilv_ref_pkg;
       pend[lane][slot] = r;
       pend_v[lane][slot] = 1;
       acc_time[lane][slot] = $realtime;
-      write_seen[lane][slot] = 0;
       offer_seen[lane][slot] = 0;
       accepted[lane]++;
       accept_window[lane]++;
@@ -745,36 +743,13 @@ package ilv_ref_pkg;
     endfunction
 
     function void alone_clear();
-      fifo_write_max = 0;
       offer_ps_max = 0;
+      fifo_write_max = 0;
       for (int l = 0; l < 2; l++)
         for (int k = 0; k < 4; k++) begin
-          fifo_write_n[l][k] = 0;
           offer_n[l][k] = 0;
+          fifo_write_n[l][k] = 0;
         end
-    endfunction
-
-    // A word written into an egress FIFO macro, seen at its write port at the edge that writes it
-    function void fifo_write(logic [63:0] w);
-      int lane;
-      int slot;
-      int k;
-      int n;
-      if (!alone_probe || w[59])
-        return;
-      lane = int'(w[55]);
-      slot = int'(w[54:44]);
-      if (!pend_v[lane][slot] || write_seen[lane][slot])
-        return;
-      write_seen[lane][slot] = 1;
-      k = int'(pend[lane][slot].place_acc.pc[4:3]);
-      n = $rtoi(($realtime - acc_time[lane][slot]) / fab_period_ns + 0.5);
-      fifo_write_n[lane][k]++;
-      if (n > fifo_write_max)
-        fifo_write_max = n;
-      if (n > 7)
-        flag("fifo_write_latency", $sformatf("lane %0d request %h to controller %0d written into its egress FIFO %0d cycles after its accept, at most 7 allowed",
-                                             lane, w, k, n));
     endfunction
 
     // A lane request newly offered on egress port k at the clk_mc edge at time t
@@ -798,6 +773,30 @@ package ilv_ref_pkg;
       if (ps > bound_ps)
         flag("latency", $sformatf("lane %0d request %h offered on egress %0d %0d ps after its accept, at most %0d ps (7 clk_fab and 4 clk_mc cycles)",
                                   lane, r, k, ps, bound_ps));
+      if (6.0 * mc_period_ns < fab_period_ns)
+        fifo_write(lane, k, r, t - acc_time[lane][slot], mc_period_ns);
+    endfunction
+
+    // Accept to FIFO write, found from the offer. The write is on a clk_fab edge, a whole number
+    // of cycles after the accept. The memory side then takes two synchronizer flops, the read and
+    // the egress register, four clk_mc edges. With clk_mc at least six times faster than clk_fab
+    // this ends inside the clk_fab cycle after the write, so the write count is the number of
+    // whole clk_fab cycles to the offer. A remainder above six clk_mc cycles breaks that
+    // assumption and fails. A memory side longer than a clk_fab cycle can only raise the count.
+    function void fifo_write(int lane, int k, logic [63:0] r, realtime delay, real mc_period_ns);
+      int  n;
+      real rest;
+      n = $rtoi($floor(delay / fab_period_ns));
+      rest = delay - n * fab_period_ns;
+      fifo_write_n[lane][k]++;
+      if (n > fifo_write_max)
+        fifo_write_max = n;
+      if (rest > 6.0 * mc_period_ns)
+        flag("fifo_write_latency", $sformatf("lane %0d request %h offered on egress %0d %.3f ns after the clk_fab edge %0d cycles after its accept, more than six clk_mc cycles, so the FIFO write is not timed",
+                                             lane, r, k, rest, n));
+      if (n > 7)
+        flag("fifo_write_latency", $sformatf("lane %0d request %h to controller %0d written into its egress FIFO %0d cycles after its accept, at most 7 allowed",
+                                             lane, r, k, n));
     endfunction
 
     function int pending_count();

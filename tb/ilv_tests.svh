@@ -1886,18 +1886,8 @@
       drain_lanes(6000, lost);
     endtask
 
-    // ---------------------------------------------------------------------
-    // hash: programmed masks and every descriptor field, then the copy-start wait and copies from every pc
-    // ---------------------------------------------------------------------
-    task test_hash();
-      ilv_mig m;
-      logic [31:0] st;
-      set_pool(2);
-
-      // Latency of a request alone, on each lane to every pc. Seven stages to the FIFO write, then
-      // two synchronizer flops, the read and the egress register on clk_mc.
-      model.lat_min = 64'hFFFF_FFFF;
-      model.lat_max = 0;
+    // One request alone on each lane to each of the 32 pcs, each offer timed
+    task alone_pass();
       model.alone_clear();
       model.alone_probe = 1;
       for (int l = 0; l < 2; l++)
@@ -1908,16 +1898,45 @@
           cycles(40);
         end
       model.alone_probe = 0;
-      $display("FIGURE latency_min_cycles %0d", model.lat_min);
-      $display("FIGURE latency_max_cycles %0d", model.lat_max);
-      $display("FIGURE accept_to_fifo_write_cycles %0d", model.fifo_write_max);
-      note($sformatf("accept to FIFO write at most %0d cycles, accept to egress offer at most %0d ps",
-                     model.fifo_write_max, model.offer_ps_max));
       for (int l = 0; l < 2; l++)
         for (int k = 0; k < 4; k++)
-          if (model.fifo_write_n[l][k] != 8 || model.offer_n[l][k] != 8)
-            flag("latency", $sformatf("lane %0d to controller %0d: %0d FIFO writes and %0d egress offers timed of 8 requests",
-                                      l, k, model.fifo_write_n[l][k], model.offer_n[l][k]));
+          if (model.offer_n[l][k] != 8)
+            flag("latency", $sformatf("lane %0d to controller %0d: %0d egress offers timed of 8 requests",
+                                      l, k, model.offer_n[l][k]));
+    endtask
+
+    // ---------------------------------------------------------------------
+    // hash: programmed masks and every descriptor field, then the copy-start wait and copies from every pc
+    // ---------------------------------------------------------------------
+    task test_hash();
+      ilv_mig m;
+      logic [31:0] st;
+      set_pool(2);
+
+      // Latency of a request alone, on each lane to every pc, at the rated clocks
+      model.lat_min = 64'hFFFF_FFFF;
+      model.lat_max = 0;
+      alone_pass();
+      $display("FIGURE latency_min_cycles %0d", model.lat_min);
+      $display("FIGURE latency_max_cycles %0d", model.lat_max);
+      note($sformatf("accept to egress offer at most %0d ps", model.offer_ps_max));
+
+      // Again with clk_mc at 0.1 ns, which times the FIFO write from the egress offer
+      begin
+        real rated_mc;
+        rated_mc = vif.mc_period;
+        vif.mc_period = 0.1;
+        cycles(4);
+        alone_pass();
+        vif.mc_period = rated_mc;
+        cycles(4);
+      end
+      $display("FIGURE accept_to_fifo_write_cycles %0d", model.fifo_write_max);
+      for (int l = 0; l < 2; l++)
+        for (int k = 0; k < 4; k++)
+          if (model.fifo_write_n[l][k] != 8)
+            flag("fifo_write_latency", $sformatf("lane %0d to controller %0d: %0d FIFO writes timed of 8 requests",
+                                                 l, k, model.fifo_write_n[l][k]));
 
       for (int it = 0; it < 4; it++) begin
         lanes_idle();

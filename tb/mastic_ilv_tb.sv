@@ -199,9 +199,9 @@ module mastic_ilv_tb;
     forever begin
       clk_mc = 1;
       last_mc_rise = $realtime;
-      #0.625;
+      #(tb_if.mc_period / 2.0);
       clk_mc = 0;
-      #0.625;
+      #(tb_if.mc_period / 2.0);
     end
   end
 
@@ -365,7 +365,7 @@ module mastic_ilv_tb;
     r = '{egr0_req, egr1_req, egr2_req, egr3_req};
     for (int k = 0; k < 4; k++)
       if (rst_mc_n && v[k] === 1'b1 && (!offer_held[k] || taken[k]))
-        model.egress_offer(k, r[k], edge_time, mc_period);
+        model.egress_offer(k, r[k], edge_time, tb_if.mc_period);
     offer_held = v & {4{rst_mc_n}};
   end
 
@@ -679,24 +679,3 @@ module mastic_ilv_tb;
 
 endmodule
 
-// Write port of each egress FIFO macro. The accept-to-FIFO-write requirement is stated at the
-// FIFO write, which no port shows, so the bench watches the write enable and data at the macro's
-// pins. A bind to the macro keeps this one internal probe valid on the netlists as well, where the
-// macro and its pin names remain.
-module ilv_fifo_write_probe (
-  input logic        wclk,
-  input logic        wen_in,
-  input logic [63:0] wdata_in
-);
-  import ilv_ref_pkg::*;
-
-  always @(posedge wclk)
-    if (wen_in === 1'b1 && model != null)
-      model.fifo_write(wdata_in);
-endmodule
-
-bind fakeregfile_64x64 ilv_fifo_write_probe u_write_probe (
-  .wclk     (wclk),
-  .wen_in   (wen_in),
-  .wdata_in (wdata_in)
-);
