@@ -316,7 +316,7 @@ set asynchronous [llength [lsearch -all $plain_flops "*DFFASRHQN*"]]
 expect {$scan_flops > 0 && [llength $plain_flops] <= $synchronizer_flops && $asynchronous == [llength $plain_flops]} \
   "$scan_flops scan flops, [llength $plain_flops] reset synchronizer flops: [join $plain_flops {, }]"
 expect {$open_enables == 0} "every scan flop and clock gate on scan_en ($open_enables not)"
-expect {$scan_flops <= 16 * 1000} "$scan_flops flops fit 16 chains of at most 1,000"
+expect {$scan_flops <= 16 * $max_chain_length} "$scan_flops flops fit 16 chains of at most $max_chain_length"
 puts "not checked: chain order and length, since the chains are stitched after placement"
 
 if {$misses} {

@@ -89,11 +89,11 @@ set max_insertion_ps 350
 set max_insertion_difference_ps 30
 
 # scan chains, by the clock tree that each domain's flops hang on
-# The copy engine's hold pool and the lanes' side buffers took the flops to
-# 15,735, which in 14 clk_fab chains gave 1,076 a chain. With 15 the clk_fab
-# chains hold 1,004 or 1,005, about the plan's 1,000, and clk_mc's one chain 670.
+# About 16,030 scan flops: 15 clk_fab chains of about 1,006, near the plan's
+# 1,000, and clk_mc's one chain of about 940. Chains never cross domains, so
+# the clk_mc chain cannot take clk_fab flops to even them out.
 set scan_domains {fab_clk {0 14} mc_clk {15 15}}
-set max_chain_length 1005
+set max_chain_length 1010
 set scan_band_height 12.0
 set scan_port_buffer BUFx2_ASAP7_75t_L
 
