@@ -223,19 +223,31 @@ package ilv_bench_pkg;
       model.alias_place[int'(region)] = p;
     endtask
 
-    task push_frame(input logic [4:0] pc, input logic [14:0] frame);
+    // A push is refused once the list and the places kept for re-migrations number 64
+    task try_push_frame(input logic [4:0] pc, input logic [14:0] frame, output bit refused);
       place_t p;
       logic [31:0] st;
+      bit expect_refused;
+      expect_refused = model.push_refused();
       reg_write(REG_FRAME_PUSH, {11'b0, pc, 1'b0, frame});
-      p.pc = pc;
-      p.remap = 1;
-      p.frame = frame;
-      model.free_list.push_back(p);
       reg_read(REG_STATUS, st);
-      if (st[3])
-        fail($sformatf("FRAME_PUSH of pc %0d frame %h refused", pc, frame));
+      refused = st[3];
+      if (refused != expect_refused)
+        fail($sformatf("FRAME_PUSH of pc %0d frame %h: refused %0d, expected %0d with %0d frames listed and %0d re-migrations in progress",
+                       pc, frame, refused, expect_refused, model.free_frames(), model.remigs_in_progress()));
+      if (!refused) begin
+        p.pc = pc;
+        p.remap = 1;
+        p.frame = frame;
+        model.free_list.push_back(p);
+      end
       if (int'(st[23:16]) != model.free_frames())
         fail($sformatf("STATUS free frames %0d, expected %0d", st[23:16], model.free_frames()));
+    endtask
+
+    task push_frame(input logic [4:0] pc, input logic [14:0] frame);
+      bit refused;
+      try_push_frame(pc, frame, refused);
     endtask
 
     // Commanded migration; returns the bench's record or null when refused
@@ -312,7 +324,9 @@ package ilv_bench_pkg;
       reg_write(REG_MIG_REGION, {13'b0, region});
       model.fab_quiet = 0;
       reg_write(REG_MIG_CMD, {use_target, 26'b0, target});
-      cycles(24);
+      // The controller scans the free-frame list one frame a cycle. A command with 64 frames
+      // listed was seen to take 81 cycles, so a list of more than four frames adds its length.
+      cycles(model.free_list.size() > 4 ? 28 + model.free_list.size() : 24);
       reg_read(REG_STATUS, st);
       if (st[3] == expect_ok)
         fail($sformatf("migration of region %h to pc %0d: refused %0d, expected %0d", region, target, st[3], !expect_ok));

@@ -87,6 +87,8 @@ module ilv_ctrl_model (
   int unsigned     burst_epoch_gen;
   bit              offer_seen;
   int unsigned     offer_gen;
+  bit              offer_epoch_known;
+  bit              offer_epoch;
   logic [7:0][31:0] burst_tok;
   bit              cpwr_prev_wait;
   logic [11:0]     cpwr_prev_id;
@@ -116,6 +118,8 @@ module ilv_ctrl_model (
     burst_gen = 0;
     offer_seen = 0;
     offer_gen = 0;
+    offer_epoch_known = 0;
+    offer_epoch = 0;
     burst_id = 0;
     burst_pc = 0;
     burst_beat = 0;
@@ -205,6 +209,7 @@ module ilv_ctrl_model (
     model.lost_held += drop_jobs();
     for (int p = 0; p < 32; p++)
       model.copy_out[p] = 0;
+    model.live_clear();
     model.on_mc_reset();
     age_wr_data();
     for (int l = 0; l < 16; l++)
@@ -257,6 +262,7 @@ module ilv_ctrl_model (
     model.on_fab_reset();
     for (int p = 0; p < 32; p++)
       model.copy_out[p] = 0;
+    model.live_clear();
     clear_wr_data();
     rd_beats.delete();
     mem.delete();
@@ -328,8 +334,12 @@ module ilv_ctrl_model (
             j.cut = (j.t.kind == TAKE_COPY_WRITE);
             make_stale(j);
           end
-          if (j.counted)
+          if (j.counted) begin
             model.copy_out[t.gpc]++;
+            model.copy_out_add(j.t.mig, int'(t.gpc), 1);
+          end
+          if (!j.stale)
+            model.live_add(int'(t.gpc), j.counted, 1);
           svc[t.gpc].push_back(j);
           jobs[k]++;
         end
@@ -373,8 +383,12 @@ module ilv_ctrl_model (
           if (cplq[p][0].t.kind == TAKE_COPY_WRITE)
             model.copy_write_completed(cplq[p][0].t.mig, cplq[p][0].t.block);
           model.completions++;
-          if (cplq[p][0].counted)
+          if (cplq[p][0].counted) begin
             model.copy_out[p]--;
+            model.copy_out_add(cplq[p][0].t.mig, p, -1);
+          end
+          if (!cplq[p][0].stale)
+            model.live_add(p, cplq[p][0].counted, -1);
           if (cplq[p][0].pre)
             model.pre_copy_done();
           if (model.copy_cpl_budget[p] > 0 &&
@@ -659,6 +673,8 @@ module ilv_ctrl_model (
     if (rst_fab_n && cpwr_valid && cpwr_beat == 0 && !burst_on && !offer_seen) begin
       offer_seen = 1;
       offer_gen = (model.mc_settled || model.mc_gen == 0) ? model.mc_gen : model.mc_gen - 1;
+      offer_epoch_known = model.epoch_known;
+      offer_epoch = model.epoch ^ (offer_gen != model.mc_gen);
     end
     if (rst_fab_n && checks_on) begin
       if (cpwr_prev_wait && (!cpwr_valid || cpwr_id != cpwr_prev_id || cpwr_pc != cpwr_prev_pc ||
@@ -674,6 +690,9 @@ module ilv_ctrl_model (
             fail($sformatf("cpwr burst of id %h starts at beat %0d", cpwr_id, cpwr_beat));
           if (cpwr_id[11:10] != 2'b11)
             fail($sformatf("cpwr id %h is not a copy write tag", cpwr_id));
+          if (offer_epoch_known && cpwr_id[9] != offer_epoch)
+            flag("epoch", $sformatf("cpwr burst of id %h carries epoch %0d, its beat 0 was first offered in epoch %0d",
+                                    cpwr_id, cpwr_id[9], offer_epoch));
           recent = !rst_mc_n || (model.fab_cycle < model.mc_fall_fab + 64 && model.mc_gen > 0);
           burst_orphan = (line_got[l] != 8'hFF);
           if (burst_orphan && !recent)

@@ -318,6 +318,9 @@ package ilv_ref_pkg;
     bit              leftover_v [4];
     int              ctrl_busy;
     int              copy_out [32];
+    int              copy_out_mig [int];
+    int              live_out [32];
+    int              live_copy [32];
     bit              burst_on;
     int              burst_line;
     int              line_chunk [16];
@@ -439,6 +442,8 @@ package ilv_ref_pkg;
       for (int p = 0; p < 32; p++) begin
         copy_wr_by_pc[p] = 0;
         copy_out[p] = 0;
+        live_out[p] = 0;
+        live_copy[p] = 0;
         copy_cpl_budget[p] = -1;
       end
       cpwr_beats = 0;
@@ -1342,6 +1347,8 @@ package ilv_ref_pkg;
         fail($sformatf("copy request %h with command %0d", r, r[59:56]));
       if (id[11:10] != 2'b11)
         fail($sformatf("copy write %h: tag %h malformed", r, id));
+      if (epoch_known && id[9] != epoch)
+        flag("epoch", $sformatf("copy write %h carries epoch %0d, expected %0d", r, id[9], epoch));
       if (!r[40] || loc[34:31] != 0)
         fail($sformatf("copy write %h is not to a frame location", r));
       m = mig_of_dest(gpc);
@@ -1594,6 +1601,54 @@ package ilv_ref_pkg;
         if (migs[i].state <= 1 && migs[i].region[7:0] == set)
           return 1;
       return 0;
+    endfunction
+
+    // Copy requests that the controllers hold, by migration and pseudo-channel
+    function void copy_out_add(int mig, int pc, int n);
+      int key;
+      key = 32 * mig + pc;
+      if (!copy_out_mig.exists(key))
+        copy_out_mig[key] = 0;
+      copy_out_mig[key] += n;
+    endfunction
+
+    function int copy_out_of(int mig, int pc);
+      int key;
+      key = 32 * mig + pc;
+      return copy_out_mig.exists(key) ? copy_out_mig[key] : 0;
+    endfunction
+
+    // Requests that a controller holds and the block still counts. The block's own counts
+    // also hold what waits in the FIFO, so these may never pass its limit of 254.
+    function void live_add(int pc, bit copy, int n);
+      live_out[pc] += n;
+      if (copy)
+        live_copy[pc] += n;
+      if (n > 0 && (live_out[pc] > 254 || live_copy[pc] > 254))
+        flag("occ_limit", $sformatf("pc %0d: controller holds %0d requests, %0d of them copy requests, more than the 254 the block may have outstanding",
+                                    pc, live_out[pc], live_copy[pc]));
+    endfunction
+
+    function void live_clear();
+      for (int p = 0; p < 32; p++) begin
+        live_out[p] = 0;
+        live_copy[p] = 0;
+      end
+      copy_out_mig.delete();
+    endfunction
+
+    // Re-migrations in progress each keep a place on the free-frame list
+    function int remigs_in_progress();
+      int n;
+      n = 0;
+      foreach (migs[i])
+        if (migs[i].state == 1 && migs[i].remig)
+          n++;
+      return n;
+    endfunction
+
+    function bit push_refused();
+      return free_frames() + remigs_in_progress() >= 64;
     endfunction
 
     // Outcome of a commanded migration with a given target (rules 1, 3 and 5; rule 4 by the test)

@@ -1248,8 +1248,9 @@
           fail("free-frame list never full");
       end
       note($sformatf("free-frame list holds %0d frames", n));
-      if (n < 1)
-        fail("free-frame list refuses the first frame");
+      if (n != 64 - model.remigs_in_progress())
+        fail($sformatf("free-frame list refused a push with %0d frames and %0d re-migrations in progress, 64 places expected",
+                       n, model.remigs_in_progress()));
       reg_read(REG_STATUS, st);
       if (st[3] || int'(st[23:16]) != n)
         fail($sformatf("STATUS %h after the refused push, %0d frames", st, n));
@@ -3523,12 +3524,12 @@
     endtask
 
     // ---------------------------------------------------------------------
-    // copy_held, copy_held_fab: the source's controller holds every copy completion of a migration
+    // copy_held, copy_held_fab: the source's controller holds the copy completions of a migration
     // ---------------------------------------------------------------------
-    // Region 4/0 moves from pc 4 to pc 12 while controller 0 returns no copy completion of pc 4,
-    // so all 8,192 copy reads are outstanding when the migration retires. A block that stops
-    // issuing copy reads while a count is at its limit would wait for good, so the completions
-    // are then released and the case runs with what is held.
+    // Region 4/0 moves from pc 4 to pc 12 while controller 0 returns no copy completion of pc 4.
+    // The block stops the copy reads once 252 are outstanding, so the completions are released
+    // there, and held again for the last 12 chunks. The migration then retires with about 200
+    // copy reads of pc 4 outstanding, as a controller keeping to the interface may leave them.
     task clean_start(input string what);
       lanes_idle();
       pulse_reset(1, 1, $urandom_range(7), 4.0, 4.0, 0.0);
@@ -3569,6 +3570,13 @@
         end
         if (model.fab_cycle > ended)
           fail($sformatf("%s: region %h not retired after 150000 cycles (completed pointer %0d)", what, m.region, d));
+        // Chunks 500 to 511 make 192 copy reads, so the copy still ends below the limit
+        if (model.copy_cpl_budget[4] != 0 && m.rd_seen[480]) begin
+          while (!m.rd_seen[500] && model.fab_cycle <= ended)
+            cycles(1);
+          model.copy_cpl_budget[4] = 0;
+          note($sformatf("%s: copy completions of pc 4 held again from chunk 500, %0d outstanding", what, model.copy_out[4]));
+        end
       end
       held = model.copy_out[4];
       reg_write(REG_CTRL, 32'h0);
@@ -3580,6 +3588,12 @@
            $urandom_range(1) ? 4'd1 : 4'd0, 3'd1, 1'b1, 1'b1);
     endtask
 
+    // Copy requests of pc 4 held back for the first migration: those of pc 4 that are not the
+    // new migration's own writes, and those from before rst_fab_n
+    function int held_copy_out(ilv_mig m2);
+      return model.copy_out[4] - model.copy_out_of(m2.id, 4) + model.pre_outstanding();
+    endfunction
+
     task copy_held_tail(input ilv_mig m2, input string what);
       longint unsigned ended;
       int              lost;
@@ -3590,12 +3604,12 @@
       model.gen_write_pct[0] = 50;
       model.copy_cpl_budget[4] = -1;
       ended = model.fab_cycle + 30000;
-      while (model.copy_out[4] > 0 || m2.chunks_done < 8) begin
+      while (held_copy_out(m2) > 0 || m2.chunks_done < 8) begin
         cycles(40);
         poke_chunks(m2.region, 8);
         if (model.fab_cycle > ended)
-          fail($sformatf("%s: %0d copy completions of pc 4 outstanding and %0d chunks copied after 30000 cycles",
-                         what, model.copy_out[4], m2.chunks_done));
+          fail($sformatf("%s: %0d held copy completions of pc 4 outstanding (%0d of the new migration) and %0d chunks copied after 30000 cycles",
+                         what, held_copy_out(m2), model.copy_out_of(m2.id, 4), m2.chunks_done));
       end
       copy_chunks(m2, 8, 4000, what);
       drain_lanes(4000, lost);
@@ -3623,19 +3637,21 @@
       read_occ(4, v);
       note($sformatf("copy_held: region %h retired with %0d copy reads of pc 4 outstanding, OCC of pc 4 %h", m.region, held, v));
 
-      // 255 completions return
-      if (model.copy_cpl_budget[4] == 0) begin
-        model.copy_cpl_budget[4] = 255;
-        ended = model.fab_cycle + 4000;
-        while (model.copy_cpl_budget[4] > 0) begin
-          cycles(1);
-          if (model.fab_cycle > ended)
-            fail("copy_held: controller 0 did not return 255 completions");
-        end
+      // Half of the held completions return, and the counts follow exactly
+      if (held < 64)
+        fail($sformatf("copy_held: only %0d copy reads of pc 4 held at the retirement", held));
+      model.copy_cpl_budget[4] = held / 2;
+      ended = model.fab_cycle + 4000;
+      while (model.copy_cpl_budget[4] > 0) begin
+        cycles(1);
+        if (model.fab_cycle > ended)
+          fail($sformatf("copy_held: controller 0 did not return %0d completions", held / 2));
       end
       cycles(20);
       read_occ(4, v);
       note($sformatf("copy_held: OCC of pc 4 %h with %0d copy reads outstanding", v, model.copy_out[4]));
+      if (int'(v[15:8]) != model.copy_out[4] || int'(v[7:0]) != model.copy_out[4])
+        flag("copy_held", $sformatf("copy_held: OCC of pc 4 %h, %0d copy reads outstanding", v, model.copy_out[4]));
 
       // A migration from controller 2 into pc 4. A block may refuse or hold it while the
       // completions are outstanding, and must then take it once they have returned.
@@ -3691,6 +3707,8 @@
       clean_start("copy_held_fab");
       held_migration("copy_held_fab", m, held);
       note($sformatf("copy_held_fab: region %h retired with %0d copy reads of pc 4 outstanding", m.region, held));
+      if (held < 64)
+        fail($sformatf("copy_held_fab: only %0d copy reads of pc 4 held at the retirement", held));
 
       pulse_reset(1, 0, $urandom_range(7), 4.0 + $urandom_range(4), 0.0, 0.0);
       wait_ready(600, "copy_held_fab rst_fab_n");
@@ -4063,11 +4081,13 @@
       logic [31:0] st;
       logic [31:0] v;
       logic [4:0]  dst;
-      place_t      p;
       int          s;
       int          d;
       int          n;
+      int          errors0;
+      bit          refused;
 
+      errors0 = flags_total;
       directed_start("retire_full start");
       reg_write(REG_PACE, 32'h0030_00FF);
       model.cprd_delay = 40;
@@ -4106,20 +4126,15 @@
       if (st[13:8] != 6'd16 || st[23:16] != 8'd0)
         fail($sformatf("retire_full: STATUS %h, 16 entries in use and an empty list expected", st));
 
-      // Fill the list. A push may be refused to keep room for the old frame, which is allowed.
-      for (int i = 0; i < 64 && int'(st[23:16]) < 64; i++) begin
-        reg_write(REG_FRAME_PUSH, {11'b0, 5'(25 + i % 7), 1'b0, 15'(15'h1100 + i)});
-        reg_read(REG_STATUS, st);
-        if (st[3]) begin
-          note($sformatf("retire_full: FRAME_PUSH refused with %0d frames in the list", st[23:16]));
-          break;
-        end
-        p.pc = 5'(25 + i % 7);
-        p.remap = 1;
-        p.frame = 15'(15'h1100 + i);
-        model.free_list.push_back(p);
-      end
-      note($sformatf("retire_full: %0d frames in the list, 16 entries in use, completions released", st[23:16]));
+      // Fill the list. With entry 0 a re-migration, the push of the 64th frame is refused.
+      refused = 0;
+      for (int i = 0; i < 64 && !refused; i++)
+        try_push_frame(5'(25 + i % 7), 15'(15'h1100 + i), refused);
+      if (!refused || model.free_frames() != 63)
+        fail($sformatf("retire_full: %0d frames in the list, refused %0d, the 64th push refused expected",
+                       model.free_frames(), refused));
+      note($sformatf("retire_full: FRAME_PUSH refused with %0d frames in the list, 16 entries in use, completions released",
+                     model.free_frames()));
 
       // Release the completions: entry 0 must retire and DONE move
       model.cpl_hold_k[2] = 0;
@@ -4143,11 +4158,21 @@
       end
       poll_retire();
       reg_read(REG_STATUS, st);
-      if (st[13:8] != 6'd15)
-        flag("retire_full", $sformatf("STATUS %h after the retirement, 15 entries in use expected", st));
+      if (st[13:8] != 6'd15 || st[23:16] != 8'd64)
+        flag("retire_full", $sformatf("STATUS %h after the retirement, 15 entries in use and 64 frames expected", st));
 
-      // The block goes on: entry 0 takes a new command
+      // The old frame filled the list, and a fresh migration frees a place
+      try_push_frame(5'd26, 15'h1180, refused);
       migrate(pool_region(0, 3), 5'd25, 1, 1, m);
+      try_push_frame(5'd26, 15'h1181, refused);
+      if (m == null || m.entry != 0 || flags_total != errors0) begin
+        note($sformatf("retire_full: retired after %0d cycles, DONE %0d, the new migration in entry %0d: FAIL",
+                       n, v[15:0], (m == null) ? -1 : m.entry));
+        if (m == null || m.entry != 0)
+          flag("retire_full", $sformatf("region %h: the new migration took entry %0d, entry 0 expected",
+                                        pool_region(0, 3), (m == null) ? -1 : m.entry));
+        return;
+      end
       note($sformatf("retire_full: retired after %0d cycles, DONE %0d, a new migration took entry %0d: pass",
                      n, v[15:0], m.entry));
     endtask
