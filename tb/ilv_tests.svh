@@ -3555,8 +3555,9 @@
       last_d = 0;
       still = 0;
       ended = model.fab_cycle + 150000;
+      // The copy stalls within 240 copy reads, so the stall is looked for every 250 cycles
       while (m.state != 3) begin
-        cycles(1000);
+        cycles(model.copy_cpl_budget[4] == 0 ? 250 : 1000);
         poll_retire();
         if (m.state == 3)
           break;
