@@ -559,12 +559,16 @@ seed 7 also pass on that build.
        bit 9 from every copy write request issued after the reset, among
        them the next write of the same entry and line, and that no burst is
        joined with a request of another epoch.
-     - fixed in the RTL, directed test not yet written. A scratch bench
-       outside the repository ran the case with seed 1: the finished burst
-       of entry 0, line 0 carried ``id`` ``c00`` before the fix and ``e00``
-       after it, and the next write of that entry and line ``c00``. The
-       bench's tag checks still expect bit 9 at 0 in copy writes, so every
-       bench run fails on them until the bench takes the new tag.
+     - fixed: ``test=cut_write`` (seed 10) cuts the first copy write of
+       three chunks with ``rst_mc_n``, its burst finished while the reset is
+       low, as it rises and with ``cpwr_ready`` held low past the
+       handshake, and reads every copied chunk back from the new frame. The
+       bench's NoC model joins data and requests by the whole ``id``, and
+       the reference model checks bit 9 of every copy write tag against the
+       epoch. It passes on ``1cd6753``. With the mend taken out every bench
+       run fails on that epoch check, and ``test=cut_write`` alone, on the
+       bench of ``720cd8f`` before the check was added, failed on the data
+       read back
    * - T15
      - A copy read of pc 4 from epoch E is held by controller 0 when the
        resets fall together or overlap. ``rst_fab_n`` falls, then
@@ -683,8 +687,13 @@ seed 7 also pass on that build.
        migration into pc 4 is refused until they have completed, and that
        after ``rst_fab_n`` ``STATUS[4]`` stays 1 and a command is held until
        they have completed
-     - open: the directed test is not yet in the bench. The bench's 17 runs
-       pass with the limit, and its controllers never reach it
+     - fixed: ``test=copy_held`` (seed 5) and ``test=copy_held_fab``
+       (seed 6) hold back the copy completions of pc 4, retire the
+       migration with 205 copy reads outstanding and check ``OCC``, the
+       refused command, and after ``rst_fab_n`` ``STATUS[4]`` and the held
+       command. The reference model flags a controller that holds more
+       than 254 requests of a pseudo-channel. Both pass on ``1cd6753``, and
+       with the mend taken out both fail at 255 held requests
    * - T19
      - A copy completion with no counted take: one for a request taken in
        the same cycle, one for a request taken before a ``rst_mc_n``, or a
@@ -849,7 +858,10 @@ Hand-off findings
 -----------------
 
 Faults in what the block hands to the chip, found after the reviews by
-reading the views and the runs, with their fix and test.
+reading the views and the runs and by verifying the block at its ports
+against its documents, with their fix and test. T14 and T18 above were
+found the same way. A test named as failing without its fix was run on
+``1cd6753`` with that fix's RTL change taken out and every other kept.
 
 .. list-table::
    :header-rows: 1
@@ -895,7 +907,74 @@ reading the views and the runs, with their fix and test.
        incremental route); a flow that routes each time in a session of its
        own is to be run in full.
      - runs/backend-20 (twelve trial runs of the global-route stage)
-     - open: release 1.1 waits for it
+     - open
+   * - H3
+     - A ``TABLE_DATA`` write right behind a ``MIG_CMD`` or a ``TABLE_SEL``
+       gets OKAY although the set it writes is held. The refusal was
+       decided in the write's address phase, from a copy of ``TABLE_SEL``
+       two cycles late and before the migration controller's set read,
+       which is served first. A command three cycles ahead of the write
+       could reserve the way that the write then filled, and lose it when
+       the migration retired.
+     - high
+     - The remap table judges the write when it takes it, from a flop that
+       holds whether a tracker entry or a migration being set up holds the
+       set that the write's select names (interface, ``TABLE_DATA``).
+     - ``test=table_refuse`` (seed 6): writes 2 to 5 cycles after a
+       ``MIG_CMD`` into the set's last free way, and 1 to 3 cycles after a
+       ``TABLE_SEL`` of a held set
+     - fixed: passes on ``1cd6753``; without the fix the write at X+3
+       gets OKAY and the command is accepted
+   * - H4
+     - Chunk starts went to the first ready entry that the tracker's
+       pointer reached, so with four migrations numbered together entries
+       0 and 1 took most chunks (104, 100, 16 and 11 of 231).
+     - medium
+     - A registered turn names the first ready entry above the last
+       starter, or the lowest ready one, and only that entry is offered
+       (specification, Copy engine).
+     - ``test=chunk_turns`` (seed 12): four migrations at ``PACE``
+       0x003000FF for 30,000 cycles, every entry at least 15% of the chunks
+     - fixed: 57, 58, 57 and 57 of 229 on ``1cd6753``; fails without the fix
+   * - H5
+     - A re-migration retiring with the free-frame list full waited for a
+       place for its old frame, which only a new migration could make, and
+       none could start with the tracker full. The block stopped for good.
+     - high
+     - ``FRAME_PUSH`` is refused once the listed frames and the
+       re-migrations in progress number 64, so every old frame has a place
+       (interface, ``FRAME_PUSH``).
+     - ``test=retire_full`` (seed 11): entry 0 a re-migration, the tracker
+       full, the list filled by pushes until refused, then the held
+       completions released
+     - fixed: retires and a new command takes entry 0 on ``1cd6753``;
+       fails without the fix
+   * - H6
+     - The egress FIFO moved a waiting word into the egress register from
+       the register file's output many ``clk_mc`` cycles after the read,
+       with ``ren_in`` low in between. The kit's Liberty of
+       ``fakeregfile_64x64`` leaves the output unknown then, and only the
+       project's model held it.
+     - high
+     - The word is taken into a register in the cycle after its read
+       (specification, Egress FIFOs). The project's model of the macro
+       drives 0xBAD0BAD0BAD0BAD0 in every cycle without a read.
+     - ``test=egress_stall`` (seed 11): each controller in turn takes
+       nothing for 150 to 500 cycles, then 3,000 cycles at 25% ready
+     - fixed: passes on ``1cd6753``; without the fix every bench run
+       offers a request made of the pattern
+   * - H7
+     - ``rst_fab_n`` falling in the second to fourth wait state of a
+       ``TABLE_DATA`` write: in a case run outside the bench, the bench's
+       AHB monitor flagged a transfer that still waits after the reset,
+       since the cut's ERROR came one cycle after the reset fell. It did so
+       with the RTL before and after H3's fix.
+     - low
+     - Not decided: either the monitor or the interface's sentence on a
+       transfer cut by ``rst_fab_n`` is to change.
+     - none in the bench; the bench cuts transfers only in their first data
+       cycle
+     - open
 
 Surviving mutants
 -----------------
