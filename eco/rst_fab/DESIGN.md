@@ -1,5 +1,8 @@
 # rst_fab_n alone during a copy: RTL change for the ECO
 
+The RTL, the bench and the documents hold this change since `e5c9963`, and the design is laid out anew with it.
+The patches and the ECO's scripts (`flow/eco.mk`, `signoff/mastic_ilv_rst_fab.toml`) apply and run at `3640fa3`, the last commit that builds them.
+
 The ECO's changes to the specification, the interface and the design review
 (rows T1, T2 and T12 to T23) are in `docs.patch` beside this note (a `git diff` of `doc/`), against
 release 1.1's documents, which describe the design without the ECO. They are

@@ -1,5 +1,8 @@
 # rst_fab_n alone during a copy: layout ECO
 
+The RTL, the bench and the documents hold this change since `e5c9963`, and the design is laid out anew with it.
+The patches and the ECO's scripts (`flow/eco.mk`, `signoff/mastic_ilv_rst_fab.toml`) apply and run at `3640fa3`, the last commit that builds them.
+
 The RTL change (the design note of this ECO) goes into a routed final database
 as a functional ECO: the patched RTL is synthesized again, the registers whose
 next state changed or that are new are found register by register, and their
