@@ -159,8 +159,9 @@ $(FLOW_DIR)/5_route.sha256: $(FLOW_DIR)/5_1_global_route_shift.odb FORCE
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.sha256
 	$(call openroad_stage,detail_route.tcl)
 
-# threshold-voltage swaps for the last misses on the extracted layout, in each mode (no new wires)
-eco: $(FLOW_DIR)/5_3_eco.odb
+# threshold-voltage swaps for the last misses on the extracted layout, in each mode (no new wires),
+# then hold cells taken off the setup misses that remain (their nets routed again)
+eco: $(FLOW_DIR)/5_4_unbuffer.odb
 
 $(FLOW_DIR)/5_route_spef.sha256: $(FLOW_DIR)/5_route.odb FORCE
 	$(call checksum,$< $(SETTINGS) $(FLOW_SCRIPTS)/extract.tcl,)
@@ -180,6 +181,15 @@ $(FLOW_DIR)/5_3_eco.sha256: $(FLOW_DIR)/5_2_eco_func.odb $(FLOW_DIR)/5_route.spe
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.sha256
 	$(call openroad_stage,eco.tcl,MODE=shift)
 
+# hold cells off the setup misses that the swaps leave, where hold in both modes allows
+$(FLOW_DIR)/5_4_unbuffer.sha256: $(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/5_route.spef FORCE
+	$(call checksum,$< $(FLOW_DIR)/5_route.spef constraints/func.sdc constraints/shift.sdc $(SETTINGS) $(FLOW_SCRIPTS)/eco_unbuffer.tcl,)
+
+$(FLOW_DIR)/5_4_unbuffer.odb: $(FLOW_DIR)/5_4_unbuffer.sha256
+	$(call openroad_stage,eco_unbuffer.tcl,MODE=func)
+	$(call openroad_stage,eco_unbuffer.tcl,MODE=shift)
+	$(call openroad_stage,eco_unbuffer.tcl,MODE=apply)
+
 # fill, database, netlist and stream
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 STREAM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -188,7 +198,7 @@ STREAM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 STREAM_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 final: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.png
 
-$(FLOW_DIR)/6_final.sha256: $(FLOW_DIR)/5_3_eco.odb FORCE
+$(FLOW_DIR)/6_final.sha256: $(FLOW_DIR)/5_4_unbuffer.odb FORCE
 	$(call checksum,$< $(SETTINGS) $(FLOW_SCRIPTS)/final.tcl,)
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.sha256

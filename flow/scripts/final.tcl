@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-read_db [stage_db 5_3_eco]
+read_db [stage_db 5_4_unbuffer]
 set block [ord::get_db_block]
 
 # fill
