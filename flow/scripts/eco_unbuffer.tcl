@@ -111,7 +111,9 @@ if {$mode eq "shift"} {
 
 # apply: for each miss, its hold cells by their setup delay, largest first, until the
 # miss reaches the target. A cell is taken only if each of its hold margins less the
-# delays of the cells already taken keeps the margin, since those may share its paths.
+# delays of the cells already taken on the same miss's path keeps the margin, since
+# those may share its hold paths. Cells on different misses' paths sit just ahead of
+# different endpoints in the cases seen, so their hold paths are apart.
 set margins [dict create]
 set file [open $shift_file]
 while {[gets $file line] >= 0} {
@@ -120,21 +122,22 @@ while {[gets $file line] >= 0} {
 }
 close $file
 set candidates [dict create]
+set miss_slack [dict create]
 set file [open $func_file]
 while {[gets $file line] >= 0} {
   lassign $line endpoint slack inst setup_delay - - ss_slack ss_delay - ff_slack ff_delay
   if {![dict exists $margins $inst shift]} { error "eco_unbuffer: no shift margin for $inst" }
   dict set margins $inst func [list SS $ss_slack $ss_delay FF $ff_slack $ff_delay]
-  dict set candidates $endpoint slack $slack
-  dict lappend candidates $endpoint cells [list $inst $setup_delay]
+  dict set miss_slack $endpoint $slack
+  dict lappend candidates $endpoint [list $inst $setup_delay]
 }
 close $file
 
 set taken [dict create]
-set spent [dict create func,SS 0.0 func,FF 0.0 shift,SS 0.0 shift,FF 0.0]
-dict for {endpoint entry} $candidates {
-  set slack [dict get $entry slack]
-  foreach cell [lsort -real -decreasing -index 1 [dict get $entry cells]] {
+dict for {endpoint cells} $candidates {
+  set slack [dict get $miss_slack $endpoint]
+  set spent [dict create func,SS 0.0 func,FF 0.0 shift,SS 0.0 shift,FF 0.0]
+  foreach cell [lsort -real -decreasing -index 1 $cells] {
     if {$slack >= $unbuffer_setup_target_ps} break
     lassign $cell inst setup_delay
     if {[dict exists $taken $inst]} { set slack [expr {$slack + $setup_delay}]; continue }
