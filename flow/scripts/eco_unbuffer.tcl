@@ -176,30 +176,24 @@ set removed [dict keys $taken]
 if {[llength $removed]} {
   global_route -start_incremental
 
-  # the driver of each removed cell's input, whose net takes the cell's loads
-  set drivers {}
+  # Each cell's loads go over to its input net, and the cell and its output net go.
+  # remove_buffers is not used: with the incremental router active it stopped on the
+  # old wires of the merged net (GRT-0703).
   foreach name $removed {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} { error "eco_unbuffer: no cell $name" }
-    set driver [[[$inst findITerm A] getNet] getFirstOutput]
-    if {$driver eq "NULL"} { error "eco_unbuffer: $name has no driver" }
-    lappend drivers [list [[$driver getInst] getName] [[$driver getMTerm] getName]]
-  }
-  # remove_buffers strips every buffer of the block when a name does not match, so
-  # the count of cells is held to the list.
-  set before [llength [$block getInsts]]
-  remove_buffers {*}$removed
-  if {[llength [$block getInsts]] != $before - [llength $removed]} {
-    error "eco_unbuffer: [expr {$before - [llength [$block getInsts]]}] cells removed for [llength $removed]"
-  }
-  foreach name $removed {
-    if {[$block findInst $name] ne "NULL"} { error "eco_unbuffer: $name still in the netlist" }
-  }
-  foreach driver $drivers {
-    lassign $driver inst_name pin_name
-    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    puts "eco_unbuffer: [$net getName] routed anew"
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    if {[llength [$out_net getBTerms]]} { error "eco_unbuffer: $name drives a port" }
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    if {[$in_net getWire] ne "NULL"} { odb::dbWire_destroy [$in_net getWire] }
+    puts "eco_unbuffer: [$in_net getName] takes the loads of $name and is routed anew"
   }
   global_route -end_incremental
   detailed_route -droute_end_iter $route_iterations -output_drc $flow_dir/5_4_unbuffer.drc.rpt -verbose 1
