@@ -181,7 +181,9 @@ $(FLOW_DIR)/5_3_eco.sha256: $(FLOW_DIR)/5_2_eco_func.odb $(FLOW_DIR)/5_route.spe
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.sha256
 	$(call openroad_stage,eco.tcl,MODE=shift)
 
-# hold cells off the setup misses that the swaps leave, where hold in both modes allows
+# hold cells off the setup misses that the swaps leave, where hold in both modes allows;
+# a stop of the detailed router on DRT-1231 names the pin, whose net is routed anew in
+# the next of up to three runs
 $(FLOW_DIR)/5_4_unbuffer.sha256: $(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/5_route.spef FORCE
 	$(call checksum,$< $(FLOW_DIR)/5_route.spef constraints/func.sdc constraints/shift.sdc $(SETTINGS) $(FLOW_SCRIPTS)/eco_unbuffer.tcl,)
 
@@ -189,6 +191,14 @@ $(FLOW_DIR)/5_4_unbuffer.odb: $(FLOW_DIR)/5_4_unbuffer.sha256
 	$(call openroad_stage,eco_unbuffer.tcl,MODE=func)
 	$(call openroad_stage,eco_unbuffer.tcl,MODE=shift)
 	$(call openroad_stage,eco_unbuffer.tcl,MODE=apply)
+	rm -f $(FLOW_DIR)/5_4_unbuffer.unreached.txt; touch $(FLOW_DIR)/5_4_unbuffer.unreached.txt
+	for attempt in 1 2 3; do \
+	  set -o pipefail; MODE=route FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) $(OPENROAD) -threads $(THREADS) -no_splash -exit \
+	    $(FLOW_SCRIPTS)/eco_unbuffer.tcl 2>&1 | tee $(FLOW_DIR)/logs/eco_unbuffer_route_$$attempt.log && exit 0; \
+	  pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(FLOW_DIR)/logs/eco_unbuffer_route_$$attempt.log); \
+	  [ -n "$$pins" ] || exit 1; \
+	  echo "$$pins" >> $(FLOW_DIR)/5_4_unbuffer.unreached.txt; \
+	done; exit 1
 
 # fill, database, netlist and stream
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7

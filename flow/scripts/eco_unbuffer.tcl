@@ -11,8 +11,9 @@
 # routed again.
 #
 # One mode a session: MODE=func finds the misses and their hold cells with their
-# functional hold margins, MODE=shift adds the shift-mode margins, and MODE=apply
-# chooses, removes and routes.
+# functional hold margins, MODE=shift adds the shift-mode margins, MODE=apply chooses,
+# removes and routes globally (5_4_unbuffer_edit.odb), and MODE=route routes the
+# changed nets in detail.
 
 source [file join [file dirname [info script]] settings.tcl]
 
@@ -22,6 +23,8 @@ set unbuffer_hold_margin_ps 10.0
 set unbuffer_setup_target_ps 10.0
 set func_file $flow_dir/5_4_unbuffer.func.txt
 set shift_file $flow_dir/5_4_unbuffer.shift.txt
+set removed_file $flow_dir/5_4_unbuffer.removed.txt
+set unreached_file $flow_dir/5_4_unbuffer.unreached.txt
 
 proc hold_cell {inst_name} {
   global hold_prefix
@@ -109,6 +112,37 @@ if {$mode eq "shift"} {
   exit 0
 }
 
+# route: detailed routing of the changed nets. The router can stop with DRT-1231 on a
+# pin that the edit did not touch (u_occupancy/copy_outstanding[199]/SE and
+# u_copy/hold_data[13]/SE in backend-21, scan enables of untouched flops). The
+# recipe then lists the pin, its net loses its wire here and is routed anew, in up
+# to three runs.
+if {$mode eq "route"} {
+  read_db [stage_db 5_4_unbuffer_edit]
+  read_libraries SS
+  set block [ord::get_db_block]
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+  set file [open $removed_file]
+  set removed [split [string trim [read $file]] "\n"]
+  close $file
+  if {[llength $removed]} {
+    set file [open $unreached_file]
+    while {[gets $file name] >= 0} {
+      set iterm [$block findITerm $name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco_unbuffer: no pin $name" }
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      puts "eco_unbuffer: [$net getName] routed anew for $name"
+    }
+    close $file
+    detailed_route -droute_end_iter $route_iterations -output_drc $flow_dir/5_4_unbuffer.drc.rpt -verbose 1
+  }
+  puts "eco_unbuffer: [llength $removed] hold cells removed, routed"
+  check_placement -verbose
+  write_db [stage_db 5_4_unbuffer]
+  exit 0
+}
+
 # apply: for each miss, its hold cells by their setup delay, largest first, until the
 # miss reaches the target. A cell is taken only if each of its hold margins less the
 # delays of the cells already taken on the same miss's path keeps the margin, since
@@ -165,39 +199,44 @@ dict for {endpoint cells} $candidates {
   }
 }
 
-read_db [stage_db 5_3_eco]
-read_libraries SS
-set block [ord::get_db_block]
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-dict for {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-set removed [dict keys $taken]
-if {[llength $removed]} {
-  global_route -start_incremental
-
-  # Each cell's loads go over to its input net, and the cell and its output net go.
-  # remove_buffers is not used: with the incremental router active it stopped on the
-  # old wires of the merged net (GRT-0703).
-  foreach name $removed {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} { error "eco_unbuffer: no cell $name" }
-    set in_net [[$inst findITerm A] getNet]
-    set out_net [[$inst findITerm Y] getNet]
-    if {[llength [$out_net getBTerms]]} { error "eco_unbuffer: $name drives a port" }
-    foreach iterm [$out_net getITerms] {
-      if {[$iterm getInst] eq $inst} continue
-      $iterm disconnect
-      $iterm connect $in_net
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $out_net
-    if {[$in_net getWire] ne "NULL"} { odb::dbWire_destroy [$in_net getWire] }
-    puts "eco_unbuffer: [$in_net getName] takes the loads of $name and is routed anew"
+if {$mode eq "apply"} {
+  read_db [stage_db 5_3_eco]
+  read_libraries SS
+  set block [ord::get_db_block]
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+  dict for {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
   }
-  global_route -end_incremental
-  detailed_route -droute_end_iter $route_iterations -output_drc $flow_dir/5_4_unbuffer.drc.rpt -verbose 1
+  set removed [dict keys $taken]
+  set out [open $removed_file w]
+  if {[llength $removed]} {
+    global_route -start_incremental
+
+    # Each cell's loads go over to its input net, and the cell and its output net go.
+    # remove_buffers is not used: with the incremental router active it stopped on the
+    # old wires of the merged net (GRT-0703).
+    foreach name $removed {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} { error "eco_unbuffer: no cell $name" }
+      set in_net [[$inst findITerm A] getNet]
+      set out_net [[$inst findITerm Y] getNet]
+      if {[llength [$out_net getBTerms]]} { error "eco_unbuffer: $name drives a port" }
+      foreach iterm [$out_net getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $in_net
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out_net
+      if {[$in_net getWire] ne "NULL"} { odb::dbWire_destroy [$in_net getWire] }
+      puts $out "$name [$in_net getName]"
+      puts "eco_unbuffer: [$in_net getName] takes the loads of $name and is routed anew"
+    }
+    global_route -end_incremental
+  }
+  close $out
+  puts "eco_unbuffer: [llength $removed] hold cells removed"
+  write_db [stage_db 5_4_unbuffer_edit]
+  exit 0
 }
-puts "eco_unbuffer: [llength $removed] hold cells removed"
-check_placement -verbose
-write_db [stage_db 5_4_unbuffer]
+
