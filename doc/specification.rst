@@ -1144,7 +1144,7 @@ on timing:
 - The line share of each migration in the copy buffer is not checked. The
   round-robin order of chunk starts is checked by ``test=chunk_turns``, in
   which each of four migrations copying at once must complete at least 15 %
-  of the chunks (it fails on the current RTL). With three migrations at
+  of the chunks. With three migrations at
   once, a bench run outside the regression (copy_shuffle with seed 22) read
   0.983 copy beats a cycle, and a migration started beside two
   running ones kept four chunks started and none completed for at least 1,000

@@ -118,8 +118,18 @@ changed only with a reason from a report, a review or a failing test, given
 in each commit: the lane routing and side buffer and the copy engine's hold
 pool (the two throughput goals), the constant request and way bits (the rtl
 check), the pool's flag order (the coverage run), the tracker select's
-width (the rtl check), and the error front end's reset cut (gate-level
-simulation of backend-11, review G1).
+width (the rtl check), the error front end's reset cut (gate-level
+simulation of backend-11, review G1), and, since `e5c9963`: the wait for
+the controllers' outstanding copy requests after `rst_fab_n` alone (review
+T1 and T2), the `TABLE_DATA` refusal judged when the remap table takes the
+write (a refused write got OKAY, found at the ports), chunk starts in turn
+over the tracker entries (a ready entry waited), the request limit of a
+pseudo-channel at 252 outstanding requests (the counts stopped at 255,
+review T18), a place in the free-frame list for the old frame of every
+re-migration in progress (a full list stopped migration), the egress FIFO's
+read register (the macro's output was taken cycles after the read, when the
+kit's model no longer drives it), and the epoch bit in the copy write tags
+(a burst cut by `rst_mc_n` could join a later request, review T14).
 
 Figures come from run backend-20 (`make signoff` in a fresh clone of
 commit `0a609d0`, clean, `SIGNOFF FAIL` on `rebuilt` alone) unless the row
@@ -180,22 +190,8 @@ Open:
   which the next cause on the path, the wire from the `scan_clk` port buffer
   to the clk_fab mux and the mux's AND stage, is to be taken.
 
-Found by the design review and open: `rst_fab_n` alone during a copy
-(review T1 and T2). The interface requires `rst_mc_n` with it meanwhile, and
-the bench's `fab_stale` test, outside the regression, fails on it. The fix
-is being prepared as a functional ECO for release 1.2, in
-[eco/rst_fab](eco/rst_fab/DESIGN.md): a memory-side count of copy requests
-that the controllers hold, which migrations wait on after `rst_fab_n`, with
-the RTL and bench changes as patches to copies of `rtl/` and `tb/`
-(`make eco_sources`, `make eco_bench`) and the documents' changes as
-`docs.patch`. On the patched RTL the ECO's configuration passes design and
-bench (12 runs, with `fab_stale` and five new reset tests), both throughput
-figures stay at 2.00 and 1.00, and mutants and coverage match the release's;
-the migration model (`make model`) shows T1 without the wait and passes with
-it. The layout ECO ran to the end on a copy of backend-19's final database
-([the ECO's layout note](eco/rst_fab/LAYOUT.md)): routed with 0 markers, but
-with setup 115 ps short at `ahb_hrdata[4]` after flavour swaps alone, 3.2 ps
-of hold short at FF, and more cells and rerouted nets than its goals allow.
+The RTL holds the `rst_fab_n` change (review T1 and T2) since `e5c9963`; its
+layout is the one still to be made.
 
 ## Use
 
@@ -232,16 +228,19 @@ Other targets:
 | `make hold_report RUN=name` | fills the tables of `doc/hold_report.rst` from the build's signoff timing and own-script logs (`COMMIT` defaults to the clone's) |
 | `make integration_tables RUN=name` | fills the pins and clock tables of `doc/integration.rst` from the build's final DEF and signoff timing |
 | `make place` | synthesis, floorplan, power grid, scan flops, placement, layout picture |
-| `make route`, `make eco`, `make final` | the back end in stages, each rerun when the content of its inputs changes |
+| `make route`, `make eco`, `make final` | the back end in stages, each rerun when the content of its inputs changes; `make eco` is the threshold swaps on the routed layout, then the removal of hold cells from setup misses that the swaps leave (`flow/scripts/eco_unbuffer.tcl`) |
 | `make bench`, `make mutants`, `make coverage` | the bench on the RTL, the mutants and coverage through `signoff` |
 | `make mutant_proofs` | equivalence proofs of the surviving mutants (`formal/mutants`); `MUTANT_PROOFS=formal/mutants/bad_input.toml` runs mutations that must fail |
 | `make model` | the two Murphi models (needs the Debian package `rumur`) |
 | `make early` | `signoff run --early` on the placed database |
 | `make views` | the hand-off views from the final database (see below) |
-| `make eco_synth`, `make eco_rst_fab`, `make eco_views` | the rst_fab ECO: the patched RTL through the project's synthesis, then its functional ECO on the final database (`ECO_START`, by default `build/flow/6_final.odb`, with signoff's parasitics of it) into `build/eco_rst_fab/`, and the ECO's views into `build/eco_rst_fab/views/` (`make eco_update_views` copies them to `views/eco_rst_fab/`); see the ECO's layout note |
-| `make eco_signoff` | the ECO configuration's `signoff run` and every own script on the ECO's final database, views and patched RTL (`scripts/signoff.sh` with `CONFIG`, `OUT` and `OWN_PREFIX=rst_fab_`; the floorplan check is not run on an ECO, and says so) |
 | `make check_abstract`, `make check_abstract_selftest` | the abstract check, and its failure on three bad abstracts |
 | `make hold_tt_selftest` | hold at TT on the final database in `FLOW_DIR`, which must miss in `shift` with the functional inputs 20 ps early |
+
+The scripts and patches of the `rst_fab` ECO on the routed database
+(`flow/eco.mk`, `flow/scripts/eco_cones.py` and the `eco_*.tcl` scripts but `eco_unbuffer.tcl`,
+`eco/rst_fab/`) stay in the tree outside the build and CI; they run at
+`3640fa3`, as the ECO's notes say.
 
 The project's own scripts, each failing on a miss and when it cannot run:
 
