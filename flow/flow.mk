@@ -183,7 +183,7 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.sha256
 
 # hold cells off the setup misses that the swaps leave, where hold in both modes allows;
 # a stop of the detailed router on DRT-1231 names the pin, whose net is routed anew in
-# the next of up to three runs
+# the next of up to five runs
 $(FLOW_DIR)/5_4_unbuffer.sha256: $(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/5_route.spef FORCE
 	$(call checksum,$< $(FLOW_DIR)/5_route.spef constraints/func.sdc constraints/shift.sdc $(SETTINGS) $(FLOW_SCRIPTS)/eco_unbuffer.tcl,)
 
@@ -192,7 +192,7 @@ $(FLOW_DIR)/5_4_unbuffer.odb: $(FLOW_DIR)/5_4_unbuffer.sha256
 	$(call openroad_stage,eco_unbuffer.tcl,MODE=shift)
 	$(call openroad_stage,eco_unbuffer.tcl,MODE=apply)
 	rm -f $(FLOW_DIR)/5_4_unbuffer.unreached.txt; touch $(FLOW_DIR)/5_4_unbuffer.unreached.txt
-	for attempt in 1 2 3; do \
+	for attempt in 1 2 3 4 5; do \
 	  set -o pipefail; MODE=route FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) $(OPENROAD) -threads $(THREADS) -no_splash -exit \
 	    $(FLOW_SCRIPTS)/eco_unbuffer.tcl 2>&1 | tee $(FLOW_DIR)/logs/eco_unbuffer_route_$$attempt.log && exit 0; \
 	  pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(FLOW_DIR)/logs/eco_unbuffer_route_$$attempt.log); \

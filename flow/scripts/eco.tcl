@@ -18,8 +18,11 @@ source [file join [file dirname [info script]] settings.tcl]
 set mode $::env(MODE)
 set source_stage [dict get {func 5_route shift 5_2_eco_func} $mode]
 set stage [dict get {func 5_2_eco_func shift 5_3_eco} $mode]
-# a hold or setup slack below this counts as a miss (ps)
-set eco_target_ps 0.0
+# a hold or setup slack below the target counts as a miss (ps)
+# setup is mended to this: signoff's extraction and its choice of the register that the
+# port budgets count from differ a little from the flow's, and backend-21's output
+# ahb_hrdata[19] missed by 2.2 ps at SS in signoff after this ECO had read it met
+set eco_target_ps 5.0
 # With both corners in one session the SDC takes its port budgets' reference register
 # from the slow corner's arrivals, where signoff times each corner on its own. Port
 # hold at FF then read up to 5.8 ps apart (backend-6), so hold is mended to this.

@@ -19,6 +19,8 @@ source [file join [file dirname [info script]] settings.tcl]
 
 set mode $::env(MODE)
 set unbuffer_hold_margin_ps 10.0
+# a setup slack at SS below this is a miss, as in the threshold swaps (ps)
+set unbuffer_miss_ps 5.0
 # setup that a miss must reach after removal (ps)
 set unbuffer_setup_target_ps 10.0
 set func_file $flow_dir/5_4_unbuffer.func.txt
@@ -71,7 +73,7 @@ if {$mode eq "func"} {
   # A later find_timing_paths frees the path ends of an earlier one, so each miss's
   # points are read out before any hold path is looked for.
   set misses {}
-  foreach path_end [find_timing_paths -path_delay max -corner SS -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+  foreach path_end [find_timing_paths -path_delay max -corner SS -slack_max $unbuffer_miss_ps -group_path_count 1000 -endpoint_path_count 1] {
     set points {}
     foreach point [get_property $path_end points] {
       lappend points [get_full_name [get_property $point pin]] [get_property $point arrival]
@@ -93,7 +95,7 @@ if {$mode eq "func"} {
     }
   }
   close $out
-  puts "eco_unbuffer: [llength $misses] setup misses at SS"
+  puts "eco_unbuffer: [llength $misses] setup paths under $unbuffer_miss_ps ps at SS"
   exit 0
 }
 
@@ -116,7 +118,7 @@ if {$mode eq "shift"} {
 # pin that the edit did not touch (u_occupancy/copy_outstanding[199]/SE and
 # u_copy/hold_data[13]/SE in backend-21, scan enables of untouched flops). The
 # recipe then lists the pin, its net loses its wire here and is routed anew, in up
-# to three runs.
+# to five runs.
 if {$mode eq "route"} {
   read_db [stage_db 5_4_unbuffer_edit]
   read_libraries SS
