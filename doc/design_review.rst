@@ -975,6 +975,22 @@ found the same way. A test named as failing without its fix was run on
      - none in the bench; the bench cuts transfers only in their first data
        cycle
      - open
+   * - H8
+     - The bench's ``migrate`` expected ``STATUS`` to show the migrations
+       that its model counts as in use, plus the new one, 24 cycles after
+       the command. The model learns a retirement only when the bench polls
+       ``DONE``, so a migration that retired in between was still counted.
+       With chunk starts in turn (H4) the workload's two migrations end
+       close together, and on backend-21's final netlist from a start
+       state of 0 (the activity run of ``power`` and ``ir``) region B
+       retired in that window: "STATUS entries in use 1, expected 2".
+     - medium (bench)
+     - When ``STATUS`` shows fewer entries than expected, the bench reads
+       ``DONE`` and takes the retirements that it has not read yet off the
+       expected count; a shortfall that they do not explain still fails,
+       and ``poll_retire`` checks each retirement in full.
+     - ``power`` and ``ir`` of backend-21 (workload on the final netlist)
+     - fixed in the bench; the RTL is unchanged
 
 Surviving mutants
 -----------------

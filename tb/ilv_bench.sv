@@ -318,6 +318,7 @@ package ilv_bench_pkg;
       logic [31:0] st;
       int entries;
       int lowest;
+      int unread;
       wait_copy_idle(20000, "before a migration");
       entries = model.active_migrations();
       m = model.add_migration(region, target, use_target);
@@ -330,11 +331,25 @@ package ilv_bench_pkg;
       reg_read(REG_STATUS, st);
       if (st[3] == expect_ok)
         fail($sformatf("migration of region %h to pc %0d: refused %0d, expected %0d", region, target, st[3], !expect_ok));
+      // The bench learns a retirement only when it polls DONE, so a migration that it counts
+      // as active may have retired before the STATUS read. When STATUS shows fewer entries
+      // than expected, DONE is read after it: the retirements that it shows and the bench has
+      // not read yet may account for the difference, and poll_retire checks each in full.
+      unread = 0;
+      if (int'(st[13:8]) < entries + (expect_ok ? 1 : 0)) begin
+        logic [31:0] d;
+        reg_read(REG_DONE, d);
+        unread = int'(d[15:0]) - done_known;
+        if (unread > entries + (expect_ok ? 1 : 0) - int'(st[13:8]))
+          unread = entries + (expect_ok ? 1 : 0) - int'(st[13:8]);
+        if (unread > 0)
+          note($sformatf("migration of region %h: %0d retirement(s) not yet read by the bench at the STATUS read", region, unread));
+      end
       if (!expect_ok) begin
         model.drop_migration(m);
         m = null;
-        if (int'(st[13:8]) != entries)
-          fail($sformatf("STATUS entries in use %0d after a refusal, expected %0d", st[13:8], entries));
+        if (int'(st[13:8]) != entries - unread)
+          fail($sformatf("STATUS entries in use %0d after a refusal, expected %0d", st[13:8], entries - unread));
         return;
       end
       m.state = 1;
@@ -345,8 +360,8 @@ package ilv_bench_pkg;
       else if (m.entry < lowest && !entry_retired(m.entry, m))
         flag("entry_order", $sformatf("region %h took tracker entry %0d, which holds a migration still copying", region, m.entry));
       model.take_frame(m);
-      if (int'(st[13:8]) != entries + 1)
-        fail($sformatf("STATUS entries in use %0d, expected %0d", st[13:8], entries + 1));
+      if (int'(st[13:8]) != entries + 1 - unread)
+        fail($sformatf("STATUS entries in use %0d, expected %0d", st[13:8], entries + 1 - unread));
     endtask
 
     // Find the tracker entry of a migration and check what it shows
