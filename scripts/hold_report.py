@@ -73,14 +73,15 @@ class Timing:
         if not self.sinks:
             raise ReportError(f"{folder}/sta.tsv: no clock sink rows")
 
-        # The path report must agree with the per-endpoint rows.
+        # The path report must agree with the per-endpoint rows. Its paths are not in
+        # slack order (backend-21: the sixth of func SS is the worst), so the least counts.
         report = read_text(folder / "hold.rpt", f"signoff hold report {self.where}")
-        found = re.search(r"^\s*(-?\d+\.\d+)\s+slack \((MET|VIOLATED)\)", report, re.M)
+        found = re.findall(r"^\s*(-?\d+\.\d+)\s+slack \((?:MET|VIOLATED)\)", report, re.M)
         if not found:
             raise ReportError(f"{folder}/hold.rpt: no slack line")
         self.worst_end = min(self.slack, key=self.slack.get)
         self.worst = self.slack[self.worst_end]
-        for figure, source in ((float(found.group(1)), "hold.rpt"), (self.worst_line, "worst row")):
+        for figure, source in ((min(float(f) for f in found), "hold.rpt"), (self.worst_line, "worst row")):
             if abs(figure - self.worst) > 6e-5:
                 raise ReportError(f"{folder}: {source} reads {figure} ns, the endpoint rows {self.worst} ns")
 
