@@ -981,9 +981,8 @@ found the same way. A test named as failing without its fix was run on
        the command. The model learns a retirement only when the bench polls
        ``DONE``, so a migration that retired in between was still counted.
        With chunk starts in turn (H4) the workload's two migrations end
-       close together, and on backend-21's final netlist from a start
-       state of 0 (the activity run of ``power`` and ``ir``) region B
-       retired in that window: "STATUS entries in use 1, expected 2".
+       close together, and in the activity run of ``power`` and ``ir``
+       on backend-21's final netlist region B retired in that window: "STATUS entries in use 1, expected 2".
      - medium (bench)
      - When ``STATUS`` shows fewer entries than expected, the bench reads
        ``DONE`` and takes the retirements that it has not read yet off the

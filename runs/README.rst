@@ -6,8 +6,9 @@ One row for each run that decided something. Timing is at the SS corner in
 standard-cell area with scan and taps. Each run has a record in the folder of
 its name. ``signoff.csv`` is generated: ``make signoff RECORD=1`` has
 ``signoff run --record`` write it, and the committed file comes from
-backend-19 (before it, from backend-16, which backend-17 wrote again with the
-same content; release 1.0's, at ``860315a``, from backend-13).
+backend-21 (before it, from backend-19 and backend-16, which backend-17 wrote
+again with the same content; release 1.0's, at ``860315a``, from
+backend-13).
 
 .. list-table::
    :header-rows: 1
@@ -300,3 +301,12 @@ same content; release 1.0's, at ``860315a``, from backend-13).
      - 0
      - router 0; signoff routing 0, drc passes
      - 14,453 (routed)
+   * - backend-21
+     - ``b30348c`` (synthesis), ``9e87b91`` (to detailed route), ``8cc565c`` (ECO, final, views); signoff at ``1651521``
+     - signoff (``SIGNOFF PASS``; RTL with the rst_fab change and six mends; not from an empty folder, see its record)
+     - +2.5 (signoff)
+     - 0
+     - +0.3 (shift, FF, signoff)
+     - 0
+     - router 0; signoff routing 0, drc passes
+     - 14,655 (routed)

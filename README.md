@@ -9,109 +9,113 @@ keep flowing, and a conflict tracker keeps each request on the right side of
 the copy. The block is one flat level, `mastic_ilv`, in the ASAP7 kit, with
 nine SRAM macros, `clk_fab` at 1.06 GHz and `clk_mc` at 800 MHz.
 
-![Final layout of run backend-20 (commit 0a609d0), cells coloured by unit](runs/backend-20/final.png)
+![Final layout of run backend-21, cells coloured by unit](runs/backend-21/final.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports and registers in [doc/interface.rst](doc/interface.rst), and the design
 review in [doc/design_review.rst](doc/design_review.rst). What the chip needs
-to place the block is in [doc/integration.rst](doc/integration.rst) (its
-tables from backend-17, the last signed-off run), hold on the final layout in
-[doc/hold_report.rst](doc/hold_report.rst) (from backend-20, the last clean
-run), and the release note of 1.0 in
-[doc/release_notes.rst](doc/release_notes.rst).
+to place the block is in [doc/integration.rst](doc/integration.rst), hold on
+the final layout in [doc/hold_report.rst](doc/hold_report.rst) (both from
+backend-21), the runs and what each decided in [runs/README.rst](runs/README.rst),
+and the release note of 1.0 in [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Status
 
-**The flow at this commit is not signed off, and release 1.1 has not been
-made.** Release 1.0 (`860315a`) stays the last release.
+**The layout at this commit is signed off: `make signoff RECORD=1
+RUN=backend-21` at `1651521` gave `SIGNOFF PASS mastic_ilv: 29 passed`,
+every own script passed and the make ended without error.** Release 1.1
+has not been made (see Open).
 
-The clean run meant to confirm the flow, backend-20 (`0a609d0`, a fresh
-clone with an empty build folder, [runs/backend-20](runs/backend-20/record.rst)),
-gave `SIGNOFF FAIL mastic_ilv (not signed off): 28 passed; failed: rebuilt`.
-Every other check and every own script passed, but its layout did not repeat
-backend-19's, whose views are committed, so the six timing models differed
-in 1,533 to 1,748 entries (the abstract was the same file). The two runs'
-stages are byte-equal up to the clock trees; they part in global route,
-where a route run after the session's first one (the incremental route after
-the electrical repair) gave one of two results on 32 nets in four trial runs
-from one database, with or without address randomization and with the
-router on one thread. Routing every net again in full after each repair also
-gave two results, and 50 ps less setup, so that change was dropped. The
-first route of a session repeated in all twelve trial runs that looked at it,
-four of them from a repaired database, where it read 33 ps less setup than the
-incremental route. A flow whose runs repeat is the open item of
-release 1.1: until then neither this host nor another can rebuild committed
-views, and `rebuilt` cannot pass on a second run.
+The layout is backend-21 ([runs/backend-21](runs/backend-21/record.rst)):
+the RTL with the `rst_fab_n` change (review T1 and T2) and the six mends
+of review T14, T18 and H3 to H6, laid out as a new run. Its stages ran at
+`b30348c` (synthesis), `9e87b91` (floorplan to detailed route) and
+`8cc565c` (ECO, final stage and views), and `make signoff` at `d137159`,
+`f236fee` and `1651521` found every stage up to date and ran none again; the committed views are
+this layout's. The build folder was therefore not empty when it signed off,
+and a run of the same commit from an empty folder gives another layout
+(review H2, below), on which `rebuilt` would fail.
 
-Changes since backend-19, for the top only: the `shift` timing models are
-written with the clock gates' test enables held at 0 (`0a609d0`). Before,
-the timing engine passed no clock through a gate whose enable is held at 1,
-as `scan_en` holds them in `shift`, so backend-19's models had no arc on 9
-of the 16 scan inputs and 8 of the 16 scan outputs (release 1.0's on 10 and
-10, listed in the release notes) and counted the `scan_clk` latency over the
-ungated registers only.
-The committed `shift` models are rebuilt from backend-19's layout with the
-new scripts; the abstract and the `func` models are unchanged.
+The first `make signoff` of this layout gave `SIGNOFF FAIL` on `power` and
+`ir` alone: their activity simulation runs the workload test on the final
+netlist, and the bench's migration command expected
+one entry more in `STATUS` than the block showed, because a migration had
+retired in the 24 cycles before the read and the bench had not polled
+`DONE` yet. The bench now takes such retirements off the expected count
+(review H8, `f236fee`); the RTL is unchanged. The second gave `SIGNOFF
+PASS`, but the project's hold report stopped on signoff's hold path report,
+whose paths are not in slack order; `1651521` reads its least slack, and
+the third run passed through to the end.
 
-What changed since backend-17, in the flow only:
-- The scan clock's branches above the clock muxes (`5dadb84`, trial
-  [runs/tree-2](runs/tree-2/record.rst)): the port buffer drives the clk_fab
-  mux's gate directly, and the clk_mc mux's buffer stands beside the port.
-  The shift-mode insertion from `scan_clk` fell from 370.1 to 344.5 ps at SS
-  in backend-19 and 346.8 ps in backend-20, inside the 350 ps limit, which
-  closes the last open own target; the margin of 3.2 ps is thin.
-- The abstract obstructs every usable M7 track over the die instead of the
-  spans of today's wires (`5dadb84`), so that it no longer depends on the
-  router: written from four differently routed layouts it is one file.
-- The macros' clock pins carry 12 ps more hold uncertainty through the
-  global-route hold repairs (`067e6eb`), after backend-18
-  ([runs/backend-18](runs/backend-18/record.rst)) missed hold by 1.9 ps at
-  FF on an SRAM data input that the flavour-swap ECO cannot slow further.
-  This added 471 hold cells (2,144 in all, 1.51% of the cell area).
-- `scripts/hold_tt.tcl` sets the clock gates' case analysis before reading
-  the SDC (`8472972`), which had made its input budgets count from a
-  register 3.5 ps early in `shift`, and CI runs the function steps beside
-  synthesis and placement.
+Figures come from backend-21 (`make signoff` at `1651521`) unless the row
+says otherwise. Timing is signoff's, on the extracted final layout.
 
-A clean `make signoff` of `2455b37` on another host of this machine's kind,
-with AVX-512, repeated backend-16 up to global route and differed from
-detailed routing on ([runs/repeat-1](runs/repeat-1/record.rst)). With
-backend-20 the same happens on one host, and the first stage that differs is
-global route; the views committed were built on this host (AMD EPYC, AVX2
-and FMA, no AVX-512).
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Cells | about 50,000 (limit 100,000) | 94,298 at synthesis (16,039 registers), 97,090 placed at the end | backend-21 |
+| Tracker entries | 16 to 48 | 16 | chosen for the cell count, trial-place-1 |
+| Standard-cell area | | 14,654.7 um2 routed | backend-21 |
+| Utilization (floorplan definition) | 52% +/- 2 | 53.8% at entry to placement | backend-21 |
+| Core and die | aspect at most 1.3, die at most 34,982 um2 | core 207.036 x 161.190 um (1.284), die 211.356 x 165.510 um (34,981.5 um2) | backend-21 |
+| Macro area | | 7,559.7 um2 (nine macros) | backend-21 |
+| Setup, every mode and corner | met | met: +2.5 ps worst (func, SS) | backend-21 |
+| Hold, every mode and corner | met | met: +0.3 ps worst (shift, FF), +1.4 ps func FF | backend-21 |
+| Hold at TT, both modes | met | +8.4 ps func, +5.7 ps shift (`scripts/hold_tt.tcl`) | backend-21 |
+| Insertion delay | 350 ps at every corner | 308.0 ps (SS, clk_fab); clk_mc 293.8 ps; shift 347.6 ps from scan_clk at SS (TT 284.6, FF 253.9) | backend-21 |
+| Skew within a domain | 80 ps | 79.1 ps at SS (clk_fab), 77.2 at TT, 79.5 at FF; clk_mc 47.6 ps at worst; shift 79.5 ps | backend-21 |
+| Mean insertion difference | 30 ps | 2.0 ps (SS), 2.1 ps (TT), 6.4 ps (FF) | backend-21 |
+| Clock-pin slew | 60 ps (signoff) | 50.2 ps at TT | backend-21 |
+| Port skew | 5% of the period (signoff) | 42.1 ps at worst against 47.2 ps (clk_fab); clk_mc 23.6 ps against 62.5 ps | backend-21 |
+| Hold-cell share | under 8% | 1.84% (2,640 cells) | backend-21 |
+| SLVT share | at most 25% | 4.35% | backend-21 |
+| M7 reservation | no shape on a reserved track | 0 of 9,496 M7 boxes | backend-21 |
+| Detailed routing, DRC, LVS | no marker | router 0; signoff routing, drc and lvs pass | backend-21 |
+| Slew, capacitance | Liberty limits | no pin over, every mode and corner | backend-21 |
+| Gate-level simulation | pass | 24 of 24: synthesized and final netlists, all 12 tests, all four start states | backend-21 |
+| Power | | 79.8 mW in the workload (TT) | backend-21 |
+| IR drop | within 1.5% per rail | VDD 0.99% (6.96 mV), VSS 1.19% (8.31 mV) | backend-21 |
+| Final netlist against the RTL | proved | rtl passes; 22 of 50,173 points rest on random cycles | backend-21 |
+| Scan shift, four-state reset | pass | every chain shifts, 0 wrong bits; reset simulation passes | backend-21 |
+| Start-state check | pass | passes (`make start_state`, in CI) | CI |
+| Requests per cycle (workload) | 2.00 | 2.00 | backend-21 (bench on the RTL) |
+| Copy beats per cycle (workload) | 1.00 | 1.00 | backend-21 (bench on the RTL) |
+| Coverage | 90% of lines and branches | 99.57% of lines, 98.86% of branches | backend-21 (signoff) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 93.3%, 100% in control | backend-21 (signoff) |
 
-What changed since release 1.0 in the flow (not in the RTL): ABC's fanout
-buffers are removed before placement (`d630185`), port nets keep their
-buffers and the clock tree's branch pass no longer hangs buffers on a clock
-mux's or clock gate's net (`c502f98`, trials in
-[runs/trial-util](runs/trial-util/record.rst)), and shift-mode hold repair
-at global route holds each scan chain's head to 40 ps at FF with a delay
-cell (`b30e669`, after backend-15's one miss there,
-[runs/backend-15](runs/backend-15/record.rst)). Utilization at entry to
-placement is 53.1%, inside the 52% +/- 2 target that release 1.0 missed, and
-the layout has 95,436 cells against 101,483 and 736,271 um of wire against
-881,153.
+Closed on backend-21: every `signoff run` check, among them `rebuilt`
+against the committed views, setup and hold in every mode and corner,
+gate-level simulation, both throughput goals, the electrical limits, clock-pin
+slew and port skew, IR drop, the rtl check and equivalence, power, routing,
+DRC and LVS, coverage and the mutant bars; and every own script: hold at
+TT, the clock trees (skew, insertion delay, the shift insertion), the
+hold-cell and SLVT shares, the M7 reservation, the abstract check, the
+floorplan targets, the scan shift and the four-state reset.
+`signoff/pending` is empty.
 
-Backend-17's margins were +0.2 ps of setup (func, SS, the lane-to-tracker
-class) and +4.7 ps of hold (shift, FF); backend-19's were +1.0 ps of setup
-(func, SS, an SRAM write-data input), +1.1 ps at the AHB read data output and
-+6.5 ps of hold (FF); backend-20's are +0.3 ps of setup, +0.8 ps at
-`ahb_hrdata[2]` and +5.6 ps of hold (FF).
+Margins that are thin on backend-21, to be judged first in any later change
+that moves the trees or the hold repair: hold +0.3 ps (shift, FF, inside
+the memory-side completion synchronizer, which the threshold swaps cannot
+slow further), skew 79.5 ps against 80 ps (FF), the shift insertion
+347.6 ps against 350 ps, and setup +2.5 ps.
 
-**Release 1.0** is commit `860315a`: `make signoff` from a fresh clone and
-`signoff run signoff/mastic_ilv.toml --release` on the same build both gave
-`SIGNOFF PASS` (run record [runs/release-1.0](runs/release-1.0/record.rst),
-release note [doc/release_notes.rst](doc/release_notes.rst)). Its open items
-were the shift insertion (383.9 ps) and utilization at the frozen outline
-(56.6%); the second is closed on the flow after 1.0.
+Open:
 
-What closed the last misses before 1.0, since backend-11 (`90e59c6`): the
-error front end of the register unit no longer reads a start-up wait state
-as a transfer cut by the reset (review G1, which gate-level simulation of
-backend-11's final netlist had found); clock leaves that arrive early on the
-global routes get delay buffers ahead of their drivers; the builder's dummy
-loads no longer add a tree level; and setup repair at global route aims at
-+30 ps.
+- Runs that repeat (review H2). Two runs of one commit from an empty
+  folder give different layouts; the first result that differs is a global
+  route after the first one in an OpenROAD session. So `rebuilt` passes only
+  on the build whose views are committed, and release 1.1 (`make signoff`
+  from a fresh clone and `signoff run --release`, both `SIGNOFF PASS`) waits
+  for a flow whose runs repeat. Routing each time in a session of its own is
+  the next change to try ([runs/backend-20](runs/backend-20/record.rst)).
+- The AHB monitor against a `rst_fab_n` cut in a `TABLE_DATA` wait (review
+  H7): not decided whether the monitor or the interface's sentence changes.
+
+Release 1.0 (`860315a`) stays the last release: `make signoff` from a fresh
+clone and `signoff run signoff/mastic_ilv.toml --release` on the same build
+both gave `SIGNOFF PASS` (run record [runs/release-1.0](runs/release-1.0/record.rst),
+release note [doc/release_notes.rst](doc/release_notes.rst)). The flow's
+changes since then, and what each run decided, are in the run records
+([runs/README.rst](runs/README.rst)).
 
 **RTL freeze.** The RTL was frozen at commit `6af65cb`. Since then it has
 changed only with a reason from a report, a review or a failing test, given
@@ -130,68 +134,6 @@ re-migration in progress (a full list stopped migration), the egress FIFO's
 read register (the macro's output was taken cycles after the read, when the
 kit's model no longer drives it), and the epoch bit in the copy write tags
 (a burst cut by `rst_mc_n` could join a later request, review T14).
-
-Figures come from run backend-20 (`make signoff` in a fresh clone of
-commit `0a609d0`, clean, `SIGNOFF FAIL` on `rebuilt` alone) unless the row
-says otherwise. Timing is signoff's, on the extracted final layout.
-
-| Target | Specification | Measured | Run, commit |
-|---|---|---|---|
-| Cells | about 50,000 (limit 100,000) | 93,428 at synthesis (15,734 flops), 95,717 placed at the end | backend-20, `0a609d0` |
-| Tracker entries | 16 to 48 | 16 | chosen for the cell count, trial-place-1 |
-| Standard-cell area | | 14,452.6 um2 routed | backend-20, `0a609d0` |
-| Utilization (floorplan definition) | 52% +/- 2 | 53.1% at entry to placement | backend-20, `0a609d0` |
-| Core and die | aspect at most 1.3, die at most 34,982 um2 | core 207.036 x 161.190 um (1.284), die 211.356 x 165.510 um (34,981.5 um2) | backend-20, `0a609d0` |
-| Macro area | | 7,559.7 um2 (nine macros) | backend-20, `0a609d0` |
-| Setup, every mode and corner | met | met: +0.3 ps worst (func, SS), outputs +0.8 ps (`ahb_hrdata[2]`) | backend-20, `0a609d0` |
-| Hold, every mode and corner | met | met: +5.6 ps worst (func and shift, FF) | backend-20, `0a609d0` |
-| Hold at TT, both modes | met | +16.1 ps func, +11.3 ps shift (`scripts/hold_tt.tcl`) | backend-20, `0a609d0` |
-| Insertion delay | 350 ps at every corner | 306.9 ps (SS, clk_fab); clk_mc 289.0 ps; shift 346.8 ps from scan_clk at SS (TT 277.7, FF 243.6) | backend-20, `0a609d0` |
-| Skew within a domain | 80 ps | 67.7 ps at SS (clk_fab), 60.8 at TT, 60.1 at FF; clk_mc 39.4 ps at worst; shift 67.6 ps | backend-20, `0a609d0` |
-| Mean insertion difference | 30 ps | 4.0 ps (SS), 7.4 ps (TT), 11.1 ps (FF) | backend-20, `0a609d0` |
-| Clock-pin slew | 60 ps (signoff) | 46.5 ps at TT | backend-20, `0a609d0` |
-| Port skew | 5% of the period (signoff) | 28.2 ps at worst; clk_fab 28.2 ps against 47.2 (SS) | backend-20, `0a609d0` |
-| Hold-cell share | under 8% | 1.51% (2,144 cells) | backend-20, `0a609d0` |
-| SLVT share | at most 25% | 5.45% | backend-20, `0a609d0` |
-| M7 reservation | no shape on a reserved track | 0 of 8,872 M7 boxes | backend-20, `0a609d0` |
-| Detailed routing, DRC, LVS | no marker | router 0; signoff routing, drc and lvs pass | backend-20, `0a609d0` |
-| Slew, capacitance | Liberty limits | no pin over, every mode and corner | backend-20, `0a609d0` |
-| Gate-level simulation | pass | 24 of 24: synthesized and final netlists, all 12 tests, all four start states | backend-20, `0a609d0` |
-| Power | | 79.2 mW in the workload | backend-20, `0a609d0` |
-| IR drop | within 1.5% per rail | VDD 0.78% (5.48 mV), VSS 1.19% (8.29 mV) | backend-20, `0a609d0` |
-| Final netlist against the RTL | proved | rtl passes; 20 of 49,257 points rest on random cycles | backend-20, `0a609d0` |
-| Scan shift, four-state reset | pass | every chain shifts, 0 wrong bits; reset simulation passes | backend-20, `0a609d0` |
-| Start-state check | pass | passes (`make start_state`, in CI) | CI at `256ec04` |
-| Requests per cycle (workload) | 2.00 | 2.00 | backend-20 (bench on the RTL) |
-| Copy beats per cycle (workload) | 1.00 | 1.00 | backend-20 (bench on the RTL) |
-| Coverage | 90% of lines and branches | 99.56% of lines, 98.82% of branches | backend-20 (signoff) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 93.3%, 100% in control | backend-20 (signoff) |
-
-Closed at `0a609d0` (backend-20), except for a run that repeats: every
-`signoff run` check but `rebuilt`, among them setup and hold in every mode
-and corner, gate-level simulation, both throughput goals, the electrical
-limits, clock-pin slew and port skew, IR drop, the rtl check and
-equivalence, power, routing, DRC and LVS, coverage and the mutant bars. Of
-the own scripts, hold at TT, the clock trees (every skew and insertion
-delay, the shift insertion among them), the hold-cell and SLVT shares, the
-M7 reservation, the abstract check, the floorplan targets (utilization among
-them), the scan shift and the four-state reset pass. `signoff/pending` is
-empty.
-
-Open:
-
-- Runs that repeat. Two clean runs of one commit give different layouts, so
-  `rebuilt` fails on any run but the one whose views are committed; the
-  cause lies in the global router's later routes in a session and is not
-  removed yet. Routing each time in an OpenROAD session of its own is the
-  next change to try. Release 1.1 (`make signoff` from a fresh clone and `signoff
-  run --release`, both `SIGNOFF PASS`) waits for it.
-- The shift insertion margin (3.2 ps in backend-20) is inside the 5 ps at
-  which the next cause on the path, the wire from the `scan_clk` port buffer
-  to the clk_fab mux and the mux's AND stage, is to be taken.
-
-The RTL holds the `rst_fab_n` change (review T1 and T2) since `e5c9963`; its
-layout is the one still to be made.
 
 ## Use
 
@@ -266,11 +208,10 @@ timing models equal to the ones just built (Liberty figures within 1% or
 0.5 ps). After a final run, `make update_views` copies the built abstract and
 models into `views/`. Each view is rebuilt when the content of its inputs
 changes, as the flow's stages are. The committed abstract and models are
-those of backend-19's final database (`067e6eb`), built on this machine, the
-`shift` models with the scripts of `0a609d0`. backend-20 rebuilt the abstract
-equal and the timing models not, since its layout differs (see Status).
-Before them, backend-16's (`b30e669`), which backend-17 rebuilt equal (7 of
-7). Release 1.0's are those of backend-12, which backend-13 rebuilt equal.
+those of backend-21's final database (`d137159`), built on this machine;
+the abstract is the same file as backend-19's and backend-20's, since it
+follows only the outline, the track grid, the reservation and the supply
+pins. Release 1.0's are those of backend-12, which backend-13 rebuilt equal.
 
 | View | Built in `build/flow/` | Committed |
 |---|---|---|
